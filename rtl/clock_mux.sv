@@ -1,0 +1,18 @@
+// Test clock mux
+
+module clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  // A kit cell keeps the mux in one known place for the clock constraints
+  sg13g2_mux2_2 u_cell (
+    .A0 (func_clk),
+    .A1 (test_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  input  logic test_rst_n,
+  output logic rst_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // In test mode the reset comes straight from the pin
+  assign rst_n = test_mode ? test_rst_n : stage2_q;
+
+endmodule
