@@ -81,6 +81,7 @@ module reg_file (
 
   logic         write_now;
   logic         coef_access;
+  logic         trace_accept;
 
   logic [7:0]   chip_number_q;
   logic [5:0]   soft_reset_q;
@@ -113,6 +114,9 @@ module reg_file (
   logic [31:0]  coef_wdata_q;
 
   assign write_now   = reg_req && reg_write;
+
+  // Take an arming write only while no trace is armed, held or in progress
+  assign trace_accept = reg_wdata[0] && !trace_busy;
   assign coef_access = (reg_addr[15:8] == 8'h01);
 
   // Configuration registers
@@ -145,7 +149,11 @@ module reg_file (
         ADDR_GATES:       gates_q       <= reg_wdata[20:0];
         ADDR_RISE_BAND:   rise_band_q   <= reg_wdata[19:0];
         ADDR_COEF_SET:    coef_set_q    <= reg_wdata[0];
-        ADDR_TRACE:       trace_chan_q  <= reg_wdata[3:1];
+        ADDR_TRACE: begin
+          if (trace_accept) begin
+            trace_chan_q <= reg_wdata[3:1];
+          end
+        end
         default: ;
       endcase
     end
@@ -159,7 +167,7 @@ module reg_file (
       trace_arm_q <= 1'b0;
     end else begin
       cal_write_q <= write_now && (reg_addr == ADDR_BUS_CAL);
-      trace_arm_q <= write_now && (reg_addr == ADDR_TRACE) && reg_wdata[0];
+      trace_arm_q <= write_now && (reg_addr == ADDR_TRACE) && trace_accept;
       for (int k = 0; k < 4; k++) begin
         cal_swap_q[k] <= write_now && (reg_addr == ADDR_BUS_CAL) && reg_wdata[4*k+2];
       end
