@@ -167,25 +167,25 @@ during any other transfer.
 SPI timing
 ~~~~~~~~~~
 
-========  ==================================================  =========  ===  ====
-symbol    parameter                                           min        max  unit
-========  ==================================================  =========  ===  ====
-tSCLK     SCLK period                                         100             ns
-tHIGH     SCLK high                                           45              ns
-tLOW      SCLK low                                            45              ns
-tCSS      ``spi_cs_n`` falling to the first rising SCLK       tSCLK / 2       ns
-tCSH      last rising SCLK to ``spi_cs_n`` rising             tSCLK / 2       ns
-tCSW      ``spi_cs_n`` high between transfers                 100             ns
-tSU       ``spi_mosi`` set-up to a rising SCLK                10              ns
-tHD       ``spi_mosi`` hold after a rising SCLK               10              ns
-tV        ``spi_miso`` valid after a falling SCLK                        30   ns
-tHO       ``spi_miso`` hold after a falling SCLK              0               ns
-tRS       ``rst_n`` rising to ``spi_cs_n`` falling            50              ns
-========  ==================================================  =========  ===  ====
+======  ========================================================  =========  ===  ====
+symbol  parameter                                                 min        max  unit
+======  ========================================================  =========  ===  ====
+tSCLK   SCLK period                                               100             ns
+tHIGH   SCLK high                                                 45              ns
+tLOW    SCLK low                                                  45              ns
+tCSS    ``spi_cs_n`` falling to the first rising SCLK             tSCLK / 2       ns
+tCSH    last rising SCLK to ``spi_cs_n`` rising                   tSCLK / 2       ns
+tCSW    ``spi_cs_n`` high between transfers                       100             ns
+tDI     ``spi_mosi`` change after a falling SCLK                  0          15   ns
+tSUO    ``spi_miso`` valid before a rising SCLK                   10              ns
+tHO     ``spi_miso`` hold after a rising SCLK                     0               ns
+tRS     ``rst_n`` rising to ``spi_cs_n`` falling                  50              ns
+======  ========================================================  =========  ===  ====
 
 ``spi_cs_n`` resets the SPI shift logic while it is high, so it must be low
 at least half an SCLK period before the first rising edge (tCSS), which is
-50 ns at 10 MHz. ``spi_cs_n`` must be high when ``rst_n`` rises.
+50 ns at 10 MHz. If ``spi_cs_n`` is low when ``rst_n`` rises, the SPI target
+ignores the rest of that transfer.
 
 
 Readout
@@ -369,10 +369,11 @@ counter                 increment and a clearing write    the write wins in that
                                                           data
 counter                 increment and an SPI read in      the read returns the value before the increment
                         one cycle
-``TRACE``               arming write and a trace that is  a write is ignored while ``TRACE`` reads 1, also in
-                        armed, held or in progress        the cycle in which the trace ends; arm again once it
-                                                          reads 0. A write with bit 0 clear changes nothing,
-                                                          and the event-pipeline reset cancels an armed trace
+``TRACE``               arming write and a trace that is  the write does not arm while ``TRACE`` reads 1, also
+                        armed, held or in progress        in the cycle in which the trace ends, and the trace
+                                                          keeps the channel it was armed with; arm again once
+                                                          bit 0 reads 0. The event-pipeline reset cancels an
+                                                          armed trace
 ``BUS_CAL``             write and traffic on the bus      the offset and the swap act on the bus within
                                                           100 ns; a window that spans the write is not
                                                           flagged, so write ``BUS_CAL`` only while no window
