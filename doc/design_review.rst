@@ -1,0 +1,131 @@
+Iwana-DPP design review
+=======================
+
+Before any design work, the plan was reviewed by reading it against the
+requirements and working concrete cases through it step by step: area and
+pad counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. The
+budgets were recomputed from the kit's Liberty and LEF files. Only faults
+that could be shown with a failing case were kept.
+
+Rows R1 to R15 came from the first read of the plan and rows S1 to S6 from
+a second read. Every failing case held against the plan as it then stood,
+and every fix below is now part of the specification. A serious fault
+breaks the function or the chip, a minor one costs margin or area.
+
+The testbench runs named below are workload, random and back-to-back
+triggers, ts_sync and calibration, trace with throttled readout, domain
+resets, SPI after reset, and stalled readout and coefficient writes.
+
+===  ========  ==========================================  ==========================================  ==============================
+id   severity  failing case                                fix                                         covered by
+===  ========  ==========================================  ==========================================  ==============================
+R1   serious   Window holds. A trigger holds its window    A trigger less than 512 samples after the   Testbench runs: random and
+               until its passes end, 2,200 cycles after    last accepted one is no new event and sets  back-to-back triggers,
+               the window fills, and a second trigger 12   pile-up. With two windows held, frames are  workload.
+               us later holds the other half. No word is   dropped and counted, triggers count as
+               then free for 336 samples, and a third      busy and the crossing FIFOs never stall.
+               trigger accepted just after the first       After a release or a capture reset, a
+               release takes 98 stale samples into its     trigger is accepted only once ``PRETRIG``
+               baseline. At 50 kHz that is about one       new words are written.
+               trigger in five.
+R2   serious   ``ts_sync`` set the A/B phase of each bus.  The A/B order comes from each capture's     Testbench run: ts_sync and
+               It cannot be timed against four unrelated   own reset and the swap request. The start   calibration.
+               ADC clocks, so near an ``adc1_clk`` edge    spread between buses is measured with the
+               it resolves a word early or late, and       test pulser and removed by the sample
+               channels 2 and 3 trade places from one      offset (see S2). ``ts_sync`` only clears
+               sync to the next. A static swap bit cannot  the timestamp.
+               follow that.
+R3   serious   Trace events. A trace is at least 7,232     A trace bypasses the event FIFO. It starts  Testbench runs: trace with
+               bits. An event FIFO that takes one whole    once that FIFO is empty, streams its        throttled readout, stalled
+               needs about 0.5 mm2 of flip-flops, close    window from the bank at the pace            readout and coefficient
+               to the whole cell budget, and a smaller     ``ro_ready`` allows and releases the        writes.
+               FIFO drops every trace, so the crosstalk    window after the last word. The event FIFO
+               matrix can never be measured.               holds two 72-byte events.
+R4   serious   Power grid. The SRAM supply pins are        The rotated banks get a macro grid of       The flow's unconnected-supply
+               Metal4 stripes. In the north arm (R90 and   vertical TopMetal1 straps with via stacks   check at every landing.
+               R270) they run parallel to the horizontal   down to Metal4, and ``VDDARRAY!`` is        Sign-off grid, macros and ir
+               Metal5 straps, so banks 0, 1, 6 and 7 get   joined to ``VDD``.                          checks.
+               no supply connection and ``VDDARRAY!``
+               floats.
+R5   serious   Reset of one domain alone. A capture reset  Each soft reset clears both pointers of     Testbench run: domain resets.
+               takes the FIFO's write pointer from 5 to 0  every crossing FIFO it touches, and the
+               while the read pointer stays at 5. The      side that stays up is held until the other
+               core side then reads 11 stale entries into  is out of reset. A capture reset marks the
+               two banks and puts them out of step with    bus not calibrated until ``BUS_CAL`` is
+               the other six. A readout reset does the     written (see S4). The readout restarts at
+               same to the readout FIFO and breaks the     the next header.
+               event framing.
+R6   serious   First SPI access after ``rst_n``. SCLK is   The SPI shift logic is reset by ``rst_n``   Testbench run: SPI after
+               idle between transfers, so a reset          low or ``spi_cs_n`` high and released by    reset.
+               synchronizer on SCLK uses up the first two  the falling ``spi_cs_n``, with a recovery
+               edges of the first transfer, which is then  check to the first rising SCLK (see S6).
+               decoded two bits off.
+R7   serious   Die size. Bond pads and the seal-ring       The die is about 2.65 mm square.            Floorplan stage with the pad
+               offset add 140 um a side to the 180 um I/O                                              ring placed, and the floorplan
+               cells, so a 2.4 mm die has room for 22                                                  check in CI.
+               pads an edge against the 25 of the north
+               edge.
+R8   serious   Scan shift. The soft-reset bits, the reset  With ``test_mode`` high, every reset comes  Scan shift simulation through
+               synchronizers and the SPI reset from        straight from the ``rst_n`` pin.            every chain with random
+               ``spi_cs_n`` sit in the chains or on pins                                               patterns.
+               that a pattern drives, so shifting asserts
+               domain resets and breaks the chains.
+R9   minor     Registering every input of the shaper       Only ``smp_*``, ``pass_*``, ``cfg_*`` and   Shaper sign-off run and scan
+               would register ``scan_en``, ``test_mode``   ``res_*`` are registered at the shaper's    shift simulation.
+               and ``rst_n`` too.                          edge.
+R10  minor     The SRAM address, data and enable pins      The flow adds hold delay on those pins and  Sign-off hold at both corners.
+               need 0.85 to 1.4 ns of hold at the slow     keeps room for its cells.
+               corner, and the address register sits
+               right at the pins.
+R11  minor     The north arm held 417 um of strips and a   The adc3 capture sits beside or above the   Floorplan check in CI.
+               170 um capture band in 590 um, which left   banks, where room remains.
+               3.7 um for halos.
+R12  minor     A 4 mA output pad takes 8.6 ns into 10 pF,  Outputs use 16 mA pads.                     Sign-off timing of ``ro_data``
+               which leaves about 0.2 ns of the 12 ns                                                  and ``ro_valid`` at both
+               clock-to-out.                                                                           corners.
+R13  minor     The empty notch is 590 um square, and the   Density is checked with the notch empty     Sign-off drc with density.
+               kit's density rules ask for 25% of Activ    first. Only if that fails does the notch
+               and of each metal in every 800 um window.   take the kit's floating fill, and the
+                                                           README says so.
+R14  minor     The SRAM stage of the read path leaves      The figure is corrected, and the read-data  Bank latency measured on the
+               about 1.1 ns for the wire, not 1.3 ns,      registers sit against the SRAM pins.        routed, extracted chip.
+               once a scan flip-flop's setup is counted.
+R15  minor     A 16 by 16 multiply takes about 6 ns at     The difference is registered ahead of the   Placed timing of the trial
+               the slow corner, so the derivative          multiplier, and the accumulate has a stage  netlist at the slow corner.
+               subtraction and the accumulate cannot       of its own.
+               share its stage.
+S1   serious   Each bus wrote its own banks. Because the   One ring pointer serves all eight banks,    Testbench runs: random and
+               buses have no common phase, one writer      and the frame aligner writes every bank     back-to-back triggers, domain
+               could reach a held window a frame before    from the same frame in the same cycle.      resets.
+               another, so at a release the writers of
+               different banks diverged by 256 words and
+               rebuilt channels mixed two windows.
+S2   serious   A capture that comes out of reset on a B    The swap request discards exactly one       Testbench run: ts_sync and
+               word pairs each B sample with the next A    word, so the pairing changes without skew.  calibration.
+               sample. The swap bit exchanges the          The offset has one-sample resolution and
+               channels but leaves them one sample apart,  is applied in the capture unit before
+               and an offset with word resolution moves    packing.
+               in steps of two samples, so the skew
+               cannot be removed.
+S3   serious   An event with an earlier pulse among its    The 512-sample rule is measured from the    Testbench run: random and
+               pre-trigger samples gets a wrong energy     last accepted trigger. Any trigger,         back-to-back triggers.
+               and no pile-up flag, when the earlier       accepted, refused as pile-up or busy, that
+               trigger was refused or the 512-sample rule  lies inside a held window sets that
+               was measured from a trigger that never      event's pile-up flag.
+               held a window.
+S4   serious   After one capture is reset, only its own    The not-calibrated flag is set on every     Testbench run: domain resets.
+               two channels were flagged. Every rebuilt    record of any event whose window was taken
+               channel uses all eight sources, so the      while any bus was not calibrated.
+               records of the other channels used its
+               uncalibrated data without a flag.
+S5   serious   A reset of the adc3 capture interrupts the  The header's type byte has a                Testbench runs: domain resets,
+               core channel and moves it by up to one      timestamp-invalid bit, set by an adc3       ts_sync and calibration.
+               word against the timestamp, and nothing in  capture reset and cleared by ``ts_sync``.
+               the data shows it.
+S6   serious   ``rst_n`` rising while ``spi_cs_n`` is low  A blocking latch, set by ``rst_n`` low and  Testbench run: SPI after
+               releases the SPI logic in the middle of a   cleared by ``spi_cs_n`` high, holds the     reset.
+               transfer, so the rest of the transfer is    SPI logic in reset until the transfer
+               decoded as a new command and can write a    ends.
+               register.
+===  ========  ==========================================  ==========================================  ==============================
