@@ -115,8 +115,8 @@ module reg_file (
 
   assign write_now   = reg_req && reg_write;
 
-  // Take an arming write only while no trace is armed, held or in progress
-  assign trace_accept = reg_wdata[0] && !trace_busy;
+  // Ignore TRACE writes while a trace is armed, held or in progress
+  assign trace_accept = !trace_busy;
   assign coef_access = (reg_addr[15:8] == 8'h01);
 
   // Configuration registers
@@ -167,7 +167,7 @@ module reg_file (
       trace_arm_q <= 1'b0;
     end else begin
       cal_write_q <= write_now && (reg_addr == ADDR_BUS_CAL);
-      trace_arm_q <= write_now && (reg_addr == ADDR_TRACE) && trace_accept;
+      trace_arm_q <= write_now && (reg_addr == ADDR_TRACE) && trace_accept && reg_wdata[0];
       for (int k = 0; k < 4; k++) begin
         cal_swap_q[k] <= write_now && (reg_addr == ADDR_BUS_CAL) && reg_wdata[4*k+2];
       end
