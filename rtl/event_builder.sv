@@ -3,6 +3,7 @@
 module event_builder (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ro_link_up,
   input  logic [7:0]   cfg_chip_number,
 
@@ -41,7 +42,10 @@ module event_builder (
   localparam int TRACE_WORDS = 256;
 
   // Event FIFO entry: start-of-event mark above the 64-bit word
-  logic [64:0]  entry_q [ENTRIES];
+  logic [64:0]  entries [ENTRIES];
+  logic [64:0]  entry_word;
+  logic [ENTRIES-1:0] entry_load;
+  logic [ENTRIES-1:0] entry_clk;
 
   logic [4:0]   resv_ptr_q;
   logic [4:0]   rec_ptr_q;
@@ -147,21 +151,31 @@ module event_builder (
   assign inc_events         = inc_events_q;
   assign inc_dropped_events = inc_dropped_q;
 
-  // Write headers and records into the event FIFO
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_q[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (rec_valid && rec_ptr_q == 5'(i)) begin
-          entry_q[i] <= {1'b0, rec_data};
-        end else if (hdr_write && resv_ptr_q == 5'(i)) begin
-          entry_q[i] <= {1'b1, hdr_word};
-        end
+  // Write headers and records into the event FIFO. Each entry has its own
+  // clock gate, which saves a hold multiplexer on each of its 65 flip-flops.
+  assign entry_word = rec_valid ? {1'b0, rec_data} : {1'b1, hdr_word};
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_load[i] = (rec_valid && rec_ptr_q == 5'(i)) || (hdr_write && resv_ptr_q == 5'(i));
+
+    clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (entry_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [64:0] entry_q;
+
+    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= entry_word;
       end
     end
+
+    assign entries[i] = entry_q;
   end
 
   // Records fill the reservations in order; each event's header sits just
@@ -194,7 +208,7 @@ module event_builder (
   end
 
   // Read side of the event FIFO
-  assign head       = entry_q[read_ptr_q];
+  assign head       = entries[read_ptr_q];
   assign head_start = head[64];
   assign out_sent   = out_valid_q && !ro_wr_full && ro_link_up;
   assign out_free   = !out_valid_q || out_sent;

@@ -100,7 +100,9 @@ module reg_file (
 
   logic [15:0]  counter_q [COUNTERS];
   logic [COUNTERS-1:0] counter_inc;
-  logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] counter_clear_q;
+  logic         missing_clear_q;
+  logic         lane_cycles_clear_q;
   logic [15:0]  missing_words_q;
   logic [16:0]  missing_words_sum;
   logic [15:0]  lane_cycles_q;
@@ -177,13 +179,27 @@ module reg_file (
   // Event counters: pile-up, busy, dropped words, dropped events, events
   assign counter_inc = {inc_events, inc_dropped_events, inc_dropped_words, inc_busy, inc_pileup};
 
+  // Register the clearing write, so the decode stays out of the increment path
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_clear_q     <= '0;
+      missing_clear_q     <= 1'b0;
+      lane_cycles_clear_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter_clear_q[i] <= write_now && (reg_addr == ADDR_PILEUP + 16'(i));
+      end
+      missing_clear_q     <= write_now && (reg_addr == ADDR_MISSING_WORDS);
+      lane_cycles_clear_q <= write_now && (reg_addr == ADDR_LANE_CYCLES);
+    end
+  end
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    assign counter_clear[i] = write_now && (reg_addr == ADDR_PILEUP + 16'(i));
 
     always_ff @(posedge core_clk or negedge rst_events_n) begin
       if (!rst_events_n) begin
         counter_q[i] <= '0;
-      end else if (counter_clear[i]) begin
+      end else if (counter_clear_q[i]) begin
         counter_q[i] <= '0;
       end else if (counter_inc[i] && counter_q[i] != 16'hFFFF) begin
         counter_q[i] <= counter_q[i] + 16'd1;
@@ -197,7 +213,7 @@ module reg_file (
   always_ff @(posedge core_clk or negedge rst_events_n) begin
     if (!rst_events_n) begin
       missing_words_q <= '0;
-    end else if (write_now && reg_addr == ADDR_MISSING_WORDS) begin
+    end else if (missing_clear_q) begin
       missing_words_q <= '0;
     end else if (missing_words_sum[16]) begin
       missing_words_q <= 16'hFFFF;
@@ -210,7 +226,7 @@ module reg_file (
   always_ff @(posedge core_clk or negedge rst_events_n) begin
     if (!rst_events_n) begin
       lane_cycles_q <= '0;
-    end else if (write_now && reg_addr == ADDR_LANE_CYCLES) begin
+    end else if (lane_cycles_clear_q) begin
       lane_cycles_q <= '0;
     end else if (pass_time_valid && {4'd0, pass_time} > lane_cycles_q) begin
       lane_cycles_q <= {4'd0, pass_time};
