@@ -8,10 +8,20 @@ The eight window banks stand in two arms of the L, four in each, with their
 pins facing channels that open into the body, where the lane fronts,
 shapers and event logic sit around the inner corner.
 
-Figures marked *estimate* rest on the area and power estimates of the
-specification. The pad ring is fixed by the pad count now. The core outline
-is fixed at RTL freeze, from the cell area of the trial synthesis at the same
-52% utilization, and the figures below then follow from it.
+Figures marked *estimate* rest on the estimates below. The pad ring is
+fixed by the pad count now. The core outline is fixed at RTL freeze, from
+the cell area of the trial synthesis at the same 52% utilization, and the
+figures below then follow from it.
+
+================================================  ============================
+item                                              estimate
+================================================  ============================
+``iwana_dpp`` own logic with two lane fronts      23,000 cells, event FIFO
+                                                  included
+``dpp_shaper``                                    3,500 cells each, two
+standard-cell area in all                         30,000 cells, 0.60 mm2
+core power                                        about 100 mW at 1.2 V
+================================================  ============================
 
 
 Die and pad ring
