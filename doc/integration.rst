@@ -144,7 +144,8 @@ Not yet delivered
 At this revision the layout is not yet routed. Until it is, none of the
 physical views exists: no GDS, LEF, Liberty, routed netlist or SPEF, and no
 pad and bonding table, which waits for the pad order of the floorplan
-stage. The bank read latency on the routed, extracted chip has not been
+stage. The ``handoff`` target of the Makefile, which will collect them, is
+not written yet. The bank read latency on the routed, extracted chip has not been
 measured, and sign-off has not been run in either mode at any corner. The
 die size is final, but the core outline and every figure of the floorplan
 document marked as an estimate stay open until RTL freeze.
