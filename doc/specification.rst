@@ -11,9 +11,10 @@ SG13G2 with a core clock of 117.5 MHz, eleven SRAMs and a 96-pad ring in a
 
 This document is the plan of the chip: its units and their pipeline, the
 data formats, the rules that decide what happens to every trigger, the
-clocks, resets and test modes, the floorplan and the power grid. The ports
-and registers are specified in the interface document, and the review of
-this plan in the design review document.
+clocks, resets and test modes. The floorplan and the power grid are
+derived in the floorplan document, the ports and registers are specified in
+the interface document, and the review of this plan is in the design review
+document.
 
 
 Channels
@@ -149,8 +150,9 @@ A trigger is handled in this order:
    every held event whose window contains its sample.
 2. Otherwise, a trigger while a trace event is armed-and-held or in
    progress, while two windows are held, or while the free region holds
-   fewer than ``PRETRIG`` words written since the last release or the last
-   reset of the capture path, is counted in ``BUSY``. It also sets the
+   fewer than ``PRETRIG`` words written since the last release, since
+   ``rst_n`` or the event-pipeline reset ended, or since a bus last joined
+   the frames after its capture reset, is counted in ``BUSY``. It also sets the
    pile-up flag of every held event whose window contains its sample.
 3. Otherwise the trigger is accepted and holds a window. Its event gets the
    pile-up flag at once if any other trigger, of any kind, lies inside its
