@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Equivalence of a netlist with the RTL
+#
+# Usage: tools/equiv.sh LEVEL NETLIST STAGES OUT [LANES]
+# Proves NETLIST (synthesized, or the last netlist of the layout) equal to the RTL of LEVEL, with
+# the synthesis stages in STAGES as hints. Only a proof passes: any other end of the check fails.
+set -euo pipefail
+
+level=$1
+netlist=$2
+stages=$3
+out=$4
+lanes=${5:-2}
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET_S:-1500}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+libs=(
+  "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+  "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+  "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+)
+
+case $level in
+  iwana_dpp)
+    clocks="'core_clk', 'adc0_clk', 'adc1_clk', 'adc2_clk', 'adc3_clk', 'ro_clk', 'spi_sclk'"
+    control="control_rule: off"
+    ref_options=(-G "LANES=$lanes" --blackbox dpp_shaper)
+    scan_outputs=()
+    ;;
+  dpp_shaper)
+    clocks="'core_clk'"
+    control=""
+    ref_options=()
+    scan_outputs=(scan_out)
+    ;;
+  *)
+    echo "equiv: unknown level '$level'" >&2
+    exit 2
+    ;;
+esac
+
+for input in "$netlist" "$stages/hints.lec"; do
+  if [[ ! -s $input ]]; then
+    echo "equiv: $input is missing" >&2
+    exit 2
+  fi
+done
+
+# Work in the real folder, with the inputs one folder below
+mkdir -p "$out"
+work=$(readlink -f "$out")
+rm -rf "$work/in" "$work/report.json" "$work/equiv.log"
+mkdir -p "$work/in"
+cp -r "$(readlink -f "$stages")" "$work/in/stages"
+root=$(pwd)
+
+# Write the reference, without the scan outputs
+echo "equiv: reference of $level"
+lib_options=()
+for lib in "${libs[@]}"; do
+  lib_options+=(--lib "$lib")
+done
+remove_options=()
+for port in "${scan_outputs[@]}"; do
+  remove_options+=(--remove-port "$port")
+done
+gatesyn ref --top "$level" "${ref_options[@]}" "${lib_options[@]}" "${remove_options[@]}" \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$root"/rtl/*.sv
+
+# Copy the netlist, without the scan outputs
+python3 - "$netlist" "$work/in/net.v" "$level" "${scan_outputs[@]}" <<'PYTHON'
+import re
+import sys
+
+source, target, top, *ports = sys.argv[1:]
+text = open(source).read()
+for port in ports:
+    header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"equiv: {top} in {source} has no port {port}")
+    kept = ", ".join(name for name in names if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    text, count = re.subn(r"\boutput(\s+wire)?(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"wire\2 " + port + ";", text, count=1)
+    if count != 1:
+        sys.exit(f"equiv: no output declaration of {port} in {source}")
+open(target, "w").write(text)
+PYTHON
+
+# Fill in the job
+lib_list=$(printf "'%s', " "${libs[@]}")
+sed -e "s|@TOP@|$level|g" \
+    -e "s|@LIBS@|${lib_list%, }|" \
+    -e "s|@CLOCKS@|$clocks|" \
+    -e "s|@CONTROL@|$control|" \
+    -e "s|@THREADS@|$threads|" \
+    -e "s|@BUDGET@|$budget|" \
+    "$root/tools/equiv_job.yaml" > "$work/job.yaml"
+
+# Prove
+echo "equiv: proving $netlist against the RTL of $level in $work"
+status=0
+(cd "$work" && eqcheck --config job.yaml) || status=$?
+if [[ $status -ne 0 ]]; then
+  echo "equiv: $level FAILED (exit $status; 1 not equivalent, 2 no answer, 3 to 5 refused or not run)"
+  exit 1
+fi
+echo "equiv: $level proved equivalent"

@@ -1,0 +1,9 @@
+// Kit cells that lint sees by their ports alone
+
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+endmodule
