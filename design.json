@@ -1,0 +1,29 @@
+{
+  "top": "iwana_dpp",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106},
+    {"port": "adc0_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "adc1_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "adc2_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "adc3_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "ro_clk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "iwana_dpp_tb",
+    "files": ["tb/iwana_dpp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "dpp_shaper"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/iwana_dpp_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

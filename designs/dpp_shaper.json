@@ -1,0 +1,24 @@
+{
+  "top": "dpp_shaper",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "iwana_dpp_tb",
+    "files": ["rtl/*.sv", "tb/iwana_dpp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.g_lane[0].u_shaper",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": null, "sdc": ["constraints/dpp_shaper.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,86 @@
+# Iwana-DPP chip: the implementation's part of the sign-off configuration
+include = "signoff/iwana_dpp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/iwana_dpp.v"
+def = "build/flow/iwana_dpp/final.def"
+gds = "build/flow/iwana_dpp/final.gds"
+
+# Pad cells need the I/O library at every corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/iwana_dpp_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/iwana_dpp_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[macro]]
+name = "dpp_shaper"
+lef = "build/flow/dpp_shaper/dpp_shaper.lef"
+gds = "build/flow/dpp_shaper/final.gds"
+lib = { slow = "build/flow/dpp_shaper/dpp_shaper_slow.lib", typical = "build/flow/dpp_shaper/dpp_shaper_typ.lib", fast = "build/flow/dpp_shaper/dpp_shaper_fast.lib" }
+
+# Board budgets of the ports that the specification leaves to the implementation
+# Derived in the specification's section 'Board timing'.
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["func"]
+input_ns = [0.0, 15.0]
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["func"]
+output_ns = [0.0, 10.0]
+[[timing.port]]
+name = ["trig_out"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [5.0, 20.0]
+output_ns = [0.0, 10.0]
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted at any time and released through a reset synchronizer in each domain"
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every reset comes straight from the rst_n pin, and the tester holds it still while it shifts"
+[[crossing]]
+scheme = "synchroniser"
+from = ["ts_sync", "trig_in"]
+modes = ["func"]
+reason = "board signals with no clock, each taken in by a two-stage synchronizer"
+
+# Scan, added by the layout after the floorplan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_en", "test_mode"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan, and the RTL has only the scan ports"
