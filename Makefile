@@ -1,0 +1,120 @@
+# Iwana-DPP
+
+LANES ?= 2
+
+include tools/tools.mk
+-include flow/flow.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR := build/synth
+LEVELS := dpp_shaper iwana_dpp
+
+# Inputs of the later checks; flow/flow.mk points them at the placed layout once it exists
+EARLY_DB_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
+EARLY_DB_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
+EQUIV_NETLIST_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
+EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
+
+.PHONY: all synth synth-top synth-shaper lint lock bench early equiv ci signoff flow-missing versions clean FORCE
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+all: synth
+
+# Rewrite a stamp only when the content of its inputs changes
+# Make then redoes a stage after an edit, but not after a checkout or a touch that leaves the text alone.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Synthesis
+synth: synth-shaper synth-top
+synth-shaper: $(SYNTH_DIR)/dpp_shaper.v
+synth-top: $(SYNTH_DIR)/iwana_dpp.v
+
+$(SYNTH_DIR)/dpp_shaper.inputs: $(RTL) constraints/dpp_shaper.sdc $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,level=dpp_shaper)
+
+$(SYNTH_DIR)/iwana_dpp.inputs: $(RTL) constraints/iwana_dpp_func.sdc $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,level=iwana_dpp lanes=$(LANES))
+
+$(SYNTH_DIR)/%.v: $(SYNTH_DIR)/%.inputs
+	@echo "synth: $* (log in $(SYNTH_DIR)/$*.log)"
+	@$(call synth_run,$*,$(SYNTH_DIR),$(LANES)) > $(SYNTH_DIR)/$*.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$*.log; exit 1; }
+	@grep -E '^synth:|FLOW-040' $(SYNTH_DIR)/$*.log
+	@test -s $@
+
+# Lint
+$(SYNTH_DIR)/lint/cells.v: $(LINT_INPUTS)
+	@mkdir -p $(@D)
+	@$(call lint_models_run,$@) > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
+
+lint: $(SYNTH_DIR)/lint/cells.v
+	@for level in $(LEVELS); do \
+	  echo "lint: $$level"; \
+	  $(call lint_run,$$level,$<,$(RTL)) || exit 1; \
+	done
+
+# Sign-off checks on the sources
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run signoff/iwana_dpp.toml --only design,bench --out $(SYNTH_DIR)/bench -j $(THREADS)
+
+# Constraints and taps of each level, on its placed layout or else its netlist
+early: $(addprefix early-,$(LEVELS))
+
+early-%: $$(EARLY_DB_$$*) FORCE
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_DB_$*) --out $(SYNTH_DIR)/early-$* -j $(THREADS)
+
+# Equivalence of each level's latest netlist with the RTL
+equiv: $(addprefix $(SYNTH_DIR)/equiv-,$(addsuffix .pass,$(LEVELS)))
+
+$(SYNTH_DIR)/equiv-%.inputs: $(RTL) $$(EQUIV_NETLIST_$$*) $(EQUIV_INPUTS) FORCE
+	$(call content_stamp,level=$* lanes=$(LANES))
+
+$(SYNTH_DIR)/equiv-%.pass: $(SYNTH_DIR)/equiv-%.inputs
+	@rm -f $@
+	@$(call equiv_run,$*,$(EQUIV_NETLIST_$*),$(SYNTH_DIR)/$*.stages,$(SYNTH_DIR)/equiv-$*)
+	@touch $@
+
+# Continuous integration
+# Every step runs, and each one that fails or is missing counts as a failure.
+CI_STEPS := lock lint synth early equiv bench $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS),flow-missing)
+
+ci:
+	@mkdir -p $(SYNTH_DIR)
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" > $(SYNTH_DIR)/ci.summary; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+flow-missing:
+	@echo "flow: flow/flow.mk is missing, so the placement flow and its checks did not run"
+	@false
+
+# Full sign-off of every level, outside CI
+signoff: synth $(FLOW_SIGNOFF_TARGETS)
+	@test -n "$(FLOW_SIGNOFF_TARGETS)" || { echo "signoff: flow/flow.mk names no layout to sign off"; exit 1; }
+	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS)
+
+versions:
+	@$(tool_versions)
+
+clean:
+	rm -rf build/synth build/signoff
+
+FORCE:
