@@ -681,3 +681,57 @@ signal                       dir   meaning
 ``pass_time_valid``          in    pulse: a pass ended, lasting ``pass_time[11:0]`` cycles
                                    from its first bank address to its result record
 ===========================  ====  ======================================================
+
+
+Board timing
+------------
+
+The constraints time every port at the package pin, against the edge of its
+own clock at that clock's pin. The board drives each input like a mid-size
+buffer (``sg13g2_buf_4``) and loads each output with 10 pF. The budgets of
+the ADC buses and the readout port are the specification's limits. The
+others are set here:
+
+===================================  ===  ====================  =======  =======  =====
+port                                 dir  reference edge        min, ns  max, ns  mode
+===================================  ===  ====================  =======  =======  =====
+``spi_mosi``, ``spi_cs_n``           in   falling ``spi_sclk``  0        15       func
+``spi_miso``                         out  rising ``spi_sclk``   0        10       func
+``trig_out``                         out  rising ``core_clk``   0        1.0      func
+``rst_n``, ``ts_sync``, ``trig_in``  in   none                           8.0      func
+every other input                    in   rising ``scan_clk``   5        20       shift
+every output                         out  rising ``scan_clk``   0        10       shift
+===================================  ===  ====================  =======  =======  =====
+
+An input figure is the time after the reference edge at which the input
+changes. An output figure is the time the receiver needs before the
+reference edge (max) or after it (min).
+
+SPI
+   In mode 0 at 10 MHz the host changes ``spi_mosi`` and ``spi_cs_n`` 0 to
+   15 ns after a falling SCLK edge (tDI), so the rising edge that samples
+   them comes at least 35 ns later. ``spi_miso`` is launched by the falling
+   edge and must be valid 10 ns before the next rising edge (tSUO), which
+   leaves 40 ns, less the 3 ns of SCLK uncertainty, for the clock tree, the
+   flip-flop and the output pad. ``spi_cs_n`` also releases the SPI reset, so
+   the same figures bound its recovery before the first rising edge.
+
+``trig_out``
+   The board synchronizes ``trig_out``, so it needs only a bound: it changes
+   at most 7.5 ns after the rising ``core_clk`` edge at the pin, which keeps
+   it inside the core cycle that launched it.
+
+Asynchronous inputs
+   ``rst_n``, ``ts_sync`` and ``trig_in`` have no clock. Each path from
+   their pins is bounded to 8.0 ns, less than the shortest period, so every
+   synchronizer sees an edge within one core cycle of the pin. The pulses of
+   at least 30 ns on ``ts_sync`` and ``trig_in`` span more than three core
+   cycles, so the synchronizers never miss one.
+
+Scan shift
+   At 20 MHz the tester drives every input, ``rst_n`` and the scan inputs on
+   ``adc{k}_d[0]`` among them, 5 to 20 ns after the rising ``scan_clk`` edge
+   on the ``core_clk`` pin, and strobes every output, the scan outputs on
+   ``ro_data[k]`` among them, 10 ns before the next rising edge. The 5 ns
+   minimum covers hold into the first flip-flop of each chain. ``test_mode``
+   and ``scan_en`` are held at 1.
