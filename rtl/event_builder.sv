@@ -4,7 +4,7 @@ module event_builder (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         ro_link_up,
+  input  logic         ro_rst_n,
   input  logic [7:0]   cfg_chip_number,
 
   input  logic         ev_req,
@@ -47,6 +47,7 @@ module event_builder (
   logic [ENTRIES-1:0] entry_load;
   logic [ENTRIES-1:0] entry_clk;
 
+  logic         ro_link_up;
   logic [4:0]   resv_ptr_q;
   logic [4:0]   rec_ptr_q;
   logic [4:0]   read_ptr_q;
@@ -101,6 +102,15 @@ module event_builder (
   logic         trace_begin;
   logic         trace_move;
   logic         trace_end;
+
+  // Readout link: low while the readout side is in reset
+  always_ff @(posedge core_clk or negedge ro_rst_n) begin
+    if (!ro_rst_n) begin
+      ro_link_up <= 1'b0;
+    end else begin
+      ro_link_up <= 1'b1;
+    end
+  end
 
   function automatic logic [4:0] wrap_inc(input logic [4:0] value);
     return (value == 5'(ENTRIES - 1)) ? 5'd0 : value + 5'd1;
