@@ -83,39 +83,400 @@ module pass_sched #(
   output logic [11:0]            pass_time
 );
 
-  assign win_release      = 1'b0;
-  assign lane_rd_valid    = 1'b0;
-  assign lane_rd_addr     = '0;
-  assign load_valid       = 1'b0;
-  assign load_addr        = '0;
-  assign lane_coef_valid  = '0;
-  assign lane_coef_index  = '0;
-  assign lane_coef_data   = '0;
-  assign pass_start       = '0;
-  assign pass_chan        = '0;
-  assign pass_base        = '0;
-  assign pass_flat        = '0;
-  assign pass_log2        = '0;
-  assign pass_rt_min      = '0;
-  assign pass_rt_max      = '0;
-  assign cfg_valid        = '0;
-  assign cfg_m            = '0;
-  assign cfg_k            = '0;
-  assign cfg_kb           = '0;
-  assign cfg_t0           = '0;
-  assign ev_req           = 1'b0;
-  assign ev_nrec          = '0;
-  assign ev_timestamp     = '0;
-  assign ev_ts_invalid    = 1'b0;
-  assign rec_valid        = 1'b0;
-  assign rec_data         = '0;
-  assign rec_last         = 1'b0;
-  assign trace_start      = 1'b0;
-  assign trace_chan       = '0;
-  assign trace_addr       = '0;
-  assign trace_timestamp  = '0;
-  assign trace_ts_invalid = 1'b0;
-  assign pass_time_valid  = 1'b0;
-  assign pass_time        = '0;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RESERVE,
+    START,
+    ISSUE,
+    RESULT,
+    RECORD,
+    TRACE,
+    RELEASE
+  } state_t;
+
+  state_t                 state_q;
+  logic [7:0][2:0]        list_q;
+  logic [3:0]             count_q;
+  logic [3:0]             round_base_q;
+  logic                   first_round_q;
+  logic                   set_q;
+  logic                   pileup_q;
+  logic                   uncal_q;
+  logic [LANES-1:0]       active_q;
+  logic [LANES-1:0]       got_q;
+  logic [LANE_BITS-1:0]   rec_lane_q;
+  logic [1:0]             guard_q;
+
+  logic [7:0][2:0]        list;
+  logic [3:0]             count;
+  logic                   accept_event;
+  logic                   accept_trace;
+  logic                   loads_idle;
+  logic                   more_rounds;
+  logic [LANES-1:0]       round_lanes;
+  logic                   results_in;
+  logic                   last_record;
+
+  // Channel list: the core channel, then the other hit channels in ascending order
+  always_comb begin
+    list  = '0;
+    count = 4'd1;
+    list[0] = 3'd6;
+    for (int c = 0; c < 8; c++) begin
+      if (c != 6 && win_hits[c]) begin
+        list[count[2:0]] = 3'(c);
+        count = count + 4'd1;
+      end
+    end
+  end
+
+  assign accept_event = (state_q == IDLE) && win_ready && !win_trace;
+  assign accept_trace = (state_q == IDLE) && win_ready && win_trace;
+  assign more_rounds  = (round_base_q + 4'(LANES)) < count_q;
+
+  // Lanes that have a channel in the round starting at list index round_base_q
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      round_lanes[l] = (round_base_q + 4'(l)) < count_q;
+    end
+  end
+
+  assign results_in  = &(got_q | res_valid | ~active_q);
+  assign last_record = !more_rounds
+                       && ((4'(rec_lane_q) + 4'd1 + round_base_q) == count_q);
+
+  // Coefficient loads: eight MAC words, then M and K, then T0 and KB, for each lane of a round
+  logic                 load_busy_q;
+  logic [3:0]           load_base_q;
+  logic [LANE_BITS-1:0] load_lane_q;
+  logic [3:0]           load_word_q;
+  logic                 load_valid_q;
+  logic [7:0]           load_addr_q;
+  logic [3:0]           tag_valid_q;
+  logic [3:0][LANE_BITS-1:0] tag_lane_q;
+  logic [3:0][3:0]      tag_word_q;
+  logic [24:0]          param_q;
+
+  logic                 load_start;
+  logic [3:0]           load_base_next;
+  logic [2:0]           load_chan;
+  logic                 load_lane_last;
+
+  assign load_start     = accept_event || (state_q == START && loads_idle && more_rounds);
+  assign load_base_next = accept_event ? 4'd0 : round_base_q + 4'(LANES);
+  assign load_chan      = list_q[3'(load_base_q + 4'(load_lane_q))];
+  assign load_lane_last = (32'(load_lane_q) == LANES - 1)
+                          || ((load_base_q + 4'(load_lane_q) + 4'd1) >= count_q);
+  assign loads_idle     = !load_busy_q && !(|tag_valid_q);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_busy_q  <= 1'b0;
+      load_base_q  <= '0;
+      load_lane_q  <= '0;
+      load_word_q  <= '0;
+      load_valid_q <= 1'b0;
+      load_addr_q  <= '0;
+      tag_valid_q  <= '0;
+      tag_lane_q   <= '0;
+      tag_word_q   <= '0;
+    end else begin
+      load_valid_q <= load_busy_q;
+      tag_valid_q  <= {tag_valid_q[2:0], load_busy_q};
+      tag_lane_q   <= {tag_lane_q[2:0], load_lane_q};
+      tag_word_q   <= {tag_word_q[2:0], load_word_q};
+      if (load_busy_q) begin
+        if (load_word_q < 4'd8) begin
+          load_addr_q <= {set_q, 1'b0, load_chan, load_word_q[2:0]};
+        end else begin
+          load_addr_q <= {set_q, 3'b100, load_chan, load_word_q[0]};
+        end
+        if (load_word_q == 4'd9) begin
+          load_word_q <= '0;
+          load_lane_q <= load_lane_q + 1'b1;
+          if (load_lane_last) begin
+            load_busy_q <= 1'b0;
+          end
+        end else begin
+          load_word_q <= load_word_q + 4'd1;
+        end
+      end
+      if (load_start) begin
+        load_busy_q <= 1'b1;
+        load_base_q <= load_base_next;
+        load_lane_q <= '0;
+        load_word_q <= '0;
+      end
+    end
+  end
+
+  assign load_valid = load_valid_q;
+  assign load_addr  = load_addr_q;
+
+  // Hand the returned words to the lane fronts and shapers
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      param_q <= '0;
+    end else if (tag_valid_q[3] && tag_word_q[3] == 4'd8) begin
+      param_q <= {load_data[31:16], load_data[8:0]};
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_coef_valid[l] = tag_valid_q[3] && 32'(tag_lane_q[3]) == l && !tag_word_q[3][3];
+      cfg_valid[l]       = tag_valid_q[3] && 32'(tag_lane_q[3]) == l && tag_word_q[3] == 4'd9;
+    end
+  end
+
+  assign lane_coef_index = tag_word_q[3][2:0];
+  assign lane_coef_data  = load_data;
+  assign cfg_m           = param_q[8:0];
+  assign cfg_k           = param_q[24:9];
+  assign cfg_t0          = load_data[9:0];
+  assign cfg_kb          = load_data[31:16];
+
+  // Bank addresses: win_start + i mod 512, one word every four cycles
+  logic [7:0] word_q;
+  logic [1:0] phase_q;
+  logic       rd_valid_q;
+  logic [8:0] rd_addr_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q     <= '0;
+      phase_q    <= '0;
+      rd_valid_q <= 1'b0;
+      rd_addr_q  <= '0;
+    end else begin
+      rd_valid_q <= (state_q == ISSUE) && (phase_q == 2'd0);
+      if (state_q == ISSUE) begin
+        phase_q <= phase_q + 2'd1;
+        if (phase_q == 2'd0) begin
+          rd_addr_q <= win_start + {1'b0, word_q};
+          word_q    <= word_q + 8'd1;
+        end
+      end else begin
+        phase_q <= '0;
+        word_q  <= '0;
+      end
+    end
+  end
+
+  assign lane_rd_valid = rd_valid_q;
+  assign lane_rd_addr  = rd_addr_q;
+
+  // Pass length from the first bank address to the result
+  logic        timing_q;
+  logic [11:0] timer_q;
+  logic        pass_time_valid_q;
+  logic [11:0] pass_time_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_q          <= 1'b0;
+      timer_q           <= '0;
+      pass_time_valid_q <= 1'b0;
+      pass_time_q       <= '0;
+    end else begin
+      pass_time_valid_q <= 1'b0;
+      if (state_q == ISSUE && phase_q == 2'd0 && word_q == 8'd0) begin
+        timing_q <= 1'b1;
+        timer_q  <= '0;
+      end else if (timing_q && timer_q != 12'hFFF) begin
+        timer_q <= timer_q + 12'd1;
+      end
+      if (timing_q && state_q == RESULT && results_in) begin
+        timing_q          <= 1'b0;
+        pass_time_valid_q <= 1'b1;
+        pass_time_q       <= timer_q;
+      end
+    end
+  end
+
+  assign pass_time_valid = pass_time_valid_q;
+  assign pass_time       = pass_time_q;
+
+  // Event sequence
+  logic                  ev_req_q;
+  logic                  trace_start_q;
+  logic                  release_q;
+  logic [LANES-1:0]      pass_start_q;
+  logic [LANES-1:0][2:0] pass_chan_q;
+  logic [8:0]            base_q;
+  logic [8:0]            flat_q;
+  logic [2:0]            log2_q;
+  logic [9:0]            rt_min_q;
+  logic [9:0]            rt_max_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= IDLE;
+      list_q        <= '0;
+      count_q       <= '0;
+      round_base_q  <= '0;
+      first_round_q <= 1'b0;
+      set_q         <= 1'b0;
+      pileup_q      <= 1'b0;
+      uncal_q       <= 1'b0;
+      active_q      <= '0;
+      got_q         <= '0;
+      rec_lane_q    <= '0;
+      guard_q       <= '0;
+      ev_req_q      <= 1'b0;
+      trace_start_q <= 1'b0;
+      release_q     <= 1'b0;
+      pass_start_q  <= '0;
+      pass_chan_q   <= '0;
+      base_q        <= '0;
+      flat_q        <= '0;
+      log2_q        <= '0;
+      rt_min_q      <= '0;
+      rt_max_q      <= '0;
+    end else begin
+      ev_req_q      <= 1'b0;
+      trace_start_q <= 1'b0;
+      release_q     <= 1'b0;
+      pass_start_q  <= '0;
+      got_q         <= got_q | res_valid;
+
+      unique case (state_q)
+        IDLE: begin
+          if (accept_event) begin
+            list_q        <= list;
+            count_q       <= count;
+            round_base_q  <= '0;
+            first_round_q <= 1'b1;
+            set_q         <= coef_set;
+            ev_req_q      <= 1'b1;
+            state_q       <= RESERVE;
+          end else if (accept_trace) begin
+            trace_start_q <= 1'b1;
+            state_q       <= TRACE;
+          end
+        end
+
+        // Dropped events release their window at once
+        RESERVE: begin
+          if (ev_ack) begin
+            if (ev_ok) begin
+              state_q <= START;
+            end else begin
+              release_q <= 1'b1;
+              guard_q   <= '0;
+              state_q   <= RELEASE;
+            end
+          end
+        end
+
+        // Swap in the round's coefficients and start its lanes together
+        START: begin
+          if (loads_idle) begin
+            pass_start_q  <= round_lanes;
+            active_q      <= round_lanes;
+            got_q         <= '0;
+            first_round_q <= 1'b0;
+            base_q        <= gate_base;
+            flat_q        <= gate_flat;
+            log2_q        <= gate_log2;
+            rt_min_q      <= rt_min;
+            rt_max_q      <= rt_max;
+            for (int l = 0; l < LANES; l++) begin
+              if (round_lanes[l]) begin
+                pass_chan_q[l] <= list_q[3'(round_base_q + 4'(l))];
+              end
+            end
+            if (first_round_q) begin
+              pileup_q <= win_pileup;
+              uncal_q  <= win_uncal;
+            end
+            state_q <= ISSUE;
+          end
+        end
+
+        ISSUE: begin
+          if (phase_q == 2'd3 && word_q == 8'd0) begin
+            state_q <= RESULT;
+          end
+        end
+
+        RESULT: begin
+          if (results_in) begin
+            rec_lane_q <= '0;
+            state_q    <= RECORD;
+          end
+        end
+
+        // One record per cycle in lane order
+        RECORD: begin
+          rec_lane_q <= rec_lane_q + 1'b1;
+          if (32'(rec_lane_q) == LANES - 1 || !active_q[rec_lane_q + 1'b1]) begin
+            if (more_rounds) begin
+              round_base_q <= round_base_q + 4'(LANES);
+              state_q      <= START;
+            end else begin
+              release_q <= 1'b1;
+              guard_q   <= '0;
+              state_q   <= RELEASE;
+            end
+          end
+        end
+
+        TRACE: begin
+          if (trace_done) begin
+            release_q <= 1'b1;
+            guard_q   <= '0;
+            state_q   <= RELEASE;
+          end
+        end
+
+        // Give the front end time to present the next window
+        RELEASE: begin
+          if (guard_q != 2'd3) begin
+            guard_q <= guard_q + 2'd1;
+          end else if (loads_idle) begin
+            state_q <= IDLE;
+          end
+        end
+
+        default: state_q <= IDLE;
+      endcase
+    end
+  end
+
+  assign win_release = release_q;
+  assign pass_start  = pass_start_q;
+  assign pass_chan   = pass_chan_q;
+  assign pass_base   = base_q;
+  assign pass_flat   = flat_q;
+  assign pass_log2   = log2_q;
+  assign pass_rt_min = rt_min_q;
+  assign pass_rt_max = rt_max_q;
+
+  assign ev_req        = ev_req_q;
+  assign ev_nrec       = count_q;
+  assign ev_timestamp  = win_timestamp;
+  assign ev_ts_invalid = win_ts_invalid;
+
+  assign trace_start      = trace_start_q;
+  assign trace_chan       = win_trace_chan;
+  assign trace_addr       = win_start;
+  assign trace_timestamp  = win_timestamp;
+  assign trace_ts_invalid = win_ts_invalid;
+
+  // Records: channel, flags, Ecorr, R and the coarse amplitude
+  logic [2:0]  rec_chan;
+  logic [13:0] rec_amp;
+
+  assign rec_chan  = res_chan[rec_lane_q];
+  assign rec_amp   = win_amp[14*rec_chan +: 14];
+  assign rec_valid = (state_q == RECORD);
+  assign rec_last  = (state_q == RECORD) && last_record;
+  assign rec_data  = {5'd0, rec_chan,
+                      4'd0, uncal_q, pileup_q, res_over[rec_lane_q], res_oob[rec_lane_q],
+                      res_energy[rec_lane_q],
+                      res_rise[rec_lane_q], rec_amp};
 
 endmodule
