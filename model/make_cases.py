@@ -1,0 +1,646 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import dpp_model as dm
+import program as pg
+import waveform as wf
+
+GENERATOR = "model/make_cases.py"
+MAGIC_STIM = 0x5354494D
+MAGIC_EXPECT = 0x45585054
+PRETRIG = 112
+CHIP_NUMBER = 0xA5
+KIND_LOCAL = 0
+KIND_EXTERNAL = 1
+EXT_BEFORE = 40
+EXT_AFTER = 4
+
+# Reset values of the registers 0x0001 to 0x000B
+RESET_VALUES = [0, 0, 0, 0, 0x100, 0x80, 64, 32 | (320 << 9) | (5 << 18), 0x000FFC00, 0, 0]
+
+
+def default_config():
+    return dm.Config(chip_number=CHIP_NUMBER, trig_thresh=50, hit_thresh=20, pretrig=PRETRIG,
+                     gate_base=168, gate_flat=320, gate_log2=5, rt_min=10, rt_max=30)
+
+
+# Detector and coefficients
+
+def detector(rng):
+    baselines = [8192 + rng.randint(-400, 400) for _ in range(8)]
+    baselines[6] = 6000 + rng.randint(-200, 200)
+    cross = [[0] * 8 for _ in range(8)]
+    cross_diff = [[0] * 8 for _ in range(8)]
+    for c in range(8):
+        for s in range(8):
+            if c == s:
+                cross[c][s] = 16384 + rng.randint(-400, 400)
+            else:
+                limit = 20 if 7 in (c, s) else 80
+                cross[c][s] = rng.randint(-limit, limit)
+                cross_diff[c][s] = rng.randint(-300, 300)
+    seeds = [rng.randint(1, 0xFFFFFFFF) for _ in range(8)]
+    return baselines, cross, cross_diff, seeds
+
+
+def inverse_coefficients(cross, cross_diff, rng, m_range=(144, 168)):
+    xt = np.array(cross, dtype=float) / 16384
+    xd = np.array(cross_diff, dtype=float) / 16384
+    p = np.linalg.inv(xt)
+    d = -p @ xd @ p
+    p_q = [[int(round(v * 16384)) for v in row] for row in p]
+    d_q = [[int(round(v * 16384)) for v in row] for row in d]
+    m = [rng.randint(*m_range) for _ in range(8)]
+    k = [26 + rng.randint(-1, 1) for _ in range(8)]
+    t0 = [rng.randint(18, 30) for _ in range(8)]
+    kb = [rng.randint(-600, 900) for _ in range(8)]
+    return dm.CoefSet(p_q, d_q, m, k, t0, kb)
+
+
+# Case description
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    config: dm.Config = field(default_factory=default_config)
+    trig_ctrl: int = 1
+    contents: list = field(default_factory=list)
+    pulses: list = field(default_factory=list)
+    program: pg.Program = field(default_factory=pg.Program)
+    description: str = ""
+
+    def __post_init__(self):
+        self.rng = random.Random(self.seed)
+        self.baselines, self.cross, self.cross_diff, self.seeds = detector(self.rng)
+        self.contents.append(inverse_coefficients(self.cross, self.cross_diff, self.rng))
+
+    # Stimulus
+
+    def event(self, start, segments=3, pulser=False, charges=(400, 1000), rises=(10, 48)):
+        charge = [0] * 8
+        rise = [0] * 8
+        chosen = self.rng.sample(range(6), segments) if isinstance(segments, int) else list(segments)
+
+        # One rise time for the whole event keeps the core's filter from crossing twice
+        common = self.rng.randint(*rises)
+        for c in chosen:
+            charge[c] = self.rng.randint(*charges)
+            rise[c] = common
+        if pulser:
+            charge[7] = self.rng.randint(600, 1500)
+            rise[7] = self.rng.randint(8, 30)
+        self.pulses.append(wf.Pulse.from_charges(start, charge, rise))
+        return start
+
+    def step(self, start):
+        charge = [300 + 60 * c for c in range(6)] + [0, 800]
+        self.pulses.append(wf.Pulse.from_charges(start, charge, [1] * 8))
+
+    def pulser(self, start, charge=1000, rise=12):
+        self.pulses.append(wf.Pulse.from_charges(start, [0] * 7 + [charge], [0] * 7 + [rise]))
+
+    # Program fragments
+
+    def configure(self):
+        p = self.program
+        cfg = self.config
+        p.note("configure")
+        p.write(pg.REG_CHIP_NUMBER, cfg.chip_number)
+        p.read(pg.REG_CHIP_NUMBER, cfg.chip_number)
+        p.read(pg.REG_ID, pg.ID_VALUE)
+        p.write(pg.REG_TRIG_CTRL, self.trig_ctrl, cfg.trig_thresh, cfg.hit_thresh, cfg.pretrig,
+                cfg.gates_word(), cfg.rise_band_word(), 0)
+
+    def calibrate(self, content=0, load=True):
+        """Measure every bus from trace events of a step, loading coefficient set 0 meanwhile."""
+        p = self.program
+        p.note("calibrate")
+        for k in range(4):
+            p.trace(2 * k, 0)
+            step = p.cursor + 40
+            self.step(step)
+            if load:
+                p.coef(content, 0, 20 * k, 20)
+            p.trace_wait(step + 2500)
+        p.calibrate(0xF)
+        self.align_from(p.cursor + 40)
+
+    def recalibrate(self, bus):
+        p = self.program
+        p.trace(2 * bus, 0)
+        step = p.cursor + 40
+        self.step(step)
+        p.trace_wait(step + 2500)
+        p.calibrate(1 << bus)
+        self.align_from(p.cursor + 40)
+
+    def startup(self, first=100, content=0):
+        self.program.wait(first)
+        self.configure()
+        self.calibrate(content)
+
+    def align_from(self, sample):
+        self.program.aligned.append([sample, 1 << 40])
+
+    def align_until(self, sample):
+        self.program.aligned[-1][1] = sample
+
+
+# Expected results
+
+def coef_contents_at(case, sample, before=1200, after=3500):
+    """Contents that the event of a trigger at `sample` may use."""
+    prog = case.program
+    in_set = {0: 0, 1: None}
+    selected = 0
+    timeline = sorted([(s, "load", st, c) for s, st, c in prog.coef_events] +
+                      [(s, "select", st, None) for s, st in prog.coef_select])
+    contents = set()
+    for t, kind, coef_set, content in timeline:
+        if t > sample + after:
+            break
+        if t >= sample - before and in_set.get(selected) is not None:
+            contents.add(in_set[selected])
+        if kind == "load":
+            in_set[coef_set] = content
+        else:
+            selected = coef_set
+        if t >= sample - before and in_set.get(selected) is not None:
+            contents.add(in_set[selected])
+    if in_set.get(selected) is not None:
+        contents.add(in_set[selected])
+    return sorted(contents)
+
+
+def build_expected(case, streams):
+    cfg = case.config
+    prog = case.program
+    x = [streams[c].tolist() for c in range(8)]
+    filters = [dm.hit_filter(x[c]) for c in range(8)]
+    local = dm.local_triggers(filters[6], cfg.trig_thresh, prog.local_enabled)
+
+    # Triggers that the bench can match
+    entries = []
+    for t in local:
+        if prog.in_quiet(t):
+            raise ValueError(f"{case.name}: crossing at {t} falls where the program changes the trigger state")
+        if prog.in_aligned(t):
+            entries.append((t, KIND_LOCAL, 0))
+    for sample, group in prog.ext_triggers:
+        for t in range(sample - EXT_BEFORE, sample + EXT_AFTER + 1):
+            entries.append((t, KIND_EXTERNAL, group))
+
+    words = [MAGIC_EXPECT, len(entries)]
+    summary = []
+    for t, kind, group in entries:
+        contents = coef_contents_at(case, t)
+        variants = []
+        channels = None
+        for content in contents:
+            coef = case.contents[content]
+            for parity in (0, 1):
+                first = t - parity - 2 * cfg.pretrig
+                records = dm.event_records(x, filters, t, first, coef, cfg)
+                channels = [r.channel for r in records]
+                variants.append((content, parity, records))
+        packed = 0
+        for i, c in enumerate(channels):
+            packed |= c << (4 * i)
+        words += [t, (kind << 28) | (group << 16) | (len(variants) << 8) | len(channels), packed]
+        for content, parity, records in variants:
+            words.append((content << 8) | parity)
+            for r in records:
+                value = r.word()
+                words += [value >> 32, value & 0xFFFFFFFF]
+        if kind == KIND_LOCAL:
+            summary.append((t, variants[0][2]))
+    return words, local, summary
+
+
+def write_hex(path, words, width, title):
+    digits = width // 4
+    with open(path, "w") as out:
+        out.write(f"// {title}\n// Generated by {GENERATOR}; do not edit.\n")
+        for w in words:
+            out.write(f"{w & ((1 << width) - 1):0{digits}x}\n")
+
+
+def stimulus_words(case, length):
+    cfg = case.config
+    words = [MAGIC_STIM, length]
+    words += case.baselines + case.seeds
+    words += [v & 0xFFFFFFFF for row in case.cross for v in row]
+    words += [v & 0xFFFFFFFF for row in case.cross_diff for v in row]
+    words += [cfg.chip_number, cfg.trig_thresh, cfg.hit_thresh, cfg.pretrig, cfg.gates_word(),
+              cfg.rise_band_word(), case.trig_ctrl]
+    words += [len(case.contents)]
+    for content in case.contents:
+        words += content.words()
+    pulses = sorted(case.pulses, key=lambda p: p.start)
+    words += [len(pulses)]
+    for pulse in pulses:
+        words += [pulse.start] + [v & 0xFFFFFFFF for v in pulse.slope] + pulse.rise
+    return words
+
+
+# Tests
+
+def test_workload():
+    case = Case("workload", 101, description="sustained 50 kHz, core and three segments")
+    p = case.program
+    case.startup()
+    p.counters(1)
+    first = p.cursor + 400
+    count = 40
+    p.note("workload")
+    for i in range(count):
+        case.event(first + 1000 * i, segments=3)
+    p.wait(first + 1000 * count + 400)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+    p.figure()
+    return case
+
+
+def test_random():
+    case = Case("random", 202, description="Poisson and back-to-back triggers, external triggers")
+    case.trig_ctrl = 3
+    p = case.program
+    case.startup()
+    p.counters(1)
+    rng = case.rng
+    sample = p.cursor + 400
+    p.note("random")
+
+    # Fixed patterns first, then Poisson arrivals
+    patterns = [
+        [0, 300],                     # pile-up inside 512 samples
+        [0, 450, 530],                # accepted trigger with an earlier trigger in its window
+        [0, 600, 1150],               # busy: two windows held
+        [0, 520, 1040, 1560],         # chain of near-limit triggers
+        [0, 40],                      # back-to-back
+    ]
+    for pattern in patterns:
+        for offset in pattern:
+            case.event(sample + offset, segments=3)
+        sample += pattern[-1] + 1400
+    for _ in range(34):
+        case.event(sample, segments=rng.randint(1, 4), pulser=rng.random() < 0.2)
+        sample += 60 + int(rng.expovariate(1 / 700))
+
+    # External triggers on test-pulser pulses, away from other triggers
+    sample += 2500
+    p.note("external")
+    for group in range(3):
+        case.pulser(sample, charge=rng.randint(800, 1500))
+        p.wait(sample + 18)
+        p.ext_trigger(group)
+        sample += 2500
+    p.wait(sample)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+    return case
+
+
+def test_tssync():
+    case = Case("tssync", 303, description="ts_sync at random phases, staggered bus starts")
+    p = case.program
+    p.wait(100)
+    case.configure()
+
+    # Stagger the capture starts
+    p.note("stagger")
+    p.soft_reset(0xF)
+    held = 0xF
+    for bus in case.rng.sample(range(4), 4):
+        held &= ~(1 << bus)
+        p.soft_reset(held)
+        p.wait(p.cursor + case.rng.randint(3, 90))
+    case.calibrate()
+    p.counters(1)
+
+    # Identity and alignment of every channel
+    p.note("verify")
+    for channel in range(8):
+        p.trace(channel, 1)
+        step = p.cursor + 60
+        case.event(step, segments=2, pulser=True)
+        p.trace_wait(step + 2500)
+
+    # ts_sync against each ADC clock edge, then at random
+    p.note("ts_sync")
+    for mode in range(12):
+        p.wait(p.cursor + 100)
+        p.ts_sync(mode)
+        start = p.cursor + 700
+        case.event(start, segments=3)
+        p.wait(start + 1400)
+
+    p.note("verify again")
+    for channel in (1, 6):
+        p.trace(channel, 1)
+        step = p.cursor + 60
+        case.event(step, segments=3, pulser=True)
+        p.trace_wait(step + 2500)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+    return case
+
+
+def test_trace():
+    case = Case("trace", 404, description="trace events with ro_ready throttled")
+    p = case.program
+    case.startup()
+    p.counters(1)
+    p.note("trace")
+    p.ready(1)
+    for index, channel in enumerate((1, 3, 5, 7, 6, 0)):
+        # A normal event ahead of the trace makes it wait for an empty event FIFO
+        before = p.cursor + 60
+        case.event(before, segments=3)
+        p.wait(before + 300)
+        p.trace(channel, 1)
+        start = before + 900
+        case.event(start, segments=3, pulser=(channel == 7))
+        if index % 2 == 0:
+            case.event(start + 1500, segments=2)      # busy while the trace is held
+        p.trace_wait(start + 290 + 4800)
+        p.wait(p.cursor + 200)
+    p.ready(0)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+    return case
+
+
+def test_capreset():
+    case = Case("capreset", 505, description="capture soft resets in mid-traffic")
+    p = case.program
+    case.startup()
+    p.counters(1)
+    for bus in range(4):
+        p.note(f"capture {bus} reset")
+        start = p.cursor + 100
+        case.event(start, segments=3)
+        p.wait(start + 500)
+        case.align_until(p.cursor)
+        p.soft_reset(1 << bus)
+        p.soft_reset(0)
+        p.write(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
+        p.read(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
+        status = (1 << bus) | (0x10 if bus == 3 else 0)
+        p.read(pg.REG_STATUS, status, 0x1F)
+
+        # Events while the bus is not calibrated
+        for i in range(2):
+            start = p.cursor + 1800
+            case.event(start, segments=3)
+            p.wait(start + 300)
+        p.wait(p.cursor + 1800)
+        case.recalibrate(bus)
+        p.read(pg.REG_STATUS, 0x10 if bus == 3 else 0, 0x1F)
+        for i in range(2):
+            start = p.cursor + 200
+            case.event(start, segments=3)
+            p.wait(start + 1600)
+        if bus == 3:
+            p.ts_sync(8)
+            p.wait(p.cursor + 100)
+            p.read(pg.REG_STATUS, 0, 0x1F)
+            start = p.cursor + 200
+            case.event(start, segments=3)
+            p.wait(start + 1600)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+    return case
+
+
+def test_resets():
+    case = Case("resets", 606, description="readout, event pipeline and rst_n resets, SPI after reset")
+    p = case.program
+    case.startup()
+    p.counters(1)
+
+    def first_access():
+        p.write(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
+        p.read(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
+
+    # Readout reset while an event goes out
+    p.note("readout reset")
+    start = p.cursor + 100
+    case.event(start, segments=3)
+    p.ready(3)
+    p.wait(start + 1500)
+    p.soft_reset(0x10)
+    p.soft_reset(0)
+    first_access()
+    p.ready(0)
+    for i in range(2):
+        start = p.cursor + 300
+        case.event(start, segments=3)
+        p.wait(start + 1500)
+
+    # Readout reset in the middle of a trace
+    p.note("readout reset in trace")
+    p.ready(1)
+    p.trace(3, 1)
+    start = p.cursor + 60
+    case.event(start, segments=3)
+    p.wait(start + 2000)
+    p.soft_reset(0x10)
+    p.soft_reset(0)
+    first_access()
+    p.ready(0)
+    p.read(pg.REG_TRACE, 0, 1)
+    for i in range(2):
+        start = p.cursor + 300
+        case.event(start, segments=3)
+        p.wait(start + 1500)
+
+    # Event-pipeline reset during passes
+    p.note("event reset")
+    start = p.cursor + 100
+    case.event(start, segments=3)
+    p.wait(start + 700)
+    p.soft_reset(0x20)
+    p.soft_reset(0)
+    first_access()
+    for i in range(2):
+        start = p.cursor + 300
+        case.event(start, segments=3)
+        p.wait(start + 1500)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+
+    # rst_n in mid-traffic
+    p.note("rst_n")
+    start = p.cursor + 100
+    case.event(start, segments=3)
+    p.wait(start + 700)
+    case.align_until(p.cursor)
+    p.reset()
+    first_access()
+    case.configure()
+    case.calibrate()
+    p.counters(1)
+    for i in range(3):
+        start = p.cursor + 300
+        case.event(start, segments=3)
+        p.wait(start + 1500)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+
+    # rst_n during SPI transfers: nothing of the rest may be written
+    p.note("rst_n in SPI")
+    case.align_until(p.cursor)
+    for bit, address in ((12, pg.REG_CHIP_NUMBER), (30, pg.REG_TRIG_THRESH), (70, pg.REG_CHIP_NUMBER)):
+        p.spi_reset(bit, address, 0x5A, 0x3FF, 0x1FF, 0x77)
+        for offset, value in enumerate(RESET_VALUES):
+            if pg.REG_CHIP_NUMBER + offset != pg.REG_SOFT_RESET:
+                p.read(pg.REG_CHIP_NUMBER + offset, value)
+    first_access()
+    return case
+
+
+def test_stall():
+    case = Case("stall", 707, description="stalled readout, all channels hit, overflow")
+    p = case.program
+    case.startup()
+    p.counters(1)
+    p.note("stall")
+    p.ready(2)
+    start = p.cursor + 100
+    for i in range(7):
+        case.event(start + 2600 * i, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
+    p.wait(start + 2600 * 7 + 600)
+    p.ready(0)
+    p.drain(p.cursor + 800)
+
+    p.note("overflow")
+    start = p.cursor + 200
+    rng = case.rng
+    for i in range(4):
+        segments = rng.sample(range(6), 3)
+        case.event(start + 2000 * i, segments=segments)
+        big = segments[0]
+        charge = [0] * 8
+        rise = [0] * 8
+        if i in (0, 3):
+            charge[big] = 9500
+            rise[big] = 20 + 20 * (i // 3)
+            at = start + 2000 * i
+        elif i == 1:
+            # Pull the segment to code 0 ahead of its own pulse
+            charge[big] = -(case.baselines[big] + 700)
+            rise[big] = 5
+            at = start + 2000 * i - 150
+        else:
+            charge[7] = 16383 - case.baselines[7] - 40
+            rise[7] = 15
+            at = start + 2000 * i
+        case.pulses.append(wf.Pulse.from_charges(at, charge, rise))
+    p.wait(start + 2000 * 4 + 400)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+    return case
+
+
+def test_coef():
+    case = Case("coef", 808, description="coefficient writes during passes and set switching")
+    p = case.program
+    rng = case.rng
+    base = case.contents[0]
+
+    # Second content: other gains, delays and corrections; third: set 0 rewritten in part
+    second = inverse_coefficients(case.cross, case.cross_diff, rng, m_range=(150, 166))
+    for c in range(8):
+        second.p[c][c] += rng.randint(-900, 900)
+    case.contents.append(second)
+    third = dm.CoefSet([row[:] for row in base.p], [row[:] for row in base.d],
+                       [m - 6 for m in base.m], [k + 1 for k in base.k], base.t0[:], [-v for v in base.kb])
+    third.p[0][0] += 700
+    case.contents.append(third)
+
+    case.startup()
+    p.counters(1)
+    p.note("coefficients")
+    start = p.cursor + 400
+    spacing = 1000
+    count = 0
+
+    def events_until(end):
+        nonlocal count
+        while start + spacing * count < end:
+            case.event(start + spacing * count, segments=3)
+            count += 1
+
+    p.wait(start + 2500)
+    p.coef(1, 1, 0, 80)
+    p.wait(p.cursor + 200)
+    p.write(pg.REG_COEF_SET, 1)
+    p.wait(p.cursor + 6000)
+    p.coef(2, 0, 0, 8)
+    p.coef(2, 0, 64, 16)
+    p.wait(p.cursor + 200)
+    p.write(pg.REG_COEF_SET, 0)
+    end = p.cursor + 6000
+    events_until(end)
+    p.wait(end + 200)
+    p.drain(p.cursor + 400)
+    p.counters(0)
+    return case
+
+
+TESTS = [test_workload, test_random, test_tssync, test_trace, test_capreset, test_resets, test_stall, test_coef]
+
+
+def generate(case, out_dir):
+    prog = case.program
+    prog.end()
+    length = max(prog.cursor, max(p.start for p in case.pulses) + 2000) + 2000
+    streams = wf.synthesize(length, case.pulses, case.baselines, case.cross, case.cross_diff, case.seeds)
+    expected, local, summary = build_expected(case, streams)
+
+    directory = out_dir / case.name
+    directory.mkdir(parents=True, exist_ok=True)
+    write_hex(directory / "stim.hex", stimulus_words(case, length), 32, f"{case.name}: stimulus")
+    write_hex(directory / "program.hex", prog.words, 32, f"{case.name}: bench program")
+    write_hex(directory / "expect.hex", expected, 32, f"{case.name}: expected records")
+
+    # Nominal trigger outcomes for the summary
+    counts = {len(records) for _, records in summary}
+    rules = dm.RuleModel(case.config.pretrig)
+    record_count = {t: len(r) for t, r in summary}
+    outcomes, dropped = rules.run([t for t, _ in summary], lambda i: record_count[summary[i][0]])
+    status = {}
+    for o in outcomes:
+        status[o.status] = status.get(o.status, 0) + 1
+    print(f"{case.name:10s} samples {length:6d}  local triggers {len(local):3d}  matched {len(summary):3d}  "
+          f"records per event {sorted(counts)}  nominal {status} dropped words ~{dropped}")
+    return streams
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    out_dir = Path(args.out)
+    for test in TESTS:
+        case = test()
+        if args.only and case.name not in args.only:
+            continue
+        generate(case, out_dir)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

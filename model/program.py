@@ -1,0 +1,171 @@
+# Bench program builder
+
+from dataclasses import dataclass, field
+
+# Opcodes, as the testbench decodes them
+OP_END = 0x00
+OP_WAIT = 0x01          # sample: wait until that sample has been driven on every bus
+OP_WRITE = 0x02         # address, words...: one SPI write transfer
+OP_READ = 0x03          # address, expected, mask: SPI read and compare
+OP_COEF = 0x04          # content, set, first, count: SPI write of coefficient words
+OP_TRACE = 0x05         # channel, purpose (0 measure, 1 verify): arm a trace event
+OP_TRACE_WAIT = 0x06    # wait until the armed trace has been read out
+OP_CALIBRATE = 0x07     # bus mask: compute swap and offsets from the measured traces, write BUS_CAL
+OP_TS_SYNC = 0x08       # phase mode: pulse ts_sync
+OP_READY = 0x09         # mode: ro_ready 0 high, 1 throttled, 2 low, 3 slow
+OP_DRAIN = 0x0A         # wait until the readout has been idle for a while
+OP_RESET = 0x0B         # pulse rst_n at a random phase
+OP_SPI_RESET = 0x0C     # bit, address, words...: write transfer with rst_n pulsed at that bit
+OP_COUNTERS = 0x0D      # mode (0 check and clear, 1 clear): event counters against the trigger rules
+OP_EXT_TRIG = 0x0E      # group: pulse trig_in
+OP_FIGURE = 0x0F        # read LANE_CYCLES, check it and print the figure
+OP_SOFT_RESET = 0x10    # value: write SOFT_RESET
+OP_CHECK_IDLE = 0x11    # check that no event is pending in the bench's books
+OP_NOTE = 0x12          # text, four characters a word: progress message
+
+# Registers
+REG_ID = 0x0000
+REG_CHIP_NUMBER = 0x0001
+REG_SOFT_RESET = 0x0002
+REG_BUS_CAL = 0x0003
+REG_TRIG_CTRL = 0x0004
+REG_TRIG_THRESH = 0x0005
+REG_HIT_THRESH = 0x0006
+REG_PRETRIG = 0x0007
+REG_GATES = 0x0008
+REG_RISE_BAND = 0x0009
+REG_COEF_SET = 0x000A
+REG_TRACE = 0x000B
+REG_STATUS = 0x000C
+REG_PILEUP = 0x0010
+REG_LANE_CYCLES = 0x0016
+REG_COEF_BASE = 0x0100
+
+ID_VALUE = 0x1DA00100
+
+# SPI timing in samples (100 ns bit, 20 ns sample), with framing gaps
+SPI_BIT_SAMPLES = 5
+SPI_GAP_SAMPLES = 20
+
+
+def spi_samples(bits):
+    return bits * SPI_BIT_SAMPLES + SPI_GAP_SAMPLES
+
+
+@dataclass
+class Program:
+    """Bench program with a running estimate of the sample at which each step ends."""
+    words: list = field(default_factory=list)
+    cursor: int = 0
+    trig_local: list = field(default_factory=list)      # (from, to, enabled)
+    coef_events: list = field(default_factory=list)     # (sample, set, content)
+    coef_select: list = field(default_factory=list)     # (sample, set)
+    ext_triggers: list = field(default_factory=list)    # (sample, group)
+    quiet: list = field(default_factory=list)           # (from, to): no crossing may fall here
+    aligned: list = field(default_factory=list)         # (from, to): the chip sees the model's streams
+    notes: list = field(default_factory=list)
+
+    def emit(self, op, *args):
+        self.words.append((op << 24) | len(args))
+        self.words.extend(a & 0xFFFFFFFF for a in args)
+
+    def wait(self, sample):
+        if sample < self.cursor:
+            raise ValueError(f"program step at {sample} is before the previous one ends at {self.cursor}")
+        self.emit(OP_WAIT, sample)
+        self.cursor = sample
+
+    def write(self, address, *values):
+        start = self.cursor
+        self.emit(OP_WRITE, address, *values)
+        self.cursor += spi_samples(24 + 32 * len(values))
+        for offset, value in enumerate(values):
+            if address + offset == REG_TRIG_CTRL:
+                self.trig_local.append((start, self.cursor + 20, bool(value & 1)))
+                self.quiet.append((start, self.cursor + 60))
+            if address + offset == REG_COEF_SET:
+                self.coef_select.append((self.cursor, value & 1))
+
+    def read(self, address, expected, mask=0xFFFFFFFF):
+        self.emit(OP_READ, address, expected, mask)
+        self.cursor += spi_samples(64)
+
+    def coef(self, content, coef_set, first, count):
+        self.emit(OP_COEF, content, coef_set, first, count)
+        self.cursor += spi_samples(24 + 32 * count)
+        self.coef_events.append((self.cursor, coef_set, content))
+
+    def trace(self, channel, purpose):
+        self.emit(OP_TRACE, channel, purpose)
+        self.cursor += spi_samples(56)
+
+    def trace_wait(self, done_estimate):
+        self.emit(OP_TRACE_WAIT)
+        self.cursor = max(self.cursor, done_estimate)
+
+    def calibrate(self, mask):
+        self.emit(OP_CALIBRATE, mask)
+        self.cursor += spi_samples(56)
+        self.quiet.append((self.cursor - 80, self.cursor + 80))
+
+    def ts_sync(self, mode):
+        self.emit(OP_TS_SYNC, mode)
+        self.cursor += 4
+
+    def ready(self, mode):
+        self.emit(OP_READY, mode)
+
+    def drain(self, estimate):
+        self.emit(OP_DRAIN)
+        self.cursor = max(self.cursor, estimate)
+
+    def reset(self):
+        self.emit(OP_RESET)
+        self.cursor += 20
+
+    def spi_reset(self, bit, address, *values):
+        self.emit(OP_SPI_RESET, bit, address, *values)
+        self.cursor += spi_samples(24 + 32 * len(values)) + 20
+
+    def counters(self, mode):
+        self.emit(OP_COUNTERS, mode)
+        self.cursor += spi_samples(24 + 32 * 7) * (2 if mode == 0 else 1)
+
+    def ext_trigger(self, group):
+        self.emit(OP_EXT_TRIG, group)
+        self.ext_triggers.append((self.cursor, group))
+        self.cursor += 4
+
+    def figure(self):
+        self.emit(OP_FIGURE)
+        self.cursor += spi_samples(64)
+
+    def soft_reset(self, value):
+        self.write(REG_SOFT_RESET, value)
+
+    def check_idle(self):
+        self.emit(OP_CHECK_IDLE)
+
+    def note(self, text):
+        data = text.encode("ascii")
+        data += b"\0" * (-len(data) % 4)
+        self.emit(OP_NOTE, *[int.from_bytes(data[i:i + 4], "big") for i in range(0, len(data), 4)])
+        self.notes.append((self.cursor, text))
+
+    def end(self):
+        self.emit(OP_END)
+
+    # Model views of the program
+
+    def local_enabled(self, sample):
+        state = False
+        for start, end, enabled in self.trig_local:
+            if sample >= end:
+                state = enabled
+        return state
+
+    def in_quiet(self, sample):
+        return any(start <= sample < end for start, end in self.quiet)
+
+    def in_aligned(self, sample):
+        return any(start <= sample < end for start, end in self.aligned)
