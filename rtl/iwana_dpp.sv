@@ -201,29 +201,30 @@ module iwana_dpp #(
   logic [LANES-1:0]       res_over;
 
   // Front end
-  logic [3:0]   rst_adc_core_n;
-  logic [3:0]   capture_valid;
-  logic [55:0]  capture_data [4];
-  logic [3:0]   capture_full;
-  logic [3:0]   capture_dropped;
-  logic [3:0]   bus_valid;
-  logic [55:0]  bus_data [4];
-  logic [3:0]   bus_pop;
-  logic [3:0]   bus_level [4];
-  logic         frame_valid;
-  logic [255:0] frame_data;
-  logic [47:0]  frame_ts;
-  logic         trig_valid;
-  logic [47:0]  trig_sample;
-  logic         hit_valid;
-  logic [7:0]   hit_chans;
-  logic [111:0] hit_amp;
-  logic         bank_wr_valid;
-  logic [8:0]   bank_wr_addr;
-  logic [7:0]   bank_valid;
-  logic [7:0]   bank_trace_ack;
-  logic [7:0]   bank_trace_valid;
-  logic [31:0]  bank_trace_data [8];
+  logic [3:0]        bus_up;
+  logic [3:0]        word_valid;
+  logic [3:0][55:0]  word_data;
+  logic [3:0][3:0]   word_level;
+  logic [3:0]        word_pop;
+  logic [3:0]        word_dropped;
+  logic              frame_valid;
+  logic [223:0]      frame_data;
+  logic [47:0]       frame_ts;
+  logic              trig_local;
+  logic              trig_local_odd;
+  logic              trig_ext;
+  logic              hit_start;
+  logic              hit_odd;
+  logic              hit_done;
+  logic [7:0]        hit_mask;
+  logic [111:0]      hit_amp;
+  logic              bank_lane_valid;
+  logic [8:0]        bank_lane_addr;
+  logic              bank_wr_valid;
+  logic [8:0]        bank_wr_addr;
+  logic [223:0]      bank_wr_data;
+  logic [7:0]        bank_trace_valid;
+  logic [8:0]        bank_trace_addr;
 
   // Pads
   // West edge
@@ -419,127 +420,130 @@ module iwana_dpp #(
     .rst_n      (rst_ro_core_n)
   );
 
-  // Hold the core side of each capture FIFO until its capture is out of reset
-  for (genvar k = 0; k < 4; k++) begin : g_adc_core_reset
-    reset_sync u_rst_adc_core (
-      .clk        (clk_core),
-      .arst_n     (rst_adc_n[k]),
-      .test_mode  (pad_test_mode),
-      .test_rst_n (rst_pin_n),
-      .rst_n      (rst_adc_core_n[k])
-    );
-  end
-
-  // Front end: capture units and their crossing FIFOs
+  // Capture units, each with its crossing FIFO into the core clock
   for (genvar k = 0; k < 4; k++) begin : g_bus
     adc_capture u_capture (
-      .adc_clk    (adc_clk[k]),
-      .rst_n      (rst_adc_n[k]),
-      .adc_d      (pad_adc_d[k]),
-      .cal_offset (cal_offset[2*k +: 2]),
-      .cal_swap   (cal_swap[k]),
-      .wr_valid   (capture_valid[k]),
-      .wr_data    (capture_data[k]),
-      .wr_full    (capture_full[k]),
-      .wr_dropped (capture_dropped[k])
-    );
-
-    cdc_fifo #(
-      .WIDTH      (56),
-      .DEPTH_LOG2 (3)
-    ) u_fifo (
-      .wr_clk   (adc_clk[k]),
-      .wr_rst_n (rst_adc_n[k]),
-      .wr_valid (capture_valid[k]),
-      .wr_data  (capture_data[k]),
-      .wr_full  (capture_full[k]),
-      .rd_clk   (clk_core),
-      .rd_rst_n (rst_adc_core_n[k]),
-      .rd_valid (bus_valid[k]),
-      .rd_data  (bus_data[k]),
-      .rd_pop   (bus_pop[k]),
-      .rd_level (bus_level[k])
+      .adc_clk          (adc_clk[k]),
+      .rst_adc_n        (rst_adc_n[k]),
+      .adc_d            (pad_adc_d[k]),
+      .core_clk         (clk_core),
+      .rst_core_n       (rst_core_n),
+      .test_mode        (pad_test_mode),
+      .soft_rst_capture (soft_rst_capture[k]),
+      .cal_swap         (cal_swap[k]),
+      .cal_offset       (cal_offset[2*k +: 2]),
+      .bus_up           (bus_up[k]),
+      .word_valid       (word_valid[k]),
+      .word_data        (word_data[k]),
+      .word_level       (word_level[k]),
+      .word_pop         (word_pop[k]),
+      .word_dropped     (word_dropped[k])
     );
   end
 
-  // Frames, triggers, timestamp and the window ring
+  // Frames, timestamp and triggers
   frame_align u_align (
     .core_clk          (clk_core),
     .rst_n             (rst_core_n),
-    .bus_up            (rst_adc_core_n),
-    .bus_valid         (bus_valid),
-    .bus_data          (bus_data),
-    .bus_pop           (bus_pop),
-    .bus_level         (bus_level),
-    .bus_dropped       (capture_dropped),
+    .bus_up            (bus_up),
+    .word_valid        (word_valid),
+    .word_data         (word_data),
+    .word_level        (word_level),
+    .word_pop          (word_pop),
+    .word_dropped      (word_dropped),
+    .cal_write         (cal_write),
+    .bus_uncal         (bus_uncal),
     .frame_valid       (frame_valid),
     .frame_data        (frame_data),
     .inc_missing_words (inc_missing_words)
   );
 
   timestamp u_timestamp (
-    .core_clk      (clk_core),
-    .rst_n         (rst_core_n),
-    .ts_sync       (pad_ts_sync),
-    .adc3_up       (rst_adc_core_n[3]),
-    .frame_valid   (frame_valid),
-    .frame_ts      (frame_ts),
-    .ts_invalid    (ts_invalid)
+    .core_clk    (clk_core),
+    .rst_n       (rst_core_n),
+    .ts_sync     (pad_ts_sync),
+    .frame_valid (frame_valid),
+    .bus3_up     (bus_up[3]),
+    .frame_ts    (frame_ts),
+    .ts_invalid  (ts_invalid)
   );
 
   hit_detect u_hits (
-    .core_clk      (clk_core),
-    .rst_n         (rst_core_n),
-    .frame_valid   (frame_valid),
-    .frame_data    (frame_data),
-    .trig_in       (pad_trig_in),
-    .trig_local_en (trig_local_en),
-    .trig_ext_en   (trig_ext_en),
-    .trig_thresh   (trig_thresh),
-    .hit_thresh    (hit_thresh),
-    .trig_valid    (trig_valid),
-    .trig_sample   (trig_sample),
-    .hit_valid     (hit_valid),
-    .hit_chans     (hit_chans),
-    .hit_amp       (hit_amp),
-    .trig_out      (pad_trig_out)
-  );
-
-  ring_ctrl u_ring (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
-    .rst_events_n   (rst_events_n),
+    .scan_en        (pad_scan_en),
     .frame_valid    (frame_valid),
-    .frame_ts       (frame_ts),
-    .ts_invalid     (ts_invalid),
-    .bus_up         (rst_adc_core_n),
-    .cal_write      (cal_write),
-    .pretrig        (pretrig),
-    .trace_arm      (trace_arm),
-    .trace_chan_cfg (trace_chan_cfg),
-    .trig_valid     (trig_valid),
-    .trig_sample    (trig_sample),
-    .hit_valid      (hit_valid),
-    .hit_chans      (hit_chans),
-    .hit_amp        (hit_amp),
-    .bank_wr_valid  (bank_wr_valid),
-    .bank_wr_addr   (bank_wr_addr),
-    .win_ready      (win_ready),
-    .win_start      (win_start),
-    .win_timestamp  (win_timestamp),
-    .win_ts_invalid (win_ts_invalid),
-    .win_hits       (win_hits),
-    .win_amp        (win_amp),
-    .win_pileup     (win_pileup),
-    .win_uncal      (win_uncal),
-    .win_trace      (win_trace),
-    .win_trace_chan (win_trace_chan),
-    .win_release    (win_release),
-    .bus_uncal      (bus_uncal),
-    .windows_held   (windows_held),
-    .trace_busy     (trace_busy),
-    .inc_pileup     (inc_pileup),
-    .inc_busy       (inc_busy),
+    .frame_data     (frame_data),
+    .trig_local_en  (trig_local_en),
+    .trig_ext_en    (trig_ext_en),
+    .trig_thresh    (trig_thresh),
+    .hit_thresh     (hit_thresh),
+    .trig_in        (pad_trig_in),
+    .trig_local     (trig_local),
+    .trig_local_odd (trig_local_odd),
+    .trig_ext       (trig_ext),
+    .trig_out       (pad_trig_out),
+    .hit_start      (hit_start),
+    .hit_odd        (hit_odd),
+    .hit_done       (hit_done),
+    .hit_mask       (hit_mask),
+    .hit_amp        (hit_amp)
+  );
+
+  // Window ring, holds and bank port arbitration
+  ring_ctrl u_ring (
+    .core_clk          (clk_core),
+    .rst_events_n      (rst_events_n),
+    .scan_en           (pad_scan_en),
+    .frame_valid       (frame_valid),
+    .frame_data        (frame_data),
+    .frame_ts          (frame_ts),
+    .ts_invalid        (ts_invalid),
+    .bus_up            (bus_up),
+    .bus_uncal         (bus_uncal),
+    .pretrig           (pretrig),
+    .trace_arm         (trace_arm),
+    .trace_chan_cfg    (trace_chan_cfg),
+    .trig_local        (trig_local),
+    .trig_local_odd    (trig_local_odd),
+    .trig_ext          (trig_ext),
+    .hit_start         (hit_start),
+    .hit_odd           (hit_odd),
+    .hit_done          (hit_done),
+    .hit_mask          (hit_mask),
+    .hit_amp           (hit_amp),
+    .win_ready         (win_ready),
+    .win_start         (win_start),
+    .win_timestamp     (win_timestamp),
+    .win_ts_invalid    (win_ts_invalid),
+    .win_hits          (win_hits),
+    .win_amp           (win_amp),
+    .win_pileup        (win_pileup),
+    .win_uncal         (win_uncal),
+    .win_trace         (win_trace),
+    .win_trace_chan    (win_trace_chan),
+    .win_release       (win_release),
+    .lane_rd_valid     (lane_rd_valid),
+    .lane_rd_addr      (lane_rd_addr),
+    .bank_rd_valid     (bank_rd_valid),
+    .trace_rd_req      (trace_rd_req),
+    .trace_rd_chan     (trace_rd_chan),
+    .trace_rd_addr     (trace_rd_addr),
+    .trace_rd_ack      (trace_rd_ack),
+    .trace_rd_valid    (trace_rd_valid),
+    .trace_rd_data     (trace_rd_data),
+    .bank_lane_valid   (bank_lane_valid),
+    .bank_lane_addr    (bank_lane_addr),
+    .bank_wr_valid     (bank_wr_valid),
+    .bank_wr_addr      (bank_wr_addr),
+    .bank_wr_data      (bank_wr_data),
+    .bank_trace_valid  (bank_trace_valid),
+    .bank_trace_addr   (bank_trace_addr),
+    .bank_rd_data      (bank_rd_data),
+    .windows_held      (windows_held),
+    .trace_busy        (trace_busy),
+    .inc_pileup        (inc_pileup),
+    .inc_busy          (inc_busy),
     .inc_dropped_words (inc_dropped_words)
   );
 
@@ -547,150 +551,106 @@ module iwana_dpp #(
   window_bank u_bank0 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*0 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[0]),
-    .rd_data        (bank_rd_data[32*0 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd0),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[0]),
+    .wr_data        (bank_wr_data[28*0 +: 28]),
     .trace_rd_valid (bank_trace_valid[0]),
-    .trace_rd_data  (bank_trace_data[0])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*0 +: 32])
   );
 
   window_bank u_bank1 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*1 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[1]),
-    .rd_data        (bank_rd_data[32*1 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd1),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[1]),
+    .wr_data        (bank_wr_data[28*1 +: 28]),
     .trace_rd_valid (bank_trace_valid[1]),
-    .trace_rd_data  (bank_trace_data[1])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*1 +: 32])
   );
 
   window_bank u_bank2 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*2 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[2]),
-    .rd_data        (bank_rd_data[32*2 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd2),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[2]),
+    .wr_data        (bank_wr_data[28*2 +: 28]),
     .trace_rd_valid (bank_trace_valid[2]),
-    .trace_rd_data  (bank_trace_data[2])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*2 +: 32])
   );
 
   window_bank u_bank3 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*3 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[3]),
-    .rd_data        (bank_rd_data[32*3 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd3),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[3]),
+    .wr_data        (bank_wr_data[28*3 +: 28]),
     .trace_rd_valid (bank_trace_valid[3]),
-    .trace_rd_data  (bank_trace_data[3])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*3 +: 32])
   );
 
   window_bank u_bank4 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*4 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[4]),
-    .rd_data        (bank_rd_data[32*4 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd4),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[4]),
+    .wr_data        (bank_wr_data[28*4 +: 28]),
     .trace_rd_valid (bank_trace_valid[4]),
-    .trace_rd_data  (bank_trace_data[4])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*4 +: 32])
   );
 
   window_bank u_bank5 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*5 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[5]),
-    .rd_data        (bank_rd_data[32*5 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd5),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[5]),
+    .wr_data        (bank_wr_data[28*5 +: 28]),
     .trace_rd_valid (bank_trace_valid[5]),
-    .trace_rd_data  (bank_trace_data[5])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*5 +: 32])
   );
 
   window_bank u_bank6 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*6 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[6]),
-    .rd_data        (bank_rd_data[32*6 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd6),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[6]),
+    .wr_data        (bank_wr_data[28*6 +: 28]),
     .trace_rd_valid (bank_trace_valid[6]),
-    .trace_rd_data  (bank_trace_data[6])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*6 +: 32])
   );
 
   window_bank u_bank7 (
     .core_clk       (clk_core),
     .rst_n          (rst_core_n),
+    .lane_rd_valid  (bank_lane_valid),
+    .lane_rd_addr   (bank_lane_addr),
     .wr_valid       (bank_wr_valid),
     .wr_addr        (bank_wr_addr),
-    .wr_data        (frame_data[32*7 +: 32]),
-    .lane_rd_valid  (lane_rd_valid),
-    .lane_rd_addr   (lane_rd_addr),
-    .rd_valid       (bank_valid[7]),
-    .rd_data        (bank_rd_data[32*7 +: 32]),
-    .trace_rd_req   (trace_rd_req && trace_rd_chan == 3'd7),
-    .trace_rd_addr  (trace_rd_addr),
-    .trace_rd_ack   (bank_trace_ack[7]),
+    .wr_data        (bank_wr_data[28*7 +: 28]),
     .trace_rd_valid (bank_trace_valid[7]),
-    .trace_rd_data  (bank_trace_data[7])
+    .trace_rd_addr  (bank_trace_addr),
+    .rd_data        (bank_rd_data[32*7 +: 32])
   );
-
-  // Combine the banks' read returns; one trace read is outstanding at a time
-  assign bank_rd_valid  = bank_valid[0];
-  assign trace_rd_ack   = |bank_trace_ack;
-  assign trace_rd_valid = |bank_trace_valid;
-
-  always_comb begin
-    trace_rd_data = '0;
-    for (int c = 0; c < 8; c++) begin
-      trace_rd_data = trace_rd_data | bank_trace_data[c];
-    end
-  end
 
   // Scheduler and coefficient store
   pass_sched #(
