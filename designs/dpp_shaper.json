@@ -1,6 +1,6 @@
 {
   "top": "dpp_shaper",
-  "files": ["rtl/*.sv"],
+  "files": ["rtl/dpp_shaper.sv", "rtl/shaper_*.sv", "rtl/clock_gate.sv", "rtl/sram_512x32.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106}
