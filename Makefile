@@ -52,10 +52,12 @@ $(SYNTH_DIR)/lint/cells.v: $(LINT_INPUTS)
 	@$(call lint_models_run,$@) > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
 
 lint: $(SYNTH_DIR)/lint/cells.v
-	@for level in $(LEVELS); do \
+	@status=0; \
+	for level in $(LEVELS); do \
 	  echo "lint: $$level"; \
-	  $(call lint_run,$$level,$<,$(RTL)) || exit 1; \
-	done
+	  $(call lint_run,$$level,$<,$(RTL)) || { echo "lint: $$level FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Sign-off checks on the sources
 lock:
@@ -71,7 +73,10 @@ early-%: $$(EARLY_DB_$$*) FORCE
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_DB_$*) --out $(SYNTH_DIR)/early-$* -j $(THREADS)
 
 # Equivalence of each level's latest netlist with the RTL
-equiv: $(addprefix $(SYNTH_DIR)/equiv-,$(addsuffix .pass,$(LEVELS)))
+equiv: $(addprefix equiv-,$(LEVELS))
+
+equiv-%: $(SYNTH_DIR)/equiv-%.pass
+	@true
 
 $(SYNTH_DIR)/equiv-%.inputs: $(RTL) $$(EQUIV_NETLIST_$$*) $(EQUIV_INPUTS) FORCE
 	$(call content_stamp,level=$* lanes=$(LANES))
