@@ -23,10 +23,96 @@ module frame_align (
   output logic [2:0]        inc_missing_words
 );
 
-  assign word_pop          = '0;
-  assign bus_uncal         = '1;
-  assign frame_valid       = 1'b0;
-  assign frame_data        = '0;
-  assign inc_missing_words = '0;
+  // Leave at least this many cycles between frames. The ring and the hit filter finish a
+  // frame's triggers within three cycles, and the write queue then holds at most one frame.
+  localparam int FRAME_SPACING = 4;
+
+  logic [3:0] waiting;
+  logic [3:0] backlog;
+  logic       all_have;
+  logic       force_pop;
+  logic       pop;
+  logic [1:0] spacing_q;
+  logic [2:0] missing;
+  logic [2:0] dropped;
+  logic [3:0] missing_sum;
+
+  // Decide the pop
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      waiting[k] = bus_up[k] && !word_valid[k];
+      backlog[k] = bus_up[k] && word_level[k] >= 4'd4;
+    end
+  end
+
+  assign all_have  = |bus_up && waiting == 4'b0;
+  assign force_pop = |backlog && |waiting;
+  assign pop       = spacing_q == 2'd0 && (all_have || force_pop);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      word_pop[k] = pop && bus_up[k] && word_valid[k];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spacing_q <= '0;
+    end else if (pop) begin
+      spacing_q <= 2'(FRAME_SPACING - 1);
+    end else if (spacing_q != 2'd0) begin
+      spacing_q <= spacing_q - 2'd1;
+    end
+  end
+
+  // Register the frame; an absent bus gives zero samples
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+      frame_data  <= '0;
+    end else begin
+      frame_valid <= pop;
+      if (pop) begin
+        for (int k = 0; k < 4; k++) begin
+          frame_data[56*k +: 56] <= word_pop[k] ? word_data[k] : 56'd0;
+        end
+      end
+    end
+  end
+
+  // Count the words missing at this frame and those dropped at a full FIFO
+  always_comb begin
+    missing = '0;
+    dropped = '0;
+    for (int k = 0; k < 4; k++) begin
+      missing = missing + 3'(pop && waiting[k]);
+      dropped = dropped + 3'(word_dropped[k]);
+    end
+  end
+
+  assign missing_sum = {1'b0, missing} + {1'b0, dropped};
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inc_missing_words <= '0;
+    end else begin
+      inc_missing_words <= missing_sum[3] ? 3'd7 : missing_sum[2:0];
+    end
+  end
+
+  // Mark a bus not calibrated from its capture reset until the next BUS_CAL write
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_uncal <= '1;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (!bus_up[k]) begin
+          bus_uncal[k] <= 1'b1;
+        end else if (cal_write) begin
+          bus_uncal[k] <= 1'b0;
+        end
+      end
+    end
+  end
 
 endmodule
