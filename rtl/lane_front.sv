@@ -23,7 +23,7 @@ module lane_front (
 );
 
   localparam int MACS  = 8;
-  localparam int DELAY = 5;
+  localparam int DELAY = 4;
 
   // Pass control
   logic        run_q;
@@ -46,8 +46,7 @@ module lane_front (
   logic [MACS-1:0][15:0]        coef_b_q;
   logic [MACS-1:0][14:0]        mul_b_q;
   logic [MACS-1:0][29:0]        product_q;
-  logic [MACS-1:0][30:0]        acc_q;
-  logic [19:0]                  tree_q;
+  logic [33:0]                  acc_q;
   logic [15:0]                  smp_data_q;
   logic                         smp_valid_q;
   logic                         smp_over_q;
@@ -56,9 +55,9 @@ module lane_front (
   logic        prev_load;
   logic        coef_load;
   logic [33:0] tree_sum;
-  logic        tree_sat;
-  logic [13:0] own_lo;
-  logic [13:0] own_hi;
+  logic [19:0] scaled;
+  logic        sat;
+  logic [MACS-1:0][13:0] current;
 
   // Accept the 256 words of a pass after its start
   assign take = bank_rd_valid && run_q;
@@ -103,9 +102,14 @@ module lane_front (
     end
   end
 
+  // Sample in use: even in steps 0 and 1, odd in steps 2 and 3
+  always_comb begin
+    for (int k = 0; k < MACS; k++) begin
+      current[k] = step_q[1] ? operand_q[k][27:14] : operand_q[k][13:0];
+    end
+  end
+
   // Track valid samples and the own channel's range marks through the MAC
-  assign own_lo = operand_q[0][13:0];
-  assign own_hi = operand_q[0][27:14];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,9 +117,7 @@ module lane_front (
       over_pipe_q  <= '0;
     end else begin
       valid_pipe_q <= {valid_pipe_q[DELAY-2:0], op_live_q && !step_q[0]};
-      over_pipe_q  <= {over_pipe_q[DELAY-2:0],
-                       step_q[1] ? (own_hi == 14'd0 || own_hi == 14'h3FFF)
-                                 : (own_lo == 14'd0 || own_lo == 14'h3FFF)};
+      over_pipe_q  <= {over_pipe_q[DELAY-2:0], current[0] == 14'd0 || current[0] == 14'h3FFF};
     end
   end
 
@@ -149,9 +151,9 @@ module lane_front (
     end
   end
 
-  // Previous odd sample, or the first sample itself so that x[-1] = x[0]
+  // Previous sample, or the first sample itself so that x[-1] = x[0]
   logic prev_clk;
-  assign prev_load = op_live_q && (step_q == 2'd3 || (first_q && step_q == 2'd0));
+  assign prev_load = op_live_q && (step_q[0] || (first_q && step_q == 2'd0));
   clock_gate u_gate_prev (.clk(core_clk), .enable(prev_load), .scan_en(scan_en),
                           .gated_clk(prev_clk));
 
@@ -159,9 +161,7 @@ module lane_front (
     if (!rst_n) begin
       prev_q <= '0;
     end else begin
-      for (int k = 0; k < MACS; k++) begin
-        prev_q[k] <= (step_q == 2'd3) ? operand_q[k][27:14] : operand_q[k][13:0];
-      end
+      prev_q <= current;
     end
   end
 
@@ -217,56 +217,49 @@ module lane_front (
       mul_b_q <= '0;
     end else begin
       for (int k = 0; k < MACS; k++) begin
-        unique case (step_q)
-          2'd0: mul_b_q[k] <= {1'b0, operand_q[k][13:0]};
-          2'd1: mul_b_q[k] <= {1'b0, operand_q[k][13:0]} - {1'b0, prev_q[k]};
-          2'd2: mul_b_q[k] <= {1'b0, operand_q[k][27:14]};
-          2'd3: mul_b_q[k] <= {1'b0, operand_q[k][27:14]} - {1'b0, operand_q[k][13:0]};
-        endcase
+        mul_b_q[k] <= step_q[0] ? {1'b0, current[k]} - {1'b0, prev_q[k]} : {1'b0, current[k]};
       end
     end
   end
 
-  // Multiply, then accumulate the two products of a sample in a stage of its own
+  // Multiply
   always_ff @(posedge dp_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= '0;
-      acc_q     <= '0;
     end else begin
       for (int k = 0; k < MACS; k++) begin
         product_q[k] <= 30'($signed(coef_a_q[k]) * $signed(mul_b_q[k]));
-        acc_q[k]     <= step_q[0] ? acc_q[k] + 31'($signed(product_q[k]))
-                                  : 31'($signed(product_q[k]));
       end
     end
   end
 
-  // Adder tree, keeping the bits above 2^14
+  // Add the eight products and accumulate the two of a sample in a stage of its own
   always_comb begin
-    tree_sum = '0;
+    tree_sum = step_q[0] ? acc_q : '0;
     for (int k = 0; k < MACS; k++) begin
-      tree_sum = tree_sum + 34'($signed(acc_q[k]));
+      tree_sum = tree_sum + 34'($signed(product_q[k]));
     end
   end
 
   always_ff @(posedge dp_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tree_q <= '0;
+      acc_q <= '0;
     end else begin
-      tree_q <= tree_sum[33:14];
+      acc_q <= tree_sum;
     end
   end
 
-  // Saturate the sum, already scaled by 2^-14, to 16 bits
-  assign tree_sat = (tree_q[19:15] != {5{tree_q[15]}});
+  // Scale by 2^-14 and saturate to 16 bits
+  assign scaled = acc_q[33:14];
+  assign sat    = (scaled[19:15] != {5{scaled[15]}});
 
   always_ff @(posedge dp_clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_data_q <= '0;
-    end else if (tree_sat) begin
-      smp_data_q <= tree_q[19] ? 16'h8000 : 16'h7FFF;
+    end else if (sat) begin
+      smp_data_q <= scaled[19] ? 16'h8000 : 16'h7FFF;
     end else begin
-      smp_data_q <= tree_q[15:0];
+      smp_data_q <= scaled[15:0];
     end
   end
 
@@ -276,7 +269,7 @@ module lane_front (
       smp_over_q  <= 1'b0;
     end else begin
       smp_valid_q <= valid_pipe_q[DELAY-1];
-      smp_over_q  <= valid_pipe_q[DELAY-1] && (over_pipe_q[DELAY-1] || tree_sat);
+      smp_over_q  <= valid_pipe_q[DELAY-1] && (over_pipe_q[DELAY-1] || sat);
     end
   end
 
