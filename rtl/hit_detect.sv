@@ -29,12 +29,208 @@ module hit_detect (
   output logic [111:0] hit_amp
 );
 
-  assign trig_local     = 1'b0;
-  assign trig_local_odd = 1'b0;
-  assign trig_ext       = 1'b0;
-  assign trig_out       = 1'b0;
-  assign hit_done       = 1'b0;
-  assign hit_mask       = '0;
-  assign hit_amp        = '0;
+  // Frames of filter output kept before the newest, enough for the 16 samples ahead of a trigger
+  localparam int HISTORY = 8;
+
+  // Channel c, sample s (0 for 2j, 1 for 2j+1) of a frame
+  function automatic logic [13:0] sample(input logic [223:0] frame, input int c, input int s);
+    return frame[28*c + 14*s +: 14];
+  endfunction
+
+  // ---------------------------------------------------------------- filter
+
+  logic         frame_clk;
+  logic [223:0] older_q;
+  logic [223:0] oldest_q;
+  logic [223:0] diff;
+  logic [223:0] diff_q;
+  logic [HISTORY-1:0][223:0] history_q;
+
+  // Clock the frame registers only when a frame arrives
+  clock_gate u_frame_gate (
+    .clk       (core_clk),
+    .enable    (frame_valid),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  // Form f[n] = x[n] - x[n-4] and keep it clamped at zero; thresholds are never negative,
+  // so the clamped value compares the same and is the coarse amplitude
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int s = 0; s < 2; s++) begin
+        logic [14:0] d;
+        d = {1'b0, sample(frame_data, c, s)} - {1'b0, sample(oldest_q, c, s)};
+        diff[28*c + 14*s +: 14] = d[14] ? 14'd0 : d[13:0];
+      end
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_q   <= '0;
+      oldest_q  <= '0;
+      diff_q    <= '0;
+      history_q <= '0;
+    end else begin
+      older_q   <= frame_data;
+      oldest_q  <= older_q;
+      diff_q    <= diff;
+      history_q <= {history_q[HISTORY-2:0], diff_q};
+    end
+  end
+
+  // ---------------------------------------------------------------- triggers
+
+  logic       diffed_q;
+  logic       above_last_q;
+  logic       above_even;
+  logic       above_odd;
+  logic       cross_even;
+  logic       cross_odd;
+  logic       ext_level;
+  logic       ext_seen_q;
+  logic       ext_pending_q;
+  logic       ext_edge;
+  logic [5:0] out_count_q;
+  logic [5:0] out_count_next;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diffed_q <= 1'b0;
+    end else begin
+      diffed_q <= frame_valid;
+    end
+  end
+
+  // Find the core channel's threshold crossing in the newest frame
+  assign above_even = sample(diff_q, 6, 0) > trig_thresh;
+  assign above_odd  = sample(diff_q, 6, 1) > trig_thresh;
+  assign cross_even = above_even && !above_last_q;
+  assign cross_odd  = above_odd && !above_even;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_last_q <= 1'b0;
+    end else if (diffed_q) begin
+      above_last_q <= above_odd;
+    end
+  end
+
+  // Take the external edge at the newest sample of the next frame
+  sync_2ff u_sync_trig (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .d     (trig_in),
+    .q     (ext_level)
+  );
+
+  assign ext_edge = ext_level && !ext_seen_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_seen_q    <= 1'b0;
+      ext_pending_q <= 1'b0;
+    end else begin
+      ext_seen_q <= ext_level;
+      if (diffed_q) begin
+        ext_pending_q <= 1'b0;
+      end else if (ext_edge) begin
+        ext_pending_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_local     <= 1'b0;
+      trig_local_odd <= 1'b0;
+      trig_ext       <= 1'b0;
+    end else begin
+      trig_local     <= diffed_q && trig_local_en && (cross_even || cross_odd);
+      trig_local_odd <= !cross_even;
+      trig_ext       <= diffed_q && trig_ext_en && (ext_pending_q || ext_edge);
+    end
+  end
+
+  // Hold trig_out for 32 cycles after every local trigger
+  assign out_count_next = trig_local ? 6'd32 : out_count_q - 6'(out_count_q != 6'd0);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_count_q <= '0;
+      trig_out    <= 1'b0;
+    end else begin
+      out_count_q <= out_count_next;
+      trig_out    <= out_count_next != 6'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------- hits
+
+  // The interval [t-16, t+64) is taken from the oldest history frame onwards. At the start
+  // the oldest frame holds samples 2j-16 and 2j-15 for a trigger in frame j, and each later
+  // frame arrives there one shift after the next. An even trigger takes 40 whole frames; an
+  // odd one starts and ends on half a frame.
+  logic [7:0][13:0] max_q;
+  logic [7:0][13:0] start_max;
+  logic [7:0][13:0] step_max;
+  logic [5:0]       steps_q;
+  logic             odd_q;
+  logic             active_q;
+  logic             last_step;
+
+  function automatic logic [13:0] max2(input logic [13:0] a, input logic [13:0] b);
+    return a > b ? a : b;
+  endfunction
+
+  assign last_step = !hit_start && steps_q == (odd_q ? 6'd39 : 6'd38);
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [13:0] even_half;
+      logic [13:0] odd_half;
+      start_max[c] = hit_odd ? sample(history_q[HISTORY-1], c, 1)
+                             : max2(sample(history_q[HISTORY-1], c, 0),
+                                    sample(history_q[HISTORY-1], c, 1));
+      even_half = sample(history_q[HISTORY-2], c, 0);
+      odd_half  = (last_step && odd_q) ? 14'd0 : sample(history_q[HISTORY-2], c, 1);
+      step_max[c] = max2(hit_start ? start_max[c] : max_q[c], max2(even_half, odd_half));
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_q    <= '0;
+      steps_q  <= '0;
+      odd_q    <= 1'b0;
+      active_q <= 1'b0;
+      hit_done <= 1'b0;
+    end else begin
+      hit_done <= 1'b0;
+      // A frame in the start cycle is taken as the first step
+      if (hit_start) begin
+        max_q    <= frame_valid ? step_max : start_max;
+        steps_q  <= 6'(frame_valid);
+        odd_q    <= hit_odd;
+        active_q <= 1'b1;
+      end else if (active_q && frame_valid) begin
+        max_q   <= step_max;
+        steps_q <= steps_q + 6'd1;
+        if (last_step) begin
+          active_q <= 1'b0;
+          hit_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Compare once the interval is complete; channel 6 is always hit
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      hit_mask[c]           = (c == 6) || max_q[c] > hit_thresh;
+      hit_amp[14*c +: 14]   = max_q[c];
+    end
+  end
 
 endmodule
