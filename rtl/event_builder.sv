@@ -218,7 +218,15 @@ module event_builder (
   end
 
   // Read side of the event FIFO
-  assign head       = entries[read_ptr_q];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (read_ptr_q == 5'(i)) begin
+        head = entries[i];
+      end
+    end
+  end
+
   assign head_start = head[64];
   assign out_sent   = out_valid_q && !ro_wr_full && ro_link_up;
   assign out_free   = !out_valid_q || out_sent;
@@ -272,7 +280,7 @@ module event_builder (
 
   // Trace events wait for an empty event FIFO, then stream the window
   assign trace_begin = trace_pend_q && !trace_run_q && ro_link_up && !skip_q
-                    && (used_q == 5'd0) && !hdr_write && !out_valid_q;
+                    && (used_q == 5'd0) && !hdr_pend_q && !out_valid_q;
   assign trace_move  = trace_run_q && !trace_abort_q && pair_full_q && out_free;
   assign trace_end   = trace_run_q && ((trace_move && trace_count_q == 9'(TRACE_WORDS))
                                        || (trace_abort_q && !rd_wait_q));

@@ -74,9 +74,10 @@ module spi_target (
     .Q       (spi_unblocked)
   );
 
-  // Derive the SPI-domain resets; test mode takes the pin alone
-  assign shift_rst_n = test_mode ? rst_pin_n : (rst_pin_n & ~spi_cs_n & spi_unblocked);
-  assign hold_rst_n  = test_mode ? rst_pin_n : (rst_pin_n & spi_unblocked);
+  // Derive the SPI-domain resets; rst_n acts through the latch alone, and
+  // test mode takes the pin
+  assign shift_rst_n = test_mode ? rst_pin_n : (~spi_cs_n & spi_unblocked);
+  assign hold_rst_n  = test_mode ? rst_pin_n : spi_unblocked;
 
   // Assemble fields from the shift register and the current MOSI bit
   assign word_in = {shift_in_q, spi_mosi};
