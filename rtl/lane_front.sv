@@ -110,7 +110,6 @@ module lane_front (
   end
 
   // Track valid samples and the own channel's range marks through the MAC
-
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe_q <= '0;
