@@ -277,12 +277,15 @@ With ``x_s[n]`` the 14-bit samples of the window (``n`` from 0 to 511, and
     y[n]    = saturate16(acc[n] >>> 14)
 
 where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and
-``saturate16`` clamps to -32768..32767. Each MAC takes the proportional
-product in the first cycle of a sample and the derivative product in the
-second. The difference is registered ahead of the multiplier and the
-accumulate is a stage of its own, since a 16 by 16 multiply alone takes
-about 6 ns at the slow corner. The adder tree's sum is registered at the
-lane front and again at the shaper's input.
+``saturate16`` clamps to -32768..32767. Each MAC's multiplier takes the
+proportional product in the first cycle of a sample and the derivative
+product in the second. The difference is registered ahead of the
+multiplier, since a 16 by 16 multiply alone takes about 6 ns at the slow
+corner. The adder tree sums the eight products of a cycle, and one 34-bit
+accumulator, a stage of its own, adds the proportional and derivative sums
+of a sample. This gives the same result as eight separate accumulators and
+saves about 2,100 cells a lane. The sum is registered at the lane front and
+again at the shaper's input.
 
 The sample overflow bit is set when ``x_c[n]`` is 0 or 16383 or when
 ``y[n]`` saturated.
