@@ -15,6 +15,13 @@ set_clock_uncertainty -setup 0.60 [get_clocks ro_clk]
 set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# SPI blocking latch
+# Its gate is spi_cs_n, so it gets a clock of its own on that pin. The latch changes the SPI resets
+# only while spi_cs_n is high or rst_n is low, and SCLK is idle then (tCSS and tCSH).
+create_clock -name spi_block -period 100.0 [get_pins u_spi.u_block_latch/GATE]
+set_clock_uncertainty -setup 3.0 [get_clocks spi_block]
+set_clock_uncertainty -hold 0.05 [get_clocks spi_block]
+
 # Test controls
 # Hold both low in functional mode: every clock mux then passes its own clock, and every reset
 # synchronizer its own output.
@@ -83,6 +90,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks core_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_block] -to [get_clocks spi_sclk]
 # The two sides of a crossing have no fixed phase, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {adc0_clk adc1_clk adc2_clk adc3_clk ro_clk spi_sclk}]
 set_false_path -hold -from [get_clocks {adc0_clk adc1_clk adc2_clk adc3_clk ro_clk spi_sclk}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks spi_block] -to [get_clocks spi_sclk]

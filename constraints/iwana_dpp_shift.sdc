@@ -6,6 +6,13 @@ create_clock -name scan_clk -period 50.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.5 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# SPI blocking latch
+# Its gate is spi_cs_n, so it gets a clock of its own on that pin. Test mode takes the SPI resets
+# from rst_n, so nothing reads the latch in this mode.
+create_clock -name spi_block -period 100.0 [get_pins u_spi.u_block_latch/GATE]
+set_clock_uncertainty -setup 3.0 [get_clocks spi_block]
+set_clock_uncertainty -hold 0.05 [get_clocks spi_block]
+
 # Test controls
 # Hold both high while shifting: every clock mux then takes scan_clk, every reset comes from the
 # rst_n pin, and every scan flop reads its scan input.

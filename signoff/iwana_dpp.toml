@@ -2,6 +2,10 @@
 include = "signoff/iwana_dpp.limits.toml"
 design = "design.json"
 
+# Where the hardened shaper's views are; -D shaper_views=FOLDER points at another build
+[vars]
+shaper_views = "build/flow/dpp_shaper"
+
 [files]
 synth = "build/synth/iwana_dpp.v"
 def = "build/flow/iwana_dpp/final.def"
@@ -33,9 +37,15 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "dpp_shaper"
-lef = "build/flow/dpp_shaper/dpp_shaper.lef"
-gds = "build/flow/dpp_shaper/final.gds"
-lib = { slow = "build/flow/dpp_shaper/dpp_shaper_slow.lib", typical = "build/flow/dpp_shaper/dpp_shaper_typ.lib", fast = "build/flow/dpp_shaper/dpp_shaper_fast.lib" }
+lef = "$shaper_views/dpp_shaper.lef"
+gds = "$shaper_views/final.gds"
+lib = { slow = "$shaper_views/dpp_shaper_slow.lib", typical = "$shaper_views/dpp_shaper_typ.lib", fast = "$shaper_views/dpp_shaper_fast.lib" }
+
+# The SPI blocking latch, clocked by spi_cs_n at its gate
+[[timing.clock]]
+name = ["spi_block"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 3.0]
 
 # Board budgets of the ports that the specification leaves to the implementation
 # Derived in the specification's section 'Board timing'.
@@ -77,6 +87,12 @@ scheme = "synchroniser"
 from = ["ts_sync", "trig_in"]
 modes = ["func"]
 reason = "board signals with no clock, each taken in by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi.u_block_latch"]
+modes = ["func"]
+reason = "the blocking latch opens only while spi_cs_n is high or rst_n is low, when SCLK is idle, so the SPI resets that it drives never change near a SCLK edge"
 
 # Scan, added by the layout after the floorplan
 [[inserted]]
