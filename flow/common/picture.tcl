@@ -1,0 +1,13 @@
+# Picture of a saved stage
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage $::env(FLOW_STAGE)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def [stage_path $stage def]
+
+set image $build_dir/$stage.png
+set die_w [um [[[block] getDieArea] dx]]
+save_image -resolution [expr {$die_w / 2000.0}] $image
+puts "wrote $image"

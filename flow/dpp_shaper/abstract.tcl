@@ -1,0 +1,38 @@
+# Shaper views for the chip level
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+set start [stage_timer]
+
+load_stage 4_place
+
+# Read the SDC without its input drivers, so that the chip's own drivers
+# count once in the model
+set channel [open $sdc_file]
+set lines [split [read $channel] \n]
+close $channel
+set view_sdc $build_dir/view_$corner.sdc
+set channel [open $view_sdc w]
+foreach line $lines {
+  if {![regexp {^\s*set_driving_cell\M} $line]} { puts $channel $line }
+}
+close $channel
+read_sdc $view_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+
+# Let the chip mirror the block, which the abstract does not declare
+set channel [open $build_dir/$level.lef]
+set lef [read $channel]
+close $channel
+if {![regsub {(\n\s*SIZE [^\n]*;)} $lef "\\1\n  SYMMETRY X Y ;" lef]} {
+  error "no SIZE in $build_dir/$level.lef"
+}
+set channel [open $build_dir/$level.lef w]
+puts -nonewline $channel $lef
+close $channel
+puts "wrote $build_dir/$level.lef and ${level}_$corner.lib"
+report_stage_time 5_abstract_$corner $start

@@ -1,0 +1,40 @@
+# Chip outline, core and notch from the settings
+
+set io_offset [expr {[platform_setting IO_SEALRING_OFFSET] + [platform_setting IO_BONDPAD_SIZE]}]
+set io_length [platform_setting IO_LENGTH]
+set io_width [platform_setting IO_WIDTH]
+set die_side [expr {2 * ($io_offset + $io_length) + $north_pads * $io_width + $filler_room}]
+
+set core_sites [expr {round($core_side / $site_width)}]
+set core_rows [expr {round($core_side / $row_height)}]
+set notch_sites [expr {round($core_sites / 3.0)}]
+set notch_rows [expr {round($core_rows / 3.0)}]
+set core_w [nm [expr {$core_sites * $site_width}]]
+set core_h [nm [expr {$core_rows * $row_height}]]
+set core_x0 [snap [expr {($die_side - $core_w) / 2}] $site_width]
+set core_y0 [snap [expr {($die_side - $core_h) / 2}] $row_height]
+set core_x1 [nm [expr {$core_x0 + $core_w}]]
+set core_y1 [nm [expr {$core_y0 + $core_h}]]
+
+# The inner corner of the L, where the notch begins
+set inner_x [nm [expr {$core_x1 - $notch_sites * $site_width}]]
+set inner_y [nm [expr {$core_y1 - $notch_rows * $row_height}]]
+set notch [list $inner_x $inner_y $core_x1 $core_y1]
+set core_polygon [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $inner_y \
+  $inner_x $inner_y $inner_x $core_y1 $core_x0 $core_y1]
+set l_area [expr {$core_w * $core_h - ($core_x1 - $inner_x) * ($core_y1 - $inner_y)}]
+set keep_out [list $notch]
+
+# The rails along the notch's inner edges reach into it by half their width
+set notch_inside [list [expr {$inner_x + $notch_clearance}] [expr {$inner_y + $notch_clearance}] \
+  $core_x1 $core_y1]
+
+# Shapers by their lane, the number in their instance name
+proc shapers_by_lane {} {
+  set shapers [dict create]
+  foreach inst [insts_of_master $::shaper_master] {
+    if {![regexp {(\d+)} [$inst getName] -> lane]} { error "[$inst getName] names no lane" }
+    dict set shapers $lane $inst
+  }
+  return $shapers
+}

@@ -1,0 +1,96 @@
+# Chip settings
+
+set flow_sdc constraints/iwana_dpp_func.sdc
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set coef_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set shaper_master dpp_shaper
+set shaper_dir $repo_dir/build/flow/dpp_shaper
+set macro_lefs [list \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $sram_dir/lef/$bank_master.lef \
+  $sram_dir/lef/$coef_master.lef \
+  $shaper_dir/$shaper_master.lef]
+set macro_libs [list \
+  $platform_dir/lib/sg13g2_io_$io_corner.lib \
+  $sram_dir/lib/${bank_master}_$sram_corner.lib \
+  $sram_dir/lib/${coef_master}_$sram_corner.lib \
+  $shaper_dir/${shaper_master}_$corner.lib]
+
+# Die: pad-limited by the 25 pads of the north edge, plus 10 um for the
+# fillers beside its supply pads
+set north_pads 25
+set filler_room 10.0
+
+# Core: a square of side S less the north-east notch of S/3 by S/3
+set site_width 0.48
+set row_height 3.78
+set core_side 1770.0
+set target_utilization 52.0
+
+# Pads, in the pad rows' own order: west and east from south to north,
+# south and north from west to east
+proc bus {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} { lappend bits "$name\[$i\]" }
+  return $bits
+}
+set pad_sides [dict create \
+  west  [concat IOVDD rst_n IOVSS scan_en test_mode VDD ro_clk VSS core_clk \
+          [bus adc0_d 0 6] adc0_clk [bus adc0_d 7 13]] \
+  south [concat VDD ts_sync VSS IOVDD trig_in IOVSS VDD trig_out VSS \
+          [bus adc1_d 0 6] adc1_clk [bus adc1_d 7 13]] \
+  east  [concat [bus adc2_d 0 6] adc2_clk [bus adc2_d 7 13] \
+          VDD spi_sclk VSS spi_cs_n IOVDD spi_mosi IOVSS spi_miso] \
+  north [concat [bus adc3_d 0 6] adc3_clk [bus adc3_d 7 13] \
+          VDD ro_data\[0\] VSS ro_data\[1\] ro_data\[2\] IOVDD ro_data\[3\] ro_valid IOVSS ro_ready]]
+set supply_masters [dict create VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss \
+  IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss]
+set corner_master sg13g2_Corner
+set supply_gap 1.0
+
+# Banks: the north arm's pairs face each other across north-south channels,
+# the east arm's across east-west ones, each opening into the body. Offsets
+# count from the arm's south-west corner.
+set bank_channel 70.0
+set bank_halo 8.0
+set north_pairs {
+  {banks {0 1} x 16.0 y 0.0}
+  {banks {6 7} x 700.0 y 0.0}
+}
+set east_pairs {
+  {banks {3 2} x 0.0 y 150.0}
+  {banks {5 4} x 0.0 y 690.0}
+}
+
+# Shapers, by lane, side by side along the body's south edge, pins north,
+# the second mirrored; the coefficient memory above them, pins north. The
+# lane fronts fill the inner corner between them and the channels' mouths.
+# Offsets count from the core's south-west corner.
+set shaper_places {
+  {lane 0 x 12.0 y 12.0 orient R0}
+  {lane 1 x 530.0 y 12.0 orient MY}
+}
+set coef_place {x 760.0 y 536.0 orient MX}
+set macro_halo 8.0
+
+# Routing
+set signal_layers Metal2-Metal5
+set notch_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
+set notch_clearance 0.5
+
+# Grid
+set rail_width 0.44
+set ring {widths 10.0 spacings 4.0 core_offsets 12.0}
+set strap_m5 {width 0.8 pitch 37.8 offset 10.0}
+set strap_top1 {width 4.0 pitch 37.8 offset 20.0}
+set strap_top2 {width 4.0 pitch 75.6 offset 30.0}
+set strap_top1_bank {width 4.0 pitch 30.0 offset 8.0}
+set strap_m5_bank {width 1.8 pitch 22.68 offset 6.0}
+
+# Placement
+set float_pins 0
+set place_density 0.6
+set max_utilization 75
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+source $flow_dir/iwana_dpp/geometry.tcl
