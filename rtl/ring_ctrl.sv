@@ -307,8 +307,17 @@ module ring_ctrl (
   assign new_base     = confined ? arc_base : frame_addr_q - {1'b0, pretrig_used};
   assign new_start    = confined ? arc_base + {1'b0, start_offset} : new_base;
 
-  assign hit_start = accept;
-  assign hit_odd   = trig_p;
+  // Start the hit interval from a register, one cycle after the acceptance. The next frame can
+  // arrive in that cycle, and hit_detect then takes it as the first step.
+  always_ff @(posedge core_clk or negedge rst_events_n) begin
+    if (!rst_events_n) begin
+      hit_start <= 1'b0;
+      hit_odd   <= 1'b0;
+    end else begin
+      hit_start <= accept;
+      hit_odd   <= trig_p;
+    end
+  end
 
   // ================================================================ release
 
