@@ -1,6 +1,9 @@
 # Iwana-DPP
 
-LANES ?= 2
+# Lanes as the RTL sets them, since sign-off compares the netlist with the RTL as written
+ifndef LANES
+LANES := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/iwana_dpp.sv)
+endif
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -15,7 +18,7 @@ EARLY_DB_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 EQUIV_NETLIST_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
 EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 
-.PHONY: all synth synth-top synth-shaper lint lock bench early equiv ci signoff flow-missing versions clean FORCE
+.PHONY: all synth synth-top synth-shaper lanes lint lock bench early equiv ci signoff flow-missing versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -45,6 +48,27 @@ $(SYNTH_DIR)/%.v: $(SYNTH_DIR)/%.inputs
 	@$(call synth_run,$*,$(SYNTH_DIR),$(LANES)) > $(SYNTH_DIR)/$*.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$*.log; exit 1; }
 	@grep -E '^synth:|FLOW-040' $(SYNTH_DIR)/$*.log
 	@test -s $@
+
+# Cell counts of the chip for each number of lanes
+LANE_CHOICES := 1 2 3
+
+lanes: $(SYNTH_DIR)/dpp_shaper.v
+	@for lanes in $(LANE_CHOICES); do \
+	  mkdir -p $(SYNTH_DIR)/lanes/$$lanes; \
+	  echo "lanes: LANES = $$lanes"; \
+	  $(call synth_run,iwana_dpp,$(SYNTH_DIR)/lanes/$$lanes,$$lanes) > $(SYNTH_DIR)/lanes/$$lanes/iwana_dpp.log 2>&1 || \
+	    { tail -n 30 $(SYNTH_DIR)/lanes/$$lanes/iwana_dpp.log; exit 1; }; \
+	done
+	@awk '$$1 == "cells" { cells = $$2 } $$1 == "logic_cells" { logic = $$2 } END { print "lanes: dpp_shaper has", cells, "cells,", logic, "logic" }' $(SYNTH_DIR)/dpp_shaper.counts
+	@for lanes in $(LANE_CHOICES); do \
+	  awk -v lanes=$$lanes -v file=$(SYNTH_DIR)/dpp_shaper.counts \
+	    'BEGIN { while ((getline line < file) > 0) { split(line, word, " "); shaper[word[1]] = word[2] } } \
+	     { top[$$1] = $$2 } \
+	     END { printf "lanes: LANES = %d, iwana_dpp %d cells (%d logic), total %d cells (%d logic), slack %s ns\n", \
+	       lanes, top["cells"], top["logic_cells"], top["cells"] + lanes * shaper["cells"], \
+	       top["logic_cells"] + lanes * shaper["logic_cells"], top["worst_slack_ns"] }' \
+	    $(SYNTH_DIR)/lanes/$$lanes/iwana_dpp.counts; \
+	done
 
 # Lint
 $(SYNTH_DIR)/lint/cells.v: $(LINT_INPUTS)
