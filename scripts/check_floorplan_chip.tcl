@@ -31,13 +31,14 @@ foreach net [[block] getNets] {
         set layer [[$box getTechLayer] getName]
       }
       if {$layer in $low_layers} {
-        lappend faults "[$net getName] has a $layer shape in the notch"
+        lappend faults [format "%s has a %s shape in the notch at (%.2f, %.2f) to (%.2f, %.2f)" \
+          [$net getName] $layer [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
       }
     }
   }
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   foreach shape [[$net getWire] getShapes] {
-    if {[overlaps [$shape getBox] $nx0 $ny0 $nx1 $ny1]} { lappend faults "net [$net getName] is wired in the notch" }
+    if {[overlaps $shape $nx0 $ny0 $nx1 $ny1]} { lappend faults "net [$net getName] is wired in the notch" }
   }
 }
 set placement_blocked 0
@@ -110,7 +111,7 @@ dict for {side entries} $pad_sides {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     if {[along $side $box] >= [dbu $row_start] && [along $side $box] < [dbu $row_end]} {
-      incr covered [expr {$side in {west east} ? [$box dy] : [$box dx]}]
+      incr covered [expr {$side in {west east} ? [$box getDY] : [$box getDX]}]
     }
     if {[string match sg13g2_IOPad* $master]} { lappend pads $inst }
   }
@@ -130,7 +131,9 @@ dict for {side entries} $pad_sides {
       lappend found $port
     }
   }
-  if {$found ne $entries} {
+  set same [expr {[llength $found] == [llength $entries]}]
+  foreach a $found b $entries { if {$a ne $b} { set same 0 } }
+  if {!$same} {
     lappend faults "$side side holds {$found}, the table gives {$entries}"
   }
   # Supply pads never abut another pad
@@ -165,7 +168,8 @@ foreach pad $pads {
 }
 check pads $faults "([llength $pads] pads, [llength $bonds] bond pads)"
 
-# Banks in facing pairs, with their pins across the channel
+# Banks in facing pairs, with their pins across the channel, which is as
+# wide as set to within the site or row that the macros snap to
 set faults {}
 set banks [dict create]
 foreach inst [insts_of_master $bank_master] {
@@ -182,7 +186,7 @@ foreach pair $north_pairs {
     if {![inside [$inst getBBox] $core_x0 $inner_y $inner_x $core_y1]} { lappend faults "[$inst getName] is out of the north arm" }
   }
   set channel [um [expr {[[$b getBBox] xMin] - [[$a getBBox] xMax]}]]
-  if {abs($channel - $bank_channel) > 0.5} { lappend faults "banks $west and $east are $channel um apart" }
+  if {abs($channel - $bank_channel) > $site_width} { lappend faults "banks $west and $east are $channel um apart" }
 }
 foreach pair $east_pairs {
   lassign [dict get $pair banks] south north
@@ -194,7 +198,7 @@ foreach pair $east_pairs {
     if {![inside [$inst getBBox] $inner_x $core_y0 $core_x1 $inner_y]} { lappend faults "[$inst getName] is out of the east arm" }
   }
   set channel [um [expr {[[$b getBBox] yMin] - [[$a getBBox] yMax]}]]
-  if {abs($channel - $bank_channel) > 0.5} { lappend faults "banks $south and $north are $channel um apart" }
+  if {abs($channel - $bank_channel) > $row_height} { lappend faults "banks $south and $north are $channel um apart" }
 }
 check bank_pairs $faults
 
@@ -210,10 +214,11 @@ if {[llength $coefs] != 1} {
 }
 set orients {}
 set shapers [shapers_by_lane]
-foreach place $shaper_places {
-  if {![dict exists $shapers [dict get $place lane]]} { lappend faults "no shaper of lane [dict get $place lane]"; continue }
-  set inst [dict get $shapers [dict get $place lane]]
-  lappend faults {*}[check_orient $inst [dict get $place orient]]
+foreach lane [lsort -integer [dict keys $shapers]] wanted [dict get $shaper_row orients] {
+  if {$lane eq ""} { lappend faults "no shaper for $wanted"; continue }
+  set inst [dict get $shapers $lane]
+  if {$wanted eq ""} { lappend faults "[$inst getName] is one shaper too many"; continue }
+  lappend faults {*}[check_orient $inst $wanted]
   if {![inside [$inst getBBox] {*}$body]} { lappend faults "[$inst getName] is out of the body" }
   lappend orients [$inst getOrient]
 }

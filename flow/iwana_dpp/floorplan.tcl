@@ -119,6 +119,30 @@ set pads [lmap inst [insts_of_master sg13g2_IOPad*] {$inst getName}]
 place_bondpad -bond $bond_master -offset [list [expr {($io_width - $bond_size) / 2.0}] [expr {-$bond_size}]] $pads
 remove_io_rows
 
+# Put each signal port on the bond pad of its pad cell. The pad commands
+# leave it on TopMetal2, which is above the signal layers, so it moves to
+# the bond pad's Metal5.
+set bonds [insts_of_master $bond_master]
+set port_layer [[[ord::get_db] getTech] findLayer $port_layer_name]
+foreach pad [insts_of_master sg13g2_IOPad*] {
+  set pin [$pad findITerm pad]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set box [$pad getBBox]
+  foreach bond $bonds {
+    set bond_box [$bond getBBox]
+    if {[$bond_box xMax] < [$box xMin] || [$bond_box xMin] > [$box xMax] ||
+        [$bond_box yMax] < [$box yMin] || [$bond_box yMin] > [$box yMax]} continue
+    set net [$pin getNet]
+    if {[[$bond findITerm pad] getNet] eq "NULL"} { [$bond findITerm pad] connect $net }
+    foreach bterm [$net getBTerms] {
+      foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $port_layer [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
 # Keep the notch empty below TopMetal1
 create_blockage -region $notch
 foreach layer_name $notch_layers {
@@ -165,20 +189,25 @@ foreach pair $east_pairs {
   place_block [dict get $banks $north] $x [expr {$y + $bank_h + $bank_channel}] R0
 }
 
-# Coefficient memory and shapers
+# Shapers in a row by lane, then the coefficient memory above them
+set shapers [shapers_by_lane]
+set orients [dict get $shaper_row orients]
+if {[dict size $shapers] != [llength $orients]} {
+  error "expected [llength $orients] shapers, found [dict size $shapers]"
+}
+set x [expr {$core_x0 + [dict get $shaper_row x]}]
+set y [expr {$core_y0 + [dict get $shaper_row y]}]
+set row_top $y
+foreach lane [lsort -integer [dict keys $shapers]] orient $orients {
+  set inst [dict get $shapers $lane]
+  place_block $inst $x $y $orient
+  set x [expr {[um [[$inst getBBox] xMax]] + [dict get $shaper_row gap]}]
+  set row_top [expr {max($row_top, [um [[$inst getBBox] yMax]])}]
+}
 set coefs [insts_of_master $coef_master]
 if {[llength $coefs] != 1} { error "expected one $coef_master, found [llength $coefs]" }
 place_block [lindex $coefs 0] [expr {$core_x0 + [dict get $coef_place x]}] \
-  [expr {$core_y0 + [dict get $coef_place y]}] [dict get $coef_place orient]
-set shapers [shapers_by_lane]
-if {[dict size $shapers] != [llength $shaper_places]} {
-  error "expected [llength $shaper_places] shapers, found [dict size $shapers]"
-}
-foreach place $shaper_places {
-  set inst [dict get $shapers [dict get $place lane]]
-  place_block $inst [expr {$core_x0 + [dict get $place x]}] \
-    [expr {$core_y0 + [dict get $place y]}] [dict get $place orient]
-}
+  [expr {$row_top + [dict get $coef_place gap]}] [dict get $coef_place orient]
 
 # Rows stop short of every macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20

@@ -25,7 +25,8 @@ set core_polygon [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $inner_y \
 set l_area [expr {$core_w * $core_h - ($core_x1 - $inner_x) * ($core_y1 - $inner_y)}]
 set keep_out [list $notch]
 
-# The rails along the notch's inner edges reach into it by half their width
+# The rails along the notch's inner edges, and their vias, reach up to 1 um
+# into it
 set notch_inside [list [expr {$inner_x + $notch_clearance}] [expr {$inner_y + $notch_clearance}] \
   $core_x1 $core_y1]
 

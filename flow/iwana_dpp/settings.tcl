@@ -48,6 +48,7 @@ set supply_masters [dict create VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss \
   IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss]
 set corner_master sg13g2_Corner
 set supply_gap 1.0
+set port_layer_name Metal5
 
 # Banks: the north arm's pairs face each other across north-south channels,
 # the east arm's across east-west ones, each opening into the body. Offsets
@@ -63,21 +64,19 @@ set east_pairs {
   {banks {5 4} x 0.0 y 690.0}
 }
 
-# Shapers, by lane, side by side along the body's south edge, pins north,
-# the second mirrored; the coefficient memory above them, pins north. The
-# lane fronts fill the inner corner between them and the channels' mouths.
-# Offsets count from the core's south-west corner.
-set shaper_places {
-  {lane 0 x 12.0 y 12.0 orient R0}
-  {lane 1 x 530.0 y 12.0 orient MY}
-}
-set coef_place {x 760.0 y 536.0 orient MX}
+# Shapers side by side along the body's south edge, by lane from the west,
+# pins north and the second mirrored. The coefficient memory stands above
+# them with its pins north, and leaves a corridor along the east arm for the
+# lower channel. The lane fronts fill the inner corner. Offsets count from
+# the core's south-west corner.
+set shaper_row {x 12.0 y 12.0 gap 20.0 orients {R0 MY}}
+set coef_place {x 700.0 gap 16.0 orient MX}
 set macro_halo 8.0
 
 # Routing
 set signal_layers Metal2-Metal5
 set notch_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
-set notch_clearance 0.5
+set notch_clearance 1.0
 
 # Grid
 set rail_width 0.44
