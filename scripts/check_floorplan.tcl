@@ -60,11 +60,6 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {$level eq "iwana_dpp"} {
-  set core_area $l_area
-} else {
-  set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
-}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set faults {}
 if {$utilization > $max_utilization} {

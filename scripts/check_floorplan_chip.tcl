@@ -6,6 +6,9 @@ set faults {}
 if {abs([um [$die dx]] - $die_side) > 0.001 || abs([um [$die dy]] - $die_side) > 0.001} {
   lappend faults [format "die is %.2f x %.2f um, not %.2f square" [um [$die dx]] [um [$die dy]] $die_side]
 }
+if {$die_side > $pad_limited_side} {
+  lappend faults [format "the core needs a %.2f um die, over the pad-limited %.2f um" $die_side $pad_limited_side]
+}
 check outline $faults [format "(%.2f um square)" $die_side]
 
 # Notch: no row, cell, macro, wire or via below TopMetal1 in it, and

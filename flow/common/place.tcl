@@ -20,7 +20,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer for slew, load and fanout, scan enable included, then legalize
 estimate_parasitics -placement
-repair_design -max_utilization $max_utilization
+repair_design -max_utilization $repair_utilization
 detailed_placement
 check_placement
 

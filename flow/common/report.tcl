@@ -45,12 +45,6 @@ foreach inst [[block] getInsts] {
   if {[string match sg13g2_*lgcp* $name]} { dict incr counts clock_gates }
   if {[string match sg13g2_buf* $name]} { dict incr counts buffers }
 }
-set row_area 0.0
-foreach row [[block] getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
-}
-set core_area [expr {$row_area + $macro_area}]
 
 set report_file [stage_path $stage timing.rpt]
 set out [open $report_file w]
@@ -60,7 +54,7 @@ puts $out ""
 dict for {key value} $counts { puts $out [format "%-12s %d" $key $value] }
 puts $out [format "%-12s %.0f um2" cell_area $cell_area]
 puts $out [format "%-12s %.0f um2" macro_area $macro_area]
-puts $out [format "%-12s %.0f um2 (rows and macros)" core_area $core_area]
+puts $out [format "%-12s %.0f um2" core_area $core_area]
 puts $out [format "%-12s %.1f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $out ""
 set wns 1e30

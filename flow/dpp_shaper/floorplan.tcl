@@ -49,20 +49,19 @@ foreach bterm [[block] getBTerms] {
 set_io_pin_constraint -pin_names $ports -region $pin_edge:*
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 10
 
-# Report the room left for the logic
+# Report the room left for the logic, and stop where placement could not fit it
 set cell_area 0.0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set row_area 0.0
-foreach row [[block] getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+set utilization [expr {100.0 * ($cell_area + $sram_w * $sram_h) / $core_area}]
+puts [format "core %.0f um2, cells %.0f um2, utilization %.1f%%" $core_area $cell_area $utilization]
+if {$utilization > $max_utilization} {
+  error [format "the netlist fills %.1f%% of the core, over the %.0f%% that placement allows" \
+    $utilization $max_utilization]
 }
-puts [format "rows %.0f um2, cells %.0f um2, utilization of the rows %.1f%%" \
-  $row_area $cell_area [expr {100.0 * $cell_area / $row_area}]]
 
 save_stage 1_floorplan
 report_stage_time 1_floorplan $start

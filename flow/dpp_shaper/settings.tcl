@@ -14,6 +14,7 @@ set core_rows 138
 set core_space {7.68 7.56}
 set sram_halo 6.0
 set sram_orient MX
+set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
 set min_row_width 20.0
 
 # Ports on the north edge, which faces the lane fronts
@@ -32,6 +33,7 @@ set strap_m5_sram {width 1.8 pitch 22.68 offset 6.0}
 
 # Placement
 set place_density 0.62
+set repair_utilization 85
 set max_utilization 72
 set float_pins 1
 set keep_out {}

@@ -231,6 +231,10 @@ puts [format "L area %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f
   $l_area $cell_area $macro_area $utilization]
 puts [format "side S at %.0f%% would be %.0f um, against %.0f um set" \
   $target_utilization $side_at_target $core_side]
+if {$utilization > $max_utilization} {
+  error [format "the netlist fills %.1f%% of the L, over the %.0f%% that placement allows; S of %.0f um gives %.0f%%" \
+    $utilization $max_utilization $side_at_target $target_utilization]
+}
 
 save_stage 1_floorplan
 report_stage_time 1_floorplan $start

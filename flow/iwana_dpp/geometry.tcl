@@ -3,7 +3,8 @@
 set io_offset [expr {[platform_setting IO_SEALRING_OFFSET] + [platform_setting IO_BONDPAD_SIZE]}]
 set io_length [platform_setting IO_LENGTH]
 set io_width [platform_setting IO_WIDTH]
-set die_side [expr {2 * ($io_offset + $io_length) + $north_pads * $io_width + $filler_room}]
+set pad_limited_side [expr {2 * ($io_offset + $io_length) + $north_pads * $io_width + $filler_room}]
+set die_side [expr {max($pad_limited_side, 2 * ($io_offset + $io_length + $core_to_pads) + $core_side)}]
 
 set core_sites [expr {round($core_side / $site_width)}]
 set core_rows [expr {round($core_side / $row_height)}]
@@ -23,6 +24,7 @@ set notch [list $inner_x $inner_y $core_x1 $core_y1]
 set core_polygon [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $inner_y \
   $inner_x $inner_y $inner_x $core_y1 $core_x0 $core_y1]
 set l_area [expr {$core_w * $core_h - ($core_x1 - $inner_x) * ($core_y1 - $inner_y)}]
+set core_area $l_area
 set keep_out [list $notch]
 
 # The rails along the notch's inner edges, and their vias, reach up to 1 um

@@ -18,14 +18,18 @@ set macro_libs [list \
   $shaper_dir/${shaper_master}_$corner.lib]
 
 # Die: pad-limited by the 25 pads of the north edge, plus 10 um for the
-# fillers beside its supply pads
+# fillers beside its supply pads, unless the core needs more
 set north_pads 25
 set filler_room 10.0
+set core_to_pads 120.0
 
-# Core: a square of side S less the north-east notch of S/3 by S/3
+# Core: a square of side S less the north-east notch of S/3 by S/3. S is
+# fixed at RTL freeze from 52% utilization; FLOW_CORE_SIDE sets it for a
+# trial in the meantime.
 set site_width 0.48
 set row_height 3.78
 set core_side 1770.0
+if {[info exists ::env(FLOW_CORE_SIDE)]} { set core_side $::env(FLOW_CORE_SIDE) }
 set target_utilization 52.0
 
 # Pads, in the pad rows' own order: west and east from south to north,
@@ -90,6 +94,7 @@ set strap_m5_bank {width 1.8 pitch 22.68 offset 6.0}
 # Placement
 set float_pins 0
 set place_density 0.6
-set max_utilization 75
+set repair_utilization 85
+set max_utilization 65
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 source $flow_dir/iwana_dpp/geometry.tcl
