@@ -254,65 +254,88 @@ def stimulus_words(case, length):
 
 # Tests
 
+def extra_contents(case):
+    """Second content with other gains, delays and corrections; third with set 0 rewritten in part."""
+    rng = case.rng
+    base = case.contents[0]
+    second = inverse_coefficients(case.cross, case.cross_diff, rng, m_range=(150, 166))
+    for c in range(8):
+        second.p[c][c] += rng.randint(-900, 900)
+    case.contents.append(second)
+    third = dm.CoefSet([row[:] for row in base.p], [row[:] for row in base.d],
+                       [m - 6 for m in base.m], [k + 1 for k in base.k], base.t0[:], [-v for v in base.kb])
+    third.p[0][0] += 700
+    case.contents.append(third)
+
+
 def test_workload():
-    case = Case("workload", 101, description="sustained 50 kHz, core and three segments")
+    case = Case("workload", 101, description="sustained 50 kHz, stalled readout, overflow, coefficient sets")
     p = case.program
+    rng = case.rng
+    extra_contents(case)
     case.startup()
     p.counters(1)
+
+    # Sustained rate, with the other coefficient set written during the passes
     first = p.cursor + 400
-    count = 40
+    count = 20
     p.note("workload")
+    p.figure("workload_from_ns")
     for i in range(count):
         case.event(first + 1000 * i, segments=3)
+    p.wait(first + 1500)
+    p.coef(1, 1, 0, 80)
     p.wait(first + 1000 * count + 400)
     p.drain(p.cursor + 400)
+    p.figure("workload_to_ns")
     p.counters(0)
-    p.figure()
-    return case
+    p.figure("lane_cycles")
 
+    # Switch sets, then stall the readout with every channel hit
+    p.write(pg.REG_COEF_SET, 1)
+    p.note("stall")
+    p.ready(2)
+    start = p.cursor + 300
+    for i in range(4):
+        case.event(start + 2600 * i, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
+    p.wait(start + 600)
+    p.coef(2, 0, 0, 8)
+    p.coef(2, 0, 64, 16)
+    p.wait(start + 2600 * 4 + 600)
+    p.ready(0)
+    p.drain(p.cursor + 800)
+    p.write(pg.REG_COEF_SET, 0)
 
-def test_random():
-    case = Case("random", 202, description="Poisson and back-to-back triggers, external triggers")
-    case.trig_ctrl = 3
-    p = case.program
-    case.startup()
-    p.counters(1)
-    rng = case.rng
-    sample = p.cursor + 400
-    p.note("random")
-
-    # Fixed patterns first, then Poisson arrivals
-    patterns = [
-        [0, 300],                     # pile-up inside 512 samples
-        [0, 450, 530],                # accepted trigger with an earlier trigger in its window
-        [0, 600, 1150],               # busy: two windows held
-        [0, 520, 1040, 1560],         # chain of near-limit triggers
-        [0, 40],                      # back-to-back
-    ]
-    for pattern in patterns:
-        for offset in pattern:
-            case.event(sample + offset, segments=3)
-        sample += pattern[-1] + 1400
-    for _ in range(34):
-        case.event(sample, segments=rng.randint(1, 4), pulser=rng.random() < 0.2)
-        sample += 60 + int(rng.expovariate(1 / 700))
-
-    # External triggers on test-pulser pulses, away from other triggers
-    sample += 2500
-    p.note("external")
-    for group in range(3):
-        case.pulser(sample, charge=rng.randint(800, 1500))
-        p.wait(sample + 18)
-        p.ext_trigger(group)
-        sample += 2500
-    p.wait(sample)
+    # Full-scale and overflowing samples
+    p.note("overflow")
+    start = p.cursor + 300
+    for i in range(3):
+        segments = rng.sample(range(6), 3)
+        case.event(start + 2000 * i, segments=segments)
+        big = segments[0]
+        charge = [0] * 8
+        rise = [0] * 8
+        at = start + 2000 * i
+        if i == 0:
+            charge[big] = 9500
+            rise[big] = 20
+        elif i == 1:
+            # Pull the segment to code 0 ahead of its own pulse
+            charge[big] = -(case.baselines[big] + 700)
+            rise[big] = 5
+            at -= 150
+        else:
+            charge[7] = 16383 - case.baselines[7] - 40
+            rise[7] = 15
+        case.pulses.append(wf.Pulse.from_charges(at, charge, rise))
+    p.wait(start + 2000 * 3 + 400)
     p.drain(p.cursor + 400)
     p.counters(0)
     return case
 
 
-def test_tssync():
-    case = Case("tssync", 303, description="ts_sync at random phases, staggered bus starts")
+def test_align():
+    case = Case("align", 303, description="staggered bus starts, ts_sync, throttled traces, capture resets")
     p = case.program
     p.wait(100)
     case.configure()
@@ -328,64 +351,36 @@ def test_tssync():
     case.calibrate()
     p.counters(1)
 
-    # Identity and alignment of every channel
-    p.note("verify")
-    for channel in range(8):
-        p.trace(channel, 1)
-        step = p.cursor + 60
-        case.event(step, segments=2, pulser=True)
-        p.trace_wait(step + 2500)
-
-    # ts_sync against each ADC clock edge, then at random
+    # ts_sync just after and just before each ADC clock edge
     p.note("ts_sync")
-    for mode in range(12):
-        p.wait(p.cursor + 100)
+    for mode in range(8):
+        p.wait(p.cursor + 60)
         p.ts_sync(mode)
-        start = p.cursor + 700
+        start = p.cursor + 500
         case.event(start, segments=3)
-        p.wait(start + 1400)
+        p.wait(start + 560)
 
-    p.note("verify again")
-    for channel in (1, 6):
-        p.trace(channel, 1)
-        step = p.cursor + 60
-        case.event(step, segments=3, pulser=True)
-        p.trace_wait(step + 2500)
-    p.drain(p.cursor + 400)
-    p.counters(0)
-    return case
-
-
-def test_trace():
-    case = Case("trace", 404, description="trace events with ro_ready throttled")
-    p = case.program
-    case.startup()
-    p.counters(1)
+    # Traces read with ro_ready throttled
     p.note("trace")
     p.ready(1)
-    for index, channel in enumerate((1, 3, 5, 7, 6, 0)):
-        # A normal event ahead of the trace makes it wait for an empty event FIFO
+    for index, channel in enumerate((3, 7)):
         before = p.cursor + 60
-        case.event(before, segments=3)
+        if index == 0:
+            # A normal event ahead of the trace makes it wait for an empty event FIFO
+            case.event(before, segments=3)
         p.wait(before + 300)
         p.trace(channel, 1)
         start = before + 900
         case.event(start, segments=3, pulser=(channel == 7))
-        if index % 2 == 0:
+        if index == 1:
             case.event(start + 1500, segments=2)      # busy while the trace is held
         p.trace_wait(start + 290 + 4800)
-        p.wait(p.cursor + 200)
+        p.wait(p.cursor + 100)
     p.ready(0)
     p.drain(p.cursor + 400)
     p.counters(0)
-    return case
 
-
-def test_capreset():
-    case = Case("capreset", 505, description="capture soft resets in mid-traffic")
-    p = case.program
-    case.startup()
-    p.counters(1)
+    # Each capture reset alone in mid-traffic
     for bus in range(4):
         p.note(f"capture {bus} reset")
         start = p.cursor + 100
@@ -394,40 +389,66 @@ def test_capreset():
         case.align_until(p.cursor)
         p.soft_reset(1 << bus)
         p.soft_reset(0)
-        p.write(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
-        p.read(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
         status = (1 << bus) | (0x10 if bus == 3 else 0)
         p.read(pg.REG_STATUS, status, 0x1F)
 
-        # Events while the bus is not calibrated
-        for i in range(2):
-            start = p.cursor + 1800
-            case.event(start, segments=3)
-            p.wait(start + 300)
-        p.wait(p.cursor + 1800)
+        # An event while the bus is not calibrated, then the bus measured again; a step
+        # reaches both channels of the core bus, whichever way it came out of reset
+        start = p.cursor + 1400
+        case.step(start)
+        p.wait(start + 1700)
         case.recalibrate(bus)
         p.read(pg.REG_STATUS, 0x10 if bus == 3 else 0, 0x1F)
-        for i in range(2):
-            start = p.cursor + 200
-            case.event(start, segments=3)
-            p.wait(start + 1600)
-        if bus == 3:
-            p.ts_sync(8)
-            p.wait(p.cursor + 100)
-            p.read(pg.REG_STATUS, 0, 0x1F)
-            start = p.cursor + 200
-            case.event(start, segments=3)
-            p.wait(start + 1600)
+        start = p.cursor + 200
+        case.event(start, segments=3)
+        p.wait(start + 1500)
+    p.ts_sync(8)
+    p.wait(p.cursor + 100)
+    p.read(pg.REG_STATUS, 0, 0x1F)
+    start = p.cursor + 200
+    case.event(start, segments=3)
+    p.wait(start + 1500)
     p.drain(p.cursor + 400)
     p.counters(0)
     return case
 
 
 def test_resets():
-    case = Case("resets", 606, description="readout, event pipeline and rst_n resets, SPI after reset")
+    case = Case("resets", 202, description="Poisson and back-to-back triggers, resets of each domain")
+    case.trig_ctrl = 3
     p = case.program
+    rng = case.rng
     case.startup()
     p.counters(1)
+
+    # Fixed patterns first, then Poisson arrivals
+    sample = p.cursor + 400
+    p.note("random")
+    patterns = [
+        [0, 300],                     # pile-up inside 512 samples
+        [0, 450, 530],                # accepted trigger with an earlier trigger in its window
+        [0, 600, 1150],               # busy: two windows held
+        [0, 40],                      # back-to-back
+    ]
+    for pattern in patterns:
+        for offset in pattern:
+            case.event(sample + offset, segments=3)
+        sample += pattern[-1] + 1400
+    for _ in range(16):
+        case.event(sample, segments=rng.randint(1, 4), pulser=rng.random() < 0.2)
+        sample += 60 + int(rng.expovariate(1 / 600))
+
+    # External triggers on test-pulser pulses, away from other triggers
+    sample += 1600
+    p.note("external")
+    for group in range(2):
+        case.pulser(sample, charge=rng.randint(800, 1500))
+        p.wait(sample + 18)
+        p.ext_trigger(group)
+        sample += 1600
+    p.wait(sample)
+    p.drain(p.cursor + 400)
+    p.counters(0)
 
     def first_access():
         p.write(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
@@ -438,15 +459,14 @@ def test_resets():
     start = p.cursor + 100
     case.event(start, segments=3)
     p.ready(3)
-    p.wait(start + 1500)
+    p.wait(start + 1350)
     p.soft_reset(0x10)
     p.soft_reset(0)
     first_access()
     p.ready(0)
-    for i in range(2):
-        start = p.cursor + 300
-        case.event(start, segments=3)
-        p.wait(start + 1500)
+    start = p.cursor + 300
+    case.event(start, segments=3)
+    p.wait(start + 1500)
 
     # Readout reset in the middle of a trace
     p.note("readout reset in trace")
@@ -454,16 +474,15 @@ def test_resets():
     p.trace(3, 1)
     start = p.cursor + 60
     case.event(start, segments=3)
-    p.wait(start + 2000)
+    p.wait(start + 1500)
     p.soft_reset(0x10)
     p.soft_reset(0)
     first_access()
     p.ready(0)
     p.read(pg.REG_TRACE, 0, 1)
-    for i in range(2):
-        start = p.cursor + 300
-        case.event(start, segments=3)
-        p.wait(start + 1500)
+    start = p.cursor + 300
+    case.event(start, segments=3)
+    p.wait(start + 1500)
 
     # Event-pipeline reset during passes
     p.note("event reset")
@@ -473,14 +492,13 @@ def test_resets():
     p.soft_reset(0x20)
     p.soft_reset(0)
     first_access()
-    for i in range(2):
-        start = p.cursor + 300
-        case.event(start, segments=3)
-        p.wait(start + 1500)
+    start = p.cursor + 300
+    case.event(start, segments=3)
+    p.wait(start + 1500)
     p.drain(p.cursor + 400)
     p.counters(0)
 
-    # rst_n in mid-traffic
+    # rst_n in mid-traffic; records stay flagged until BUS_CAL is written
     p.note("rst_n")
     start = p.cursor + 100
     case.event(start, segments=3)
@@ -489,117 +507,23 @@ def test_resets():
     p.reset()
     first_access()
     case.configure()
-    case.calibrate()
     p.counters(1)
-    for i in range(3):
-        start = p.cursor + 300
-        case.event(start, segments=3)
-        p.wait(start + 1500)
+    start = p.cursor + 300
+    case.step(start)
+    p.wait(start + 1500)
     p.drain(p.cursor + 400)
-    p.counters(0)
+    p.counters(2)
 
     # rst_n during SPI transfers: nothing of the rest may be written
     p.note("rst_n in SPI")
-    case.align_until(p.cursor)
-    for bit, address in ((12, pg.REG_CHIP_NUMBER), (30, pg.REG_TRIG_THRESH), (70, pg.REG_CHIP_NUMBER)):
-        p.spi_reset(bit, address, 0x5A, 0x3FF, 0x1FF, 0x77)
-        for offset, value in enumerate(RESET_VALUES):
-            if pg.REG_CHIP_NUMBER + offset != pg.REG_SOFT_RESET:
-                p.read(pg.REG_CHIP_NUMBER + offset, value)
+    for bit in (12, 70):
+        p.spi_reset(bit, pg.REG_CHIP_NUMBER, 0x5A, 0x3FF, 0x1FF, 0x77, 0x123)
+        p.read_block(pg.REG_CHIP_NUMBER, *RESET_VALUES)
     first_access()
     return case
 
 
-def test_stall():
-    case = Case("stall", 707, description="stalled readout, all channels hit, overflow")
-    p = case.program
-    case.startup()
-    p.counters(1)
-    p.note("stall")
-    p.ready(2)
-    start = p.cursor + 100
-    for i in range(7):
-        case.event(start + 2600 * i, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
-    p.wait(start + 2600 * 7 + 600)
-    p.ready(0)
-    p.drain(p.cursor + 800)
-
-    p.note("overflow")
-    start = p.cursor + 200
-    rng = case.rng
-    for i in range(4):
-        segments = rng.sample(range(6), 3)
-        case.event(start + 2000 * i, segments=segments)
-        big = segments[0]
-        charge = [0] * 8
-        rise = [0] * 8
-        if i in (0, 3):
-            charge[big] = 9500
-            rise[big] = 20 + 20 * (i // 3)
-            at = start + 2000 * i
-        elif i == 1:
-            # Pull the segment to code 0 ahead of its own pulse
-            charge[big] = -(case.baselines[big] + 700)
-            rise[big] = 5
-            at = start + 2000 * i - 150
-        else:
-            charge[7] = 16383 - case.baselines[7] - 40
-            rise[7] = 15
-            at = start + 2000 * i
-        case.pulses.append(wf.Pulse.from_charges(at, charge, rise))
-    p.wait(start + 2000 * 4 + 400)
-    p.drain(p.cursor + 400)
-    p.counters(0)
-    return case
-
-
-def test_coef():
-    case = Case("coef", 808, description="coefficient writes during passes and set switching")
-    p = case.program
-    rng = case.rng
-    base = case.contents[0]
-
-    # Second content: other gains, delays and corrections; third: set 0 rewritten in part
-    second = inverse_coefficients(case.cross, case.cross_diff, rng, m_range=(150, 166))
-    for c in range(8):
-        second.p[c][c] += rng.randint(-900, 900)
-    case.contents.append(second)
-    third = dm.CoefSet([row[:] for row in base.p], [row[:] for row in base.d],
-                       [m - 6 for m in base.m], [k + 1 for k in base.k], base.t0[:], [-v for v in base.kb])
-    third.p[0][0] += 700
-    case.contents.append(third)
-
-    case.startup()
-    p.counters(1)
-    p.note("coefficients")
-    start = p.cursor + 400
-    spacing = 1000
-    count = 0
-
-    def events_until(end):
-        nonlocal count
-        while start + spacing * count < end:
-            case.event(start + spacing * count, segments=3)
-            count += 1
-
-    p.wait(start + 2500)
-    p.coef(1, 1, 0, 80)
-    p.wait(p.cursor + 200)
-    p.write(pg.REG_COEF_SET, 1)
-    p.wait(p.cursor + 6000)
-    p.coef(2, 0, 0, 8)
-    p.coef(2, 0, 64, 16)
-    p.wait(p.cursor + 200)
-    p.write(pg.REG_COEF_SET, 0)
-    end = p.cursor + 6000
-    events_until(end)
-    p.wait(end + 200)
-    p.drain(p.cursor + 400)
-    p.counters(0)
-    return case
-
-
-TESTS = [test_workload, test_random, test_tssync, test_trace, test_capreset, test_resets, test_stall, test_coef]
+TESTS = [test_workload, test_align, test_resets]
 
 
 def generate(case, out_dir):

@@ -12,15 +12,16 @@ OP_TRACE = 0x05         # channel, purpose (0 measure, 1 verify): arm a trace ev
 OP_TRACE_WAIT = 0x06    # wait until the armed trace has been read out
 OP_CALIBRATE = 0x07     # bus mask: compute swap and offsets from the measured traces, write BUS_CAL
 OP_TS_SYNC = 0x08       # phase mode: pulse ts_sync
-OP_READY = 0x09         # mode: ro_ready 0 high, 1 throttled, 2 low, 3 slow
+OP_READY = 0x09         # mode: ro_ready 0 high, 1 half the cycles, 2 low, 3 one cycle in 16
 OP_DRAIN = 0x0A         # wait until the readout has been idle for a while
 OP_RESET = 0x0B         # pulse rst_n at a random phase
 OP_SPI_RESET = 0x0C     # bit, address, words...: write transfer with rst_n pulsed at that bit
-OP_COUNTERS = 0x0D      # mode (0 check and clear, 1 clear): event counters against the trigger rules
+OP_COUNTERS = 0x0D      # mode (0 check and clear, 1 clear, 2 check that events came too): counters against the trigger rules
 OP_EXT_TRIG = 0x0E      # group: pulse trig_in
-OP_FIGURE = 0x0F        # read LANE_CYCLES, check it and print the figure
+OP_FIGURE = 0x0F        # name: print a figure (lane_cycles, or the time for a name ending in _ns)
 OP_SOFT_RESET = 0x10    # value: write SOFT_RESET
 OP_CHECK_IDLE = 0x11    # check that no event is pending in the bench's books
+OP_READ_BLOCK = 0x13    # address, expected words...: SPI read of consecutive registers
 OP_NOTE = 0x12          # text, four characters a word: progress message
 
 # Registers
@@ -90,6 +91,10 @@ class Program:
         self.emit(OP_READ, address, expected, mask)
         self.cursor += spi_samples(64)
 
+    def read_block(self, address, *expected):
+        self.emit(OP_READ_BLOCK, address, *expected)
+        self.cursor += spi_samples(32 + 32 * len(expected))
+
     def coef(self, content, coef_set, first, count):
         self.emit(OP_COEF, content, coef_set, first, count)
         self.cursor += spi_samples(24 + 32 * count)
@@ -116,8 +121,9 @@ class Program:
         self.emit(OP_READY, mode)
 
     def drain(self, estimate):
+        """Wait for 40 us without readout traffic; the last event may still be in its passes."""
         self.emit(OP_DRAIN)
-        self.cursor = max(self.cursor, estimate)
+        self.cursor = max(self.cursor + 4000, estimate)
 
     def reset(self):
         self.emit(OP_RESET)
@@ -129,16 +135,19 @@ class Program:
 
     def counters(self, mode):
         self.emit(OP_COUNTERS, mode)
-        self.cursor += spi_samples(24 + 32 * 7) * (2 if mode == 0 else 1)
+        self.cursor += spi_samples(24 + 32 * 7)
+        if mode != 1:
+            self.cursor += 2 * spi_samples(32 + 32 * 7)
 
     def ext_trigger(self, group):
         self.emit(OP_EXT_TRIG, group)
         self.ext_triggers.append((self.cursor, group))
         self.cursor += 4
 
-    def figure(self):
-        self.emit(OP_FIGURE)
-        self.cursor += spi_samples(64)
+    def figure(self, name):
+        data = name.encode("ascii")
+        data += b"\0" * (-len(data) % 4)
+        self.emit(OP_FIGURE, *[int.from_bytes(data[i:i + 4], "big") for i in range(0, len(data), 4)])
 
     def soft_reset(self, value):
         self.write(REG_SOFT_RESET, value)
