@@ -17,7 +17,11 @@
     "files": ["tb/iwana_dpp_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +verilator+error+limit+100000",
+                 "+test=align +verilator+error+limit+100000",
+                 "+test=resets +verilator+error+limit+100000"]
   },
   "spec": "doc/specification.rst",
   "model": "model/",
