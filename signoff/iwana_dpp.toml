@@ -71,7 +71,18 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# Output pads into the board's 10 pF, past the pad's own 2.1 pF limit
+[[timing.macro_pin]]
+name = ["u_pad_north_ro_data_*.u_cell/pad", "u_pad_north_ro_valid.u_cell/pad", "u_pad_south_trig_out.u_cell/pad", "u_pad_east_spi_miso.u_cell/pad"]
+reason = "every output drives the board's 10 pF, which the 16 mA pad's delay tables cover up to 15 pF although its Liberty limit is 2.1 pF"
+
 # Asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.*"]
+modes = ["func"]
+reason = "the SPI logic takes rst_n without a synchronizer and is released by spi_cs_n, since SCLK is idle between transfers"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -93,6 +104,37 @@ scheme = "other"
 from = ["u_spi.u_block_latch"]
 modes = ["func"]
 reason = "the blocking latch opens only while spi_cs_n is high or rst_n is low, when SCLK is idle, so the SPI resets that it drives never change near a SCLK edge"
+[[crossing]]
+scheme = "other"
+from = ["u_spi.u_block_latch"]
+modes = ["shift"]
+reason = "test mode takes the SPI resets from rst_n, and the latch reaches them only through a gate term that test_mode makes redundant"
+
+# Crossings between the functional clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_bus[*].u_capture.u_fifo.wr_gray_q", "g_bus[*].u_capture.u_fifo.rd_gray_q", "u_ro_fifo.wr_gray_q", "u_ro_fifo.rd_gray_q"]
+reason = "Gray-coded pointers of the crossing FIFOs, which change one bit per word"
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_bus[*].u_capture.swap_toggle_q", "g_bus[*].u_capture.dropped_toggle_q", "u_spi.req_toggle_q", "u_spi.ack_toggle_q"]
+reason = "request and acknowledge toggles, each held until the other side has seen it"
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cal_offset_q"]
+reason = "the sample offsets change only when BUS_CAL is written during calibration, so the two bits of a bus never cross while in use"
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.soft_reset_q", "g_bus[*].u_capture.capture_up_q", "u_rst_ro.stage2_q"]
+reason = "soft resets enter the reset synchronizers of the domain they reset, and each domain's release is synchronized back before the core side of its FIFO is released"
+[[crossing]]
+scheme = "qualified"
+from = ["g_bus[*].u_capture.u_fifo.storage_q", "u_ro_fifo.storage_q"]
+reason = "FIFO words, read only after their write pointer has crossed"
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.req_write_q", "u_spi.req_addr_q", "u_spi.req_wdata_q", "u_spi.rdata_hold_q"]
+reason = "SPI requests and read data, held still until their toggle has crossed"
 
 # Scan, added by the layout after the floorplan
 [[inserted]]
