@@ -39,6 +39,12 @@ against = "mean"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Unread port
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port list is fixed, and the top level already takes the shaper's reset from the pin in test mode"
+
 # Scan, added by the layout after the floorplan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
