@@ -389,6 +389,8 @@ def test_align():
         case.align_until(p.cursor)
         p.soft_reset(1 << bus)
         p.soft_reset(0)
+        p.write(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
+        p.read(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
         status = (1 << bus) | (0x10 if bus == 3 else 0)
         p.read(pg.REG_STATUS, status, 0x1F)
 
@@ -461,9 +463,9 @@ def test_resets():
     p.ready(3)
     p.wait(start + 1350)
     p.soft_reset(0x10)
+    p.ready(0)
     p.soft_reset(0)
     first_access()
-    p.ready(0)
     start = p.cursor + 300
     case.event(start, segments=3)
     p.wait(start + 1500)
@@ -476,9 +478,9 @@ def test_resets():
     case.event(start, segments=3)
     p.wait(start + 1500)
     p.soft_reset(0x10)
+    p.ready(0)
     p.soft_reset(0)
     first_access()
-    p.ready(0)
     p.read(pg.REG_TRACE, 0, 1)
     start = p.cursor + 300
     case.event(start, segments=3)

@@ -265,6 +265,7 @@ module iwana_dpp_tb;
   int sram_content [2] = '{-1, -1};
   int bus_offset [4] = '{0, 0, 0, 0};
   int bus_raw [4] = '{0, 0, 0, 0};
+  int bus_lead [4] = '{0, 0, 0, 0};
   bit misaligned = 1'b0;
   bit misaligned_in_period = 1'b0;
 
@@ -990,6 +991,7 @@ module iwana_dpp_tb;
     coef_select = 0;
     for (int bus = 0; bus < 4; bus++) begin
       bus_offset[bus] = 0;
+      bus_lead[bus] = 0;
       measured[bus] = 1'b0;
       start_uncal(bus);
     end
@@ -1091,7 +1093,7 @@ module iwana_dpp_tb;
     logic [31:0] words [$];
     for (int bus = 0; bus < 4; bus++)
       if (!mask[bus])
-        bus_raw[bus] = bus_offset[bus] + current_delta();
+        bus_raw[bus] = bus_lead[bus] + current_delta();
     for (int bus = 0; bus < 4; bus++)
       if (mask[bus]) begin
         if (!measured[bus]) begin
@@ -1107,7 +1109,8 @@ module iwana_dpp_tb;
     value = '0;
     misaligned = 1'b0;
     for (int bus = 0; bus < 4; bus++) begin
-      bus_offset[bus] = bus_raw[bus] - low;
+      bus_lead[bus] = bus_raw[bus] - low;
+      bus_offset[bus] = bus_lead[bus];
       if (bus_offset[bus] > 3) begin
         fail($sformatf("bus %0d starts %0d samples ahead of the latest bus, more than an offset can take up",
                        bus, bus_offset[bus]));
