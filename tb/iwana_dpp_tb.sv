@@ -871,7 +871,9 @@ module iwana_dpp_tb;
 
   // Readout clock, sampled just ahead of each rising edge
   real ro_phase;
+  bit  clocks_set = 1'b0;
   initial begin
+    wait (clocks_set);
     #(ro_phase);
     forever begin
       if (discard_pending && $realtime >= discard_at) begin
@@ -1662,6 +1664,7 @@ module iwana_dpp_tb;
       bus_edges[bus] = 0;
     end
     ro_phase = 0.01 * random_range(0, 1999);
+    clocks_set = 1'b1;
     $display("test %s: ADC clock phases %0.2f %0.2f %0.2f %0.2f ns, bus delays %0d %0d %0d %0d edges, core period %0.4f ns",
              test_name, adc_phase[0], adc_phase[1], adc_phase[2], adc_phase[3],
              bus_delay[0], bus_delay[1], bus_delay[2], bus_delay[3], core_period);
