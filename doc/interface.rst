@@ -338,7 +338,7 @@ resource                requests                          outcome
 ======================  ================================  =====================================================
 bank port               lane read, capture write and      lane read first, then capture write, then trace read.
                         trace read in one cycle           A lane read is never delayed. A capture write waits
-                                                          at most one cycle in the shared 4-entry write queue.
+                                                          at most one cycle in the shared 2-entry write queue.
                                                           A trace read waits until no write is pending. The
                                                           three never meet on one word, because the writer
                                                           skips held windows and reads address held windows

@@ -163,9 +163,10 @@ later trigger, accepted or not, that lies inside a held window sets that
 window's pile-up flag up to the moment its passes start.
 
 Bank port priority is lane read, then capture write, then trace read. Lane
-reads take at most one cycle in four and a frame arrives about every 4.7
-cycles, so a write waits at most one cycle in a 4-entry write queue that
-all banks share.
+reads take at most one cycle in four and frames arrive at least four
+cycles apart, so a write waits at most one cycle and never finds an
+earlier write still queued. The write queue that all banks share has two
+entries, one more than this needs.
 
 
 Bank read path
@@ -208,7 +209,9 @@ The hit filter forms ``f[n] = x[n] - x[n-4]`` (signed) on every channel.
 For an accepted trigger at sample ``t``, channel ``c`` is hit when
 ``f[n] > HIT_THRESH`` for some ``n`` in ``[t-16, t+64)``. The core channel
 is always included. The coarse amplitude of a channel is the largest
-``f[n]`` over that interval, clamped to 0..16383. The channel list of an
+``f[n]`` for ``n`` in ``[t, t+64)``, clamped to 0..16383. It starts at the
+trigger, so only one bit per sample (``f[n] > HIT_THRESH``) is kept for the
+16 samples before it. The channel list of an
 event is channel 6 first, then the other hit channels in ascending order.
 
 
