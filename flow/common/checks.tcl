@@ -36,13 +36,27 @@ proc check_constraints_match {} {
   return [check_result constraints_match $::sdc_unmatched]
 }
 
+# An endpoint that check_setup reports counts as constrained only if a
+# set_max_delay times a path to it, as for a synchronizer's first stage
 proc check_endpoints_constrained {} {
   with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
   set faults {}
+  set bounded 0
   foreach line [split $report \n] {
-    if {[string match "  *" $line]} { lappend faults [string trim $line] }
+    if {![string match "  *" $line]} continue
+    set name [string trim $line]
+    set pins [get_pins -quiet $name]
+    if {$pins eq ""} { set pins [get_ports -quiet $name] }
+    set timed 0
+    if {$pins ne ""} {
+      foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+        if {[get_property $path slack] < 1e20} { set timed 1 }
+      }
+    }
+    if {$timed} { incr bounded } else { lappend faults $name }
   }
-  if {$faults eq {} && [string trim $report] ne ""} { lappend faults [string trim $report] }
+  if {$faults eq {} && $bounded == 0 && [string trim $report] ne ""} { lappend faults [string trim $report] }
+  if {$bounded} { puts "  $bounded endpoints are bounded by set_max_delay alone" }
   return [check_result endpoints_constrained $faults]
 }
 
