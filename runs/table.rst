@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run that decided something. The record named in the first
+column says what was run, what it showed and what followed. Synthesis rows
+give the synthesis tool's own timing at the slow corner, with ideal clocks
+and wires estimated by fan-out, and the standard-cell area of the chip with
+its shapers, without pads and SRAMs.
+
+=====================  =============  =======  ========  ========  ========  ===  ============
+run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC  area, um2
+=====================  =============  =======  ========  ========  ========  ===  ============
+`synth_lanes`_ (1)     synthesis      -1.719   -106.3    n/a       n/a       n/a  957,629
+`synth_lanes`_ (2)     synthesis      -1.794   -174.3    n/a       n/a       n/a  1,226,648
+`synth_lanes`_ (3)     synthesis      -1.704   -219.0    n/a       n/a       n/a  1,501,254
+`early_constraints`_   synthesis      n/a      n/a       n/a       n/a       n/a  1,226,648
+=====================  =============  =======  ========  ========  ========  ===  ============
+
+.. _synth_lanes: synth_lanes.rst
+.. _early_constraints: early_constraints.rst
