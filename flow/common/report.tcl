@@ -95,7 +95,31 @@ foreach {unit slack} [lrange [lsort -stride 2 -index 1 -real [dict get $by_unit]
 }
 close $out
 
+# Hold each path group's worst slack to 5% of its clock's period, or of
+# the shortest period for groups of exceptions
+set periods [dict create]
+foreach clock [all_clocks] { dict set periods [get_name $clock] [get_property $clock period] }
+set shortest [tcl::mathfunc::min {*}[dict values $periods]]
+set misses {}
+set out [open $report_file a]
+puts $out "\nworst setup slack by path group, against 5% of the period"
+foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+  set slack [get_property $path slack]
+  set endpoint [get_property $path endpoint]
+  set group [$path path_group_name]
+  set period $shortest
+  if {[dict exists $periods $group]} { set period [dict get $periods $group] }
+  set verdict met
+  if {$slack < -0.05 * $period} {
+    set verdict missed
+    lappend misses "$group at [format %.3f $slack] ns"
+  }
+  puts $out [format "  %-16s %8.3f ns, budget %.3f ns, %s" $group $slack [expr {-0.05 * $period}] $verdict]
+}
+close $out
+
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file
 puts "wrote $report_file"
+if {[llength $misses]} { error "placed timing misses 5% of the period: [join $misses {, }]" }
