@@ -12,7 +12,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.g_lane[0].u_shaper",
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +verilator+error+limit+100000"]
   },
   "spec": "doc/specification.rst",
   "model": "model/",

@@ -26,9 +26,11 @@ sdc = ["constraints/dpp_shaper.sdc"]
 name = "shift"
 sdc = ["constraints/dpp_shaper.sdc"]
 
-# Macros
+# Macros; the coefficient SRAM is not in the shaper, but the chip's testbench that tests it needs its model
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Boundary budgets, against the mean clock arrival at the registers
 [[timing.port]]
