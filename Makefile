@@ -88,7 +88,11 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run signoff/iwana_dpp.toml --only design,bench --out $(SYNTH_DIR)/bench -j $(THREADS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only design,bench --out $(SYNTH_DIR)/bench-$$level -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 # Constraints and taps of each level, on its placed layout or else its netlist
 early: $(addprefix early-,$(LEVELS))
