@@ -89,12 +89,21 @@ for port in ports:
 open(target, "w").write(text)
 PYTHON
 
+# Hold the scan controls; with scan flops in the netlist, test_mode too, because in test mode
+# the readout pins carry the chains, which the RTL ties low
+constants="scan_en: 0"
+if grep -q 'sg13g2_sdf' "$work/in/net.v"; then
+  constants="scan_en: 0, test_mode: 0"
+fi
+echo "equiv: holding $constants"
+
 # Fill in the job
 lib_list=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$level|g" \
     -e "s|@LIBS@|${lib_list%, }|" \
     -e "s|@CLOCKS@|$clocks|" \
     -e "s|@CONTROL@|$control|" \
+    -e "s|@CONSTANTS@|$constants|" \
     -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" \
     "$root/tools/equiv_job.yaml" > "$work/job.yaml"
