@@ -18,7 +18,7 @@ EARLY_DB_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 EQUIV_NETLIST_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
 EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 
-.PHONY: all synth synth-top synth-shaper lanes lint lock bench early equiv ci signoff flow-missing versions clean FORCE
+.PHONY: all synth synth-top synth-shaper lanes lint lock bench early equiv equiv-placed ci signoff flow-missing versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -114,9 +114,24 @@ $(SYNTH_DIR)/equiv-%.pass: $(SYNTH_DIR)/equiv-%.inputs
 	@$(call equiv_run,$*,$(EQUIV_NETLIST_$*),$(SYNTH_DIR)/$*.stages,$(SYNTH_DIR)/equiv-$*)
 	@touch $@
 
+# Equivalence of each level's placed netlist with the RTL, once the layout is placed
+PLACED_STAGE ?= 4_place
+
+.PRECIOUS: $(SYNTH_DIR)/placed/%.v
+$(SYNTH_DIR)/placed/%.v: build/flow/%/$(PLACED_STAGE).odb scripts/placed_netlist.tcl
+	@mkdir -p $(@D)
+	@FLOW_LEVEL=$* PLACED_STAGE=$(PLACED_STAGE) PLACED_NETLIST=$(abspath $@) \
+	  $(ROUTER) -exit -no_init scripts/placed_netlist.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+	@test -s $@
+
+equiv-placed: $(addprefix equiv-placed-,$(LEVELS))
+
+equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
+	@$(call equiv_run,$*,$(SYNTH_DIR)/placed/$*.v,$(SYNTH_DIR)/$*.stages,$(SYNTH_DIR)/equiv-placed-$*)
+
 # Continuous integration
 # Every step runs, and each one that fails or is missing counts as a failure.
-CI_STEPS := lock lint synth early equiv bench $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS),flow-missing)
+CI_STEPS := lock lint synth early equiv bench $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing)
 
 ci:
 	@mkdir -p $(SYNTH_DIR)
