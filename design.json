@@ -27,7 +27,7 @@
   "model": "model/",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "dpp_shaper"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/iwana_dpp_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/iwana_dpp_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -19,7 +19,7 @@
   "model": "model/",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/dpp_shaper.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dpp_shaper.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
