@@ -56,11 +56,18 @@ foreach inst [[block] getInsts] {
   if {[$master isBlock]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+set row_area 0.0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
 set utilization [expr {100.0 * ($cell_area + $sram_w * $sram_h) / $core_area}]
-puts [format "core %.0f um2, cells %.0f um2, utilization %.1f%%" $core_area $cell_area $utilization]
-if {$utilization > $max_utilization} {
-  error [format "the netlist fills %.1f%% of the core, over the %.0f%% that placement allows" \
-    $utilization $max_utilization]
+set row_utilization [expr {100.0 * $cell_area / $row_area}]
+puts [format "core %.0f um2, cells %.0f um2, utilization %.1f%%, of the rows %.1f%%" \
+  $core_area $cell_area $utilization $row_utilization]
+if {$row_utilization > $max_row_utilization} {
+  error [format "the cells fill %.1f%% of the rows, over the %.0f%% that scan, repairs and placement allow" \
+    $row_utilization $max_row_utilization]
 }
 
 save_stage 1_floorplan

@@ -34,6 +34,7 @@ set strap_m5_sram {width 1.8 pitch 22.68 offset 6.0}
 # Placement
 set place_density 0.62
 set repair_utilization 85
+set max_row_utilization 70
 set max_utilization 72
 set float_pins 1
 set keep_out {}

@@ -225,15 +225,21 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set row_area 0.0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+set row_utilization [expr {100.0 * $cell_area / $row_area}]
 set side_at_target [expr {sqrt(($cell_area + $macro_area) / ($target_utilization / 100.0) * 9.0 / 8.0)}]
-puts [format "L area %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $l_area $cell_area $macro_area $utilization]
+puts [format "L area %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%, of the rows %.1f%%" \
+  $l_area $cell_area $macro_area $utilization $row_utilization]
 puts [format "side S at %.0f%% would be %.0f um, against %.0f um set" \
   $target_utilization $side_at_target $core_side]
-if {$utilization > $max_utilization} {
-  error [format "the netlist fills %.1f%% of the L, over the %.0f%% that placement allows; S of %.0f um gives %.0f%%" \
-    $utilization $max_utilization $side_at_target $target_utilization]
+if {$row_utilization > $max_row_utilization} {
+  error [format "the cells fill %.1f%% of the rows, over the %.0f%% that scan, repairs and placement allow; S of %.0f um gives %.0f%% of the L" \
+    $row_utilization $max_row_utilization $side_at_target $target_utilization]
 }
 
 save_stage 1_floorplan

@@ -95,6 +95,7 @@ set strap_m5_bank {width 1.8 pitch 22.68 offset 6.0}
 set float_pins 0
 set place_density 0.6
 set repair_utilization 85
-set max_utilization 65
+set max_row_utilization 70
+set max_utilization 75
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 source $flow_dir/iwana_dpp/geometry.tcl
