@@ -43,11 +43,17 @@ $(SYNTH_DIR)/dpp_shaper.inputs: $(RTL) constraints/dpp_shaper.sdc $(SYNTH_INPUTS
 $(SYNTH_DIR)/iwana_dpp.inputs: $(RTL) constraints/iwana_dpp_func.sdc $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,level=iwana_dpp lanes=$(LANES))
 
+# A netlist that comes out the same keeps its date, so that the layout after it is not redone
 $(SYNTH_DIR)/%.v: $(SYNTH_DIR)/%.inputs
 	@echo "synth: $* (log in $(SYNTH_DIR)/$*.log)"
+	@if [ -f $@ ]; then cp -p $@ $@.last; fi
 	@$(call synth_run,$*,$(SYNTH_DIR),$(LANES)) > $(SYNTH_DIR)/$*.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/$*.log; exit 1; }
 	@grep -E '^synth:|FLOW-040' $(SYNTH_DIR)/$*.log
 	@test -s $@
+	@if [ -f $@.last ] && cmp -s $@ $@.last; then \
+	  touch -r $@.last $@ $<; echo "synth: $* netlist unchanged"; \
+	fi; \
+	rm -f $@.last
 
 # Cell counts of the chip for each number of lanes
 LANE_CHOICES := 1 2 3
