@@ -29,8 +29,8 @@ module hit_detect (
   output logic [111:0] hit_amp
 );
 
-  // Frames of filter output kept before the newest, enough for the 16 samples ahead of a trigger
-  localparam int HISTORY = 8;
+  // Samples ahead of the newest frame that keep a hit bit
+  localparam int LOOKBACK = 16;
 
   // Channel c, sample s (0 for 2j, 1 for 2j+1) of a frame
   function automatic logic [13:0] sample(input logic [223:0] frame, input int c, input int s);
@@ -44,7 +44,8 @@ module hit_detect (
   logic [223:0] oldest_q;
   logic [223:0] diff;
   logic [223:0] diff_q;
-  logic [HISTORY-1:0][223:0] history_q;
+  logic [15:0]  above;
+  logic [8*LOOKBACK-1:0] lookback_q;
 
   // Clock the frame registers only when a frame arrives
   clock_gate u_frame_gate (
@@ -66,17 +67,32 @@ module hit_detect (
     end
   end
 
+  // Compare the newest filter output with the hit threshold
+  // Every sample is compared only while it is the newest, so a new HIT_THRESH applies to the
+  // samples that arrive after it is written, and earlier results stand.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int s = 0; s < 2; s++) begin
+        above[2*c + s] = sample(diff_q, c, s) > hit_thresh;
+      end
+    end
+  end
+
+  // Shift the compare results into the look-back bits as the next frame arrives, newest in bit 0
   always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      older_q   <= '0;
-      oldest_q  <= '0;
-      diff_q    <= '0;
-      history_q <= '0;
+      older_q    <= '0;
+      oldest_q   <= '0;
+      diff_q     <= '0;
+      lookback_q <= '0;
     end else begin
-      older_q   <= frame_data;
-      oldest_q  <= older_q;
-      diff_q    <= diff;
-      history_q <= {history_q[HISTORY-2:0], diff_q};
+      older_q  <= frame_data;
+      oldest_q <= older_q;
+      diff_q   <= diff;
+      for (int c = 0; c < 8; c++) begin
+        lookback_q[LOOKBACK*c +: LOOKBACK] <= {lookback_q[LOOKBACK*c +: LOOKBACK-2],
+                                               above[2*c], above[2*c + 1]};
+      end
     end
   end
 
@@ -168,39 +184,50 @@ module hit_detect (
 
   // ---------------------------------------------------------------- hits
 
-  // The interval [t-16, t+64) is taken from the oldest history frame onwards. At the start
-  // the oldest frame holds samples 2j-16 and 2j-15 for a trigger in frame j, and each later
-  // frame arrives there one shift after the next. An even trigger takes 40 whole frames; an
-  // odd one starts and ends on half a frame.
+  // For a trigger in frame j, hit_start comes three or four cycles after the frame arrives.
+  // Frames arrive at least four cycles apart, so diff_q then still holds frame j and the
+  // look-back bits hold frames j-8 to j-1. The amplitude starts at the trigger sample, so an
+  // even trigger measures 32 frames (j to j+31) and an odd one starts and ends on half a frame.
+  // Later frames are taken as steps in the cycle after they arrive, from diff_q.
+  logic [7:0]       seen_q;
   logic [7:0][13:0] max_q;
-  logic [7:0][13:0] start_max;
-  logic [7:0][13:0] step_max;
-  logic [5:0]       steps_q;
+  logic [4:0]       steps_q;
   logic             odd_q;
   logic             active_q;
   logic             last_step;
+  logic [7:0]       start_seen;
+  logic [7:0][13:0] start_max;
+  logic [7:0]       step_seen;
+  logic [7:0][13:0] step_max;
 
   function automatic logic [13:0] max2(input logic [13:0] a, input logic [13:0] b);
     return a > b ? a : b;
   endfunction
 
-  assign last_step = !hit_start && steps_q == (odd_q ? 6'd39 : 6'd38);
+  assign last_step = steps_q == (odd_q ? 5'd31 : 5'd30);
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic [13:0] even_half;
+      logic        odd_in;
       logic [13:0] odd_half;
-      start_max[c] = hit_odd ? sample(history_q[HISTORY-1], c, 1)
-                             : max2(sample(history_q[HISTORY-1], c, 0),
-                                    sample(history_q[HISTORY-1], c, 1));
-      even_half = sample(history_q[HISTORY-2], c, 0);
-      odd_half  = (last_step && odd_q) ? 14'd0 : sample(history_q[HISTORY-2], c, 1);
-      step_max[c] = max2(hit_start ? start_max[c] : max_q[c], max2(even_half, odd_half));
+      // Leave out sample t-17 of an odd trigger; both samples of frame j are in the interval
+      start_seen[c] = (hit_odd ? |lookback_q[LOOKBACK*c +: LOOKBACK-1]
+                               : |lookback_q[LOOKBACK*c +: LOOKBACK]) ||
+                      above[2*c] || above[2*c + 1];
+      start_max[c]  = hit_odd ? sample(diff_q, c, 1)
+                              : max2(sample(diff_q, c, 0), sample(diff_q, c, 1));
+
+      // End an odd trigger's interval on the even sample
+      odd_in       = !(last_step && odd_q);
+      odd_half     = odd_in ? sample(diff_q, c, 1) : 14'd0;
+      step_seen[c] = seen_q[c] || above[2*c] || (odd_in && above[2*c + 1]);
+      step_max[c]  = max2(max_q[c], max2(sample(diff_q, c, 0), odd_half));
     end
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      seen_q   <= '0;
       max_q    <= '0;
       steps_q  <= '0;
       odd_q    <= 1'b0;
@@ -208,15 +235,16 @@ module hit_detect (
       hit_done <= 1'b0;
     end else begin
       hit_done <= 1'b0;
-      // A frame in the start cycle is taken as the first step
       if (hit_start) begin
-        max_q    <= frame_valid ? step_max : start_max;
-        steps_q  <= 6'(frame_valid);
+        seen_q   <= start_seen;
+        max_q    <= start_max;
+        steps_q  <= '0;
         odd_q    <= hit_odd;
         active_q <= 1'b1;
-      end else if (active_q && frame_valid) begin
+      end else if (active_q && diffed_q) begin
+        seen_q  <= step_seen;
         max_q   <= step_max;
-        steps_q <= steps_q + 6'd1;
+        steps_q <= steps_q + 5'd1;
         if (last_step) begin
           active_q <= 1'b0;
           hit_done <= 1'b1;
@@ -225,11 +253,11 @@ module hit_detect (
     end
   end
 
-  // Compare once the interval is complete; channel 6 is always hit
+  // Channel 6 is always hit
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      hit_mask[c]           = (c == 6) || max_q[c] > hit_thresh;
-      hit_amp[14*c +: 14]   = max_q[c];
+      hit_mask[c]         = (c == 6) || seen_q[c];
+      hit_amp[14*c +: 14] = max_q[c];
     end
   end
 
