@@ -70,7 +70,7 @@ module ring_ctrl (
   output logic              inc_dropped_words
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
 
   // ================================================================ held windows
 
@@ -114,7 +114,7 @@ module ring_ctrl (
   logic [7:0] arc_offset;
 
   // Only the newest window can still be filling. While a window is held the writer stays
-  // contains one arc: the filling window's own, or the arc beside a complete window.
+  // within one arc: the filling window's own, or the arc beside a complete window.
   assign filling  = held_q != 2'd0 && remaining_q[newest] != 8'd0;
   assign stalled  = held_q == 2'd2 && !filling;
   assign confined = held_q != 2'd0;
@@ -127,14 +127,14 @@ module ring_ctrl (
 
   logic [QUEUE_DEPTH-1:0][8:0]   queue_addr;
   logic [QUEUE_DEPTH-1:0][223:0] queue_data;
-  logic [1:0] queue_wr_q;
-  logic [1:0] queue_rd_q;
-  logic [2:0] queue_count_q;
+  logic       queue_wr_q;
+  logic       queue_rd_q;
+  logic [1:0] queue_count_q;
   logic       queue_full;
   logic       push;
   logic       pop;
 
-  assign queue_full = queue_count_q == 3'(QUEUE_DEPTH);
+  assign queue_full = queue_count_q == 2'(QUEUE_DEPTH);
   assign push       = frame_valid && !stalled && !queue_full;
   assign pop        = bank_wr_valid && !lane_rd_valid;
 
@@ -146,7 +146,7 @@ module ring_ctrl (
 
     clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (push && queue_wr_q == 2'(i)),
+      .enable    (push && queue_wr_q == 1'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -172,16 +172,16 @@ module ring_ctrl (
       queue_count_q <= '0;
     end else begin
       if (push) begin
-        queue_wr_q <= queue_wr_q + 2'd1;
+        queue_wr_q <= !queue_wr_q;
       end
       if (pop) begin
-        queue_rd_q <= queue_rd_q + 2'd1;
+        queue_rd_q <= !queue_rd_q;
       end
-      queue_count_q <= queue_count_q + 3'(push) - 3'(pop);
+      queue_count_q <= queue_count_q + 2'(push) - 2'(pop);
     end
   end
 
-  assign bank_wr_valid = queue_count_q != 3'd0;
+  assign bank_wr_valid = queue_count_q != 2'd0;
   assign bank_wr_addr  = queue_addr[queue_rd_q];
   assign bank_wr_data  = queue_data[queue_rd_q];
 
@@ -204,7 +204,7 @@ module ring_ctrl (
   assign bank_lane_addr  = read_base + {1'b0, lane_offset};
 
   // A trace read goes only while no lane read and no write is pending
-  assign trace_grant     = trace_rd_req && !lane_rd_valid && queue_count_q == 3'd0;
+  assign trace_grant     = trace_rd_req && !lane_rd_valid && queue_count_q == 2'd0;
   assign trace_rd_ack    = trace_grant;
   assign bank_trace_addr = read_base + {1'b0, trace_offset};
 
@@ -302,13 +302,13 @@ module ring_ctrl (
     end
   end
 
-  // Place the new window: straight before the trigger word, or rotated contains the arc
+  // Place the new window: straight before the trigger word, or rotated within the arc
   assign start_offset = 8'(frame_addr_q - {1'b0, pretrig_used} - arc_base);
   assign new_base     = confined ? arc_base : frame_addr_q - {1'b0, pretrig_used};
   assign new_start    = confined ? arc_base + {1'b0, start_offset} : new_base;
 
   // Start the hit interval from a register, one cycle after the acceptance. The next frame can
-  // arrive in that cycle, and hit_detect then takes it as the first step.
+  // arrive in that cycle, and hit_detect takes its filter output only in the cycle after.
   always_ff @(posedge core_clk or negedge rst_events_n) begin
     if (!rst_events_n) begin
       hit_start <= 1'b0;
