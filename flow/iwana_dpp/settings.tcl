@@ -70,11 +70,12 @@ set east_pairs {
 
 # Shapers side by side along the body's south edge, by lane from the west,
 # pins north and the second mirrored. The coefficient memory stands above
-# them with its pins north, and leaves a corridor along the east arm for the
+# them with its pins north, 40 um up so that the shapers' ports can be
+# reached beneath it, and leaves a corridor along the east arm for the
 # lower channel. The lane fronts fill the inner corner. Offsets count from
 # the core's south-west corner.
 set shaper_row {x 12.0 y 12.0 gap 20.0 orients {R0 MY}}
-set coef_place {x 700.0 gap 16.0 orient MX}
+set coef_place {x 700.0 gap 40.0 orient MX}
 set macro_halo 8.0
 
 # Routing
