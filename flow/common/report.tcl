@@ -30,7 +30,7 @@ foreach inst [[block] getInsts] {
   set name [$master getName]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[string match PAD* [$master getType]] || [$master getType] eq "COVER"} {
-    dict incr counts pads
+    if {[string match sg13g2_IOPad* $name]} { dict incr counts pads }
     continue
   }
   if {[$master isBlock]} {
