@@ -73,7 +73,8 @@ unit                 clock       job
 ``reg_file``         core        registers, soft resets, counters
 ===================  ==========  ==================================================
 
-``L`` is the top-level parameter ``LANES`` (1 to 3). SRAMs, clock gates,
+``L`` is the top-level parameter ``LANES`` (1 to 3), set to 1 (see `Lane
+count`_). SRAMs, clock gates,
 clock muxes, synchronizers and pads sit behind wrappers (``sram_512x32``,
 ``sram_256x32``, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
 ``reset_sync``, ``pad_in``, ``pad_out``).
@@ -257,8 +258,10 @@ margin                                              28
 limit, first address to result record               1,100
 =================================================  ======
 
-An event with the core and three hit segments takes two rounds, 2,200
-cycles (18.7 us), which allows about 53,000 events/s. The scheduler
+With two lanes, an event with the core and three hit segments takes two
+rounds, 2,200 cycles (18.7 us), which allows about 53,000 events/s. With
+the one lane that the chip has (see `Lane count`_), it takes four rounds,
+4,400 cycles (37.4 us), which allows about 26,700 events/s. The scheduler
 measures every pass from its first bank address to its result record, and
 ``LANE_CYCLES`` keeps the longest.
 
@@ -571,6 +574,28 @@ That is 78 signals and 18 supplies, 24, 24, 23 and 25 pads. Outputs use
 16 mA pads (``sg13g2_IOPadOut16mA``), because a 4 mA pad takes 8.6 ns into
 10 pF and leaves no room in the 12 ns clock-to-out.
 
+
+Lane count
+----------
+
+``LANES`` was set from the first synthesis of the full RTL, to the value
+that brings the chip's total cell count nearest the plan's 30,000. Both
+levels were synthesized at the slow corner before scan insertion:
+
+=====  ===================  ===================  ===========
+LANES  ``iwana_dpp`` cells  ``dpp_shaper`` cells total cells
+=====  ===================  ===================  ===========
+1      44,656               5,290                49,946
+2      58,173               5,290 each           68,753
+3      72,219               5,290 each           88,089
+=====  ===================  ===================  ===========
+
+One lane is nearest, so ``LANES`` is 1, and the chip holds ten SRAMs. Every
+setting is far above the plan's estimate, mainly because each lane front
+holds eight 16 by 16 multipliers (about 7,300 cells) and the five crossing
+FIFOs and the event FIFO take about 2,300 flip-flops. The per-lane budget
+of 1,100 cycles a pass is unchanged, so two lanes remain a parameter
+change away. The run record of the lane count gives the units' shares.
 
 Unit boundaries
 ---------------

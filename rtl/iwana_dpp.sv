@@ -1,7 +1,7 @@
 // Iwana-DPP chip top level
 
 module iwana_dpp #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        core_clk,
   input  logic        ro_clk,
