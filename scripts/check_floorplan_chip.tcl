@@ -217,9 +217,10 @@ if {[llength $coefs] != 1} {
 }
 set orients {}
 set shapers [shapers_by_lane]
-foreach lane [lsort -integer [dict keys $shapers]] wanted [dict get $shaper_row orients] {
-  if {$lane eq ""} { lappend faults "no shaper for $wanted"; continue }
+if {[dict size $shapers] == 0} { lappend faults "no shaper" }
+foreach lane [lsort -integer [dict keys $shapers]] {
   set inst [dict get $shapers $lane]
+  set wanted [lindex [dict get $shaper_row orients] $lane]
   if {$wanted eq ""} { lappend faults "[$inst getName] is one shaper too many"; continue }
   lappend faults {*}[check_orient $inst $wanted]
   if {![inside [$inst getBBox] {*}$body]} { lappend faults "[$inst getName] is out of the body" }

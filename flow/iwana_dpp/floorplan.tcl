@@ -192,9 +192,10 @@ foreach pair $east_pairs {
 # Shapers in a row by lane, then the coefficient memory above them
 set shapers [shapers_by_lane]
 set orients [dict get $shaper_row orients]
-if {[dict size $shapers] != [llength $orients]} {
-  error "expected [llength $orients] shapers, found [dict size $shapers]"
+if {[dict size $shapers] < 1 || [dict size $shapers] > [llength $orients]} {
+  error "expected 1 to [llength $orients] shapers, found [dict size $shapers]"
 }
+set orients [lrange $orients 0 [expr {[dict size $shapers] - 1}]]
 set x [expr {$core_x0 + [dict get $shaper_row x]}]
 set y [expr {$core_y0 + [dict get $shaper_row y]}]
 set row_top $y

@@ -74,7 +74,7 @@ set east_pairs {
 # reached beneath it, and leaves a corridor along the east arm for the
 # lower channel. The lane fronts fill the inner corner. Offsets count from
 # the core's south-west corner.
-set shaper_row {x 12.0 y 12.0 gap 20.0 orients {R0 MY}}
+set shaper_row {x 12.0 y 12.0 gap 20.0 orients {R0 MY R0}}
 set coef_place {x 700.0 gap 40.0 orient MX}
 set macro_halo 8.0
 
