@@ -288,25 +288,24 @@ def test_workload():
     p.wait(first + 1000 * count + 400)
     p.drain(p.cursor + 400)
     p.figure("workload_to_ns")
-    p.counters(0)
+    p.counters(3)
     p.figure("lane_cycles")
 
-    # Switch sets, then stall the readout with every channel hit
-    p.write(pg.REG_COEF_SET, 1)
+    # Stall the readout with every channel hit; the set switch lands in the first event's passes
     p.note("stall")
     p.ready(2)
     start = p.cursor + 300
     for i in range(4):
         case.event(start + 2600 * i, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
-    p.wait(start + 600)
+    p.wait(start + 700)
+    p.write(pg.REG_COEF_SET, 1)
     p.coef(2, 0, 0, 8)
     p.coef(2, 0, 64, 16)
     p.wait(start + 2600 * 4 + 600)
     p.ready(0)
     p.drain(p.cursor + 800)
-    p.write(pg.REG_COEF_SET, 0)
 
-    # Full-scale and overflowing samples
+    # Full-scale and overflowing samples; set 0 comes back during the first event's passes
     p.note("overflow")
     start = p.cursor + 300
     for i in range(3):
@@ -328,6 +327,8 @@ def test_workload():
             charge[7] = 16383 - case.baselines[7] - 40
             rise[7] = 15
         case.pulses.append(wf.Pulse.from_charges(at, charge, rise))
+    p.wait(start + 500)
+    p.write(pg.REG_COEF_SET, 0)
     p.wait(start + 2000 * 3 + 400)
     p.drain(p.cursor + 400)
     p.counters(0)
@@ -356,9 +357,11 @@ def test_align():
     for mode in range(8):
         p.wait(p.cursor + 60)
         p.ts_sync(mode)
-        start = p.cursor + 500
-        case.event(start, segments=3)
-        p.wait(start + 560)
+
+        # A different delay after each ts_sync keeps the timestamps of the epochs apart
+        start = p.cursor + 300 + 110 * mode
+        case.event(start, segments=2)
+        p.wait(start + 1900)
 
     # Traces read with ro_ready throttled
     p.note("trace")
@@ -374,7 +377,7 @@ def test_align():
         case.event(start, segments=3, pulser=(channel == 7))
         if index == 1:
             case.event(start + 1500, segments=2)      # busy while the trace is held
-        p.trace_wait(start + 290 + 4800)
+        p.trace_wait(start + 7000)
         p.wait(p.cursor + 100)
     p.ready(0)
     p.drain(p.cursor + 400)
@@ -431,6 +434,8 @@ def test_resets():
         [0, 450, 530],                # accepted trigger with an earlier trigger in its window
         [0, 600, 1150],               # busy: two windows held
         [0, 40],                      # back-to-back
+        [0, 150],                     # later trigger inside the held window
+        [0, 270],                     # later trigger near the end of the held window
     ]
     for pattern in patterns:
         for offset in pattern:
@@ -500,19 +505,26 @@ def test_resets():
     p.drain(p.cursor + 400)
     p.counters(0)
 
-    # rst_n in mid-traffic; records stay flagged until BUS_CAL is written
+    # rst_n in the middle of a trace; afterwards records stay flagged until BUS_CAL is written
     p.note("rst_n")
-    start = p.cursor + 100
+    p.ready(1)
+    p.trace(5, 1)
+    start = p.cursor + 60
     case.event(start, segments=3)
-    p.wait(start + 700)
+    p.wait(start + 1200)
     case.align_until(p.cursor)
     p.reset()
     first_access()
+    p.ready(0)
     case.configure()
     p.counters(1)
     start = p.cursor + 300
     case.step(start)
     p.wait(start + 1500)
+    p.trace(0, 0)
+    start = p.cursor + 60
+    case.step(start)
+    p.trace_wait(start + 2500)
     p.drain(p.cursor + 400)
     p.counters(2)
 

@@ -16,7 +16,7 @@ OP_READY = 0x09         # mode: ro_ready 0 high, 1 half the cycles, 2 low, 3 one
 OP_DRAIN = 0x0A         # wait until the readout has been idle for a while
 OP_RESET = 0x0B         # pulse rst_n at a random phase
 OP_SPI_RESET = 0x0C     # bit, address, words...: write transfer with rst_n pulsed at that bit
-OP_COUNTERS = 0x0D      # mode (0 check and clear, 1 clear, 2 check that events came too): counters against the trigger rules
+OP_COUNTERS = 0x0D      # mode (0 check and clear, 1 clear, 2 also require an event, 3 also require nothing refused): counters
 OP_EXT_TRIG = 0x0E      # group: pulse trig_in
 OP_FIGURE = 0x0F        # name: print a figure (lane_cycles, or the time for a name ending in _ns)
 OP_SOFT_RESET = 0x10    # value: write SOFT_RESET
@@ -123,7 +123,7 @@ class Program:
     def drain(self, estimate):
         """Wait for 40 us without readout traffic; the last event may still be in its passes."""
         self.emit(OP_DRAIN)
-        self.cursor = max(self.cursor + 4000, estimate)
+        self.cursor = max(self.cursor + 5000, estimate)
 
     def reset(self):
         self.emit(OP_RESET)

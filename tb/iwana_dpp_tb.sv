@@ -384,6 +384,7 @@ module iwana_dpp_tb;
   int  checked_records = 0;
   int  unverified_events = 0;
   int  last_content = -1;
+  int  last_matched = -1;
 
   // Counter bookkeeping
   real clear_time = 0.0;
@@ -433,10 +434,21 @@ module iwana_dpp_tb;
   endfunction
 
   // Start of a new event from its header
+  // Earliest time at which the header of an event triggered at `sample` can be read
+  function automatic real earliest_header(input int sample, input int kind, input int count);
+    real ready;
+    ready = tm(sample + 512 - 2 * pretrig - 2);
+    if (kind == 1)
+      return ready;
+    return ready + 1024.0 * core_period * ((count + 2) / 3);
+  endfunction
+
   task automatic start_event(input logic [63:0] header);
     int  kind;
     int  count;
     int  p;
+    int  best_epoch;
+    int  best_offset;
     bit  found;
     kind = int'(header[55:54]);
     count = int'(header[51:48]);
@@ -457,39 +469,57 @@ module iwana_dpp_tb;
     ev_records[current] = count;
     ev_window[current] = 0;
 
-    // Match the timestamp to a trigger of the stimulus, in the epoch of the ts_sync before it
+    // Match the timestamp to a trigger of the stimulus, in the epoch of the ts_sync before it.
+    // Events leave in trigger order, and none can be read before its window and passes are done.
     found = 1'b0;
     p = 0;
-    for (int j = sync_time_list.size() - 1; j >= -1 && !found; j--) begin
+    best_epoch = -2;
+    best_offset = 0;
+    for (int j = -1; j < sync_time_list.size(); j++) begin
+      int first_offset;
+      int last_offset;
+      real epoch_start;
+      real epoch_end;
+      epoch_start = j < 0 ? 0.0 : sync_time_list[j] + MARGIN_NS;
+      epoch_end = j + 1 < sync_time_list.size() ? sync_time_list[j + 1] - MARGIN_NS : 1.0e18;
       if (j < 0) begin
-        if (delta_valid && local_index.exists(int'(current_timestamp) + delta)
-            && (sync_time_list.size() == 0 || tm(int'(current_timestamp) + delta) < sync_time_list[0])) begin
-          p = int'(current_timestamp) + delta;
-          found = 1'b1;
-        end
+        if (!delta_valid)
+          continue;
+        first_offset = delta;
+        last_offset = delta;
       end else if (sync_delta_valid[j]) begin
-        p = int'(current_timestamp) + sync_delta[j];
-        if (local_index.exists(p) && tm(p) > sync_time_list[j]
-            && (j == sync_time_list.size() - 1 || tm(p) < sync_time_list[j + 1]))
-          found = 1'b1;
+        first_offset = sync_delta[j];
+        last_offset = sync_delta[j];
       end else begin
-        for (int d = sync_sample_list[j] - 80; d <= sync_sample_list[j] + 4 && !found; d++) begin
-          p = int'(current_timestamp) + d;
-          if (local_index.exists(p) && tm(p) > sync_time_list[j] + MARGIN_NS && tm(p + 512 - 2 * pretrig - 2) < $realtime
-              && (j == sync_time_list.size() - 1 || tm(p) < sync_time_list[j + 1] - MARGIN_NS)) begin
-            if (delta_valid && !misaligned && ((d - delta) & 1) != 0)
-              fail($sformatf("after ts_sync the timestamp parity moved: stream offset %0d, was %0d", d, delta));
-            $display("%0t ns: ts_sync near sample %0d cleared the timestamp: trigger at sample %0d has timestamp %0d",
-                     $realtime, sync_sample_list[j], p, current_timestamp);
-            if (d < sync_sample_list[j] - 60 || d > sync_sample_list[j])
-              fail($sformatf("timestamp cleared at sample %0d, %0d samples from the ts_sync", d, d - sync_sample_list[j]));
-            sync_delta[j] = d;
-            sync_delta_valid[j] = 1'b1;
-            found = 1'b1;
-          end
+        first_offset = sync_sample_list[j] - 80;
+        last_offset = sync_sample_list[j] + 4;
+      end
+      for (int d = first_offset; d <= last_offset; d++) begin
+        int candidate;
+        candidate = int'(current_timestamp) + d;
+        if (local_index.exists(candidate) && tm(candidate) > epoch_start && tm(candidate) < epoch_end
+            && candidate > last_matched && earliest_header(candidate, kind, count) < $realtime
+            && (!found || candidate < p)) begin
+          found = 1'b1;
+          p = candidate;
+          best_epoch = j;
+          best_offset = d;
         end
       end
     end
+    if (found && best_epoch >= 0 && !sync_delta_valid[best_epoch]) begin
+      if (delta_valid && !misaligned && ((best_offset - delta) & 1) != 0)
+        fail($sformatf("after ts_sync the timestamp parity moved: stream offset %0d, was %0d", best_offset, delta));
+      $display("%0t ns: ts_sync near sample %0d cleared the timestamp: trigger at sample %0d has timestamp %0d",
+               $realtime, sync_sample_list[best_epoch], p, current_timestamp);
+      if (best_offset < sync_sample_list[best_epoch] - 60 || best_offset > sync_sample_list[best_epoch])
+        fail($sformatf("timestamp cleared at sample %0d, %0d samples from the ts_sync", best_offset,
+                       best_offset - sync_sample_list[best_epoch]));
+      sync_delta[best_epoch] = best_offset;
+      sync_delta_valid[best_epoch] = 1'b1;
+    end
+    if (found)
+      last_matched = p;
     if (!found && delta_valid) begin
       p = int'(current_timestamp) + current_delta();
       for (int g = 0; g < ext_time.size() && !found; g++)
@@ -617,6 +647,7 @@ module iwana_dpp_tb;
     int   mismatch_record;
     int   base;
     bit   matched;
+    bit   tried;
     bit   uncal_flag;
     bit   pileup_flag;
     logic [63:0] want;
@@ -689,6 +720,7 @@ module iwana_dpp_tb;
     content_low = content_at(tm(ev_p[index]) - MARGIN_NS);
     content_high = content_at(ev_first_time[index]);
     matched = 1'b0;
+    tried = 1'b0;
     chosen = -1;
     mismatch_record = -1;
     mask = ~(64'h3 << 50);
@@ -700,6 +732,7 @@ module iwana_dpp_tb;
         continue;
       if (int'(expect_mem[base] >> 8) < last_content && content_low != content_high)
         continue;
+      tried = 1'b1;
       matched = 1'b1;
       for (int r = 0; r < record_fill; r++) begin
         want = {expect_mem[base + 1 + 2 * r], expect_mem[base + 2 + 2 * r]};
@@ -725,6 +758,9 @@ module iwana_dpp_tb;
                      content_low, content_high));
     if (!matched && content_low == content_high && content_low < 0)
       fail($sformatf("event at sample %0d: no coefficient set was loaded", ev_p[index]));
+    else if (!matched && !tried)
+      fail($sformatf("event at sample %0d: the cases hold no records for content %0d or %0d with window parity %0d",
+                     ev_p[index], content_low, content_high, parity));
     if (matched) begin
       last_content = chosen;
       checked_events++;
@@ -1001,6 +1037,7 @@ module iwana_dpp_tb;
     start_unaligned();
     note_selection();
     delta_valid = 1'b0;
+    last_matched = -1;
     sync_time_list.delete();
     sync_sample_list.delete();
     sync_delta.delete();
@@ -1073,10 +1110,6 @@ module iwana_dpp_tb;
 
   // Program steps
 
-  task automatic write_words(input int address, input logic [31:0] words [$]);
-    spi_write(address, words);
-  endtask
-
   task automatic read_check(input int address, input logic [31:0] expected, input logic [31:0] mask);
     logic [31:0] words [$];
     spi_read(address, 1, words);
@@ -1084,7 +1117,7 @@ module iwana_dpp_tb;
       fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, words[0], expected, mask));
   endtask
 
-  task automatic wait_until(input real at, input string what);
+  task automatic wait_until(input real at);
     while ($realtime < at)
       #100.0;
   endtask
@@ -1218,10 +1251,11 @@ module iwana_dpp_tb;
     return -1;
   endfunction
 
-  task automatic check_counters(input logic [31:0] counters [$]);
+  task automatic check_counters(input logic [31:0] counters [$], input bit sustained);
     int  local_triggers;
     int  normal_seen;
     int  normal_either;
+    int  unplaced;
     int  dropped_in [$];
     trigger_t triggers [$];
     trigger_t item;
@@ -1256,6 +1290,10 @@ module iwana_dpp_tb;
       end
     normal_seen = 0;
     normal_either = 0;
+    unplaced = 0;
+    for (int e = 0; e < event_count; e++)
+      if (ev_header_time[e] > clear_time && ev_p[e] < 0)
+        unplaced++;
     for (int e = 0; e < event_count; e++)
       if (!ev_trace[e] && ev_header_time[e] > clear_time) begin
         if (near_reset(ev_header_time[e]))
@@ -1364,7 +1402,9 @@ module iwana_dpp_tb;
     if (int'(counters[4]) < normal_seen || int'(counters[4]) > normal_seen + normal_either)
       fail($sformatf("EVENTS is %0d, %0d normal events were read (%0d more near a reset)", counters[4],
                      normal_seen, normal_either));
-    if (real'(counters[2]) > upper_words)
+    if (unplaced > 0)
+      $display("%0t ns: %0d events of the period have no known trigger; DROPPED_WORDS is not bounded", $realtime, unplaced);
+    else if (real'(counters[2]) > upper_words)
       fail($sformatf("DROPPED_WORDS is %0d, two complete windows were held for at most %0d frames", counters[2], int'(upper_words)));
     if (must_drop && counters[2] == 0)
       fail("DROPPED_WORDS is 0 though two complete windows were held");
@@ -1374,6 +1414,9 @@ module iwana_dpp_tb;
       fail($sformatf("LANE_CYCLES is %0d, outside 1025 to 1100", counters[6]));
     if (counters[6] > lane_cycles_seen)
       lane_cycles_seen = int'(counters[6]);
+    if (sustained && (counters[0] != 0 || counters[1] != 0 || counters[2] != 0 || counters[3] != 0))
+      fail($sformatf("the stated rate was not sustained: PILEUP %0d BUSY %0d DROPPED_WORDS %0d DROPPED_EVENTS %0d",
+                     counters[0], counters[1], counters[2], counters[3]));
 
     // One trig_out pulse per local trigger, where every trigger of the period is known
     if (trig_ctrl[0] && clean_period()) begin
@@ -1401,7 +1444,7 @@ module iwana_dpp_tb;
       foreach (first[i])
         if (first[i] !== again[i])
           fail($sformatf("counter %04h changed from %0d to %0d on reading", REG_PILEUP + i, first[i], again[i]));
-      check_counters(first);
+      check_counters(first, mode == 3);
     end
     for (int i = 0; i < 7; i++)
       zeros.push_back(32'h0);
@@ -1489,7 +1532,7 @@ module iwana_dpp_tb;
         OP_WAIT: begin
           if ($realtime > tm(args[0]) + 2000.0)
             fail($sformatf("program late: step for sample %0d reached at sample %0d", args[0], sample_now()));
-          wait_until(tm(args[0]) + 40.0, "step");
+          wait_until(tm(args[0]) + 40.0);
         end
         OP_WRITE: begin
           words.delete();
