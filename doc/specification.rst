@@ -112,16 +112,20 @@ Frame alignment
 
 The frame aligner pops one word from every bus in the same core cycle and
 hands the eight channels' two samples to the ring, the hit filter and the
-timestamp as one frame. It pops when every bus that is out of reset has a
-word. If any FIFO holds 4 or more words while another bus that is out of
-reset has none, it pops anyway, writes zero samples for the empty bus and
-counts one missing word. A bus in reset contributes zero samples and no
-count.
+timestamp as one frame. A bus joins the frames with the first word it
+delivers after its reset, and the aligner pops when every joined bus has a
+word. If any FIFO holds 4 or more words while another joined bus has none,
+it pops anyway, writes zero samples for the empty bus and counts one
+missing word. A bus in reset, or not yet joined, contributes zero samples
+and no count. Frames are at least four core cycles apart.
 
 Because every bank is written from the same frame in the same cycle with
 the same address, the banks can never drift apart by words. A bus that
-comes out of reset joins the next frame for which it has a word, which puts
-it within one word of the others, as at power-up. Its two channels and all
+comes out of reset joins with the frame that follows its first word, while
+the others keep their FIFOs nearly empty, which puts it within one word of
+them, as at power-up. Waiting for it from the moment it leaves reset would
+let the others' FIFOs fill and put it about two words ahead, beyond the
+reach of the sample offset. Its two channels and all
 records are flagged not calibrated until the bus is calibrated again (see
 `Flags`_).
 

@@ -27,6 +27,8 @@ module frame_align (
   // frame's triggers within three cycles, and the write queue then holds at most one frame.
   localparam int FRAME_SPACING = 4;
 
+  logic [3:0] joined_q;
+  logic [3:0] joined;
   logic [3:0] waiting;
   logic [3:0] backlog;
   logic       all_have;
@@ -37,21 +39,34 @@ module frame_align (
   logic [2:0] dropped;
   logic [3:0] missing_sum;
 
-  // Decide the pop
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      waiting[k] = bus_up[k] && !word_valid[k];
-      backlog[k] = bus_up[k] && word_level[k] >= 4'd4;
+  // Join a bus with its first word after reset. Waiting for a bus from the moment it
+  // leaves reset would let the others' FIFOs fill, and it would then join about two
+  // words ahead of them, beyond the reach of the sample offset.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      joined_q <= '0;
+    end else begin
+      joined_q <= bus_up & (joined_q | word_valid);
     end
   end
 
-  assign all_have  = |bus_up && waiting == 4'b0;
+  assign joined = bus_up & (joined_q | word_valid);
+
+  // Decide the pop
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      waiting[k] = joined[k] && !word_valid[k];
+      backlog[k] = joined[k] && word_level[k] >= 4'd4;
+    end
+  end
+
+  assign all_have  = |joined && waiting == 4'b0;
   assign force_pop = |backlog && |waiting;
   assign pop       = spacing_q == 2'd0 && (all_have || force_pop);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      word_pop[k] = pop && bus_up[k] && word_valid[k];
+      word_pop[k] = pop && joined[k] && word_valid[k];
     end
   end
 

@@ -22,7 +22,14 @@ module reset_sync (
     end
   end
 
-  // In test mode the reset comes straight from the pin
-  assign rst_n = test_mode ? test_rst_n : stage2_q;
+  // In test mode the reset comes straight from the pin. A kit mux cell keeps the bypass
+  // one gate that case analysis can hold; gates with a consensus term would let the pin
+  // reach the registers in functional mode too.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule
