@@ -298,6 +298,7 @@ module iwana_dpp_tb;
   real unaligned_end [$];
   real reset_end_time [$];
   real event_reset_time [$];
+  real core_reset_time [$];
 
   function automatic bit overlaps(input real a0, input real a1, input real b0, input real b1);
     return a0 <= b1 && b0 <= a1;
@@ -1076,8 +1077,10 @@ module iwana_dpp_tb;
             $display("%0t ns: capture %0d soft reset", $realtime, bus);
             start_uncal(bus);
             start_unaligned();
-            if (bus == 3)
+            if (bus == 3) begin
               start_ts_invalid(1'b1);
+              core_reset_time.push_back($realtime);
+            end
           end
         if (changed[4] && value[4]) begin
           $display("%0t ns: readout soft reset", $realtime);
@@ -1256,6 +1259,7 @@ module iwana_dpp_tb;
     int  normal_seen;
     int  normal_either;
     int  unplaced;
+    int  extra;
     int  dropped_in [$];
     trigger_t triggers [$];
     trigger_t item;
@@ -1393,10 +1397,17 @@ module iwana_dpp_tb;
       pileup = int'(counters[0]);
       busy = int'(counters[1]) + int'(counters[3]);
     end
-    if (int'(counters[0]) != pileup)
+    // The core bus rejoining after its reset steps from code 0 to its baseline, which can trigger once
+    extra = 0;
+    foreach (core_reset_time[i])
+      if (core_reset_time[i] > clear_time)
+        extra++;
+    if (int'(counters[0]) < pileup || int'(counters[0]) > pileup + extra)
       fail($sformatf("PILEUP is %0d, the triggers give %0d", counters[0], pileup));
-    if (int'(counters[1]) + int'(counters[3]) != busy)
-      fail($sformatf("BUSY %0d and DROPPED_EVENTS %0d, the triggers give %0d refused or dropped", counters[1], counters[3], busy));
+    if (int'(counters[0] + counters[1] + counters[3]) < pileup + busy
+        || int'(counters[0] + counters[1] + counters[3]) > pileup + busy + extra)
+      fail($sformatf("BUSY %0d and DROPPED_EVENTS %0d, the triggers give %0d refused or dropped%s", counters[1],
+                     counters[3], busy, extra > 0 ? $sformatf(" and %0d more may come from core bus resets", extra) : ""));
     if (stalled == 0 && counters[3] != 0)
       fail($sformatf("DROPPED_EVENTS is %0d with the readout never stalled", counters[3]));
     if (int'(counters[4]) < normal_seen || int'(counters[4]) > normal_seen + normal_either)
