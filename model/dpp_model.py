@@ -127,14 +127,16 @@ def local_triggers(f_core, thresh, enabled):
 
 
 def hit_list(filters, t, hit_thresh):
-    """Channel list (core first) and coarse amplitudes of a trigger at sample t."""
+    """Channel list (core first) and coarse amplitudes of a trigger at sample t.
+
+    Hits look back 16 samples before the trigger, and the amplitude starts at it.
+    """
     amplitudes = []
     hit = []
     for c in range(8):
-        values = filters[c][t - 16:t + 64]
-        peak = max(values)
+        peak = max(filters[c][t:t + 64])
         amplitudes.append(min(max(peak, 0), ADC_MAX))
-        hit.append(peak > hit_thresh)
+        hit.append(max(filters[c][t - 16:t + 64]) > hit_thresh)
     channels = [6] + [c for c in range(8) if c != 6 and hit[c]]
     return channels, amplitudes
 
@@ -280,7 +282,7 @@ def event_records(streams, filters, t, window_first, coef, config):
 @dataclass
 class RuleTiming:
     """Nominal timing of the event pipeline, in samples."""
-    lanes: int = 2
+    lanes: int = 1
     round_samples: float = 1100 * 8.5106 / SAMPLE_NS
     ready_delay: float = 4.0
 
@@ -303,7 +305,10 @@ class RuleModel:
     pretrig: int
     timing: RuleTiming = field(default_factory=RuleTiming)
 
-    def run(self, triggers, records_of, start=0.0, trace_triggers=()):
+    def run(self, triggers, records_of, start=0.0, trace_triggers=(), restarts=()):
+        """`restarts` are the samples at which the free region is counted again from zero:
+        the end of rst_n or of the event-pipeline reset, and each join of a bus after its
+        capture reset."""
         outcomes = []
         held = []                # accepted outcomes not yet released
         last_accepted = None
@@ -317,10 +322,11 @@ class RuleModel:
                 if outcome.release <= sample:
                     held.remove(outcome)
                     last_release = max(last_release, outcome.release)
+            free_from = max([last_release] + [r for r in restarts if r <= sample])
 
             if last_accepted is not None and sample - last_accepted < PILEUP_SAMPLES:
                 status = "pileup"
-            elif len(held) >= 2 or sample - last_release < 2 * self.pretrig \
+            elif len(held) >= 2 or sample - free_from < 2 * self.pretrig \
                     or any(o.sample in trace_triggers for o in held):
                 status = "busy"
             else:

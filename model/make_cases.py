@@ -23,6 +23,10 @@ KIND_EXTERNAL = 1
 EXT_BEFORE = 40
 EXT_AFTER = 4
 
+# Trigger spacing in samples: 25 kHz for the sustained workload, 50 kHz for the burst
+SUSTAINED_SPACING = 2000
+BURST_SPACING = 1000
+
 # Reset values of the registers 0x0001 to 0x000B
 RESET_VALUES = [0, 0, 0, 0, 0x100, 0x80, 64, 32 | (320 << 9) | (5 << 18), 0x000FFC00, 0, 0]
 
@@ -77,6 +81,7 @@ class Case:
     pulses: list = field(default_factory=list)
     program: pg.Program = field(default_factory=pg.Program)
     description: str = ""
+    sustained: tuple = None
 
     def __post_init__(self):
         self.rng = random.Random(self.seed)
@@ -269,23 +274,27 @@ def extra_contents(case):
 
 
 def test_workload():
-    case = Case("workload", 101, description="sustained 50 kHz, stalled readout, overflow, coefficient sets")
+    case = Case("workload", 101, description="sustained 25 kHz, stalled readout, overflow, coefficient sets")
     p = case.program
     rng = case.rng
     extra_contents(case)
     case.startup()
     p.counters(1)
 
-    # Sustained rate, with the other coefficient set written during the passes
+    # Sustained rate, with the other coefficient set written during the passes. One lane
+    # takes four rounds of at most 1,100 cycles (37.4 us) for the core and three segments,
+    # so 25 kHz leaves 2.6 us before the next window is complete.
     first = p.cursor + 400
-    count = 20
+    count = 16
+    spacing = SUSTAINED_SPACING
     p.note("workload")
     p.figure("workload_from_ns")
     for i in range(count):
-        case.event(first + 1000 * i, segments=3)
+        case.event(first + spacing * i, segments=3)
+    case.sustained = (first - 1, first + spacing * count)
     p.wait(first + 1500)
     p.coef(1, 1, 0, 80)
-    p.wait(first + 1000 * count + 400)
+    p.wait(first + spacing * count + 400)
     p.drain(p.cursor + 400)
     p.figure("workload_to_ns")
     p.counters(3)
@@ -445,6 +454,13 @@ def test_resets():
         case.event(sample, segments=rng.randint(1, 4), pulser=rng.random() < 0.2)
         sample += 60 + int(rng.expovariate(1 / 600))
 
+    # Twice the rate that one lane sustains: windows are refused and frames dropped
+    sample += 1400
+    p.note("burst")
+    for _ in range(7):
+        case.event(sample, segments=3)
+        sample += BURST_SPACING
+
     # External triggers on test-pulser pulses, away from other triggers
     sample += 1600
     p.note("external")
@@ -557,12 +573,23 @@ def generate(case, out_dir):
     counts = {len(records) for _, records in summary}
     rules = dm.RuleModel(case.config.pretrig)
     record_count = {t: len(r) for t, r in summary}
-    outcomes, dropped = rules.run([t for t, _ in summary], lambda i: record_count[summary[i][0]])
+    outcomes, dropped = rules.run([t for t, _ in summary], lambda i: record_count[summary[i][0]],
+                                  restarts=prog.restarts)
     status = {}
     for o in outcomes:
         status[o.status] = status.get(o.status, 0) + 1
     print(f"{case.name:10s} samples {length:6d}  local triggers {len(local):3d}  matched {len(summary):3d}  "
           f"records per event {sorted(counts)}  nominal {status} dropped words ~{dropped}")
+
+    # Check that the sustained stretch is within the rate that one lane allows
+    if case.sustained:
+        inside = [(t, r) for t, r in summary if case.sustained[0] <= t < case.sustained[1]]
+        outcomes, dropped = rules.run([t for t, _ in inside], lambda i: len(inside[i][1]))
+        refused = [o.sample for o in outcomes if o.status != "accepted"]
+        if refused or dropped:
+            raise ValueError(f"{case.name}: the sustained stretch refuses {refused} and drops ~{dropped} words")
+        print(f"{'':10s} sustained {len(inside)} events, one every {SUSTAINED_SPACING * dm.SAMPLE_NS / 1000:.0f} us, "
+              f"none refused")
     return streams
 
 

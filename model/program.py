@@ -64,6 +64,8 @@ class Program:
     ext_triggers: list = field(default_factory=list)    # (sample, group)
     quiet: list = field(default_factory=list)           # (from, to): no crossing may fall here
     aligned: list = field(default_factory=list)         # (from, to): the chip sees the model's streams
+    restarts: list = field(default_factory=list)        # samples from which the free region counts again
+    soft_reset_value: int = 0
     notes: list = field(default_factory=list)
 
     def emit(self, op, *args):
@@ -86,6 +88,11 @@ class Program:
                 self.quiet.append((start, self.cursor + 60))
             if address + offset == REG_COEF_SET:
                 self.coef_select.append((self.cursor, value & 1))
+            if address + offset == REG_SOFT_RESET:
+                released = self.soft_reset_value & ~value
+                if released & 0x2F:
+                    self.restarts.append(self.cursor)
+                self.soft_reset_value = value
 
     def read(self, address, expected, mask=0xFFFFFFFF):
         self.emit(OP_READ, address, expected, mask)
@@ -128,10 +135,14 @@ class Program:
     def reset(self):
         self.emit(OP_RESET)
         self.cursor += 20
+        self.restarts.append(self.cursor)
+        self.soft_reset_value = 0
 
     def spi_reset(self, bit, address, *values):
         self.emit(OP_SPI_RESET, bit, address, *values)
         self.cursor += spi_samples(24 + 32 * len(values)) + 20
+        self.restarts.append(self.cursor)
+        self.soft_reset_value = 0
 
     def counters(self, mode):
         self.emit(OP_COUNTERS, mode)
