@@ -44,6 +44,9 @@ module iwana_dpp_tb;
   localparam int STIM_CONFIG   = 146;
   localparam int STIM_CONTENTS = 154;
 
+  // Correction lanes of the chip, as the specification sets LANES
+  localparam int LANES = 1;
+
   localparam int HIST = 32768;
   localparam int DECAY = 1678;
   localparam int MAX_EVENTS = 512;
@@ -297,6 +300,7 @@ module iwana_dpp_tb;
   real unaligned_start [$];
   real unaligned_end [$];
   real reset_end_time [$];
+  real restart_time [$];
   real event_reset_time [$];
   real core_reset_time [$];
 
@@ -441,7 +445,7 @@ module iwana_dpp_tb;
     ready = tm(sample + 512 - 2 * pretrig - 2);
     if (kind == 1)
       return ready;
-    return ready + 1024.0 * core_period * ((count + 2) / 3);
+    return ready + 1024.0 * core_period * ((count + LANES - 1) / LANES);
   endfunction
 
   task automatic start_event(input logic [63:0] header);
@@ -1057,6 +1061,7 @@ module iwana_dpp_tb;
     #(width);
     rst_n = 1'b1;
     reset_end_time.push_back($realtime);
+    restart_time.push_back($realtime);
   endtask
 
   // Register writes as the chip must act on them
@@ -1101,6 +1106,10 @@ module iwana_dpp_tb;
         end
         if (changed != 0 && value[5:0] == 0)
           reset_end_time.push_back($realtime);
+
+        // The free region counts again from a capture's or the event pipeline's release
+        if ((changed & ~int'(value[5:0]) & 6'h2F) != 0)
+          restart_time.push_back($realtime);
         soft_reset = int'(value[5:0]);
       end
       default: ;
@@ -1215,7 +1224,7 @@ module iwana_dpp_tb;
   function automatic real earliest_release(input int index);
     if (ev_trace[index])
       return ev_last_time[index] - 3000.0;
-    return tm(ev_window[index] + 512) + 1024.0 * core_period * ((ev_records[index] + 2) / 3);
+    return tm(ev_window[index] + 512) + 1024.0 * core_period * ((ev_records[index] + LANES - 1) / LANES);
   endfunction
 
   function automatic real release_low(input int index, input real passes_free);
@@ -1226,7 +1235,7 @@ module iwana_dpp_tb;
     ready = tm(ev_window[index] + 512);
     if (passes_free > ready)
       ready = passes_free;
-    rounds = (ev_records[index] + 2) / 3;
+    rounds = (ev_records[index] + LANES - 1) / LANES;
     return ready + 1024.0 * core_period * rounds;
   endfunction
 
@@ -1345,6 +1354,17 @@ module iwana_dpp_tb;
           fail($sformatf("trigger at sample %0d accepted while two windows were held", item.p));
         if (last_accepted >= 0 && ev_trace[last_accepted] && ev_last_time[last_accepted] - 5000.0 > item.at + MARGIN_NS)
           fail($sformatf("trigger at sample %0d accepted while a trace was in progress", item.p));
+
+        // Accepted: PRETRIG words written since every release and restart before it. A normal
+        // event whose last record was read before the trigger had its window released by then.
+        foreach (restart_time[r])
+          if (restart_time[r] < item.at && item.at < restart_time[r] + 40.0 * pretrig - 500.0)
+            fail($sformatf("trigger at sample %0d accepted %0.0f ns after a reset ended, before PRETRIG words were written",
+                           item.p, item.at - restart_time[r]));
+        for (int e = 0; e < event_count; e++)
+          if (e != item.event_index && !ev_trace[e] && ev_last_time[e] < item.at && item.at < earliest_release(e) + 40.0 * pretrig - 500.0)
+            fail($sformatf("trigger at sample %0d accepted less than PRETRIG words after the release of the event at sample %0d",
+                           item.p, ev_p[e]));
         low[item.event_index] = release_low(item.event_index, passes_free);
         if (!ev_trace[item.event_index])
           passes_free = low[item.event_index];
@@ -1375,8 +1395,8 @@ module iwana_dpp_tb;
         for (int e = 0; e < event_count; e++)
           if (ev_last_time[e] > item.at - 40.0 * pretrig - MARGIN_NS && earliest_release(e) < item.at + MARGIN_NS)
             plausible = 1'b1;
-        foreach (reset_end_time[r])
-          if (reset_end_time[r] > item.at - 40.0 * pretrig - 4.0 * MARGIN_NS && reset_end_time[r] < item.at + MARGIN_NS)
+        foreach (restart_time[r])
+          if (restart_time[r] > item.at - 40.0 * pretrig - 4.0 * MARGIN_NS && restart_time[r] < item.at + MARGIN_NS)
             plausible = 1'b1;
         if (stall_of(item.at) >= 0) begin
           plausible = 1'b1;
@@ -1499,6 +1519,7 @@ module iwana_dpp_tb;
         #25.0;
         rst_n = 1'b1;
         reset_end_time.push_back($realtime);
+        restart_time.push_back($realtime);
         #15.0;
       end else
         #50.0;
@@ -1734,6 +1755,7 @@ module iwana_dpp_tb;
     rst_n = 1'b1;
     reset_seen = 1'b1;
     reset_end_time.push_back($realtime);
+    restart_time.push_back($realtime);
     ready_mode = 0;
     clear_time = 0.0;
 
