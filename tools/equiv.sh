@@ -89,6 +89,15 @@ for port in ports:
 open(target, "w").write(text)
 PYTHON
 
+# Let an x of the RTL match any value where the reference holds one, as a read past an
+# array's end does; otherwise the netlist must agree whatever the x holds
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "equiv: the RTL leaves values open, so its x matches any value:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | sed 's/^/  /'
+fi
+
 # Hold the scan controls; with scan flops in the netlist, test_mode too, because in test mode
 # the readout pins carry the chains, which the RTL ties low
 constants="scan_en: 0"
@@ -104,6 +113,7 @@ sed -e "s|@TOP@|$level|g" \
     -e "s|@CLOCKS@|$clocks|" \
     -e "s|@CONTROL@|$control|" \
     -e "s|@CONSTANTS@|$constants|" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" \
     "$root/tools/equiv_job.yaml" > "$work/job.yaml"
