@@ -14,6 +14,9 @@ run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC
 `synth_lanes`_ (2)     synthesis      -1.794   -174.3    n/a       n/a       n/a  1,226,648
 `synth_lanes`_ (3)     synthesis      -1.704   -219.0    n/a       n/a       n/a  1,501,254
 `early_constraints`_   synthesis      n/a      n/a       n/a       n/a       n/a  1,226,648
+`synth_lanes`_ (1)     synthesis      -1.495   -88.9     n/a       n/a       n/a  843,017
+`synth_lanes`_ (2)     synthesis      -1.500   -157.3    n/a       n/a       n/a  1,114,831
+`synth_lanes`_ (3)     synthesis      -1.474   -219.3    n/a       n/a       n/a  1,386,579
 =====================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
