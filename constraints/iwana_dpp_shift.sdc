@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # SPI blocking latch
 # Its gate is spi_cs_n, so it gets a clock of its own on that pin. Test mode takes the SPI resets
-# from rst_n, so nothing reads the latch in this mode.
+# from rst_n, and the latch's one remaining gate path to them is masked by test_mode.
 create_clock -name spi_block -period 100.0 [get_pins u_spi.u_block_latch/GATE]
 set_clock_uncertainty -setup 3.0 [get_clocks spi_block]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_block]
