@@ -3,18 +3,25 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 
-# The router, which tools/tools.mk names, and the viewer for pictures and
-# checks; both take OpenROAD's command line
+# The router, which tools/tools.mk names with the folder of its hooks
+# (FLOW_HOOKS), and the viewer for pictures and checks; both take
+# OpenROAD's command line
 ROUTER ?= openroad
 VIEWER ?= openroad
 FLOW_THREADS ?= 4
 
 FLOW_BUILD := build/flow
-FLOW_STAGES := 1_floorplan 2_scan 3_grid 4_place
+FLOW_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_droute 9_final
 FLOW_COMMON := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/tracks.tcl
+FLOW_LATER := $(FLOW_DIR)/common/checks.tcl $(FLOW_DIR)/common/nets.tcl $(FLOW_DIR)/common/figures.tcl \
+  $(FLOW_DIR)/common/margins.tcl $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/*.tcl))
 FLOW_CHECK_SCRIPTS := $(wildcard $(FLOW_ROOT)/scripts/check_floorplan*.tcl)
+KLAYOUT ?= klayout
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 flow_sdc = $(shell sed -n 's/^set flow_sdc //p' $(FLOW_DIR)/$(1)/settings.tcl)
+flow_mode_sdcs = $(sort $(shell sed -n 's/^set flow_modes {\(.*\)}/\1/p' $(FLOW_DIR)/$(1)/settings.tcl | \
+  tr ' ' '\n' | grep '\.sdc$$'))
 
 # Inputs of each level, which a scratch run may point elsewhere
 FLOW_NETLIST_dpp_shaper ?= build/synth/dpp_shaper.v
@@ -22,50 +29,100 @@ FLOW_NETLIST_iwana_dpp ?= build/synth/iwana_dpp.v
 FLOW_SDC_dpp_shaper ?= $(call flow_sdc,dpp_shaper)
 FLOW_SDC_iwana_dpp ?= $(call flow_sdc,iwana_dpp)
 
+# Rewrite a stamp only when the content of its inputs changes, so that a
+# stage is redone after an edit or a changed result before it, and not
+# after a checkout or a touch
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
 # Run one stage: LEVEL, script, stage name, more settings
 define flow_run
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	@echo "== $(1) $(3)"
-	cd $(FLOW_ROOT) && $(4) FLOW_LEVEL=$(1) FLOW_NETLIST=$(abspath $(FLOW_NETLIST_$(1))) \
+	cd $(FLOW_ROOT) && $(4) FLOW_LEVEL=$(1) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_NETLIST=$(abspath $(FLOW_NETLIST_$(1))) \
 	  FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/$(1)/$(3).log $(2) > /dev/null || \
 	  { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
-	@grep -h "^stage \|^check \|utilization\|^die \|^side " $(FLOW_BUILD)/$(1)/$(3).log || true
+	@grep -h "^stage \|^check \|utilization\|^die \|^side \|^figures \|^chain" $(FLOW_BUILD)/$(1)/$(3).log || true
+endef
+
+# Script of each stage
+flow_script_1_floorplan = $(FLOW_DIR)/$(1)/floorplan.tcl
+flow_script_2_scan = $(FLOW_DIR)/common/scan.tcl
+flow_script_3_grid = $(FLOW_DIR)/$(1)/grid.tcl
+flow_script_4_place = $(FLOW_DIR)/common/place.tcl
+flow_script_5_stitch = $(FLOW_DIR)/common/stitch.tcl
+flow_script_6_cts = $(FLOW_DIR)/common/cts.tcl
+flow_script_7_groute = $(FLOW_DIR)/common/groute.tcl
+flow_script_8_droute = $(FLOW_DIR)/common/droute.tcl
+flow_script_9_final = $(FLOW_DIR)/common/final.tcl
+
+# One stage of a level: LEVEL, stage, stage before it, more inputs
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).inputs: $(call flow_script_$(2),$(1)) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_COMMON) \
+    $(FLOW_LATER) $(call flow_mode_sdcs,$(1)) $(if $(3),$(FLOW_BUILD)/$(1)/$(3).def) $(4) FORCE
+	$$(call flow_stamp,level=$(1) stage=$(2))
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).inputs
+	$$(call flow_run,$(1),$(call flow_script_$(2),$(1)),$(2))
+
+$(FLOW_BUILD)/$(1)/$(2).def: $(FLOW_BUILD)/$(1)/$(2).odb
+	@test -s $$@
 endef
 
 # Stages of one level
 define flow_level
-$(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/settings.tcl \
-    $(FLOW_COMMON) $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl) $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1))
-	$(call flow_run,$(1),$(FLOW_DIR)/$(1)/floorplan.tcl,1_floorplan)
+$(call flow_stage,$(1),1_floorplan,,$(wildcard $(FLOW_DIR)/$(1)/geometry.tcl) $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)))
+$(call flow_stage,$(1),2_scan,1_floorplan)
+$(call flow_stage,$(1),3_grid,2_scan)
+$(call flow_stage,$(1),4_place,3_grid)
+$(call flow_stage,$(1),5_stitch,4_place)
+$(call flow_stage,$(1),6_cts,5_stitch)
+$(call flow_stage,$(1),7_groute,6_cts)
+$(call flow_stage,$(1),8_droute,7_groute)
+$(call flow_stage,$(1),9_final,8_droute)
 
-$(FLOW_BUILD)/$(1)/2_scan.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb $(FLOW_DIR)/common/scan.tcl
-	$(call flow_run,$(1),$(FLOW_DIR)/common/scan.tcl,2_scan)
-
-$(FLOW_BUILD)/$(1)/3_grid.odb: $(FLOW_BUILD)/$(1)/2_scan.odb $(FLOW_DIR)/$(1)/grid.tcl
-	$(call flow_run,$(1),$(FLOW_DIR)/$(1)/grid.tcl,3_grid)
-
-$(FLOW_BUILD)/$(1)/4_place.odb: $(FLOW_BUILD)/$(1)/3_grid.odb $(FLOW_DIR)/common/place.tcl \
-    $(FLOW_DIR)/common/checks.tcl
-	$(call flow_run,$(1),$(FLOW_DIR)/common/place.tcl,4_place)
-
-$(FLOW_BUILD)/$(1)/4_place.def: $(FLOW_BUILD)/$(1)/4_place.odb
+$(FLOW_BUILD)/$(1)/scan_chains.txt: $(FLOW_BUILD)/$(1)/5_stitch.odb
+	@test -s $$@
 
 $(FLOW_BUILD)/$(1)/4_place.timing.rpt: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_DIR)/common/report.tcl
-	$(call flow_run,$(1),$(FLOW_DIR)/common/report.tcl,report)
+	$$(call flow_run,$(1),$(FLOW_DIR)/common/report.tcl,report)
 	@sed -n '/^clock /,/^failing/p' $$@
 
 $(FLOW_BUILD)/$(1)/4_place.png: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_DIR)/common/picture.tcl
-	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) FLOW_STAGE=4_place QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl > $(FLOW_BUILD)/$(1)/picture.log 2>&1 || \
-	  { tail -20 $(FLOW_BUILD)/$(1)/picture.log; exit 1; }
-	@echo "picture: $$@"
+	$$(call flow_picture,$(1),4_place,4_place)
+
+# Picture of the routed level, drawn from its final DEF
+$(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/common/picture.tcl
+	$$(call flow_picture,$(1),9_final,final)
+
+# GDS: the final DEF streamed with the kit's layer map and the cells' own
+# layouts; the chip also gets the kit's seal ring and fill
+$(FLOW_BUILD)/$(1)/final.gds.inputs: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/common/gds.py \
+    $(FLOW_DIR)/$(1)/gds_settings.py $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_GDS_INPUTS_$(1)) FORCE
+	$$(call flow_stamp,level=$(1) gds)
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.gds.inputs
+	@echo "== $(1) gds"
+	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(KLAYOUT) -n sg13g2 -zz -r $(FLOW_DIR)/common/gds.py \
+	  > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
+	@grep "^gds" $(FLOW_BUILD)/$(1)/gds.log || true
 
 flow-$(1)-floorplan: $(FLOW_BUILD)/$(1)/1_floorplan.odb
 flow-$(1)-scan: $(FLOW_BUILD)/$(1)/2_scan.odb
 flow-$(1)-grid: $(FLOW_BUILD)/$(1)/3_grid.odb
 flow-$(1)-place: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/4_place.timing.rpt
-flow-$(1): flow-$(1)-place $(FLOW_BUILD)/$(1)/4_place.png flow-$(1)-check
+flow-$(1)-stitch: $(FLOW_BUILD)/$(1)/5_stitch.odb
+flow-$(1)-cts: $(FLOW_BUILD)/$(1)/6_cts.odb
+flow-$(1)-groute: $(FLOW_BUILD)/$(1)/7_groute.odb
+flow-$(1)-droute: $(FLOW_BUILD)/$(1)/8_droute.odb
+flow-$(1)-final: $(FLOW_BUILD)/$(1)/9_final.odb
+flow-$(1)-gds: $(FLOW_BUILD)/$(1)/final.gds
+flow-$(1): flow-$(1)-place $(FLOW_BUILD)/$(1)/4_place.png flow-$(1)-check flow-$(1)-final \
+  $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.png
 
 flow-$(1)-check: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS)
 	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(VIEWER) -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -80,20 +137,44 @@ flow-$(1)-check-fails: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS) $(FL
 	  then echo "check_floorplan passed a moved macro"; exit 1; \
 	  else grep "FAIL" -A3 $(FLOW_BUILD)/$(1)/moved_macro.check; echo "check_floorplan failed the moved macro, as it must"; fi
 
-.PHONY: flow-$(1) flow-$(1)-floorplan flow-$(1)-scan flow-$(1)-grid flow-$(1)-place flow-$(1)-check flow-$(1)-check-fails
+.PHONY: flow-$(1) flow-$(1)-floorplan flow-$(1)-scan flow-$(1)-grid flow-$(1)-place flow-$(1)-check flow-$(1)-check-fails \
+  flow-$(1)-stitch flow-$(1)-cts flow-$(1)-groute flow-$(1)-droute flow-$(1)-final flow-$(1)-gds
 endef
 
-$(eval $(call flow_level,dpp_shaper))
-$(eval $(call flow_level,iwana_dpp))
+# Picture of a saved stage: LEVEL, stage, name of the picture
+define flow_picture
+	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit -no_init -no_splash $(FLOW_DIR)/common/picture.tcl > $(FLOW_BUILD)/$(1)/picture_$(3).log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/$(1)/picture_$(3).log; exit 1; }
+	@echo "picture: $(FLOW_BUILD)/$(1)/$(3).png"
+endef
 
 # The shaper's views, which the chip places as a block: each corner's
-# timing model in a session of its own
+# timing model of the routed block in a session of its own
 SHAPER_VIEWS := $(FLOW_BUILD)/dpp_shaper
-$(SHAPER_VIEWS)/dpp_shaper_%.lib: $(FLOW_BUILD)/dpp_shaper/4_place.odb $(FLOW_DIR)/dpp_shaper/abstract.tcl
-	$(call flow_run,dpp_shaper,$(FLOW_DIR)/dpp_shaper/abstract.tcl,5_abstract_$*,FLOW_CORNER=$*)
-$(SHAPER_VIEWS)/dpp_shaper.lef: $(SHAPER_VIEWS)/dpp_shaper_slow.lib
 SHAPER_VIEW_FILES := $(SHAPER_VIEWS)/dpp_shaper.lef $(foreach corner,slow typ fast,$(SHAPER_VIEWS)/dpp_shaper_$(corner).lib)
-$(FLOW_BUILD)/iwana_dpp/1_floorplan.odb: $(SHAPER_VIEW_FILES)
+
+$(SHAPER_VIEWS)/views.inputs: $(SHAPER_VIEWS)/9_final.def $(FLOW_DIR)/dpp_shaper/abstract.tcl \
+    $(FLOW_DIR)/dpp_shaper/settings.tcl $(FLOW_COMMON) $(FLOW_SDC_dpp_shaper) FORCE
+	$(call flow_stamp,level=dpp_shaper views)
+
+$(SHAPER_VIEWS)/views.done: $(SHAPER_VIEWS)/views.inputs
+	$(call flow_run,dpp_shaper,$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_slow,FLOW_CORNER=slow)
+	$(call flow_run,dpp_shaper,$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_typ,FLOW_CORNER=typ)
+	$(call flow_run,dpp_shaper,$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_fast,FLOW_CORNER=fast)
+	@touch $@
+
+$(SHAPER_VIEW_FILES): $(SHAPER_VIEWS)/views.done
+	@test -s $@
+
+$(eval $(call flow_level,dpp_shaper))
+FLOW_GDS_INPUTS_iwana_dpp := $(SHAPER_VIEWS)/final.gds
+$(eval $(call flow_level,iwana_dpp))
+
+# The chip's floorplan reads the shaper's views, and its stitching the
+# shaper's chain
+$(FLOW_BUILD)/iwana_dpp/1_floorplan.inputs: $(SHAPER_VIEW_FILES)
+$(FLOW_BUILD)/iwana_dpp/5_stitch.inputs: $(SHAPER_VIEWS)/scan_chains.txt
 flow-dpp_shaper-views: $(SHAPER_VIEW_FILES)
 
 flow: flow-dpp_shaper flow-iwana_dpp
@@ -108,14 +189,15 @@ FLOW_CI_STEPS := flow-dpp_shaper-place flow-dpp_shaper-check flow-dpp_shaper-che
 # Rerun one level from a stage on, keeping the stages before it:
 # make flow-restart LEVEL=iwana_dpp FROM=3_grid
 flow_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) \
-  $(call flow_before,$(1),$(wordlist 2,9,$(2))))
+  $(call flow_before,$(1),$(wordlist 2,99,$(2))))
 
 flow-restart:
 	@test -n "$(LEVEL)" -a -n "$(filter $(FROM),$(FLOW_STAGES))" || \
 	  { echo "give LEVEL and FROM, one of $(FLOW_STAGES)"; exit 1; }
-	rm -f $(FLOW_BUILD)/$(LEVEL)/$(FROM).odb
+	rm -f $(FLOW_BUILD)/$(LEVEL)/$(FROM).odb $(FLOW_BUILD)/$(LEVEL)/$(FROM).inputs
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) \
-	  $(foreach stage,$(call flow_before,$(FROM),$(FLOW_STAGES)),-o $(FLOW_BUILD)/$(LEVEL)/$(stage).odb) \
-	  flow-$(LEVEL)-place
+	  $(foreach stage,$(call flow_before,$(FROM),$(FLOW_STAGES)),-o $(FLOW_BUILD)/$(LEVEL)/$(stage).odb \
+	    -o $(FLOW_BUILD)/$(LEVEL)/$(stage).inputs) \
+	  flow-$(LEVEL)-final
 
 .PHONY: flow flow-restart

@@ -4,7 +4,7 @@ design = "designs/dpp_shaper.json"
 
 [files]
 synth = "build/synth/dpp_shaper.v"
-def = "build/flow/dpp_shaper/final.def"
+def = "build/flow/dpp_shaper/9_final.def"
 gds = "build/flow/dpp_shaper/final.gds"
 
 # The I/O library at every corner, as at the top level

@@ -8,7 +8,7 @@ shaper_views = "build/flow/dpp_shaper"
 
 [files]
 synth = "build/synth/iwana_dpp.v"
-def = "build/flow/iwana_dpp/final.def"
+def = "build/flow/iwana_dpp/9_final.def"
 gds = "build/flow/iwana_dpp/final.gds"
 
 # Pad cells need the I/O library at every corner

@@ -137,3 +137,184 @@ proc check_supplies_connected {nets} {
   }
   return [check_result supplies_connected $faults]
 }
+
+# Trace every scan chain from its input port, through buffers, lockup
+# latches and blocks, to its output port, and hold it to the chain list:
+# the same flops in the same order, every scan flop in one chain, the
+# chains within the balance, a lockup latch with its reset tied high at
+# every change of clock tree and only there, and no chain ending on a
+# synchronizer's first stage. Needs nets.tcl.
+proc scan_domain_of {inst clock_pin} {
+  set source [clock_source [$inst findITerm $clock_pin]]
+  foreach {domain port} $::scan_domains {
+    if {[lindex $source 0] eq $port} { return $domain }
+  }
+  return "?"
+}
+
+proc check_scan_chains {chains list_file balance sync_patterns blocks} {
+  set faults {}
+  if {![file exists $list_file]} {
+    return [check_result scan_chains [list "$list_file is missing"]]
+  }
+  set listed [dict create]
+  set channel [open $list_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(\d+)\s+(\d+)\s+(\S+)\s+(\S+)} $line -> chain position name domain]} {
+      dict lappend listed $chain $name
+    }
+  }
+  close $channel
+  set test_net ""
+  if {$::scan_test_port ne ""} { set test_net [core_net_of_port $::scan_test_port] }
+
+  set seen [dict create]
+  set lengths {}
+  set lockup_count 0
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set spec [lindex $chains $chain]
+    set out_net [[[block] findBTerm [dict get $spec out]] getNet]
+    set net [core_net_of_port [dict get $spec in]]
+    set traced {}
+    set previous_domain ""
+    set previous_name ""
+    set latched 0
+    set ended 0
+    for {set steps 0} {$steps < 200000 && !$ended} {incr steps} {
+      # Gather the chain pins behind this net and its buffers
+      set found {}
+      set queue [list $net]
+      while {[llength $queue]} {
+        set queue [lassign $queue here]
+        if {$here eq $out_net} { lappend found [list end $here] }
+        foreach iterm [$here getITerms] {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          set master [[$inst getMaster] getName]
+          if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+          if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+            lappend found [list flop $inst]
+          } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+            lappend found [list lockup $inst]
+          } elseif {[dict exists $blocks $master] && $pin eq [dict get $blocks $master in]} {
+            lappend found [list block $inst]
+          } elseif {$pin eq "A1" && [$inst findITerm S] ne "NULL" && [unbuffered [[$inst findITerm S] getNet]] eq $test_net} {
+            lappend found [list mux $inst]
+          } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            foreach out [$inst getITerms] {
+              if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+          } elseif {[is_pad $inst] && [[$inst findITerm pad] getNet] eq $out_net} {
+            lappend found [list end $inst]
+          }
+        }
+      }
+      if {[llength $found] != 1} {
+        lappend faults "chain $chain: [llength $found] chain pins after [expr {$previous_name eq {} ? [dict get $spec in] : $previous_name}]"
+        break
+      }
+      lassign [lindex $found 0] kind inst
+      switch $kind {
+        end {
+          set ended 1
+        }
+        mux {
+          set net [[$inst findITerm X] getNet]
+        }
+        lockup {
+          if {$latched} { lappend faults "chain $chain: two lockup latches in a row at [$inst getName]" }
+          set latched 1
+          incr lockup_count
+          set reset [[$inst findITerm RESET_B] getNet]
+          set tie [expr {$reset eq "NULL" ? "" : [driver_of $reset]}]
+          if {$tie eq "" || ![string match sg13g2_tiehi* [[[$tie getInst] getMaster] getName]]} {
+            lappend faults "chain $chain: [$inst getName] has its reset not tied high"
+          }
+          set net [[$inst findITerm Q] getNet]
+        }
+        default {
+          set name [$inst getName]
+          if {[dict exists $seen $name]} {
+            lappend faults "chain $chain: $name is also in chain [dict get $seen $name]"
+            break
+          }
+          dict set seen $name $chain
+          if {$kind eq "block"} {
+            set master [[$inst getMaster] getName]
+            set domain [scan_domain_of $inst [dict get $blocks $master clock]]
+            set net [[$inst findITerm [dict get $blocks $master out]] getNet]
+          } else {
+            set domain [scan_domain_of $inst CLK]
+            set net [[$inst findITerm Q] getNet]
+          }
+          if {$previous_domain ne "" && $domain ne $previous_domain && !$latched} {
+            lappend faults "chain $chain: $previous_name ($previous_domain) to $name ($domain) has no lockup latch"
+          }
+          if {$previous_domain ne "" && $domain eq $previous_domain && $latched} {
+            lappend faults "chain $chain: a lockup latch between $previous_name and $name of one tree"
+          }
+          set latched 0
+          lappend traced [list $kind $name]
+          set previous_domain $domain
+          set previous_name $name
+        }
+      }
+      if {$net eq "NULL"} {
+        lappend faults "chain $chain: open after $previous_name"
+        break
+      }
+    }
+    if {!$ended} {
+      lappend faults "chain $chain: does not reach [dict get $spec out]"
+      lappend lengths 0
+      continue
+    }
+    foreach pattern $sync_patterns {
+      if {[string match $pattern $previous_name]} {
+        lappend faults "chain $chain: ends on the synchronizer stage $previous_name"
+      }
+    }
+
+    # Compare with the list, a block's flops counted behind its name
+    set expected {}
+    foreach item $traced {
+      lassign $item kind name
+      if {$kind eq "flop"} { lappend expected [string map {\\ {}} $name]; continue }
+      set master [[[[block] findInst $name] getMaster] getName]
+      set block_channel [open [dict get $blocks $master chains]]
+      foreach line [split [read $block_channel] \n] {
+        if {[regexp {^\s*\d+\s+\d+\s+(\S+)} $line -> flop]} { lappend expected [string map {\\ {}} $name]/$flop }
+      }
+      close $block_channel
+    }
+    set written [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]
+    if {$written ne $expected} {
+      set index 0
+      while {[lindex $written $index] eq [lindex $expected $index]} { incr index }
+      lappend faults "chain $chain: the list differs from the netlist at position $index ([lindex $written $index] listed, [lindex $expected $index] wired)"
+    }
+    lappend lengths [llength $expected]
+  }
+
+  # Every scan flop in a chain, and the chains balanced
+  foreach inst [[block] getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
+      lappend faults "[$inst getName] is in no chain"
+    }
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest == 0 || $longest - $shortest > $balance * $longest} {
+    lappend faults "chains of $shortest to $longest flops are not within [expr {100 * $balance}]%"
+  }
+  puts "  chains of [join $lengths {, }] flops, [dict size $seen] elements, $lockup_count lockup latches"
+  return [check_result scan_chains $faults]
+}
+
+# Markers in a report in the router's DRC form
+proc count_markers {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}

@@ -8,6 +8,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def [stage_path $stage def]
 
 set image $build_dir/$stage.png
+if {[info exists ::env(FLOW_IMAGE)]} { set image $build_dir/$::env(FLOW_IMAGE).png }
 set die_w [um [[[block] getDieArea] dx]]
 save_image -resolution [expr {$die_w / 2000.0}] $image
 puts "wrote $image"

@@ -21,6 +21,8 @@ set cell_corner [dict get $corner_names $corner cell]
 set sram_corner [dict get $corner_names $corner sram]
 set io_corner [dict get $corner_names $corner io]
 
+set extraction_rules $platform_dir/rcx_patterns.rules
+
 # Kit views
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
@@ -49,6 +51,27 @@ proc read_netlist {} {
 # The database holds the physical views, so only Liberty is read with it
 proc load_stage {stage} {
   read_views 0
+  read_db [stage_path $stage odb]
+}
+
+# Liberty of a corner, from the settings' forms and each library's own
+# name for the corner
+proc libs_at {corner} {
+  set names [dict get $::corner_names $corner]
+  set map [list @cell [dict get $names cell] @sram [dict get $names sram] @io [dict get $names io] \
+    @corner $corner]
+  set forms [concat [list $::platform_dir/lib/sg13g2_stdcell_@cell.lib] $::macro_lib_forms]
+  return [lmap form $forms { string map $map $form }]
+}
+
+# A stage with several corners in one session, for the repairs: setup at the
+# slow one and hold at the fast one
+proc load_stage_corners {stage corners} {
+  set ::loaded_corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [libs_at $corner] { read_liberty -corner $corner $lib }
+  }
   read_db [stage_path $stage odb]
 }
 
@@ -86,6 +109,17 @@ proc snap {value pitch} {
 
 proc nm {value} {
   return [expr {round($value * 1000) / 1000.0}]
+}
+
+# Steps that the team's tools add, from the folder that the environment
+# names; without one the flow runs on OpenROAD's commands alone
+proc flow_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} return
+  set file [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    puts "hook $name: $file"
+    uplevel #0 [list source $file]
+  }
 }
 
 proc stage_timer {} {
@@ -126,3 +160,21 @@ set netlist $repo_dir/build/synth/$level.v
 if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
 set sdc_file $repo_dir/$flow_sdc
 if {[info exists ::env(FLOW_SDC)]} { set sdc_file $::env(FLOW_SDC) }
+
+# Constraints of every mode, or of those named; a level's SDC that serves
+# several modes picks its own by SIGNOFF_MODE
+proc read_modes {{modes {}}} {
+  set first 1
+  foreach {mode file} $::flow_modes {
+    if {[llength $modes] && $mode ni $modes} continue
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::repo_dir/$file
+    if {!$first && ![llength [get_scenes -modes $mode]]} {
+      foreach corner $::loaded_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [libs_at $corner]
+      }
+    }
+    set first 0
+  }
+  unset ::env(SIGNOFF_MODE)
+}

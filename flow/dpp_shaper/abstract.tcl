@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 set start [stage_timer]
 
-load_stage 4_place
+load_stage 9_final
 
 # Read the SDC without its input drivers, so that the chip's own drivers
 # count once in the model
@@ -16,10 +16,12 @@ foreach line $lines {
   if {![regexp {^\s*set_driving_cell\M} $line]} { puts $channel $line }
 }
 close $channel
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Time the routed wires, so that the model holds the tree's latency
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
@@ -35,4 +37,4 @@ set channel [open $build_dir/$level.lef w]
 puts -nonewline $channel $lef
 close $channel
 puts "wrote $build_dir/$level.lef and ${level}_$corner.lib"
-report_stage_time 5_abstract_$corner $start
+report_stage_time views_$corner $start

@@ -3,6 +3,7 @@
 set flow_sdc constraints/dpp_shaper.sdc
 set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set macro_lefs [list $sram_dir/lef/$sram_master.lef]
+set macro_lib_forms [list $sram_dir/lib/${sram_master}_@sram.lib]
 set macro_libs [list $sram_dir/lib/${sram_master}_$sram_corner.lib]
 
 # Floorplan: margins are whole sites and rows. The delay buffer lies along
@@ -24,6 +25,7 @@ set pin_ver_layers {Metal2 Metal4}
 
 # Routing
 set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
 set supply_pin_layer TopMetal1
 
 # Grid
@@ -39,3 +41,43 @@ set max_utilization 72
 set float_pins 1
 set keep_out {}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Scan: one chain from scan_in to scan_out on the core clock
+set scan_domains {core core_clk}
+set scan_chains {{in scan_in out scan_out domains core}}
+set scan_blocks {}
+set scan_test_port ""
+set scan_balance 0.10
+set buffer_outputs 1
+set scan_cells {lockup sg13g2_dllrq_1 tie_high sg13g2_tiehi tie_high_pin L_HI mux sg13g2_mux2_1 buffer sg13g2_buf_1}
+set sync_first_stages {*.stage1_q*}
+
+# Modes and corners of the repairs after placement
+set flow_modes {func constraints/dpp_shaper.sdc shift constraints/dpp_shaper.sdc}
+set repair_corners {slow fast}
+
+# Clock tree: leaves within the cells' fanout limit of 8
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# Repairs: the SDC's hold uncertainty, and more at the memories' clock pins
+set setup_margin 0.0
+set hold_margin 0.02
+set clock_hold_uncertainty 0.05
+set memory_pattern RM_IHPSG13_*
+set memory_hold_margin 0.1
+
+# Global routing: capacity cut on each layer, Metal2 most, where the pins
+# crowd
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Antennas: diodes, with a margin below the ratios, and beside the pins of
+# the hardened blocks listed
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set guarded_blocks {}
+
+# Detailed routing and fill
+set detail_bottom_layer Metal1
+set detail_top_layer Metal5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -11,6 +11,11 @@ set macro_lefs [list \
   $sram_dir/lef/$bank_master.lef \
   $sram_dir/lef/$coef_master.lef \
   $shaper_dir/$shaper_master.lef]
+set macro_lib_forms [list \
+  $platform_dir/lib/sg13g2_io_@io.lib \
+  $sram_dir/lib/${bank_master}_@sram.lib \
+  $sram_dir/lib/${coef_master}_@sram.lib \
+  $shaper_dir/${shaper_master}_@corner.lib]
 set macro_libs [list \
   $platform_dir/lib/sg13g2_io_$io_corner.lib \
   $sram_dir/lib/${bank_master}_$sram_corner.lib \
@@ -75,11 +80,18 @@ set east_pairs {
 # lower channel. The lane fronts fill the inner corner. Offsets count from
 # the core's south-west corner.
 set shaper_row {x 12.0 y 12.0 gap 20.0 orients {R0 MY R0}}
-set coef_place {x 700.0 gap 40.0 orient MX}
+set coef_place {x 560.0 gap 40.0 orient MX}
 set macro_halo 8.0
+
+# Global routing overflowed where the bank channels open into the body and
+# between the coefficient memory and the east arm: the cells there are held
+# to a lower density over this depth
+set mouth_depth 40.0
+set relief_density 40
 
 # Routing
 set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
 set notch_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1}
 set notch_clearance 1.0
 
@@ -99,4 +111,55 @@ set repair_utilization 85
 set max_row_utilization 70
 set max_utilization 75
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Scan: four chains, chain k from adc{k}_d[0] to ro_data[k], each through its
+# ADC tree, a share of the core tree and of the readout tree, and one
+# through the SPI tree. The shaper's own chain joins the core share that
+# lies around it.
+set scan_domains {core core_clk adc0 adc0_clk adc1 adc1_clk adc2 adc2_clk adc3 adc3_clk
+  ro ro_clk spi spi_sclk}
+set scan_chains {
+  {in adc0_d[0] out ro_data[0] domains {adc0 core ro}}
+  {in adc1_d[0] out ro_data[1] domains {adc1 core ro}}
+  {in adc2_d[0] out ro_data[2] domains {adc2 core spi ro}}
+  {in adc3_d[0] out ro_data[3] domains {adc3 core ro}}
+}
+set scan_blocks [dict create $shaper_master [dict create clock core_clk in scan_in out scan_out \
+  chains $shaper_dir/scan_chains.txt]]
+set scan_test_port test_mode
+set scan_balance 0.10
+set buffer_outputs 0
+set scan_cells {lockup sg13g2_dllrq_1 tie_high sg13g2_tiehi tie_high_pin L_HI mux sg13g2_mux2_1 buffer sg13g2_buf_1}
+set sync_first_stages {*.stage1_q*}
+
 source $flow_dir/iwana_dpp/geometry.tcl
+
+# Modes and corners of the repairs after placement
+set flow_modes {func constraints/iwana_dpp_func.sdc shift constraints/iwana_dpp_shift.sdc}
+set repair_corners {slow fast}
+
+# Clock tree: leaves within the cells' fanout limit of 8
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# Repairs: the SDC's hold uncertainty, and more at the memories' clock pins
+set setup_margin 0.0
+set hold_margin 0.02
+set clock_hold_uncertainty 0.05
+set memory_pattern RM_IHPSG13_*
+set memory_hold_margin 0.1
+
+# Global routing: capacity cut on each layer, Metal2 most, where the pins
+# crowd
+set global_route_adjustments {Metal2 0.45 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+
+# Antennas: diodes, with a margin below the ratios, and beside the pins of
+# the hardened blocks listed
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set guarded_blocks [list $shaper_master]
+
+# Detailed routing and fill
+set detail_bottom_layer Metal1
+set detail_top_layer Metal5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

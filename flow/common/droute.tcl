@@ -1,0 +1,31 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/figures.tcl
+source $flow_dir/common/margins.tcl
+set start [stage_timer]
+
+load_stage_corners 7_groute $repair_corners
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+memory_hold_margin
+read_guides [stage_path 7_groute guide]
+
+# Route on Metal1 to Metal5 alone; TopMetal1 and TopMetal2 carry the grid
+set drc_report [stage_path 8_droute drc.rpt]
+detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer \
+  -output_drc $drc_report -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file [stage_path 8_droute antenna.rpt]]
+
+# Save before extracting, which drops the router's patches, then time the
+# extracted wires
+save_stage 8_droute
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+stage_figures 8_droute [dict create router_violations $violations antenna_nets $antennas \
+  cell_area_um2 [cell_area]]
+report_stage_time 8_droute $start
