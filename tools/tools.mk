@@ -34,3 +34,6 @@ equiv_run = EQUIV_THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(LANES)
 
 # Versions, for the record
 tool_versions = for tool in $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIV); do $$tool --version 2>&1 | head -n 1; done
+
+# Hooks that the layout flow sources at its steps (flow/common/setup.tcl, flow_hook)
+FLOW_HOOKS := $(abspath tools/flow_hooks)
