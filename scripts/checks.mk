@@ -1,0 +1,212 @@
+# Own sign-off checks
+
+include tools/four_state.mk
+
+CHECKS_BUILD := build/checks
+CHECKS_THREADS ?= 2
+CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD ?= openroad
+CHECKS_STA ?= sta
+
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_TECH_LEF := $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef
+BANK_SRAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+COEF_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Liberty of each corner
+CHECKS_LIBS_slow := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/$(BANK_SRAM)_slow_1p08V_125C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/$(COEF_SRAM)_slow_1p08V_125C.lib
+CHECKS_LIBS_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/$(COEF_SRAM)_fast_1p32V_m55C.lib
+CHECKS_SPEF_slow := slow_1p08V_125C
+CHECKS_SPEF_fast := fast_1p32V_m40C
+
+# Final data, as sign-off writes it for each level
+SIGNOFF_OUT_iwana_dpp ?= build/signoff/iwana_dpp
+SIGNOFF_OUT_dpp_shaper ?= build/signoff/dpp_shaper
+FINAL_NETLIST_iwana_dpp ?= $(SIGNOFF_OUT_iwana_dpp)/layout/final.v
+FINAL_NETLIST_dpp_shaper ?= $(SIGNOFF_OUT_dpp_shaper)/layout/final.v
+final_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(CHECKS_SPEF_$(2)).spef
+SHAPER_VIEW_slow ?= build/flow/dpp_shaper/dpp_shaper_slow.lib
+
+.PHONY: checks checks-fail checks-placed check-scan check-scan-placed check-scan-fails \
+  check-control-x check-control-x-fails check-flat placed-netlists stitched-netlists check-flat-placed check-flat-fails \
+  check-current check-current-cases check-latency check-latency-placed check-latency-fails
+
+# A check's own failing case: it must fail, and for the reason given: name, command, log, expected text
+define must_fail
+	@mkdir -p $(dir $(3))
+	@if ( $(2) ) > $(3) 2>&1; then cat $(3); echo "$(1): the check passed its bad input"; exit 1; fi
+	@grep -E "FAIL|ERROR|^  [^ ]" $(3) | grep -v "^  [0-9]" | head -n 30
+	@grep -q -E "$(4)" $(3) || { echo "$(1): the check failed, but not with '$(4)'"; exit 1; }
+	@echo "$(1): the check failed its bad input with '$(4)', as it must"
+endef
+
+# Every check on the final data, and every check's own failing case
+checks: check-scan check-control-x check-flat check-current check-latency
+checks-fail: check-scan-fails check-control-x-fails check-flat-fails check-current-cases check-latency-fails
+checks-placed: check-scan-placed check-flat-placed check-latency-placed
+
+# Netlists and estimated parasitics of the placed and stitched layouts, for
+# the checks before the routed data exists
+PLACED := $(CHECKS_BUILD)/placed
+PLACED_LEFS_dpp_shaper := $(CHECKS_TECH_LEF) $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECKS_KIT)/sg13g2_sram/lef/$(BANK_SRAM).lef
+PLACED_LEFS_iwana_dpp := $(PLACED_LEFS_dpp_shaper) $(CHECKS_PLATFORM)/lef/sg13g2_io.lef \
+  $(CHECKS_PLATFORM)/lef/bondpad_70x70.lef $(CHECKS_KIT)/sg13g2_sram/lef/$(COEF_SRAM).lef \
+  build/flow/dpp_shaper/dpp_shaper.lef
+PLACED_LIBS_dpp_shaper := $(CHECKS_LIBS_slow)
+PLACED_LIBS_iwana_dpp := $(CHECKS_LIBS_slow) $(SHAPER_VIEW_slow)
+
+# Write a level's netlist from a stage's DEF when the DEF is newer: LEVEL, stage, name, with parasitics
+# The DEF is no prerequisite, so that these checks never start the layout flow.
+define placed_netlist
+	@mkdir -p $(PLACED)
+	@test -s build/flow/$(1)/$(2).def || { echo "checks: build/flow/$(1)/$(2).def is missing"; exit 1; }
+	@if [ ! -s $(PLACED)/$(1)_$(3).v -o build/flow/$(1)/$(2).def -nt $(PLACED)/$(1)_$(3).v ]; then \
+	  NETLIST_DEF=build/flow/$(1)/$(2).def NETLIST_LEFS="$(PLACED_LEFS_$(1))" NETLIST_LIBS="$(PLACED_LIBS_$(1))" \
+	  NETLIST_OUT=$(PLACED)/$(1)_$(3).v NETLIST_SPEF=$(if $(4),$(PLACED)/$(1)_$(3).spef) \
+	  $(CHECKS_OPENROAD) -exit -no_init scripts/def_netlist.tcl > $(PLACED)/$(1)_$(3).log 2>&1 || \
+	  { tail -n 20 $(PLACED)/$(1)_$(3).log; exit 1; }; \
+	  grep "^netlist:" $(PLACED)/$(1)_$(3).log; \
+	fi
+endef
+
+placed-netlists:
+	$(call placed_netlist,iwana_dpp,4_place,place,spef)
+	$(call placed_netlist,dpp_shaper,4_place,place,spef)
+
+stitched-netlists:
+	$(call placed_netlist,iwana_dpp,5_stitch,stitch)
+	$(call placed_netlist,dpp_shaper,5_stitch,stitch)
+
+# Scan shift: random bits through every chain of the stitched chip
+SCAN_NETLISTS ?= $(FINAL_NETLIST_iwana_dpp) $(FINAL_NETLIST_dpp_shaper)
+SCAN_CHAINS ?= build/flow/iwana_dpp/scan_chains.txt
+SCAN_WORK ?= $(CHECKS_BUILD)/scan
+SCAN_SEED ?= 1
+scan_run = $(CHECKS_PYTHON) scripts/scan_shift.py --top iwana_dpp --chains $(2) \
+  $(foreach netlist,$(1),--netlist $(netlist)) \
+  --liberty $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --liberty $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  --macro-liberty $(CHECKS_KIT)/sg13g2_sram/lib/$(BANK_SRAM)_typ_1p20V_25C.lib \
+  --macro-liberty $(CHECKS_KIT)/sg13g2_sram/lib/$(COEF_SRAM)_typ_1p20V_25C.lib \
+  --model tests/checks/clock_gates.v --seed $(SCAN_SEED) --threads $(CHECKS_THREADS) --work $(3)
+
+check-scan:
+	@$(call scan_run,$(SCAN_NETLISTS),$(SCAN_CHAINS),$(SCAN_WORK))
+
+check-scan-placed: stitched-netlists
+	@$(call scan_run,$(PLACED)/iwana_dpp_stitch.v $(PLACED)/dpp_shaper_stitch.v,$(SCAN_CHAINS),$(CHECKS_BUILD)/scan-placed)
+
+# A chain flop turned into a buffer from its scan input shortens chain 1 by one
+SCAN_BROKEN_FLOP ?= $(shell awk '$$1 == 1 && $$2 == 1000 { print $$3 }' $(SCAN_CHAINS))
+check-scan-fails: stitched-netlists
+	@$(CHECKS_PYTHON) tests/checks/break_netlist.py $(PLACED)/iwana_dpp_stitch.v $(CHECKS_BUILD)/scan-broken/iwana_dpp.v \
+	  --bypass '$(SCAN_BROKEN_FLOP)' SCD
+	$(call must_fail,check-scan-fails,$(call scan_run,$(CHECKS_BUILD)/scan-broken/iwana_dpp.v $(PLACED)/dpp_shaper_stitch.v,$(SCAN_CHAINS),$(CHECKS_BUILD)/scan-broken),$(CHECKS_BUILD)/scan-broken/check.log,chain 1: FAIL)
+
+# Control outputs known after reset, in four states
+CONTROL_X_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/$(BANK_SRAM).v $(CHECKS_KIT)/sg13g2_sram/verilog/$(COEF_SRAM).v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CONTROL_X_NETLISTS ?= build/synth/iwana_dpp.v build/synth/dpp_shaper.v
+control_x_run = $(CHECKS_PYTHON) scripts/control_x.py --name $(1) --design $(2) --models $(CONTROL_X_MODELS) \
+  --bench tests/control_x_tb.sv --files $(CHECKS_BUILD)/control_x/$(1).f \
+  --command "$(call four_state_run,$(CHECKS_BUILD)/control_x/$(1).f,control_x_tb)"
+
+check-control-x:
+	@status=0; \
+	$(call control_x_run,rtl,'rtl/*.sv') || status=1; \
+	$(call control_x_run,netlist,$(CONTROL_X_NETLISTS)) || status=1; \
+	exit $$status
+
+# An undriven ro_valid pad input must show as an unknown output
+check-control-x-fails:
+	@$(CHECKS_PYTHON) tests/checks/break_netlist.py $(firstword $(CONTROL_X_NETLISTS)) \
+	  $(CHECKS_BUILD)/control_x/broken.v --tie u_pad_north_ro_valid.u_cell c2p z
+	$(call must_fail,check-control-x-fails,$(call control_x_run,broken,$(CHECKS_BUILD)/control_x/broken.v $(wordlist 2,9,$(CONTROL_X_NETLISTS))),$(CHECKS_BUILD)/control_x/broken.check,[1-9][0-9]* with an unknown output)
+
+# Flat timing of both levels, each mode at the slow and fast corners
+FLAT_MODES ?= func shift
+FLAT_SDC_func ?= constraints/iwana_dpp_func.sdc
+FLAT_SDC_shift ?= constraints/iwana_dpp_shift.sdc
+FLAT_CORNERS ?= slow fast
+FLAT_NETLISTS ?= $(FINAL_NETLIST_iwana_dpp) $(FINAL_NETLIST_dpp_shaper)
+
+# Run every mode at every corner: netlists, the top's and the block's SPEF (CORNER for its name),
+# clocks, parasitics, more SDC, modes, corners, log folder
+case_end := )
+flat_run = mkdir -p $(9); status=0; \
+  for mode in $(7); do \
+    for corner in $(8); do \
+      case $$mode in $(foreach mode,$(FLAT_MODES),$(mode)$(case_end) sdc="$(FLAT_SDC_$(mode))";;) esac; \
+      case $$corner in $(foreach corner,$(FLAT_CORNERS),$(corner)$(case_end) libs="$(CHECKS_LIBS_$(corner))"; \
+        spef=$(CHECKS_SPEF_$(corner));;) esac; \
+      FLAT_TOP=iwana_dpp FLAT_BLOCK=dpp_shaper FLAT_NETLISTS="$(1)" FLAT_LIBS="$$libs" FLAT_SDC="$$sdc $(6)" \
+      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(2)) \
+      FLAT_BLOCK_SPEF=$(subst CORNER,$$spef,$(3)) FLAT_CLOCKS=$(4) FLAT_PARASITICS=$(5) \
+        $(CHECKS_STA) -no_init -exit scripts/flat_timing.tcl > $(9)/$$mode-$$corner.log 2>&1 || status=1; \
+      grep "^flat: \(ok\|FAIL\|PASS\|ERROR\|note\)" $(9)/$$mode-$$corner.log || status=1; \
+    done; \
+  done; \
+  test $$status -eq 0
+
+check-flat:
+	@$(call flat_run,$(FLAT_NETLISTS),$(SIGNOFF_OUT_iwana_dpp)/parasitics/CORNER.spef,$(SIGNOFF_OUT_dpp_shaper)/parasitics/CORNER.spef,propagated,extracted,,$(FLAT_MODES),$(FLAT_CORNERS),$(CHECKS_BUILD)/flat)
+
+# Placed netlists with parasitics estimated from placement, and ideal clocks
+FLAT_PLACED := $(PLACED)/iwana_dpp_place.v $(PLACED)/dpp_shaper_place.v
+check-flat-placed: placed-netlists
+	@$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,ideal,estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(CHECKS_BUILD)/flat-placed)
+
+# A core clock of 4 ns must leave negative setup slack
+check-flat-fails: placed-netlists
+	$(call must_fail,check-flat-fails,$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/checks/flat_fast_clock.sdc,func,slow,$(CHECKS_BUILD)/flat-fails),$(CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup)
+
+# Current density of each level's static drop run
+CURRENT_LEVELS ?= dpp_shaper iwana_dpp
+current_run = $(CHECKS_PYTHON) scripts/current_density.py $(1) --lef $(CHECKS_TECH_LEF) --def $(2)
+
+check-current:
+	@status=0; \
+	$(foreach level,$(CURRENT_LEVELS),echo "current: $(level)"; \
+	  $(call current_run,$(SIGNOFF_OUT_$(level))/ir,$(SIGNOFF_OUT_$(level))/layout/final.def) || status=1;) \
+	exit $$status
+
+# The hand-made grid passes, and a segment or via over its limit and a bad header fail
+CURRENT_CASES := tests/checks/current_density
+check-current-cases:
+	@$(call current_run,$(CURRENT_CASES)/pass/VDD.current.csv,$(CURRENT_CASES)/grid.def)
+	$(call must_fail,check-current-cases segment,$(call current_run,$(CURRENT_CASES)/segment/VDD.current.csv,$(CURRENT_CASES)/grid.def),$(CHECKS_BUILD)/current/segment.log,FAIL 0.5 mA of 0.44 mA)
+	$(call must_fail,check-current-cases via,$(call current_run,$(CURRENT_CASES)/via/VDD.current.csv,$(CURRENT_CASES)/grid.def),$(CHECKS_BUILD)/current/via.log,FAIL 2.5 mA of 2 mA)
+	$(call must_fail,check-current-cases header,$(call current_run,$(CURRENT_CASES)/header/VDD.current.csv,$(CURRENT_CASES)/grid.def),$(CHECKS_BUILD)/current/header.log,does not start with the header)
+
+# Bank read latency of the chip at the slow corner
+LATENCY_NETLIST ?= $(FINAL_NETLIST_iwana_dpp)
+LATENCY_SPEF ?= $(call final_spef,iwana_dpp,slow)
+LATENCY_CLOCKS ?= propagated
+latency_run = LATENCY_NETLISTS="$(1)" LATENCY_LIBS="$(CHECKS_LIBS_slow) $(SHAPER_VIEW_slow)" \
+  LATENCY_SDC=$(FLAT_SDC_func) LATENCY_SPEF=$(2) LATENCY_CLOCKS=$(3) \
+  $(CHECKS_STA) -no_init -exit scripts/bank_latency.tcl > $(4) 2>&1; \
+  status=$$?; grep "^latency:" $(4) || status=1; test $$status -eq 0
+
+check-latency:
+	@mkdir -p $(CHECKS_BUILD)/latency
+	@$(call latency_run,$(LATENCY_NETLIST),$(LATENCY_SPEF),$(LATENCY_CLOCKS),$(CHECKS_BUILD)/latency/latency.log)
+
+check-latency-placed: placed-netlists
+	@mkdir -p $(CHECKS_BUILD)/latency-placed
+	@$(call latency_run,$(PLACED)/iwana_dpp_place.v,$(PLACED)/iwana_dpp_place.spef,ideal,$(CHECKS_BUILD)/latency-placed/latency.log)
+
+# A read-data register turned into a buffer skips a stage of bank 3
+check-latency-fails: placed-netlists
+	@$(CHECKS_PYTHON) tests/checks/break_netlist.py $(PLACED)/iwana_dpp_place.v $(CHECKS_BUILD)/latency-broken/iwana_dpp.v \
+	  --bypass 'u_bank3.rd_data[5]$$_DFF_PN0_' D
+	$(call must_fail,check-latency-fails,$(call latency_run,$(CHECKS_BUILD)/latency-broken/iwana_dpp.v,$(PLACED)/iwana_dpp_place.spef,ideal,$(CHECKS_BUILD)/latency-broken/latency.log),$(CHECKS_BUILD)/latency-broken/check.log,u_bank3: FAIL)
