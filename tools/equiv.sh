@@ -19,8 +19,8 @@ libs=(
   "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-  "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 )
+pad_lib="$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 
 case $level in
   iwana_dpp)
@@ -59,7 +59,7 @@ root=$(pwd)
 # Write the reference, without the scan outputs
 echo "equiv: reference of $level"
 lib_options=()
-for lib in "${libs[@]}"; do
+for lib in "${libs[@]}" "$pad_lib"; do
   lib_options+=(--lib "$lib")
 done
 remove_options=()
@@ -69,13 +69,39 @@ done
 gatesyn ref --top "$level" "${ref_options[@]}" "${lib_options[@]}" "${remove_options[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$root"/rtl/*.sv
 
-# Copy the netlist, without the scan outputs
+# Model the pads as logic, so that the held scan controls reach the core through them; the
+# checker takes a pad from Liberty as a box, whose output it leaves free
+echo "equiv: pad models"
+gatesyn models --lib "$pad_lib" -o "$work/in/pad_models.v"
+python3 - "$work/in/pad_models.v" "$work/in/pads.v" <<'PYTHON'
+import re
+import sys
+
+# Keep the plain input, output and supply pads; the three-state ones drive z
+source, target = sys.argv[1:]
+modules = re.findall(r"^module .*?^endmodule\n", open(source).read(), re.M | re.S)
+open(target, "w").write("".join(module for module in modules if not re.search(r"\bz\b|'bz|'hz", module)))
+PYTHON
+rm "$work/in/pad_models.v"
+
+# Copy the netlist, without the scan outputs and the pad ring's physical cells
 python3 - "$netlist" "$work/in/net.v" "$level" "${scan_outputs[@]}" <<'PYTHON'
 import re
 import sys
 
 source, target, top, *ports = sys.argv[1:]
 text = open(source).read()
+physical = r"bondpad_\w+|sg13g2_Filler\w+|sg13g2_Corner"
+text, dropped = re.subn(r"^\s*(?:" + physical + r")\s+\\?[^\s(]+\s*\([^;]*\);[ \t]*\n", "", text, flags=re.M)
+if dropped:
+    print(f"equiv: left out {dropped} bond pads, I/O fillers and corners")
+
+# A chain into a hardened shaper ends on its scan_in pin, which the RTL ties low
+def tie_scan_in(block):
+    return re.sub(r"\.scan_in\s*\([^)]*\)", ".scan_in(1'b0)", block.group(0))
+text, tied = re.subn(r"^\s*dpp_shaper\s+\\?[^\s(]+\s*\([^;]*\);", tie_scan_in, text, flags=re.M)
+if tied and top != "dpp_shaper":
+    print(f"equiv: tied the scan input of {tied} shaper instances low, as the RTL does")
 for port in ports:
     header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     names = [name.strip() for name in header.group(1).split(",")]
