@@ -17,7 +17,9 @@ run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC
 `synth_lanes`_ (1)     synthesis      -1.495   -88.9     n/a       n/a       n/a  843,017
 `synth_lanes`_ (2)     synthesis      -1.500   -157.3    n/a       n/a       n/a  1,114,831
 `synth_lanes`_ (3)     synthesis      -1.474   -219.3    n/a       n/a       n/a  1,386,579
+`equiv_placed`_        placement      n/a      n/a       n/a       n/a       n/a  843,017
 =====================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
 .. _early_constraints: early_constraints.rst
+.. _equiv_placed: equiv_placed.rst
