@@ -328,6 +328,9 @@ def main():
             if unknown_widths or unknown_vias:
                 say(f"{net}: {unknown_widths} segments judged at the layer's minimum width and "
                     f"{unknown_vias} vias as one cut, since the DEF has no wire or via of the net there")
+                known = [result for result in results if "taken)" not in result[3]]
+                if known:
+                    say(f"{net}: worst on the net's own wires and vias at {100 * known[0][0]:.1f}%, {known[0][3]}")
             for share, milliamps, limit, what in results[:max(options.worst, len(over[:20]))]:
                 verdict = "FAIL" if share > 1.0 else "ok"
                 say(f"  {verdict:4} {milliamps:.4g} mA of {limit:.4g} mA ({100 * share:.1f}%), {what}")

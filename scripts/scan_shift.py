@@ -164,7 +164,22 @@ def write_stubs(work, modules, model_files):
     return sorted(pins)
 
 
-def write_testbench(work, top, ports, chains, located, holds, clock, cycles, patterns):
+# Output pins of each modelled cell, to read a flop's state
+def cell_outputs(model_files):
+    outputs = {}
+    for path in model_files:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*module\s+(\S+?)\s*\((.*?)^\s*endmodule", text, re.S | re.M):
+            outputs[unescape(match.group(1))] = re.findall(r"\boutput\s+(?:reg\s+|wire\s+)?(\w+)", match.group(2))
+    return outputs
+
+
+def state_pin(cell, outputs):
+    pins = outputs.get(cell, [])
+    return "Q" if "Q" in pins else (pins[0] if pins else None)
+
+
+def write_testbench(work, top, ports, chains, located, outputs, holds, clock, cycles, patterns):
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     for direction, name, vector, width in ports:
         if direction == "input":
@@ -179,7 +194,7 @@ def write_testbench(work, top, ports, chains, located, holds, clock, cycles, pat
 
     lines.append("  task automatic dump_state;")
     for number in numbers:
-        refs = [reference(path) + ".Q" for path, _ in located[number]]
+        refs = [reference(path) + "." + state_pin(cell, outputs) for path, cell in located[number]]
         lines.append(f'    $fwrite(out, "state {number} ");')
         for start in range(0, len(refs), 32):
             group = refs[start:start + 32]
@@ -306,12 +321,17 @@ def main():
             say(f"cells with no model, simulated as empty: {', '.join(stubbed)}")
         models.append(work / "stubs.v")
 
+        outputs = cell_outputs(models + options.model)
+        stateless = sorted({cell for number in located for _, cell in located[number] if not state_pin(cell, outputs)})
+        if stateless:
+            raise CannotRun(f"chain cells with no modelled output: {', '.join(stateless)}")
+
         longest = max(len(chain["flops"]) for chain in chains.values())
         cycles = 2 * longest + options.extra
         generator = random.Random(options.seed)
         numbers = sorted(chains)
         patterns = [[generator.randint(0, 1) for _ in numbers] for _ in range(cycles)]
-        write_testbench(work, options.top, ports, chains, located, holds, options.clock, cycles, patterns)
+        write_testbench(work, options.top, ports, chains, located, outputs, holds, options.clock, cycles, patterns)
         say(f"testbench: {cycles} cycles of 50 ns, seed {options.seed}, {work / 'scan_shift_tb.sv'}")
 
         say("building the simulation")
