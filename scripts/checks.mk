@@ -68,7 +68,8 @@ PLACED_LIBS_iwana_dpp := $(CHECKS_LIBS_slow) $(SHAPER_VIEW_slow)
 define placed_netlist
 	@mkdir -p $(PLACED)
 	@test -s build/flow/$(1)/$(2).def || { echo "checks: build/flow/$(1)/$(2).def is missing"; exit 1; }
-	@if [ ! -s $(PLACED)/$(1)_$(3).v -o build/flow/$(1)/$(2).def -nt $(PLACED)/$(1)_$(3).v ]; then \
+	@if [ ! -s $(PLACED)/$(1)_$(3).v -o build/flow/$(1)/$(2).def -nt $(PLACED)/$(1)_$(3).v ] || \
+	  ! grep -q "from build/flow/$(1)/$(2).def" $(PLACED)/$(1)_$(3).log 2>/dev/null; then \
 	  NETLIST_DEF=build/flow/$(1)/$(2).def NETLIST_LEFS="$(PLACED_LEFS_$(1))" NETLIST_LIBS="$(PLACED_LIBS_$(1))" \
 	  NETLIST_OUT=$(PLACED)/$(1)_$(3).v NETLIST_SPEF=$(if $(4),$(PLACED)/$(1)_$(3).spef) \
 	  $(CHECKS_OPENROAD) -exit -no_init scripts/def_netlist.tcl > $(PLACED)/$(1)_$(3).log 2>&1 || \
@@ -77,9 +78,13 @@ define placed_netlist
 	fi
 endef
 
+# The stage that the -placed targets read; from 6_cts on, the clocks can be propagated
+CHECKS_STAGE ?= 4_place
+CHECKS_CLOCKS ?= ideal
+
 placed-netlists:
-	$(call placed_netlist,iwana_dpp,4_place,place,spef)
-	$(call placed_netlist,dpp_shaper,4_place,place,spef)
+	$(call placed_netlist,iwana_dpp,$(CHECKS_STAGE),place,spef)
+	$(call placed_netlist,dpp_shaper,$(CHECKS_STAGE),place,spef)
 
 stitched-netlists:
 	$(call placed_netlist,iwana_dpp,5_stitch,stitch)
@@ -161,10 +166,10 @@ flat_run = mkdir -p $(9); status=0; \
 check-flat:
 	@$(call flat_run,$(FLAT_NETLISTS),$(SIGNOFF_OUT_iwana_dpp)/parasitics/CORNER.spef,$(SIGNOFF_OUT_dpp_shaper)/parasitics/CORNER.spef,propagated,extracted,,$(FLAT_MODES),$(FLAT_CORNERS),$(CHECKS_BUILD)/flat)
 
-# Placed netlists with parasitics estimated from placement, and ideal clocks
+# Placed netlists with parasitics estimated from placement
 FLAT_PLACED := $(PLACED)/iwana_dpp_place.v $(PLACED)/dpp_shaper_place.v
 check-flat-placed: placed-netlists
-	@$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,ideal,estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(CHECKS_BUILD)/flat-placed)
+	@$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,$(CHECKS_CLOCKS),estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(CHECKS_BUILD)/flat-placed)
 
 # A core clock of 4 ns must leave negative setup slack
 check-flat-fails: placed-netlists
@@ -203,7 +208,7 @@ check-latency:
 
 check-latency-placed: placed-netlists
 	@mkdir -p $(CHECKS_BUILD)/latency-placed
-	@$(call latency_run,$(PLACED)/iwana_dpp_place.v,$(PLACED)/iwana_dpp_place.spef,ideal,$(CHECKS_BUILD)/latency-placed/latency.log)
+	@$(call latency_run,$(PLACED)/iwana_dpp_place.v,$(PLACED)/iwana_dpp_place.spef,$(CHECKS_CLOCKS),$(CHECKS_BUILD)/latency-placed/latency.log)
 
 # A read-data register turned into a buffer skips a stage of bank 3
 check-latency-fails: placed-netlists

@@ -138,8 +138,12 @@ foreach {check path_delay} {setup max hold min} {
   set worst [worst_slack -$path_delay]
   if {$worst > 1e29} { give_up "no constrained $check path in mode $mode" }
   set negative [total_negative_slack -$path_delay]
-  set violators [llength [find_timing_paths -path_delay $path_delay -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0]]
+  # A latch that borrows time ends at a slack of exactly zero, which meets its check
+  set violators 0
+  foreach end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0] {
+    if {[get_property $end slack] < 0} { incr violators }
+  }
   set verdict [expr {$worst < 0 ? "FAIL" : "ok"}]
   say [format "%-4s %s %s %s: worst %.3f ns, total negative %.3f ns, %d endpoints negative" \
     $verdict $mode $corner $check $worst $negative $violators]
