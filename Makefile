@@ -7,6 +7,7 @@ endif
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR := build/synth
@@ -159,11 +160,12 @@ flow-missing:
 	@echo "flow: flow/flow.mk is missing, so the placement flow and its checks did not run"
 	@false
 
-# Full sign-off of every level, outside CI
-signoff: synth $(FLOW_SIGNOFF_TARGETS)
-	@test -n "$(FLOW_SIGNOFF_TARGETS)" || { echo "signoff: flow/flow.mk names no layout to sign off"; exit 1; }
+# Full sign-off of every level, outside CI: the layout to GDS, the sign-off command on each level,
+# the shaper first, and then the project's own checks
+signoff: synth flow
 	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS)
+	$(MAKE) --no-print-directory checks
 
 versions:
 	@$(tool_versions)
