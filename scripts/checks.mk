@@ -34,7 +34,7 @@ FINAL_NETLIST_dpp_shaper ?= $(SIGNOFF_OUT_dpp_shaper)/layout/final.v
 final_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(CHECKS_SPEF_$(2)).spef
 SHAPER_VIEW_slow ?= build/flow/dpp_shaper/dpp_shaper_slow.lib
 
-.PHONY: checks checks-fail checks-placed check-scan check-scan-placed check-scan-fails \
+.PHONY: checks checks-fail checks-placed check-scan check-scan-shaper check-scan-placed check-scan-fails \
   check-control-x check-control-x-fails check-flat placed-netlists stitched-netlists check-flat-placed check-flat-fails \
   check-current check-current-cases check-latency check-latency-placed check-latency-fails
 
@@ -48,7 +48,7 @@ define must_fail
 endef
 
 # Every check on the final data, and every check's own failing case
-checks: check-scan check-control-x check-flat check-current check-latency
+checks: check-scan check-scan-shaper check-control-x check-flat check-current check-latency
 checks-fail: check-scan-fails check-control-x-fails check-flat-fails check-current-cases check-latency-fails
 checks-placed: check-scan-placed check-flat-placed check-latency-placed
 
@@ -95,7 +95,7 @@ SCAN_NETLISTS ?= $(FINAL_NETLIST_iwana_dpp) $(FINAL_NETLIST_dpp_shaper)
 SCAN_CHAINS ?= build/flow/iwana_dpp/scan_chains.txt
 SCAN_WORK ?= $(CHECKS_BUILD)/scan
 SCAN_SEED ?= 1
-scan_run = $(CHECKS_PYTHON) scripts/scan_shift.py --top iwana_dpp --chains $(2) \
+scan_run = $(CHECKS_PYTHON) scripts/scan_shift.py --top $(or $(4),iwana_dpp) --chains $(2) \
   $(foreach netlist,$(1),--netlist $(netlist)) \
   --liberty $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --liberty $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -105,6 +105,11 @@ scan_run = $(CHECKS_PYTHON) scripts/scan_shift.py --top iwana_dpp --chains $(2) 
 
 check-scan:
 	@$(call scan_run,$(SCAN_NETLISTS),$(SCAN_CHAINS),$(SCAN_WORK))
+
+# The shaper's own chain, on its final netlist alone
+SCAN_CHAINS_dpp_shaper ?= build/flow/dpp_shaper/scan_chains.txt
+check-scan-shaper:
+	@$(call scan_run,$(FINAL_NETLIST_dpp_shaper),$(SCAN_CHAINS_dpp_shaper),$(CHECKS_BUILD)/scan-shaper,dpp_shaper)
 
 check-scan-placed: stitched-netlists
 	@$(call scan_run,$(PLACED)/iwana_dpp_stitch.v $(PLACED)/dpp_shaper_stitch.v,$(SCAN_CHAINS),$(CHECKS_BUILD)/scan-placed)
