@@ -17,7 +17,6 @@ GENERATOR = "model/make_cases.py"
 MAGIC_STIM = 0x5354494D
 MAGIC_EXPECT = 0x45585054
 PRETRIG = 112
-CHIP_NUMBER = 0xA5
 KIND_LOCAL = 0
 KIND_EXTERNAL = 1
 EXT_BEFORE = 40
@@ -32,7 +31,7 @@ RESET_VALUES = [0, 0, 0, 0, 0x100, 0x80, 64, 32 | (320 << 9) | (5 << 18), 0x000F
 
 
 def default_config():
-    return dm.Config(chip_number=CHIP_NUMBER, trig_thresh=50, hit_thresh=20, pretrig=PRETRIG,
+    return dm.Config(chip_number=0xA5, trig_thresh=50, hit_thresh=20, pretrig=PRETRIG,
                      gate_base=168, gate_flat=320, gate_log2=5, rt_min=10, rt_max=30)
 
 
@@ -82,8 +81,14 @@ class Case:
     program: pg.Program = field(default_factory=pg.Program)
     description: str = ""
     sustained: tuple = None
+    chip_number: int = 0xA5
+    exact: list = field(default_factory=list)
+    marginal: list = field(default_factory=list)
+    marginal_hits: list = field(default_factory=list)
+    records: list = field(default_factory=list)
 
     def __post_init__(self):
+        self.config.chip_number = self.chip_number
         self.rng = random.Random(self.seed)
         self.baselines, self.cross, self.cross_diff, self.seeds = detector(self.rng)
         self.contents.append(inverse_coefficients(self.cross, self.cross_diff, self.rng))
@@ -109,6 +114,10 @@ class Case:
     def step(self, start):
         charge = [300 + 60 * c for c in range(6)] + [0, 800]
         self.pulses.append(wf.Pulse.from_charges(start, charge, [1] * 8))
+
+    def core_only(self, start, charge=1000, rise=12):
+        self.pulses.append(wf.Pulse.from_charges(start, [0] * 6 + [charge, 0], [0] * 6 + [rise, 0]))
+        return start
 
     def pulser(self, start, charge=1000, rise=12):
         self.pulses.append(wf.Pulse.from_charges(start, [0] * 7 + [charge], [0] * 7 + [rise]))
@@ -340,12 +349,27 @@ def test_workload():
     p.write(pg.REG_COEF_SET, 0)
     p.wait(start + 2000 * 3 + 400)
     p.drain(p.cursor + 400)
+
+    # Two isolated events of 3 and 8 records give the round time that LANE_CYCLES must fit in.
+    # The first has the core alone and two segments with a single sample above HIT_THRESH:
+    # channel 0 at an even sample after the trigger, channel 1 at an odd one before it.
+    p.note("rounds")
+    start = p.cursor + 300
+    case.core_only(start)
+    case.marginal += [(start, 0, 0, "after"), (start, 1, 1, "before")]
+    case.records.append((start, 3))
+    second = start + 2500
+    case.event(second, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
+    case.records.append((second, 8))
+    p.wait(second + 4800)
+    p.round_check()
     p.counters(0)
     return case
 
 
 def test_align():
-    case = Case("align", 303, description="staggered bus starts, ts_sync, throttled traces, capture resets")
+    case = Case("align", 303, description="staggered bus starts, ts_sync, throttled traces, capture resets",
+                chip_number=0x96)
     p = case.program
     p.wait(100)
     case.configure()
@@ -401,8 +425,8 @@ def test_align():
         case.align_until(p.cursor)
         p.soft_reset(1 << bus)
         p.soft_reset(0)
-        p.write(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
-        p.read(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
+        p.write(pg.REG_CHIP_NUMBER, case.chip_number)
+        p.read(pg.REG_CHIP_NUMBER, case.chip_number)
         status = (1 << bus) | (0x10 if bus == 3 else 0)
         p.read(pg.REG_STATUS, status, 0x1F)
 
@@ -428,7 +452,8 @@ def test_align():
 
 
 def test_resets():
-    case = Case("resets", 202, description="Poisson and back-to-back triggers, resets of each domain")
+    case = Case("resets", 202, description="Poisson and back-to-back triggers, resets of each domain",
+                chip_number=0x5A)
     case.trig_ctrl = 3
     p = case.program
     rng = case.rng
@@ -445,11 +470,18 @@ def test_resets():
         [0, 40],                      # back-to-back
         [0, 150],                     # later trigger inside the held window
         [0, 270],                     # later trigger near the end of the held window
+        [0, 2200],                    # busy: fewer than PRETRIG words since the release
     ]
     for pattern in patterns:
         for offset in pattern:
             case.event(sample + offset, segments=3)
         sample += pattern[-1] + 1400
+
+    # A pile-up trigger exactly 256 samples after an accepted one; steep pulses fix both samples
+    case.event(sample, segments=3, rises=(2, 2))
+    case.event(sample + 256, segments=3, rises=(2, 2))
+    case.exact.append((sample, sample + 256, 256))
+    sample += 256 + 1400
     for _ in range(16):
         case.event(sample, segments=rng.randint(1, 4), pulser=rng.random() < 0.2)
         sample += 60 + int(rng.expovariate(1 / 600))
@@ -474,8 +506,8 @@ def test_resets():
     p.counters(0)
 
     def first_access():
-        p.write(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
-        p.read(pg.REG_CHIP_NUMBER, CHIP_NUMBER)
+        p.write(pg.REG_CHIP_NUMBER, case.chip_number)
+        p.read(pg.REG_CHIP_NUMBER, case.chip_number)
 
     # Readout reset while an event goes out
     p.note("readout reset")
@@ -550,10 +582,82 @@ def test_resets():
         p.spi_reset(bit, pg.REG_CHIP_NUMBER, 0x5A, 0x3FF, 0x1FF, 0x77, 0x123)
         p.read_block(pg.REG_CHIP_NUMBER, *RESET_VALUES)
     first_access()
+
+    # Other commands are ignored, also one that differs from a write or a read in one bit
+    p.note("other commands")
+    for command in (0x06, 0x0A, 0x83, 0x01):
+        p.spi_other(command, pg.REG_CHIP_NUMBER, 0x3C, 0x155)
+    p.read_block(pg.REG_CHIP_NUMBER, case.chip_number, *RESET_VALUES[1:3])
+
+    # Test mode with rst_n high resets nothing, and every capture runs on core_clk while the
+    # ADC clocks are stopped, so no word goes missing. The streams are not followed afterwards.
+    p.note("test mode")
+    p.write(pg.REG_PRETRIG, 100)
+    p.counters(1)
+    p.test_mode(100)
+    p.read_block(pg.REG_CHIP_NUMBER, case.chip_number, *RESET_VALUES[1:6], 100)
+    p.read(pg.REG_MISSING_WORDS, 0)
     return case
 
 
 TESTS = [test_workload, test_align, test_resets]
+
+
+def trigger_after(local, sample):
+    """First local trigger at or after a pulse start."""
+    for t in local:
+        if t >= sample - 2:
+            return t
+    raise ValueError(f"no local trigger after the pulse at {sample}")
+
+
+def place_marginal(case, streams):
+    """Add a one-sample spike per marginal request, so that the channel is above HIT_THRESH at
+    exactly one sample of the hit interval, of the requested parity."""
+    cfg = case.config
+    x = [streams[c].tolist() for c in range(8)]
+    core = dm.hit_filter(x[6])
+    local = dm.local_triggers(core, cfg.trig_thresh, case.program.local_enabled)
+    for pulse_start, channel, parity, where in case.marginal:
+        t = trigger_after(local, pulse_start)
+        f = dm.hit_filter(x[channel])
+        if max(f[n] for n in range(t - 16, t + 64)) > cfg.hit_thresh - 4:
+            raise ValueError(f"{case.name}: channel {channel} is already near a hit at trigger {t}")
+
+        # A spike before the trigger ends six samples ahead of it, so that its fall in the
+        # core's filter leaves the crossing where it is
+        spike = t - 10 if where == "before" else t + 20
+        spike += (spike - parity) % 2
+        height = cfg.hit_thresh + 2 - f[spike]
+        charge = height * 16384 / case.cross[channel][channel]
+        for at, sign in ((spike, 1), (spike + 1, -1)):
+            charges = [0] * 8
+            rises = [0] * 8
+            charges[channel] = sign * charge
+            rises[channel] = 1
+            case.pulses.append(wf.Pulse.from_charges(at, charges, rises))
+        case.marginal_hits.append((t, channel, spike))
+
+
+def check_layout(case, streams, local, summary):
+    """Check the exact trigger spacings, record counts and single-sample hits the case relies on."""
+    cfg = case.config
+    for first, second, spacing in case.exact:
+        a = trigger_after(local, first)
+        b = trigger_after(local, second)
+        if b - a != spacing:
+            raise ValueError(f"{case.name}: triggers at {a} and {b} are not {spacing} samples apart")
+    counts = {t: len(records) for t, records in summary}
+    for start, expected in case.records:
+        t = trigger_after(local, start)
+        if counts.get(t) != expected:
+            raise ValueError(f"{case.name}: the event at {t} has {counts.get(t)} records, not {expected}")
+    for t, channel, m in case.marginal_hits:
+        f = dm.hit_filter(streams[channel].tolist())
+        above = [n for n in range(t - 16, t + 64) if f[n] > cfg.hit_thresh]
+        if above != [m]:
+            raise ValueError(f"{case.name}: channel {channel} is above HIT_THRESH at {above}, not at {m} alone")
+        print(f"{'':10s} channel {channel} hit at sample {m} alone, trigger {t}")
 
 
 def generate(case, out_dir):
@@ -561,7 +665,11 @@ def generate(case, out_dir):
     prog.end()
     length = max(prog.cursor, max(p.start for p in case.pulses) + 2000) + 2000
     streams = wf.synthesize(length, case.pulses, case.baselines, case.cross, case.cross_diff, case.seeds)
+    if case.marginal:
+        place_marginal(case, streams)
+        streams = wf.synthesize(length, case.pulses, case.baselines, case.cross, case.cross_diff, case.seeds)
     expected, local, summary = build_expected(case, streams)
+    check_layout(case, streams, local, summary)
 
     directory = out_dir / case.name
     directory.mkdir(parents=True, exist_ok=True)

@@ -23,6 +23,9 @@ OP_SOFT_RESET = 0x10    # value: write SOFT_RESET
 OP_CHECK_IDLE = 0x11    # check that no event is pending in the bench's books
 OP_READ_BLOCK = 0x13    # address, expected words...: SPI read of consecutive registers
 OP_NOTE = 0x12          # text, four characters a word: progress message
+OP_SPI_OTHER = 0x14     # command, address, words...: transfer with another command; spi_miso stays low
+OP_ROUND = 0x15         # compare LANE_CYCLES with the round time of the two latest normal events
+OP_TEST_MODE = 0x16     # samples: test_mode high that long, with the ADC clocks stopped
 
 # Registers
 REG_ID = 0x0000
@@ -39,6 +42,7 @@ REG_COEF_SET = 0x000A
 REG_TRACE = 0x000B
 REG_STATUS = 0x000C
 REG_PILEUP = 0x0010
+REG_MISSING_WORDS = 0x0015
 REG_LANE_CYCLES = 0x0016
 REG_COEF_BASE = 0x0100
 
@@ -143,6 +147,18 @@ class Program:
         self.cursor += spi_samples(24 + 32 * len(values)) + 20
         self.restarts.append(self.cursor)
         self.soft_reset_value = 0
+
+    def spi_other(self, command, address, *values):
+        self.emit(OP_SPI_OTHER, command, address, *values)
+        self.cursor += spi_samples(24 + 32 * len(values))
+
+    def round_check(self):
+        self.emit(OP_ROUND)
+        self.cursor += spi_samples(64)
+
+    def test_mode(self, samples):
+        self.emit(OP_TEST_MODE, samples)
+        self.cursor += samples + 20
 
     def counters(self, mode):
         self.emit(OP_COUNTERS, mode)
