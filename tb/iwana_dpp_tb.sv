@@ -23,6 +23,9 @@ module iwana_dpp_tb;
   localparam int OP_FIGURE     = 8'h0F;
   localparam int OP_NOTE       = 8'h12;
   localparam int OP_READ_BLOCK = 8'h13;
+  localparam int OP_SPI_OTHER  = 8'h14;
+  localparam int OP_ROUND      = 8'h15;
+  localparam int OP_TEST_MODE  = 8'h16;
 
   // Registers
   localparam int REG_ID          = 16'h0000;
@@ -34,6 +37,7 @@ module iwana_dpp_tb;
   localparam int REG_COEF_SET    = 16'h000A;
   localparam int REG_TRACE       = 16'h000B;
   localparam int REG_PILEUP      = 16'h0010;
+  localparam int REG_LANE_CYCLES = 16'h0016;
   localparam int REG_COEF_BASE   = 16'h0100;
 
   // Stimulus file layout
@@ -222,6 +226,7 @@ module iwana_dpp_tb;
   real adc_phase [4];
   int  bus_delay [4];
   int  bus_edges [4];
+  bit  clock_hold = 1'b0;
 
   function automatic logic [13:0] bus_word(input int bus, input int edge_index);
     int index;
@@ -235,7 +240,7 @@ module iwana_dpp_tb;
     adc_d[bus] = bus_word(bus, 0);
     #(adc_phase[bus]);
     forever begin
-      adc_clk[bus] = 1'b1;
+      adc_clk[bus] = !clock_hold;
       #4.5;
       bus_edges[bus]++;
       adc_d[bus] = bus_word(bus, bus_edges[bus]);
@@ -1015,6 +1020,21 @@ module iwana_dpp_tb;
         #150.0;
   endtask
 
+  // A transfer with another command, which the target must ignore with spi_miso low
+  task automatic spi_other(input int command, input int address, input logic [31:0] words [$]);
+    spi_cs_n = 1'b0;
+    #10.0;
+    spi_byte_out(32'(command), 8);
+    spi_byte_out(32'(address), 16);
+    foreach (words[i])
+      spi_byte_out(words[i], 32);
+    #50.0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    $display("%0t ns: transfer with command %02h ignored", $realtime, command);
+    #150.0;
+  endtask
+
   // MISO stays low between transfers
   initial begin
     forever begin
@@ -1543,6 +1563,60 @@ module iwana_dpp_tb;
     return text;
   endfunction
 
+  // A pass fits in its round: compare LANE_CYCLES with the round time that the two latest
+  // normal events give, from their header times, window ends and record counts
+  task automatic round_check();
+    int  pair [2];
+    int  found;
+    int  lane_cycles;
+    real delay [2];
+    real round_ns;
+    logic [31:0] words [$];
+    found = 0;
+    for (int e = event_count - 1; e >= 0 && found < 2; e--)
+      if (!ev_trace[e] && ev_known[e]) begin
+        pair[1 - found] = e;
+        found++;
+      end
+    if (found < 2 || ev_records[pair[0]] == ev_records[pair[1]]) begin
+      fail("round check: no two events with different record counts");
+      return;
+    end
+
+    // Each event must have had the lanes and the readout to itself
+    foreach (pair[i]) begin
+      if (pair[i] > 0 && ev_last_time[pair[i] - 1] > tm(ev_window[pair[i]] + 512) - MARGIN_NS)
+        fail($sformatf("round check: the event at sample %0d did not have the lanes to itself", ev_p[pair[i]]));
+      if (stall_of(ev_header_time[pair[i]]) >= 0 || ready_mode != 0)
+        fail($sformatf("round check: the readout was held during the event at sample %0d", ev_p[pair[i]]));
+      delay[i] = ev_header_time[pair[i]] - tm(ev_window[pair[i]] + 512);
+    end
+    round_ns = (delay[1] - delay[0]) / real'(ev_records[pair[1]] - ev_records[pair[0]]);
+
+    spi_read(REG_LANE_CYCLES, 1, words);
+    lane_cycles = int'(words[0]);
+    $display("%0t ns: events of %0d and %0d records give a round of %0.1f cycles, LANE_CYCLES %0d", $realtime,
+             ev_records[pair[0]], ev_records[pair[1]], round_ns / core_period, lane_cycles);
+    if (round_ns < 1024.0 * core_period)
+      fail($sformatf("a round takes %0.1f cycles, less than the 1,024 issue cycles of a pass", round_ns / core_period));
+    if (real'(lane_cycles) * core_period > round_ns + 4.0 * core_period)
+      fail($sformatf("LANE_CYCLES is %0d, longer than the round of %0.1f cycles that holds the pass", lane_cycles,
+                     round_ns / core_period));
+  endtask
+
+  // Test mode with the ADC clocks stopped, as a tester holds them
+  task automatic test_mode_step(input int samples);
+    clock_hold = 1'b1;
+    #50.0;
+    test_mode = 1'b1;
+    start_unaligned();
+    $display("%0t ns: test mode for %0d samples, ADC clocks stopped", $realtime, samples);
+    #(20.0 * samples);
+    test_mode = 1'b0;
+    #50.0;
+    clock_hold = 1'b0;
+  endtask
+
   // Program interpreter
   task automatic run_program();
     int pc;
@@ -1619,6 +1693,14 @@ module iwana_dpp_tb;
           #(0.01 * random_range(0, 3000));
           pulse_reset_n(50.0 + random_range(0, 100));
           #(0.1 * random_range(0, 20));
+        end
+        OP_ROUND: round_check();
+        OP_TEST_MODE: test_mode_step(int'(args[0]));
+        OP_SPI_OTHER: begin
+          words.delete();
+          for (int i = 2; i < count; i++)
+            words.push_back(args[i]);
+          spi_other(int'(args[0]), int'(args[1]), words);
         end
         OP_SPI_RESET: begin
           words.delete();
