@@ -19,7 +19,6 @@ set netlists [setting LATENCY_NETLISTS]
 set libs [setting LATENCY_LIBS]
 set sdcs [setting LATENCY_SDC]
 set spef [setting LATENCY_SPEF none]
-set parasitics [setting LATENCY_PARASITICS extracted]
 set clocks [setting LATENCY_CLOCKS propagated]
 
 # Registers of each stage; BANK stands for a bank's instance name

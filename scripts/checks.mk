@@ -35,7 +35,7 @@ final_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(CHECKS_SPEF_$(2)).spef
 SHAPER_VIEW_slow ?= build/flow/dpp_shaper/dpp_shaper_slow.lib
 
 .PHONY: checks checks-fail checks-placed check-scan check-scan-shaper check-scan-placed check-scan-fails \
-  check-control-x check-control-x-fails check-flat placed-netlists stitched-netlists check-flat-placed check-flat-fails \
+  check-control-x check-control-x-final check-control-x-placed check-control-x-fails check-flat placed-netlists stitched-netlists check-flat-placed check-flat-fails \
   check-current check-current-cases check-latency check-latency-placed check-latency-fails
 
 # A check's own failing case: it must fail, and for the reason given: name, command, log, expected text
@@ -48,9 +48,9 @@ define must_fail
 endef
 
 # Every check on the final data, and every check's own failing case
-checks: check-scan check-scan-shaper check-control-x check-flat check-current check-latency
+checks: check-scan check-scan-shaper check-control-x check-control-x-final check-flat check-current check-latency
 checks-fail: check-scan-fails check-control-x-fails check-flat-fails check-current-cases check-latency-fails
-checks-placed: check-scan-placed check-flat-placed check-latency-placed
+checks-placed: check-scan-placed check-control-x-placed check-flat-placed check-latency-placed
 
 # Netlists and estimated parasitics of the placed and stitched layouts, for
 # the checks before the routed data exists
@@ -125,7 +125,7 @@ check-scan-fails: stitched-netlists
 CONTROL_X_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/$(BANK_SRAM).v $(CHECKS_KIT)/sg13g2_sram/verilog/$(COEF_SRAM).v \
-  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/checks/physical_cells.v
 CONTROL_X_NETLISTS ?= build/synth/iwana_dpp.v build/synth/dpp_shaper.v
 control_x_run = $(CHECKS_PYTHON) scripts/control_x.py --name $(1) --design $(2) --models $(CONTROL_X_MODELS) \
   --bench tests/control_x_tb.sv --files $(CHECKS_BUILD)/control_x/$(1).f \
@@ -136,6 +136,13 @@ check-control-x:
 	$(call control_x_run,rtl,'rtl/*.sv') || status=1; \
 	$(call control_x_run,netlist,$(CONTROL_X_NETLISTS)) || status=1; \
 	exit $$status
+
+# The final netlists, with scan stitched and held off
+check-control-x-final:
+	@$(call control_x_run,final,$(FINAL_NETLIST_iwana_dpp) $(FINAL_NETLIST_dpp_shaper))
+
+check-control-x-placed: stitched-netlists
+	@$(call control_x_run,stitched,$(PLACED)/iwana_dpp_stitch.v $(PLACED)/dpp_shaper_stitch.v)
 
 # An undriven ro_valid pad input must show as an unknown output
 check-control-x-fails:

@@ -31,6 +31,7 @@ foreach file [concat $netlists $libs $sdcs] {
   if {![file exists $file]} { give_up "$file is missing" }
 }
 foreach spef [list $top_spef $block_spef] {
+  if {$spef eq "none" && $parasitics eq "extracted"} { give_up "both levels' extracted parasitics are needed" }
   if {$spef ne "none" && ![file exists $spef]} { give_up "$spef is missing" }
 }
 say "$top with $block inside, mode $mode, corner $corner"
