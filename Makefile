@@ -19,7 +19,7 @@ EARLY_DB_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 EQUIV_NETLIST_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
 EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 
-.PHONY: all synth synth-top synth-shaper lanes lint lock bench early equiv equiv-placed ci signoff flow-missing versions clean FORCE
+.PHONY: all synth synth-top synth-shaper lanes lint lock bench mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -101,6 +101,10 @@ bench:
 	done; \
 	exit $$status
 
+# Mutants of the whole RTL, which the chip's testbench must catch
+mutants:
+	$(SIGNOFF) run signoff/iwana_dpp.toml --only mutants --out $(SYNTH_DIR)/mutants -j $(THREADS)
+
 # Constraints and taps of each level, on its placed layout or else its netlist
 early: $(addprefix early-,$(LEVELS))
 
@@ -138,7 +142,7 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 
 # Continuous integration
 # Every step runs, and each one that fails or is missing counts as a failure.
-CI_STEPS := lock lint synth early equiv bench $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing)
+CI_STEPS := lock lint synth early equiv bench mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing)
 
 ci:
 	@mkdir -p $(SYNTH_DIR)
