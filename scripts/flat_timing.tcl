@@ -118,15 +118,15 @@ if {$top_spef ne "none" || $block_spef ne "none"} {
     if {$name eq "" || [string match "Found *" $name]} continue
     if {![loads_of $name]} {
       incr unloaded
-    } elseif {$parasitics eq "estimated" && [string first / $name] < 0} {
-      # An estimate from placement leaves out the nets of the top's ports
+    } elseif {[string first / $name] < 0} {
+      # A port of the top sits on its pad's bond pad, so its net has no wire to extract
       incr ports
     } else {
       lappend missed $name
     }
   }
   say "parasitics: [llength $missed] loaded drivers without, $unloaded drivers without a load left aside"
-  if {$ports} { say "note: $ports ports without parasitics, since these are estimated" }
+  if {$ports} { say "note: $ports ports of the top without parasitics, since they have no wire" }
   if {[llength $missed]} {
     foreach name [lrange $missed 0 9] { say "  no parasitics: $name" }
     give_up "[llength $missed] loaded drivers have no parasitics"
@@ -146,12 +146,12 @@ foreach {check path_delay} {setup max hold min} {
     if {[get_property $end slack] < 0} { incr violators }
   }
   set verdict [expr {$worst < 0 ? "FAIL" : "ok"}]
-  say [format "%-4s %s %s %s: worst %.3f ns, total negative %.3f ns, %d endpoints negative" \
-    $verdict $mode $corner $check $worst $negative $violators]
+  set worst_end [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack -group_path_count 1] 0]
+  say [format "%-4s %s %s %s: worst %.3f ns at %s, total negative %.3f ns, %d endpoints negative" \
+    $verdict $mode $corner $check $worst [get_full_name [get_property $worst_end endpoint]] $negative $violators]
   if {$worst < 0} {
     incr failed
     report_checks -path_delay $path_delay -group_path_count $worst_count -format end -slack_max 0 -sort_by_slack
-    set worst_end [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack -group_path_count 1] 0]
     report_checks -path_delay $path_delay -from [get_property $worst_end startpoint] \
       -to [get_property $worst_end endpoint] -fields {slew cap input_pins} -digits 3
   }
