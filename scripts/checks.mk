@@ -48,9 +48,31 @@ define must_fail
 endef
 
 # Every check on the final data, and every check's own failing case
-checks: check-scan check-scan-shaper check-control-x check-control-x-final check-flat check-current check-latency
-checks-fail: check-scan-fails check-control-x-fails check-flat-fails check-current-cases check-latency-fails
-checks-placed: check-scan-placed check-control-x-placed check-flat-placed check-latency-placed
+# Every one runs, and the summary counts those that failed or could not run
+CHECKS_FINAL := check-scan check-scan-shaper check-control-x check-control-x-final check-flat check-current check-latency
+CHECKS_FAIL := check-scan-fails check-control-x-fails check-flat-fails check-current-cases check-latency-fails
+CHECKS_PLACED := check-scan-placed check-control-x-placed check-flat-placed check-latency-placed
+
+define checks_all
+	@passed=0; failed=0; failures=""; \
+	for check in $(1); do \
+	  echo "checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; echo "checks: $$check FAILED"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "checks: failed:$$failures"; fi; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+checks:
+	$(call checks_all,$(CHECKS_FINAL))
+
+checks-fail:
+	$(call checks_all,$(CHECKS_FAIL))
+
+checks-placed:
+	$(call checks_all,$(CHECKS_PLACED))
 
 # Netlists and estimated parasitics of the placed and stitched layouts, for
 # the checks before the routed data exists
