@@ -124,6 +124,19 @@ flow-$(1)-gds: $(FLOW_BUILD)/$(1)/final.gds
 flow-$(1): flow-$(1)-place $(FLOW_BUILD)/$(1)/4_place.png flow-$(1)-check flow-$(1)-final \
   $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.png
 
+# The chains of the final DEF against the chain list, and the same check
+# on a list with two flops swapped, which it must fail
+flow-$(1)-scan-check: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_ROOT)/scripts/check_scan.tcl
+	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(VIEWER) -exit -no_init -no_splash scripts/check_scan.tcl
+
+flow-$(1)-scan-check-fails: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_ROOT)/scripts/check_scan.tcl
+	@awk '/^[0-9]/ && ++n == 11 { held = $$$$0; next } /^[0-9]/ && n == 12 { print; print held; next } { print }' \
+	  $(FLOW_BUILD)/$(1)/scan_chains.txt > $(FLOW_BUILD)/$(1)/scan_chains_swapped.txt
+	@cd $(FLOW_ROOT) && if FLOW_LEVEL=$(1) FLOW_CHECK_CHAINS=$(FLOW_BUILD)/$(1)/scan_chains_swapped.txt \
+	  $(VIEWER) -exit -no_init -no_splash scripts/check_scan.tcl > $(FLOW_BUILD)/$(1)/scan_swapped.check 2>&1; \
+	  then echo "check_scan passed a chain list with two flops swapped"; exit 1; \
+	  else grep "FAIL" -A2 $(FLOW_BUILD)/$(1)/scan_swapped.check | head -4; echo "check_scan failed the swapped list, as it must"; fi
+
 flow-$(1)-check: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS)
 	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(VIEWER) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
@@ -138,7 +151,8 @@ flow-$(1)-check-fails: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS) $(FL
 	  else grep "FAIL" -A3 $(FLOW_BUILD)/$(1)/moved_macro.check; echo "check_floorplan failed the moved macro, as it must"; fi
 
 .PHONY: flow-$(1) flow-$(1)-floorplan flow-$(1)-scan flow-$(1)-grid flow-$(1)-place flow-$(1)-check flow-$(1)-check-fails \
-  flow-$(1)-stitch flow-$(1)-cts flow-$(1)-groute flow-$(1)-droute flow-$(1)-final flow-$(1)-gds
+  flow-$(1)-stitch flow-$(1)-cts flow-$(1)-groute flow-$(1)-droute flow-$(1)-final flow-$(1)-gds \
+  flow-$(1)-scan-check flow-$(1)-scan-check-fails
 endef
 
 # Picture of a saved stage: LEVEL, stage, name of the picture

@@ -181,31 +181,36 @@ proc check_scan_chains {chains list_file balance sync_patterns blocks} {
     set latched 0
     set ended 0
     for {set steps 0} {$steps < 200000 && !$ended} {incr steps} {
-      # Gather the chain pins behind this net and its buffers
+      # Gather the chain pins behind this net, its buffers and its pairs of
+      # inverters, which repairs may put in
       set found {}
-      set queue [list $net]
+      set queue [list [list $net 0]]
       while {[llength $queue]} {
-        set queue [lassign $queue here]
-        if {$here eq $out_net} { lappend found [list end $here] }
+        set queue [lassign $queue item]
+        lassign $item here inverted
+        if {$here eq $out_net} { lappend found [list end $here $inverted] }
         foreach iterm [$here getITerms] {
           set inst [$iterm getInst]
           set pin [[$iterm getMTerm] getName]
           set master [[$inst getMaster] getName]
           if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
           if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
-            lappend found [list flop $inst]
+            lappend found [list flop $inst $inverted]
           } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
-            lappend found [list lockup $inst]
+            lappend found [list lockup $inst $inverted]
           } elseif {[dict exists $blocks $master] && $pin eq [dict get $blocks $master in]} {
-            lappend found [list block $inst]
+            lappend found [list block $inst $inverted]
           } elseif {$pin eq "A1" && [$inst findITerm S] ne "NULL" && [unbuffered [[$inst findITerm S] getNet]] eq $test_net} {
-            lappend found [list mux $inst]
-          } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            lappend found [list mux $inst $inverted]
+          } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+            set flip [expr {$kind eq "inv" ? !$inverted : $inverted}]
             foreach out [$inst getITerms] {
-              if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+              if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                lappend queue [list [$out getNet] $flip]
+              }
             }
           } elseif {[is_pad $inst] && [[$inst findITerm pad] getNet] eq $out_net} {
-            lappend found [list end $inst]
+            lappend found [list end $inst $inverted]
           }
         }
       }
@@ -213,7 +218,10 @@ proc check_scan_chains {chains list_file balance sync_patterns blocks} {
         lappend faults "chain $chain: [llength $found] chain pins after [expr {$previous_name eq {} ? [dict get $spec in] : $previous_name}]"
         break
       }
-      lassign [lindex $found 0] kind inst
+      lassign [lindex $found 0] kind inst inverted
+      if {$inverted} {
+        lappend faults "chain $chain: the bit arrives inverted after [expr {$previous_name eq {} ? [dict get $spec in] : $previous_name}]"
+      }
       switch $kind {
         end {
           set ended 1

@@ -11,6 +11,7 @@ set start [stage_timer]
 load_stage_corners 5_stitch $repair_corners
 read_modes [lindex $flow_modes 0]
 source $platform_dir/setRC.tcl
+flow_hook parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 puts "memory clock pins with the hold margin: [memory_hold_margin]"
@@ -27,8 +28,6 @@ set_propagated_clock [all_clocks]
 # from the tree
 set ::clock_tree_built 1
 read_modes
-set_propagated_clock [all_clocks]
-memory_hold_margin
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3

@@ -9,10 +9,9 @@ set start [stage_timer]
 load_stage_corners 7_groute $repair_corners
 set ::clock_tree_built 1
 read_modes
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+flow_hook parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-memory_hold_margin
 read_guides [stage_path 7_groute guide]
 
 # Route on Metal1 to Metal5 alone; TopMetal1 and TopMetal2 carry the grid

@@ -2,7 +2,8 @@
 
 # Worst and total negative setup slack, worst hold slack and their failing
 # endpoints over every mode and corner loaded, printed and kept beside the
-# stage's database
+# stage's database. A latch that borrows shows a slack of exactly zero and
+# does not count as failing.
 proc stage_figures {stage {extra {}}} {
   set figures [dict create]
   foreach {side key} {max setup min hold} {
@@ -12,7 +13,7 @@ proc stage_figures {stage {extra {}}} {
     }
     set total 0.0
     set failing 0
-    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.0001] {
       set total [expr {$total + [get_property $path slack]}]
       incr failing
     }

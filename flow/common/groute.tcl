@@ -9,11 +9,10 @@ set start [stage_timer]
 load_stage_corners 6_cts $repair_corners
 set ::clock_tree_built 1
 read_modes
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+flow_hook parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-memory_hold_margin
 
 # Guard the pins of hardened blocks, whose abstracts state no gate area: a
 # diode beside each block input and beside each gate that a block drives
@@ -51,28 +50,32 @@ if {$diodes} {
   puts "placed $diodes diodes beside the pins of [join $guarded_blocks {, }]"
 }
 
-# Route on the grid, with each layer's capacity cut as the settings say
+# Route on the grid, with each layer's capacity cut as the settings say,
+# and count the places over capacity
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set congestion_report [stage_path 7_groute congestion.rpt]
-file delete $congestion_report
-global_route -congestion_report_file $congestion_report -allow_congestion
-set overflow [expr {[file exists $congestion_report] ? [count_markers $congestion_report] : 0}]
-puts "global route: $overflow congested places"
-if {$overflow} {
-  save_stage 7_groute_congested
-  error "global route overflows in $overflow places, see $congestion_report"
+proc route_globally {round} {
+  set report [stage_path 7_groute congestion_$round.rpt]
+  file delete $report
+  global_route -congestion_report_file $report -allow_congestion
+  set overflow [expr {[file exists $report] ? [count_markers $report] : 0}]
+  puts "global route, $round: $overflow places over capacity"
+  if {$overflow} {
+    save_stage 7_groute_congested
+    error "global route overflows in $overflow places, see $report"
+  }
+  return $overflow
 }
+route_globally first
 
-# Repair on the routes, then route the changes again
+# Repair on the routes, then route again with the changes
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -max_utilization $repair_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
-global_route -end_incremental
+set overflow [route_globally repaired]
 
 # Diodes where a route still breaks the antenna rules
 repair_antennas $diode_cell -ratio_margin $antenna_margin

@@ -102,14 +102,21 @@ proc pin_center_of_port {port} {
 }
 
 
-# The net that a net is buffered from
+# The net that a net is buffered from, through buffers and pairs of
+# inverters; "" where an odd number of inverters stands between
 proc unbuffered {net} {
+  set inverted 0
   for {set hops 0} {$hops < 64} {incr hops} {
     set driver [driver_of $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
     set net [[$inst findITerm A] getNet]
   }
-  return $net
+  return [expr {$inverted ? "" : $net}]
 }

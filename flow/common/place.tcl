@@ -7,6 +7,7 @@ set start [stage_timer]
 load_stage 3_grid
 set unmatched [read_sdc_checked $sdc_file]
 source $platform_dir/setRC.tcl
+flow_hook parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 

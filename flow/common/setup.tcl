@@ -21,7 +21,7 @@ set cell_corner [dict get $corner_names $corner cell]
 set sram_corner [dict get $corner_names $corner sram]
 set io_corner [dict get $corner_names $corner io]
 
-set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # Kit views
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -164,17 +164,25 @@ if {[info exists ::env(FLOW_SDC)]} { set sdc_file $::env(FLOW_SDC) }
 # Constraints of every mode, or of those named; a level's SDC that serves
 # several modes picks its own by SIGNOFF_MODE
 proc read_modes {{modes {}}} {
-  set first 1
+  set first ""
   foreach {mode file} $::flow_modes {
     if {[llength $modes] && $mode ni $modes} continue
     set ::env(SIGNOFF_MODE) $mode
     read_sdc -mode $mode $::repo_dir/$file
-    if {!$first && ![llength [get_scenes -modes $mode]]} {
+    if {$first ne "" && ![llength [get_scenes -modes $mode]]} {
       foreach corner $::loaded_corners {
         define_scene ${mode}_$corner -mode $mode -liberty [libs_at $corner]
       }
     }
-    set first 0
+    if {$first eq ""} { set first $mode }
+    # Behind the tree every mode times propagated clocks, with the flow's
+    # margins
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+      if {[info commands memory_hold_margin] ne ""} { memory_hold_margin }
+    }
   }
+  set_mode $first
   unset ::env(SIGNOFF_MODE)
 }

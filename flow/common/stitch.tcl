@@ -8,6 +8,7 @@ set start [stage_timer]
 load_stage 4_place
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+flow_hook parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 

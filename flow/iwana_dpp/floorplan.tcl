@@ -121,7 +121,9 @@ remove_io_rows
 
 # Put each signal port on the bond pad of its pad cell. The pad commands
 # leave it on TopMetal2, which is above the signal layers, so it moves to
-# the bond pad's Metal5.
+# the bond pad's Metal5, as a small square in the pad's middle: a pin as
+# large as the bond pad is extracted as 1.6 pF of wire, which put 1.8 ns on
+# every input.
 set bonds [insts_of_master $bond_master]
 set port_layer [[[ord::get_db] getTech] findLayer $port_layer_name]
 foreach pad [insts_of_master sg13g2_IOPad*] {
@@ -137,7 +139,11 @@ foreach pad [insts_of_master sg13g2_IOPad*] {
     foreach bterm [$net getBTerms] {
       foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $port_layer [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]
+      set middle_x [expr {([$bond_box xMin] + [$bond_box xMax]) / 2}]
+      set middle_y [expr {([$bond_box yMin] + [$bond_box yMax]) / 2}]
+      set half [dbu [expr {$port_pin_size / 2.0}]]
+      odb::dbBox_create $bpin $port_layer [expr {$middle_x - $half}] [expr {$middle_y - $half}] \
+        [expr {$middle_x + $half}] [expr {$middle_y + $half}]
       $bpin setPlacementStatus FIRM
     }
   }

@@ -27,7 +27,10 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -ext
 add_pdn_stripe -grid core_grid -layer Metal5 {*}[strap_options $strap_m5] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 {*}[strap_options $strap_top1] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 {*}[strap_options $strap_top2] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Keep the via stacks from the rails narrow: full-width stacks under every
+# TopMetal1 strap took half the upright tracks of a 7.2 um routing cell,
+# and global routing overflowed in the bank channels
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

@@ -58,15 +58,19 @@ set supply_masters [dict create VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss \
 set corner_master sg13g2_Corner
 set supply_gap 1.0
 set port_layer_name Metal5
+set port_pin_size 10.0
 
 # Banks: the north arm's pairs face each other across north-south channels,
 # the east arm's across east-west ones, each opening into the body. Offsets
-# count from the arm's south-west corner.
+# count from the arm's south-west corner. The north banks stand 20 um into
+# their arm, because every route between the body and the north arm crosses
+# the arm's edge, and with the banks flush against it only the gaps between
+# them were left for that and global routing overflowed at the mouths.
 set bank_channel 70.0
 set bank_halo 8.0
 set north_pairs {
-  {banks {0 1} x 16.0 y 0.0}
-  {banks {6 7} x 700.0 y 0.0}
+  {banks {0 1} x 16.0 y 20.0}
+  {banks {6 7} x 700.0 y 20.0}
 }
 set east_pairs {
   {banks {3 2} x 0.0 y 150.0}
@@ -100,6 +104,7 @@ set rail_width 0.44
 set ring {widths 10.0 spacings 4.0 core_offsets 12.0}
 set strap_m5 {width 0.8 pitch 37.8 offset 10.0}
 set strap_top1 {width 4.0 pitch 37.8 offset 20.0}
+set rail_via_columns 2
 set strap_top2 {width 4.0 pitch 75.6 offset 30.0}
 set strap_top1_bank {width 4.0 pitch 30.0 offset 8.0}
 set strap_m5_bank {width 1.8 pitch 22.68 offset 6.0}
@@ -151,7 +156,7 @@ set memory_hold_margin 0.1
 
 # Global routing: capacity cut on each layer, Metal2 most, where the pins
 # crowd
-set global_route_adjustments {Metal2 0.45 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set global_route_adjustments {Metal2 0.2 Metal3 0.45 Metal4 0.0 Metal5 0.15}
 
 # Antennas: diodes, with a margin below the ratios, and beside the pins of
 # the hardened blocks listed
