@@ -5,7 +5,11 @@ Each row is one run that decided something. The record named in the first
 column says what was run, what it showed and what followed. Synthesis rows
 give the synthesis tool's own timing at the slow corner, with ideal clocks
 and wires estimated by fan-out, and the standard-cell area of the chip with
-its shapers, without pads and SRAMs.
+its shapers, without pads and SRAMs. Layout rows give the router's own
+figures at the stage reached: slack at the slow corner and hold at the fast
+one over both modes, on global-route estimates up to ``7_groute`` and on
+the router's extraction from ``8_droute`` on, the places over capacity, the
+router's violations, and the level's standard-cell area without fill.
 
 =====================  =============  =======  ========  ========  ========  ===  ============
 run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC  area, um2
@@ -18,8 +22,14 @@ run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC
 `synth_lanes`_ (2)     synthesis      -1.500   -157.3    n/a       n/a       n/a  1,114,831
 `synth_lanes`_ (3)     synthesis      -1.474   -219.3    n/a       n/a       n/a  1,386,579
 `equiv_placed`_        placement      n/a      n/a       n/a       n/a       n/a  843,017
+`route_congestion`_    7_groute       0.000    0.000     0.051     158       n/a  981,173
+`route_congestion`_    8_droute       0.000    0.000     0.059     0         0    977,542
+`route_layout`_ (blk)  GDS            0.000    0.000     0.099     0         0    102,608
+`route_layout`_ (top)  GDS            -1.933   -8.491    -1.046    0         0    977,542
 =====================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
 .. _early_constraints: early_constraints.rst
 .. _equiv_placed: equiv_placed.rst
+.. _route_congestion: route_congestion.rst
+.. _route_layout: route_layout.rst

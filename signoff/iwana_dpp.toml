@@ -30,6 +30,12 @@ sdc = ["constraints/iwana_dpp_func.sdc"]
 name = "shift"
 sdc = ["constraints/iwana_dpp_shift.sdc"]
 
+# The pad ring's cells and bond pads are in the layout: the kit's views
+# with the I/O library's and the bond pad's added
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 # Macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -135,6 +141,12 @@ reason = "FIFO words, read only after their write pointer has crossed"
 scheme = "qualified"
 from = ["u_spi.req_write_q", "u_spi.req_addr_q", "u_spi.req_wdata_q", "u_spi.rdata_hold_q"]
 reason = "SPI requests and read data, held still until their toggle has crossed"
+
+# Lockup latches of the scan chains, added by the layout where a chain passes from one clock tree to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain passes from one clock tree to the next through a latch open while the launching clock is low, so that skew between the trees cannot break the shift"
 
 # Scan, added by the layout after the floorplan
 [[inserted]]
