@@ -294,7 +294,7 @@ def test_workload():
     # takes four rounds of at most 1,100 cycles (37.4 us) for the core and three segments,
     # so 25 kHz leaves 2.6 us before the next window is complete.
     first = p.cursor + 400
-    count = 16
+    count = 12
     spacing = SUSTAINED_SPACING
     p.note("workload")
     p.figure("workload_from_ns")
@@ -350,15 +350,17 @@ def test_workload():
     p.wait(start + 2000 * 3 + 400)
     p.drain(p.cursor + 400)
 
-    # Two isolated events of 3 and 8 records give the round time that LANE_CYCLES must fit in.
-    # The first has the core alone and two segments with a single sample above HIT_THRESH:
-    # channel 0 at an even sample after the trigger, channel 1 at an odd one before it.
+    # Two events have the core alone and two segments with a single sample above HIT_THRESH,
+    # one after the trigger and one before it, at each parity in turn. The second of them and
+    # an isolated event of 8 records give the round time that LANE_CYCLES must fit in.
     p.note("rounds")
     start = p.cursor + 300
-    case.core_only(start)
-    case.marginal += [(start, 0, 0, "after"), (start, 1, 1, "before")]
-    case.records.append((start, 3))
-    second = start + 2500
+    for parity in range(2):
+        case.core_only(start)
+        case.marginal += [(start, 0, parity, "after"), (start, 1, 1 - parity, "before")]
+        case.records.append((start, 3))
+        start += 2000
+    second = start + 500
     case.event(second, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
     case.records.append((second, 8))
     p.wait(second + 4800)
@@ -477,11 +479,13 @@ def test_resets():
             case.event(sample + offset, segments=3)
         sample += pattern[-1] + 1400
 
-    # A pile-up trigger exactly 256 samples after an accepted one; steep pulses fix both samples
-    case.event(sample, segments=3, rises=(2, 2))
-    case.event(sample + 256, segments=3, rises=(2, 2))
-    case.exact.append((sample, sample + 256, 256))
-    sample += 256 + 1400
+    # A pile-up trigger exactly 256 samples after an accepted one, twice, so that both window
+    # slots see it; steep pulses fix the trigger samples
+    for _ in range(2):
+        case.event(sample, segments=3, rises=(2, 2))
+        case.event(sample + 256, segments=3, rises=(2, 2))
+        case.exact.append((sample, sample + 256, 256))
+        sample += 256 + 1400
     for _ in range(16):
         case.event(sample, segments=rng.randint(1, 4), pulser=rng.random() < 0.2)
         sample += 60 + int(rng.expovariate(1 / 600))
