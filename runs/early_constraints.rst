@@ -60,9 +60,9 @@ built of gates in a glitch-free form, whose consensus term ANDs ``rst_n``
 with the synchronizer's output. ``rst_n`` then reaches every reset in the
 functional mode too, and case analysis cannot remove it. The same happens
 to the SPI reset selection, where the latch keeps a path to the SPI resets
-in shift mode. A multiplexer cell instantiated for the bypass, as
-``clock_mux`` does for the clocks, would keep ``rst_n`` to the synchronizer
-chains. The RTL was not changed, so the reset scheme still fails.
+in shift mode. The bypass is now a kit multiplexer cell (commit
+``8945bfb``), as ``clock_mux`` has for the clocks, and the search on the
+new netlist passes all 16 items, the reset scheme among them.
 
 
 Not checked
