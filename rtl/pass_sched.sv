@@ -118,6 +118,7 @@ module pass_sched #(
   logic [LANES-1:0]       round_lanes;
   logic                   results_in;
   logic                   last_record;
+  logic                   next_active;
 
   // Channel list: the core channel, then the other hit channels in ascending order
   always_comb begin
@@ -412,7 +413,7 @@ module pass_sched #(
         // One record per cycle in lane order
         RECORD: begin
           rec_lane_q <= rec_lane_q + 1'b1;
-          if (32'(rec_lane_q) == LANES - 1 || !active_q[rec_lane_q + 1'b1]) begin
+          if (32'(rec_lane_q) == LANES - 1 || !next_active) begin
             if (more_rounds) begin
               round_base_q <= round_base_q + 4'(LANES);
               state_q      <= START;
@@ -469,14 +470,41 @@ module pass_sched #(
   // Records: channel, flags, Ecorr, R and the coarse amplitude
   logic [2:0]  rec_chan;
   logic [13:0] rec_amp;
+  logic [23:0] rec_energy;
+  logic [9:0]  rec_rise;
+  logic        rec_oob;
+  logic        rec_over;
 
-  assign rec_chan  = res_chan[rec_lane_q];
+  // Select the record's lane, and whether the next lane is in the round. The index runs
+  // one past the last lane as the round ends, so a loop over the lanes keeps every
+  // read inside the arrays when LANES is 1.
+  always_comb begin
+    rec_chan    = '0;
+    rec_energy  = '0;
+    rec_rise    = '0;
+    rec_oob     = 1'b0;
+    rec_over    = 1'b0;
+    next_active = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (32'(rec_lane_q) == lane) begin
+        rec_chan   = res_chan[lane];
+        rec_energy = res_energy[lane];
+        rec_rise   = res_rise[lane];
+        rec_oob    = res_oob[lane];
+        rec_over   = res_over[lane];
+      end
+      if (32'(rec_lane_q) + 1 == lane) begin
+        next_active = active_q[lane];
+      end
+    end
+  end
+
   assign rec_amp   = win_amp[14*rec_chan +: 14];
   assign rec_valid = (state_q == RECORD);
   assign rec_last  = (state_q == RECORD) && last_record;
   assign rec_data  = {5'd0, rec_chan,
-                      4'd0, uncal_q, pileup_q, res_over[rec_lane_q], res_oob[rec_lane_q],
-                      res_energy[rec_lane_q],
-                      res_rise[rec_lane_q], rec_amp};
+                      4'd0, uncal_q, pileup_q, rec_over, rec_oob,
+                      rec_energy,
+                      rec_rise, rec_amp};
 
 endmodule

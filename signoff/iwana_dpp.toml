@@ -148,9 +148,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain passes from one clock tree to the next through a latch open while the launching clock is low, so that skew between the trees cannot break the shift"
 
+# SPI blocking latch of the RTL
+[[allow]]
+what = "latch"
+names = ["u_spi.u_block_latch"]
+reason = "rst_n low sets the latch and spi_cs_n high clears it, so that after a reset only a new falling spi_cs_n starts a transfer"
+
 # Scan, added by the layout after the floorplan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_en", "test_mode"]
+ports = ["scan_en", "test_mode", "g_lane*.u_shaper/scan_in"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan, and the RTL has only the scan ports"
