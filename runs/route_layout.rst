@@ -98,5 +98,40 @@ Sign-off of the chip
 --------------------
 
 The first runs could not read the DEF, because sign-off did not read the
-I/O library's or the bond pad's LEF with a routed DEF. The configuration
-now names them under ``[platform]``, and allows the lockup latches.
+I/O library's or the bond pad's LEF with a routed DEF:
+
+::
+
+    error run: openroad exited with 1: [WARNING ODB-0092] error: unknown library cell
+    referenced (sg13g2_Corner) for instance (IO_CORNER_NORTH_EAST_INST)
+
+The configuration now names them under ``[platform]``, and allows the
+lockup latches. ``signoff run signoff/iwana_dpp.toml --out
+build/route/signoff-top`` then read the layout, on the GDS with the seal
+ring and without fill. Sign-off's own extraction gave no setup or hold
+miss: ``slack`` passed all 48 items in both modes at every corner, and
+``electrical``, ``placement``, ``grid``, ``antenna``, ``parasitics`` and
+``corners`` passed too. So the router's routed figures above were too
+pessimistic, mostly from the port nets' 1.6 pF.
+
+==========  =====================================================================
+check       failing items
+==========  =====================================================================
+structure   the SPI blocking latch ``u_spi.u_block_latch`` is not listed as an
+            allowed latch
+crossings   the pending row ``iwana_dpp:crossings:reset/rst_n`` covers nothing
+            that fails now and must be removed
+equiv       the shaper's ``scan_in`` differs from the synthesized netlist, where
+            it was tied low; the chain now enters there, as it must
+==========  =====================================================================
+
+``routing`` (the router's checker afresh, opens, shorts, wires inside the
+die) passed after 18 minutes. When this record was written, after 40
+minutes, ``drc`` (the kit's deck with the extra rules, in tiles, and the
+density rules), ``lvs``, ``ir``, ``power``, ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``rtl``, ``gatesim``, ``mutants`` and
+``levels`` had not finished, so their verdicts are not known here. The
+chip's GDS has no fill yet: the density check with the notch empty was
+started on its own and stopped unfinished after 12 minutes, and the kit's
+fill script (Metal and TopMetal only) was stopped unfinished too, to leave
+the machine to the sign-off. Density will fail until fill is added.
