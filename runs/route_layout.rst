@@ -13,18 +13,18 @@ the routed wires with the kit's rules.
 Stages
 ------
 
-==========  =====  =====  ====================================================================
-stage       shaper chip   result
-            s      s
-==========  =====  =====  ====================================================================
-4_place     3.0    16.8   placed, as before
-5_stitch    0.7    4.6    one chain of 760 flops; four chains of 2,581 flops, 9 lockup latches
-6_cts       11.0   74.5   trees built, both modes repaired
-7_groute    4.1    32.1   no overflow; 174 diodes at the shaper's pins, 3 from antenna repair
-8_droute    5.7    42.6   no router violation, no antenna violation
-9_final     0.7    2.5    7,622 and 72,244 fill cells; supplies, macros, chains, routes pass
-GDS         30     210    kit's layer map, cells' own layouts; seal ring on the chip
-==========  =====  =====  ====================================================================
+==========  =======  =====  ====================================================================
+stage       shaper,  chip,  result
+            s        s
+==========  =======  =====  ====================================================================
+4_place     3.0      16.8   placed, as before
+5_stitch    0.7      4.6    one chain of 760 flops; four chains of 2,581 flops, 9 lockup latches
+6_cts       11.0     74.5   trees built, both modes repaired
+7_groute    4.1      32.1   no overflow; 174 diodes at the shaper's pins, 3 from antenna repair
+8_droute    5.7      42.6   no router violation, no antenna violation
+9_final     0.7      2.5    7,622 and 72,244 fill cells; supplies, macros, chains, routes pass
+GDS         30       210    kit's layer map, cells' own layouts; seal ring on the chip
+==========  =======  =====  ====================================================================
 
 =================  ==========  ==========  ==========  ==========  ===========  ==========
 level, stage       WNS, ns     TNS, ns     worst       hold, ns    overflow     router
