@@ -466,13 +466,13 @@ def test_resets():
     sample = p.cursor + 400
     p.note("random")
     patterns = [
+        [0, 2190],                    # busy: fewer than PRETRIG words since the release
         [0, 300],                     # pile-up inside 512 samples
         [0, 450, 530],                # accepted trigger with an earlier trigger in its window
         [0, 600, 1150],               # busy: two windows held
         [0, 40],                      # back-to-back
         [0, 150],                     # later trigger inside the held window
         [0, 270],                     # later trigger near the end of the held window
-        [0, 2200],                    # busy: fewer than PRETRIG words since the release
     ]
     for pattern in patterns:
         for offset in pattern:
@@ -550,6 +550,7 @@ def test_resets():
     p.wait(start + 700)
     p.soft_reset(0x20)
     p.soft_reset(0)
+    case.event(p.cursor + 100, segments=3)      # busy: PRETRIG words not yet written
     first_access()
     start = p.cursor + 300
     case.event(start, segments=3)

@@ -1375,10 +1375,11 @@ module iwana_dpp_tb;
         if (last_accepted >= 0 && ev_trace[last_accepted] && ev_last_time[last_accepted] - 5000.0 > item.at + MARGIN_NS)
           fail($sformatf("trigger at sample %0d accepted while a trace was in progress", item.p));
 
-        // Accepted: PRETRIG words written since every release and restart before it. A normal
+        // Accepted: PRETRIG words written since every release and restart before it. A reset
+        // ends within 800 ns of the SPI write, so only triggers from 1 us on are judged. A normal
         // event whose last record was read before the trigger had its window released by then.
         foreach (restart_time[r])
-          if (restart_time[r] < item.at && item.at < restart_time[r] + 40.0 * pretrig - 500.0)
+          if (restart_time[r] + 1000.0 < item.at && item.at < restart_time[r] + 40.0 * pretrig - 500.0)
             fail($sformatf("trigger at sample %0d accepted %0.0f ns after a reset ended, before PRETRIG words were written",
                            item.p, item.at - restart_time[r]));
         for (int e = 0; e < event_count; e++)
