@@ -19,7 +19,7 @@ EARLY_DB_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 EQUIV_NETLIST_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
 EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 
-.PHONY: all synth synth-top synth-shaper lanes lint lock bench mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE
+.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -170,6 +170,16 @@ signoff: synth flow
 	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS)
 	$(MAKE) --no-print-directory checks
+
+# Pictures of the routed levels for the documents, drawn from the final DEF
+figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png
+
+doc/figures/%.png: build/flow/%/9_final.def flow/common/picture.tcl
+	@mkdir -p doc/figures
+	FLOW_LEVEL=$* FLOW_STAGE=9_final FLOW_IMAGE=readme FLOW_IMAGE_PIXELS=600 QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl > build/flow/$*/picture_readme.log 2>&1 || \
+	  { tail -20 build/flow/$*/picture_readme.log; exit 1; }
+	cp build/flow/$*/readme.png $@
 
 versions:
 	@$(tool_versions)

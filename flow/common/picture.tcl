@@ -9,6 +9,8 @@ read_def [stage_path $stage def]
 
 set image $build_dir/$stage.png
 if {[info exists ::env(FLOW_IMAGE)]} { set image $build_dir/$::env(FLOW_IMAGE).png }
+set pixels 2000
+if {[info exists ::env(FLOW_IMAGE_PIXELS)]} { set pixels $::env(FLOW_IMAGE_PIXELS) }
 set die_w [um [[[block] getDieArea] dx]]
-save_image -resolution [expr {$die_w / 2000.0}] $image
+save_image -resolution [expr {$die_w / double($pixels)}] $image
 puts "wrote $image"
