@@ -26,6 +26,7 @@ run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC
 `route_congestion`_    8_droute       0.000    0.000     0.059     0         0    977,542
 `route_layout`_ (blk)  GDS            0.000    0.000     0.099     0         0    102,608
 `route_layout`_ (top)  GDS            -1.933   -8.491    -1.046    0         0    977,542
+`align_rejoin`_        bench          n/a      n/a       n/a       n/a       n/a  n/a
 =====================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -33,3 +34,4 @@ run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC
 .. _equiv_placed: equiv_placed.rst
 .. _route_congestion: route_congestion.rst
 .. _route_layout: route_layout.rst
+.. _align_rejoin: align_rejoin.rst
