@@ -510,8 +510,9 @@ capture ``k``          the capture unit and both sides of its crossing FIFO; the
                        timestamp is marked invalid
 readout                ``readout_tx`` and both sides of its crossing FIFO; the
                        event builder drops the rest of the event being sent and
-                       restarts at the next header; a trace in progress ends
-                       and its window is released
+                       restarts at the next header; a trace event that is
+                       being sent, or that waits to be sent, ends and its
+                       window is released
 event pipeline         ``ring_ctrl`` holds, ``pass_sched``, lanes, shapers and
                        the event builder with its FIFO; capture, timestamp and
                        registers keep running
