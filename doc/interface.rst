@@ -301,8 +301,8 @@ capture ``k``   bus ``k`` is ignored and both sides of its      the first word i
 readout         ``ro_valid`` is low; the readout FIFO is        the first nibble sent is the first nibble of a
                 cleared; the rest of the event being sent is    header
                 dropped, and a trace being sent or waiting
-                ends and releases its window; whole events wait in the
-                event FIFO
+                ends and releases its window; whole events
+                wait in the event FIFO
 event           every window is released and no pass runs;      counters count again from 0; triggers count as
 pipeline        the event FIFO is emptied, a trace arm is       busy until ``PRETRIG`` words have been written
                 cleared and the counters are held at 0;

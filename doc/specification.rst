@@ -562,18 +562,18 @@ reset and test ports are not.
 Pads
 ----
 
-=====  ===============================================================  =========================
-edge   signals                                                          supplies
-=====  ===============================================================  =========================
-west   ``core_clk``, ``ro_clk``, ``rst_n``, ``scan_en``, ``test_mode``,   1 core pair, 1 I/O pair
+=====  ====================================================================  =========================
+edge   signals                                                               supplies
+=====  ====================================================================  =========================
+west   ``core_clk``, ``ro_clk``, ``rst_n``, ``scan_en``, ``test_mode``,      1 core pair, 1 I/O pair
        ``adc0_clk``, ``adc0_d[13:0]``
-south  ``ts_sync``, ``trig_in``, ``trig_out``, ``adc1_clk``,            2 core pairs, 1 I/O pair
+south  ``ts_sync``, ``trig_in``, ``trig_out``, ``adc1_clk``,                 2 core pairs, 1 I/O pair
        ``adc1_d[13:0]``
-east   ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,          1 core pair, 1 I/O pair
+east   ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,               1 core pair, 1 I/O pair
        ``adc2_clk``, ``adc2_d[13:0]``
-north  ``ro_data[3:0]``, ``ro_valid``, ``ro_ready``, ``adc3_clk``,      1 core pair, 1 I/O pair
+north  ``ro_data[3:0]``, ``ro_valid``, ``ro_ready``, ``adc3_clk``,           1 core pair, 1 I/O pair
        ``adc3_d[13:0]``
-=====  ===============================================================  =========================
+=====  ====================================================================  =========================
 
 That is 78 signals and 18 supplies, 24, 24, 23 and 25 pads. Outputs use
 16 mA pads (``sg13g2_IOPadOut16mA``), because a 4 mA pad takes 8.6 ns into
@@ -587,13 +587,13 @@ Lane count
 that brings the chip's total cell count nearest the plan's 30,000. Both
 levels were synthesized at the slow corner before scan insertion:
 
-=====  ===================  ===================  ===========
-LANES  ``iwana_dpp`` cells  ``dpp_shaper`` cells total cells
-=====  ===================  ===================  ===========
-1      44,656               5,290                49,946
-2      58,173               5,290 each           68,753
-3      72,219               5,290 each           88,089
-=====  ===================  ===================  ===========
+=====  =====================  =====================  ===========
+LANES  ``iwana_dpp`` cells    ``dpp_shaper`` cells   total cells
+=====  =====================  =====================  ===========
+1      44,656                 5,290                  49,946
+2      58,173                 5,290 each             68,753
+3      72,219                 5,290 each             88,089
+=====  =====================  =====================  ===========
 
 One lane is nearest, so ``LANES`` is 1, and the chip holds ten SRAMs. Every
 setting is far above the plan's estimate, mainly because each lane front
