@@ -59,7 +59,7 @@ module iwana_dpp_tb;
   // Chip ports
   logic        core_clk = 1'b0;
   logic        ro_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
   logic [3:0]  adc_clk = 4'b0;
@@ -1832,7 +1832,15 @@ module iwana_dpp_tb;
         drive_bus(index);
       join_none
 
-    // Power-on reset
+    // Power-on reset. An asynchronous reset acts on its falling edge in simulation, and
+    // netlists start from random states, so make the edges after time zero: a short low on
+    // spi_cs_n lets the SPI blocking latch close, and rst_n then falls with it closed.
+    #1.0;
+    spi_cs_n = 1'b0;
+    #1.0;
+    rst_n = 1'b0;
+    #1.0;
+    spi_cs_n = 1'b1;
     note_chip_reset();
     #(200.0 + 0.01 * random_range(0, 5000));
     rst_n = 1'b1;
