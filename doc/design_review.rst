@@ -13,33 +13,38 @@ a second read. Every failing case held against the plan as it then stood,
 and every fix below is now part of the specification. A serious fault
 breaks the function or the chip, a minor one costs margin or area.
 
-The testbench runs named below are workload, random and back-to-back
-triggers, ts_sync and calibration, trace with throttled readout, domain
-resets, SPI after reset, and stalled readout and coefficient writes.
+The testbench has three runs. ``workload`` holds the sustained event rate
+and also covers the stalled readout, all eight channels hit, overflowing
+samples and coefficient writes during passes. ``align`` covers the staggered
+bus starts, the calibration from trace events, ``ts_sync`` against every
+ADC clock, the traces with a throttled readout and each capture reset.
+``resets`` covers the trigger rules with Poisson and back-to-back triggers,
+the readout, event-pipeline and ``rst_n`` resets, and the SPI transfers
+around them. Each row names the runs that cover it.
 
 ===  ========  ==========================================  ==========================================  ==============================
 id   severity  failing case                                fix                                         covered by
 ===  ========  ==========================================  ==========================================  ==============================
-R1   serious   Window holds. A trigger holds its window    A trigger less than 512 samples after the   Testbench runs: random and
-               until its passes end, 2,200 cycles after    last accepted one is no new event and sets  back-to-back triggers,
-               the window fills, and a second trigger 12   pile-up. With two windows held, frames are  workload.
+R1   serious   Window holds. A trigger holds its window    A trigger less than 512 samples after the   Testbench runs resets and
+               until its passes end, 2,200 cycles after    last accepted one is no new event and sets  workload.
+               the window fills, and a second trigger 12   pile-up. With two windows held, frames are
                us later holds the other half. No word is   dropped and counted, triggers count as
                then free for 336 samples, and a third      busy and the crossing FIFOs never stall.
                trigger accepted just after the first       After a release or a capture reset, a
                release takes 98 stale samples into its     trigger is accepted only once ``PRETRIG``
                baseline. At 50 kHz that is about one       new words are written.
                trigger in five.
-R2   serious   ``ts_sync`` set the A/B phase of each bus.  The A/B order comes from each capture's     Testbench run: ts_sync and
-               It cannot be timed against four unrelated   own reset and the swap request. The start   calibration.
+R2   serious   ``ts_sync`` set the A/B phase of each bus.  The A/B order comes from each capture's     Testbench run align.
+               It cannot be timed against four unrelated   own reset and the swap request. The start
                ADC clocks, so near an ``adc1_clk`` edge    spread between buses is measured with the
                it resolves a word early or late, and       test pulser and removed by the sample
                channels 2 and 3 trade places from one      offset (see S2). ``ts_sync`` only clears
                sync to the next. A static swap bit cannot  the timestamp.
                follow that.
-R3   serious   Trace events. A trace is at least 7,232     A trace bypasses the event FIFO. It starts  Testbench runs: trace with
-               bits. An event FIFO that takes one whole    once that FIFO is empty, streams its        throttled readout, stalled
-               needs about 0.5 mm2 of flip-flops, close    window from the bank at the pace            readout and coefficient
-               to the whole cell budget, and a smaller     ``ro_ready`` allows and releases the        writes.
+R3   serious   Trace events. A trace is at least 7,232     A trace bypasses the event FIFO. It starts  Testbench runs align (traces
+               bits. An event FIFO that takes one whole    once that FIFO is empty, streams its        with a throttled readout) and
+               needs about 0.5 mm2 of flip-flops, close    window from the bank at the pace            workload (stalled readout).
+               to the whole cell budget, and a smaller     ``ro_ready`` allows and releases the
                FIFO drops every trace, so the crosstalk    window after the last word. The event FIFO
                matrix can never be measured.               holds two 72-byte events.
 R4   serious   Power grid. The SRAM supply pins are        The rotated banks get a macro grid of       The flow's unconnected-supply
@@ -48,16 +53,16 @@ R4   serious   Power grid. The SRAM supply pins are        The rotated banks get
                Metal5 straps, so banks 0, 1, 6 and 7 get   joined to ``VDD``.                          checks.
                no supply connection and ``VDDARRAY!``
                floats.
-R5   serious   Reset of one domain alone. A capture reset  Each soft reset clears both pointers of     Testbench run: domain resets.
-               takes the FIFO's write pointer from 5 to 0  every crossing FIFO it touches, and the
-               while the read pointer stays at 5. The      side that stays up is held until the other
+R5   serious   Reset of one domain alone. A capture reset  Each soft reset clears both pointers of     Testbench runs align (capture
+               takes the FIFO's write pointer from 5 to 0  every crossing FIFO it touches, and the     resets) and resets (readout
+               while the read pointer stays at 5. The      side that stays up is held until the other  and event-pipeline resets).
                core side then reads 11 stale entries into  is out of reset. A capture reset marks the
                two banks and puts them out of step with    bus not calibrated until ``BUS_CAL`` is
                the other six. A readout reset does the     written (see S4). The readout restarts at
                same to the readout FIFO and breaks the     the next header.
                event framing.
-R6   serious   First SPI access after ``rst_n``. SCLK is   The SPI shift logic is reset by ``rst_n``   Testbench run: SPI after
-               idle between transfers, so a reset          low or ``spi_cs_n`` high and released by    reset.
+R6   serious   First SPI access after ``rst_n``. SCLK is   The SPI shift logic is reset by ``rst_n``   Testbench run resets.
+               idle between transfers, so a reset          low or ``spi_cs_n`` high and released by
                synchronizer on SCLK uses up the first two  the falling ``spi_cs_n``, with a recovery
                edges of the first transfer, which is then  check to the first rising SCLK (see S6).
                decoded two bits off.
@@ -95,36 +100,36 @@ R15  minor     A 16 by 16 multiply takes about 6 ns at     The difference is reg
                the slow corner, so the derivative          multiplier, and the accumulate has a stage  netlist at the slow corner.
                subtraction and the accumulate cannot       of its own.
                share its stage.
-S1   serious   Each bus wrote its own banks. Because the   One ring pointer serves all eight banks,    Testbench runs: random and
-               buses have no common phase, one writer      and the frame aligner writes every bank     back-to-back triggers, domain
-               could reach a held window a frame before    from the same frame in the same cycle.      resets.
+S1   serious   Each bus wrote its own banks. Because the   One ring pointer serves all eight banks,    Testbench runs resets and
+               buses have no common phase, one writer      and the frame aligner writes every bank     align.
+               could reach a held window a frame before    from the same frame in the same cycle.
                another, so at a release the writers of
                different banks diverged by 256 words and
                rebuilt channels mixed two windows.
-S2   serious   A capture that comes out of reset on a B    The swap request discards exactly one       Testbench run: ts_sync and
-               word pairs each B sample with the next A    word, so the pairing changes without skew.  calibration.
+S2   serious   A capture that comes out of reset on a B    The swap request discards exactly one       Testbench run align.
+               word pairs each B sample with the next A    word, so the pairing changes without skew.
                sample. The swap bit exchanges the          The offset has one-sample resolution and
                channels but leaves them one sample apart,  is applied in the capture unit before
                and an offset with word resolution moves    packing.
                in steps of two samples, so the skew
                cannot be removed.
-S3   serious   An event with an earlier pulse among its    The 512-sample rule is measured from the    Testbench run: random and
-               pre-trigger samples gets a wrong energy     last accepted trigger. Any trigger,         back-to-back triggers.
+S3   serious   An event with an earlier pulse among its    The 512-sample rule is measured from the    Testbench run resets.
+               pre-trigger samples gets a wrong energy     last accepted trigger. Any trigger,
                and no pile-up flag, when the earlier       accepted, refused as pile-up or busy, that
                trigger was refused or the 512-sample rule  lies inside a held window sets that
                was measured from a trigger that never      event's pile-up flag.
                held a window.
-S4   serious   After one capture is reset, only its own    The not-calibrated flag is set on every     Testbench run: domain resets.
+S4   serious   After one capture is reset, only its own    The not-calibrated flag is set on every     Testbench run align.
                two channels were flagged. Every rebuilt    record of any event whose window was taken
                channel uses all eight sources, so the      while any bus was not calibrated.
                records of the other channels used its
                uncalibrated data without a flag.
-S5   serious   A reset of the adc3 capture interrupts the  The header's type byte has a                Testbench runs: domain resets,
-               core channel and moves it by up to one      timestamp-invalid bit, set by an adc3       ts_sync and calibration.
+S5   serious   A reset of the adc3 capture interrupts the  The header's type byte has a                Testbench run align.
+               core channel and moves it by up to one      timestamp-invalid bit, set by an adc3
                word against the timestamp, and nothing in  capture reset and cleared by ``ts_sync``.
                the data shows it.
-S6   serious   ``rst_n`` rising while ``spi_cs_n`` is low  A blocking latch, set by ``rst_n`` low and  Testbench run: SPI after
-               releases the SPI logic in the middle of a   cleared by ``spi_cs_n`` high, holds the     reset.
+S6   serious   ``rst_n`` rising while ``spi_cs_n`` is low  A blocking latch, set by ``rst_n`` low and  Testbench run resets.
+               releases the SPI logic in the middle of a   cleared by ``spi_cs_n`` high, holds the
                transfer, so the rest of the transfer is    SPI logic in reset until the transfer
                decoded as a new command and can write a    ends.
                register.
