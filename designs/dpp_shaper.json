@@ -1,25 +1,58 @@
 {
   "top": "dpp_shaper",
-  "files": ["rtl/dpp_shaper.sv", "rtl/shaper_*.sv", "rtl/clock_gate.sv", "rtl/sram_512x32.sv"],
+  "files": [
+    "rtl/dpp_shaper.sv",
+    "rtl/shaper_*.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_512x32.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106}
+    {
+      "port": "core_clk",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "iwana_dpp_tb",
-    "files": ["rtl/*.sv", "tb/iwana_dpp_tb.sv"],
+    "files": [
+      "rtl/*.sv",
+      "tb/iwana_dpp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.g_lane[0].u_shaper",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +verilator+error+limit+100000"]
+    "plusargs": [
+      "+test=workload +verilator+error+limit+100000",
+      "+test=align +verilator+error+limit+100000",
+      "+test=resets +verilator+error+limit+100000"
+    ],
+    "seconds": 33
   },
   "spec": "doc/specification.rst",
   "model": "model/",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dpp_shaper.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dpp_shaper.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
