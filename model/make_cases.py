@@ -26,6 +26,9 @@ EXT_AFTER = 4
 SUSTAINED_SPACING = 2000
 BURST_SPACING = 1000
 
+# Distance from any other trigger of an event that RISE_BAND is set from
+BAND_ISOLATION = 1500
+
 # Reset values of the registers 0x0001 to 0x000B
 RESET_VALUES = [0, 0, 0, 0, 0x100, 0x80, 64, 32 | (320 << 9) | (5 << 18), 0x000FFC00, 0, 0]
 
@@ -38,8 +41,11 @@ def default_config():
 # Detector and coefficients
 
 def detector(rng):
-    baselines = [8192 + rng.randint(-400, 400) for _ in range(8)]
-    baselines[6] = 6000 + rng.randint(-200, 200)
+    # Baselines rise from the core through the segments, the order of an event's passes, so
+    # that each segment's pass follows one of a channel some thousand codes lower
+    levels = [4000, 5500, 7000, 8500, 10000, 11500, 1500, 8192]
+    baselines = [level + rng.randint(-400, 400) for level in levels]
+    baselines[6] = levels[6] + rng.randint(-200, 200)
     cross = [[0] * 8 for _ in range(8)]
     cross_diff = [[0] * 8 for _ in range(8)]
     for c in range(8):
@@ -236,7 +242,7 @@ def build_expected(case, streams):
                 value = r.word()
                 words += [value >> 32, value & 0xFFFFFFFF]
         if kind == KIND_LOCAL:
-            summary.append((t, variants[0][2]))
+            summary.append((t, variants[0][2], variants))
     return words, local, summary
 
 
@@ -334,12 +340,19 @@ def test_workload():
         rise = [0] * 8
         at = start + 2000 * i
         if i == 0:
-            charge[big] = 9500
+            # Take the segment and the core, which collects its charge too, past full scale
+            charge[big] = dm.ADC_MAX + 1300 - case.baselines[big]
+            charge[6] = dm.ADC_MAX + 1300 - case.baselines[6] - charge[big]
             rise[big] = 20
+            rise[6] = 20
         elif i == 1:
-            # Pull the segment to code 0 ahead of its own pulse
+            # Pull the segment to code 0 ahead of its own pulse. The core takes the opposite
+            # charge as well, because its low baseline would otherwise hold it at code 0
+            # through the event and no trigger would come.
             charge[big] = -(case.baselines[big] + 700)
+            charge[6] = case.baselines[big] + 700
             rise[big] = 5
+            rise[6] = 5
             at -= 150
         else:
             charge[7] = 16383 - case.baselines[7] - 40
@@ -652,7 +665,7 @@ def check_layout(case, streams, local, summary):
         b = trigger_after(local, second)
         if b - a != spacing:
             raise ValueError(f"{case.name}: triggers at {a} and {b} are not {spacing} samples apart")
-    counts = {t: len(records) for t, records in summary}
+    counts = {t: len(records) for t, records, _ in summary}
     for start, expected in case.records:
         t = trigger_after(local, start)
         if counts.get(t) != expected:
@@ -665,6 +678,49 @@ def check_layout(case, streams, local, summary):
         print(f"{'':10s} channel {channel} hit at sample {m} alone, trigger {t}")
 
 
+def nominal_outcomes(case, summary):
+    rules = dm.RuleModel(case.config.pretrig)
+    record_count = {t: len(records) for t, records, _ in summary}
+    return rules.run([t for t, _, _ in summary], lambda i: record_count[summary[i][0]],
+                     restarts=case.program.restarts)
+
+
+def pick_rise_band(case, local, summary):
+    """RT_MIN one above an even rise time and RT_MAX equal to another, both taken from records
+    that the testbench checks, so that each bound is met exactly."""
+    outcomes, _ = nominal_outcomes(case, summary)
+    accepted = {o.sample for o in outcomes if o.status == "accepted"}
+    others = list(local) + [sample for sample, _ in case.program.ext_triggers]
+
+    # Rise times that every variant of an isolated, accepted event agrees on
+    candidates = []
+    for t, records, variants in summary:
+        if t not in accepted or any(0 < abs(other - t) < BAND_ISOLATION for other in others):
+            continue
+        for index, record in enumerate(records):
+            rises = {v[2][index].rise for v in variants}
+            if len(rises) == 1 and record.rise < 1023:
+                candidates.append((record.rise, t, record.channel))
+    if not candidates:
+        raise ValueError(f"{case.name}: no isolated record to set RISE_BAND from")
+    candidates.sort()
+
+    # Lower bound near the first quartile, upper bound near the third
+    even = [c for c in candidates if c[0] % 2 == 0]
+    if not even:
+        raise ValueError(f"{case.name}: no isolated record with an even rise time")
+    quartile = candidates[len(candidates) // 4][0]
+    low = min(even, key=lambda c: (abs(c[0] - quartile), c))
+    upper = [c for c in candidates if c[0] > low[0]]
+    if not upper:
+        raise ValueError(f"{case.name}: no isolated record with a rise time above {low[0]}")
+    quartile = candidates[3 * len(candidates) // 4][0]
+    high = min(upper, key=lambda c: (abs(c[0] - quartile), c))
+    print(f"{case.name:10s} RISE_BAND {low[0] + 1}..{high[0]}: rise {low[0]} of channel {low[2]} at trigger "
+          f"{low[1]}, rise {high[0]} of channel {high[2]} at trigger {high[1]}")
+    return low[0] + 1, high[0]
+
+
 def generate(case, out_dir):
     prog = case.program
     prog.end()
@@ -674,6 +730,11 @@ def generate(case, out_dir):
         place_marginal(case, streams)
         streams = wf.synthesize(length, case.pulses, case.baselines, case.cross, case.cross_diff, case.seeds)
     expected, local, summary = build_expected(case, streams)
+    band = pick_rise_band(case, local, summary)
+    if band != (case.config.rt_min, case.config.rt_max):
+        case.config.rt_min, case.config.rt_max = band
+        prog.set_rise_band(case.config.rise_band_word())
+        expected, local, summary = build_expected(case, streams)
     check_layout(case, streams, local, summary)
 
     directory = out_dir / case.name
@@ -683,11 +744,8 @@ def generate(case, out_dir):
     write_hex(directory / "expect.hex", expected, 32, f"{case.name}: expected records")
 
     # Nominal trigger outcomes for the summary
-    counts = {len(records) for _, records in summary}
-    rules = dm.RuleModel(case.config.pretrig)
-    record_count = {t: len(r) for t, r in summary}
-    outcomes, dropped = rules.run([t for t, _ in summary], lambda i: record_count[summary[i][0]],
-                                  restarts=prog.restarts)
+    counts = {len(records) for _, records, _ in summary}
+    outcomes, dropped = nominal_outcomes(case, summary)
     status = {}
     for o in outcomes:
         status[o.status] = status.get(o.status, 0) + 1
@@ -696,7 +754,8 @@ def generate(case, out_dir):
 
     # Check that the sustained stretch is within the rate that one lane allows
     if case.sustained:
-        inside = [(t, r) for t, r in summary if case.sustained[0] <= t < case.sustained[1]]
+        rules = dm.RuleModel(case.config.pretrig)
+        inside = [(t, r) for t, r, _ in summary if case.sustained[0] <= t < case.sustained[1]]
         outcomes, dropped = rules.run([t for t, _ in inside], lambda i: len(inside[i][1]))
         refused = [o.sample for o in outcomes if o.status != "accepted"]
         if refused or dropped:

@@ -71,6 +71,7 @@ class Program:
     restarts: list = field(default_factory=list)        # samples from which the free region counts again
     soft_reset_value: int = 0
     notes: list = field(default_factory=list)
+    rise_band_slots: list = field(default_factory=list)  # word indices of RISE_BAND writes
 
     def emit(self, op, *args):
         self.words.append((op << 24) | len(args))
@@ -84,6 +85,7 @@ class Program:
 
     def write(self, address, *values):
         start = self.cursor
+        first_value = len(self.words) + 2
         self.emit(OP_WRITE, address, *values)
         self.cursor += spi_samples(24 + 32 * len(values))
         for offset, value in enumerate(values):
@@ -92,6 +94,8 @@ class Program:
                 self.quiet.append((start, self.cursor + 60))
             if address + offset == REG_COEF_SET:
                 self.coef_select.append((self.cursor, value & 1))
+            if address + offset == REG_RISE_BAND:
+                self.rise_band_slots.append(first_value + offset)
             if address + offset == REG_SOFT_RESET:
                 released = self.soft_reset_value & ~value
                 if released & 0x2F:
@@ -175,6 +179,11 @@ class Program:
         data = name.encode("ascii")
         data += b"\0" * (-len(data) % 4)
         self.emit(OP_FIGURE, *[int.from_bytes(data[i:i + 4], "big") for i in range(0, len(data), 4)])
+
+    def set_rise_band(self, value):
+        """Rewrite every RISE_BAND write of the program with another band."""
+        for index in self.rise_band_slots:
+            self.words[index] = value & 0xFFFFFFFF
 
     def soft_reset(self, value):
         self.write(REG_SOFT_RESET, value)
