@@ -1,15 +1,20 @@
 # Floorplan checks of the chip
 
-# Square die of the derived side
+# Square die of the derived side, around the core of the frozen outline
 set die [[block] getDieArea]
 set faults {}
 if {abs([um [$die dx]] - $die_side) > 0.001 || abs([um [$die dy]] - $die_side) > 0.001} {
   lappend faults [format "die is %.2f x %.2f um, not %.2f square" [um [$die dx]] [um [$die dy]] $die_side]
 }
-if {$die_side > $pad_limited_side} {
-  lappend faults [format "the core needs a %.2f um die, over the pad-limited %.2f um" $die_side $pad_limited_side]
+if {abs($core_side - $frozen_core_side) > 0.001} {
+  lappend faults [format "core side %.2f um is a trial, the frozen outline has %.2f um" $core_side $frozen_core_side]
 }
-check outline $faults [format "(%.2f um square)" $die_side]
+set core [[block] getCoreArea]
+if {abs([um [$core dx]] - $core_w) > 0.001 || abs([um [$core dy]] - $core_h) > 0.001} {
+  lappend faults [format "core is %.2f x %.2f um, the settings give %.2f x %.2f" \
+    [um [$core dx]] [um [$core dy]] $core_w $core_h]
+}
+check outline $faults [format "(die %.2f um square, core %.2f x %.2f um)" $die_side $core_w $core_h]
 
 # Notch: no row, cell, macro, wire or via below TopMetal1 in it, and
 # blockages that keep it so

@@ -262,7 +262,7 @@ set row_utilization [expr {100.0 * $cell_area / $row_area}]
 set side_at_target [expr {sqrt(($cell_area + $macro_area) / ($target_utilization / 100.0) * 9.0 / 8.0)}]
 puts [format "L area %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%, of the rows %.1f%%" \
   $l_area $cell_area $macro_area $utilization $row_utilization]
-puts [format "side S at %.0f%% would be %.0f um, against %.0f um set" \
+puts [format "side S at %.0f%% would be %.1f um, against %.2f um set" \
   $target_utilization $side_at_target $core_side]
 if {$row_utilization > $max_row_utilization} {
   error [format "the cells fill %.1f%% of the rows, over the %.0f%% that scan, repairs and placement allow; S of %.0f um gives %.0f%% of the L" \

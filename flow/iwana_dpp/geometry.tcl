@@ -4,7 +4,9 @@ set io_offset [expr {[platform_setting IO_SEALRING_OFFSET] + [platform_setting I
 set io_length [platform_setting IO_LENGTH]
 set io_width [platform_setting IO_WIDTH]
 set pad_limited_side [expr {2 * ($io_offset + $io_length) + $north_pads * $io_width + $filler_room}]
-set die_side [expr {max($pad_limited_side, 2 * ($io_offset + $io_length + $core_to_pads) + $core_side)}]
+# The pad rows hold whole I/O sites of 1 um, so the die side is rounded up
+# to a whole micron
+set die_side [expr {ceil(max($pad_limited_side, 2 * ($io_offset + $io_length + $core_to_pads) + $core_side))}]
 
 set core_sites [expr {round($core_side / $site_width)}]
 set core_rows [expr {round($core_side / $row_height)}]

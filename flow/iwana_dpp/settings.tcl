@@ -22,18 +22,21 @@ set macro_libs [list \
   $sram_dir/lib/${coef_master}_$sram_corner.lib \
   $shaper_dir/${shaper_master}_$corner.lib]
 
-# Die: pad-limited by the 25 pads of the north edge, plus 10 um for the
-# fillers beside its supply pads, unless the core needs more
+# Die: the core with 120 um to the pad ring on each side, or the 25 pads
+# of the north edge and 10 um for the fillers beside its supply pads,
+# whichever is larger
 set north_pads 25
 set filler_room 10.0
 set core_to_pads 120.0
 
-# Core: a square of side S less the north-east notch of S/3 by S/3. S is
-# fixed at RTL freeze from 52% utilization; FLOW_CORE_SIDE sets it for a
-# trial in the meantime.
+# Core: a square of side S less the north-east notch of S/3 by S/3. S was
+# fixed at RTL freeze from 52% utilization and rounded up to 4,032 sites by
+# 512 rows, the first side above it that is whole in both. FLOW_CORE_SIDE
+# sets another for a trial, which the floorplan check reports as a miss.
 set site_width 0.48
 set row_height 3.78
-set core_side 1770.0
+set frozen_core_side 1935.36
+set core_side $frozen_core_side
 if {[info exists ::env(FLOW_CORE_SIDE)]} { set core_side $::env(FLOW_CORE_SIDE) }
 set target_utilization 52.0
 
@@ -66,15 +69,16 @@ set port_pin_size 10.0
 # their arm, because every route between the body and the north arm crosses
 # the arm's edge, and with the banks flush against it only the gaps between
 # them were left for that and global routing overflowed at the mouths.
+# The pairs nearer the inner corner end about 30 um short of it.
 set bank_channel 70.0
 set bank_halo 8.0
 set north_pairs {
   {banks {0 1} x 16.0 y 20.0}
-  {banks {6 7} x 700.0 y 20.0}
+  {banks {6 7} x 810.0 y 20.0}
 }
 set east_pairs {
   {banks {3 2} x 0.0 y 150.0}
-  {banks {5 4} x 0.0 y 690.0}
+  {banks {5 4} x 0.0 y 800.0}
 }
 
 # Shapers side by side along the body's south edge, by lane from the west,
