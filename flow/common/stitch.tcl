@@ -150,25 +150,58 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set chains_by_place [lmap item [lsort -real -index 1 $anchors] { lindex $item 0 }]
 
-# Cut a domain in the order of the strips into pieces of the lengths asked
+# Cut a domain in the order of the strips into pieces of the lengths asked.
+# A block goes whole to the piece in whose stretch of the order its middle
+# falls, and the flops are then cut so that each piece, its blocks included,
+# reaches its length. Letting a block close or open a piece instead left one
+# chain a block's half length short and the next one as much over.
 proc cut_domain {domain chains lengths} {
-  global domain_members elements
+  global elements
   set names [domain_order $domain]
+  set ends {}
+  set sum 0
+  foreach want $lengths {
+    incr sum $want
+    lappend ends $sum
+  }
+
+  # Give each block to a piece, and take its length off that piece's flops
+  set wants $lengths
+  set blocks_of [dict create]
+  set position 0
+  foreach name $names {
+    set length [dict get $elements $name length]
+    if {[dict get $elements $name block]} {
+      set middle [expr {$position + $length / 2.0}]
+      set piece [expr {[llength $chains] - 1}]
+      for {set index 0} {$index < [llength $ends]} {incr index} {
+        if {$middle < [lindex $ends $index]} {
+          set piece $index
+          break
+        }
+      }
+      dict lappend blocks_of $piece $name
+      lset wants $piece [expr {max(0, [lindex $wants $piece] - $length)}]
+    }
+    incr position $length
+  }
+
+  # Cut the flops in order, the last piece taking what is left
   set pieces [dict create]
   set index 0
-  foreach chain $chains want $lengths {
-    set piece {}
+  set piece_index 0
+  foreach chain $chains want $wants {
+    set piece [expr {[dict exists $blocks_of $piece_index] ? [dict get $blocks_of $piece_index] : {}}]
     set got 0
-    while {$index < [llength $names] && ($got < $want || $chain eq [lindex $chains end])} {
+    while {$index < [llength $names] && ($got < $want || $piece_index == [llength $chains] - 1)} {
       set name [lindex $names $index]
-      set length [dict get $elements $name length]
-      # A block that would overshoot the piece by more than half goes to the next one
-      if {$got > 0 && $got + $length - $want > $length / 2 && $chain ne [lindex $chains end]} break
-      lappend piece $name
-      incr got $length
       incr index
+      if {[dict get $elements $name block]} continue
+      lappend piece $name
+      incr got [dict get $elements $name length]
     }
     dict set pieces $chain $piece
+    incr piece_index
   }
   return $pieces
 }
