@@ -7,8 +7,7 @@ set_clock_uncertainty -setup 1.5 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # SPI blocking latch
-# Its gate is spi_cs_n, so it gets a clock of its own on that pin. Test mode takes the SPI resets
-# from rst_n, and the latch's one remaining gate path to them is masked by test_mode.
+# Its gate is spi_cs_n, so it gets a clock of its own on that pin.
 create_clock -name spi_block -period 100.0 [get_pins u_spi.u_block_latch/GATE]
 set_clock_uncertainty -setup 3.0 [get_clocks spi_block]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_block]
@@ -18,6 +17,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks spi_block]
 # rst_n pin, and every scan flop reads its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# SPI resets
+# Every SPI reset is the rst_n pin in this mode, and the blocking latch cannot change one: with
+# test_mode, rst_n and the latch's output held at each pair of values, every reset equals rst_n
+# (make check-shift-resets). Synthesis shares one gate between the two modes' reset terms, so
+# the timer still sees a path from the latch, and hold repair padded it with delay cells against
+# the functional bound from rst_n. Holding the latch's output leaves the resets timed from rst_n.
+set_case_analysis 1 [get_pins u_spi.u_block_latch/Q]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay

@@ -36,7 +36,8 @@ SHAPER_VIEW_slow ?= build/flow/dpp_shaper/dpp_shaper_slow.lib
 
 .PHONY: checks checks-fail checks-placed check-scan check-scan-shaper check-scan-placed check-scan-fails \
   check-control-x check-control-x-final check-control-x-placed check-control-x-fails check-flat placed-netlists stitched-netlists check-flat-placed check-flat-fails \
-  check-current check-current-cases check-latency check-latency-placed check-latency-fails
+  check-current check-current-cases check-latency check-latency-placed check-latency-fails \
+  check-shift-resets check-shift-resets-final check-shift-resets-fails
 
 # A check's own failing case: it must fail, and for the reason given: name, command, log, expected text
 define must_fail
@@ -49,8 +50,10 @@ endef
 
 # Every check on the final data, and every check's own failing case
 # Every one runs, and the summary counts those that failed or could not run
-CHECKS_FINAL := check-scan check-scan-shaper check-control-x check-control-x-final check-flat check-current check-latency
-CHECKS_FAIL := check-scan-fails check-control-x-fails check-flat-fails check-current-cases check-latency-fails
+CHECKS_FINAL := check-scan check-scan-shaper check-control-x check-control-x-final check-flat check-current check-latency \
+  check-shift-resets-final
+CHECKS_FAIL := check-scan-fails check-control-x-fails check-flat-fails check-current-cases check-latency-fails \
+  check-shift-resets-fails
 CHECKS_PLACED := check-scan-placed check-control-x-placed check-flat-placed check-latency-placed
 
 define checks_all
@@ -249,3 +252,19 @@ check-latency-fails: placed-netlists
 	@$(CHECKS_PYTHON) tests/checks/break_netlist.py $(PLACED)/iwana_dpp_place.v $(CHECKS_BUILD)/latency-broken/iwana_dpp.v \
 	  --bypass 'u_bank3.rd_data[5]$$_DFF_PN0_' D
 	$(call must_fail,check-latency-fails,$(call latency_run,$(CHECKS_BUILD)/latency-broken/iwana_dpp.v,$(PLACED)/iwana_dpp_place.spef,ideal,$(CHECKS_BUILD)/latency-broken/latency.log),$(CHECKS_BUILD)/latency-broken/check.log,u_bank3: FAIL)
+
+# SPI resets in shift mode: each equals rst_n whatever the blocking latch holds
+SHIFT_RESETS_NETLISTS ?= $(SYNTH_DIR)/iwana_dpp.v
+shift_resets_run = mkdir -p $(dir $(3)); SHIFT_NETLISTS="$(1)" SHIFT_LIBS="$(CHECKS_LIBS_slow) $(SHAPER_VIEW_slow)" \
+  SHIFT_TEST_MODE=$(2) $(CHECKS_STA) -no_init -exit scripts/shift_resets.tcl > $(3) 2>&1; \
+  status=$$?; grep "^shift:\|^  " $(3) || status=1; test $$status -eq 0
+
+check-shift-resets:
+	@$(call shift_resets_run,$(SHIFT_RESETS_NETLISTS),1,$(CHECKS_BUILD)/shift_resets/synth.log)
+
+check-shift-resets-final:
+	@$(call shift_resets_run,$(FINAL_NETLIST_iwana_dpp),1,$(CHECKS_BUILD)/shift_resets/final.log)
+
+# With test_mode at 0 the latch does reach the resets, so the same check must fail
+check-shift-resets-fails:
+	$(call must_fail,check-shift-resets-fails,$(call shift_resets_run,$(SHIFT_RESETS_NETLISTS),0,$(CHECKS_BUILD)/shift_resets/functional.log),$(CHECKS_BUILD)/shift_resets/functional.check,FAIL the SPI resets depend on the blocking latch)
