@@ -771,3 +771,23 @@ Scan shift
    ``ro_data[k]`` among them, 10 ns before the next rising edge. The 5 ns
    minimum covers hold into the first flip-flop of each chain. ``test_mode``
    and ``scan_en`` are held at 1.
+
+
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen with one lane. Its floorplan stage, before scan
+insertion, holds 768,707 um2 of standard cells and 953,137 um2 of macros
+(eight banks, the coefficient memory and the shaper block by its outline),
+1,721,844 um2 in all. At the starting utilization of 52% the L needs
+3,311,238 um2, and the L is 8/9 of the square of side S, so
+
+    S = sqrt(1,721,844 / 0.52 * 9 / 8) = 1,930.1 um
+
+rounded up to whole sites and rows: 4,032 sites of 0.48 um and 512 rows of
+3.78 um, S = 1,935.36 um. The notch is S/3, 645.12 um on a side, and the L's
+area is 3,328,626 um2 (51.7% utilization). The die follows from the core,
+120 um to the pads, 180 um of I/O cells and 140 um of bond pad and seal-ring
+offset on each side: 2,815.36 um, rounded up to whole pad sites, 2,816 um
+square (7.93 mm2). The die is now set by the core, not by the 25 pads of the
+north edge, which would need only 2,650 um.
