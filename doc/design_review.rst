@@ -66,9 +66,9 @@ R6   serious   First SPI access after ``rst_n``. SCLK is   The SPI shift logic i
                synchronizer on SCLK uses up the first two  the falling ``spi_cs_n``, with a recovery
                edges of the first transfer, which is then  check to the first rising SCLK (see S6).
                decoded two bits off.
-R7   serious   Die size. Bond pads and the seal-ring       The die is about 2.65 mm square.            Floorplan stage with the pad
-               offset add 140 um a side to the 180 um I/O                                              ring placed, and the floorplan
-               cells, so a 2.4 mm die has room for 22                                                  check in CI.
+R7   serious   Die size. Bond pads and the seal-ring       The die is at least 2.65 mm square. At      Floorplan stage with the pad
+               offset add 140 um a side to the 180 um I/O  RTL freeze the larger core sets it at       ring placed, and the floorplan
+               cells, so a 2.4 mm die has room for 22      2.816 mm.                                   check in CI.
                pads an edge against the 25 of the north
                edge.
 R8   serious   Scan shift. The soft-reset bits, the reset  With ``test_mode`` high, every reset comes  Scan shift simulation through

@@ -1,17 +1,19 @@
 Iwana-DPP floorplan and power grid
 ==================================
 
-The chip is pad-limited. A 96-pad ring sets the die at 2.65 mm square, and
-an L-shaped core of 1.77 mm sits inside it with a notch in its north-east
-corner that stays empty for the next revision's bias and test-pulse DAC.
+The plan's estimates made the chip pad-limited, with a 96-pad ring setting
+the die at 2.65 mm square around an L-shaped core of 1.77 mm. The frozen RTL
+is larger than those estimates, so at RTL freeze the core sets the die: the
+core side is 1,935.36 um and the die 2,816 um square, as the specification's
+section 'Outline at RTL freeze' derives. The notch in the core's north-east
+corner stays empty for the next revision's bias and test-pulse DAC.
 The eight window banks stand in two arms of the L, four in each, with their
 pins facing channels that open into the body, where the lane fronts,
 shapers and event logic sit around the inner corner.
 
-Figures marked *estimate* rest on the estimates below. The pad ring is
-fixed by the pad count now. The core outline is fixed at RTL freeze, from
-the cell area of the trial synthesis at the same 52% utilization, and the
-figures below then follow from it.
+Figures marked *estimate* rest on the estimates below and give the plan's
+pad-limited floorplan. The layout now uses the outline fixed at RTL freeze,
+and the derivations below carry over with S at 1,935.36 um.
 
 ================================================  ============================
 item                                              estimate
