@@ -110,11 +110,6 @@ scheme = "other"
 from = ["u_spi.u_block_latch"]
 modes = ["func"]
 reason = "the blocking latch opens only while spi_cs_n is high or rst_n is low, when SCLK is idle, so the SPI resets that it drives never change near a SCLK edge"
-[[crossing]]
-scheme = "other"
-from = ["u_spi.u_block_latch"]
-modes = ["shift"]
-reason = "test mode takes the SPI resets from rst_n, and the latch reaches them only through a gate term that test_mode makes redundant"
 
 # Crossings between the functional clocks
 [[crossing]]
@@ -156,7 +151,7 @@ reason = "rst_n low sets the latch and spi_cs_n high clears it, so that after a 
 
 # Scan, added by the layout after the floorplan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_en", "test_mode", "g_lane*.u_shaper/scan_in"]
+hold = { scan_en = 0, test_mode = 0, "g_lane*.u_shaper/scan_in" = 0 }
+ports = ["scan_en", "test_mode"]
 stage = "layout"
-reason = "scan flops and chains are added after the floorplan, and the RTL has only the scan ports"
+reason = "scan flops and chains are added after the floorplan, and the RTL has only the scan ports; the shaper's scan input, tied low in the RTL, carries a chain in the layout and is held low for the functional comparison"
