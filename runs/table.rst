@@ -11,23 +11,25 @@ one over both modes, on global-route estimates up to ``7_groute`` and on
 the router's extraction from ``8_droute`` on, the places over capacity, the
 router's violations, and the level's standard-cell area without fill.
 
-=====================  =============  =======  ========  ========  ========  ===  ============
-run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC  area, um2
-=====================  =============  =======  ========  ========  ========  ===  ============
-`synth_lanes`_ (1)     synthesis      -1.719   -106.3    n/a       n/a       n/a  957,629
-`synth_lanes`_ (2)     synthesis      -1.794   -174.3    n/a       n/a       n/a  1,226,648
-`synth_lanes`_ (3)     synthesis      -1.704   -219.0    n/a       n/a       n/a  1,501,254
-`early_constraints`_   synthesis      n/a      n/a       n/a       n/a       n/a  1,226,648
-`synth_lanes`_ (1)     synthesis      -1.495   -88.9     n/a       n/a       n/a  843,017
-`synth_lanes`_ (2)     synthesis      -1.500   -157.3    n/a       n/a       n/a  1,114,831
-`synth_lanes`_ (3)     synthesis      -1.474   -219.3    n/a       n/a       n/a  1,386,579
-`equiv_placed`_        placement      n/a      n/a       n/a       n/a       n/a  843,017
-`route_congestion`_    7_groute       0.000    0.000     0.051     158       n/a  981,173
-`route_congestion`_    8_droute       0.000    0.000     0.059     0         0    977,542
-`route_layout`_ (blk)  GDS            0.000    0.000     0.099     0         0    102,608
-`route_layout`_ (top)  GDS            -1.933   -8.491    -1.046    0         0    977,542
-`align_rejoin`_        bench          n/a      n/a       n/a       n/a       n/a  n/a
-=====================  =============  =======  ========  ========  ========  ===  ============
+=========================  =============  =======  ========  ========  ========  ===  ============
+run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC  area, um2
+=========================  =============  =======  ========  ========  ========  ===  ============
+`synth_lanes`_ (1)         synthesis      -1.719   -106.3    n/a       n/a       n/a  957,629
+`synth_lanes`_ (2)         synthesis      -1.794   -174.3    n/a       n/a       n/a  1,226,648
+`synth_lanes`_ (3)         synthesis      -1.704   -219.0    n/a       n/a       n/a  1,501,254
+`early_constraints`_       synthesis      n/a      n/a       n/a       n/a       n/a  1,226,648
+`synth_lanes`_ (1)         synthesis      -1.495   -88.9     n/a       n/a       n/a  843,017
+`synth_lanes`_ (2)         synthesis      -1.500   -157.3    n/a       n/a       n/a  1,114,831
+`synth_lanes`_ (3)         synthesis      -1.474   -219.3    n/a       n/a       n/a  1,386,579
+`equiv_placed`_            placement      n/a      n/a       n/a       n/a       n/a  843,017
+`route_congestion`_        7_groute       0.000    0.000     0.051     158       n/a  981,173
+`route_congestion`_        8_droute       0.000    0.000     0.059     0         0    977,542
+`route_layout`_ (blk)      GDS            0.000    0.000     0.099     0         0    102,608
+`route_layout`_ (top)      GDS            -1.933   -8.491    -1.046    0         0    977,542
+`align_rejoin`_            bench          n/a      n/a       n/a       n/a       n/a  n/a
+`signoff_freeze`_ (blk)    sign-off       0.430    0.000     0.133     0         0    102,608
+`signoff_freeze`_ (top)    sign-off       0.000    0.000     0.056     0         n/a  984,470
+=========================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
 .. _early_constraints: early_constraints.rst
@@ -35,3 +37,4 @@ run                    stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC
 .. _route_congestion: route_congestion.rst
 .. _route_layout: route_layout.rst
 .. _align_rejoin: align_rejoin.rst
+.. _signoff_freeze: signoff_freeze.rst
