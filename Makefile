@@ -19,7 +19,7 @@ EARLY_DB_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 EQUIV_NETLIST_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
 EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 
-.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE
+.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -105,6 +105,14 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/iwana_dpp.toml --only mutants --out $(SYNTH_DIR)/mutants -j $(THREADS)
 
+# Coverage of the RTL by the testbench, on each level, from RTL freeze on
+coverage:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out $(SYNTH_DIR)/coverage-$$level -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
+
 # Constraints and taps of each level, on its placed layout or else its netlist
 early: $(addprefix early-,$(LEVELS))
 
@@ -142,7 +150,7 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 
 # Continuous integration
 # Every step runs, and each one that fails or is missing counts as a failure.
-CI_STEPS := lock lint synth early equiv bench mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing)
+CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing)
 
 ci:
 	@mkdir -p $(SYNTH_DIR)
