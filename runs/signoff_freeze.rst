@@ -19,7 +19,7 @@ corner and hold slack 0.133 ns at the fast one, and the workload gives
 The chip's run passed lock, design, size, bench, placement, structure,
 grid, antenna, parasitics, electrical, coverage, corners, slack (48 of 48
 items, both modes, every corner), macros, constrained, exceptions, clocks,
-sdc, gatesim, routing, mutants, power and ir. Three checks failed on the
+sdc, gatesim, routing, mutants, power, ir and lvs (25 of 25 items). Three checks failed on the
 configuration, not on the layout:
 
 ::
@@ -36,9 +36,8 @@ the shift constraints took the SPI resets from ``rst_n`` alone, and it was
 removed. A run of those three checks alone on the same layout
 (``--only equiv,rtl,crossings``) then passed all three.
 
-DRC and LVS of the chip were still running when the session's time for
-runs ended (the kit's extra rules on a 2.8 mm die), so they are not judged
-here. The project's own checks on the runs' output (``make checks``) passed
+The chip's DRC was still running when the session's time for runs ended
+(the kit's extra rules on a 2.8 mm die), so it is not judged here. The project's own checks on the runs' output (``make checks``) passed
 the control outputs after reset, flat timing in both modes at both corners,
 the bank latency (five stages for every bank, worst stage slack 1.107 ns)
 and the shift-mode resets, and failed on scan chain 2 and on current
@@ -47,7 +46,7 @@ density; both stand in the pending list with their figures.
 ======================================  ==========  ==========
 figure                                  shaper      chip
 ======================================  ==========  ==========
-checks passed                           27          23
+checks passed                           27          24
 setup slack, slow corner, ns            0.430       0.000
 hold slack, fast corner, ns             0.133       0.056
 router violations                       0           0
