@@ -37,7 +37,10 @@ removed. A run of those three checks alone on the same layout
 (``--only equiv,rtl,crossings``) then passed all three.
 
 The chip's DRC was still running when the session's time for runs ended
-(the kit's extra rules on a 2.8 mm die), so it is not judged here. The project's own checks on the runs' output (``make checks``) passed
+(the kit's extra rules on a 2.8 mm die), so it is not judged here. Of its
+parts, four groups of the extra rules and the well rules had finished with
+no marker; the density, front-end, back-end and remaining extra rules had
+not. The GDS has no fill yet, so the density rules are expected to fail. The project's own checks on the runs' output (``make checks``) passed
 the control outputs after reset, flat timing in both modes at both corners,
 the bank latency (five stages for every bank, worst stage slack 1.107 ns)
 and the shift-mode resets, and failed on scan chain 2 and on current
