@@ -69,7 +69,8 @@ set port_pin_size 10.0
 # their arm, because every route between the body and the north arm crosses
 # the arm's edge, and with the banks flush against it only the gaps between
 # them were left for that and global routing overflowed at the mouths.
-# The pairs nearer the inner corner end about 30 um short of it.
+# The pairs nearer the inner corner end 28 um (north) and 39 um (east)
+# short of it.
 set bank_channel 70.0
 set bank_halo 8.0
 set north_pairs {
