@@ -100,8 +100,8 @@ $(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/common/
 	$$(call flow_picture,$(1),9_final,final)
 
 # GDS: the final DEF streamed with the kit's layer map and the cells' own
-# layouts; the chip also gets the kit's seal ring and fill
-$(FLOW_BUILD)/$(1)/final.gds.inputs: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/common/gds.py \
+# layouts; the chip also gets the kit's seal ring and its own fill (common/fill.py)
+$(FLOW_BUILD)/$(1)/final.gds.inputs: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/common/gds.py $(FLOW_DIR)/common/fill.py \
     $(FLOW_DIR)/$(1)/gds_settings.py $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_GDS_INPUTS_$(1)) FORCE
 	$$(call flow_stamp,level=$(1) gds)
 
@@ -109,7 +109,7 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.gds.inputs
 	@echo "== $(1) gds"
 	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(KLAYOUT) -n sg13g2 -zz -r $(FLOW_DIR)/common/gds.py \
 	  > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
-	@grep "^gds" $(FLOW_BUILD)/$(1)/gds.log || true
+	@grep "^gds\|^fill" $(FLOW_BUILD)/$(1)/gds.log || true
 
 flow-$(1)-floorplan: $(FLOW_BUILD)/$(1)/1_floorplan.odb
 flow-$(1)-scan: $(FLOW_BUILD)/$(1)/2_scan.odb

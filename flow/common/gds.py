@@ -88,7 +88,8 @@ save.write_context_info = False
 layout.write(stream, save)
 log(f"wrote {stream}")
 
-# Seal ring and fill by the kit's scripts, each in a session of its own
+# Seal ring by the kit's script, then the project's own fill, each in a
+# session of its own
 current = stream
 scripts = os.path.join(pdk_dir, "libs.tech", "klayout", "tech", "scripts")
 environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=os.path.join(pdk_dir, "libs.tech", "klayout"))
@@ -100,15 +101,11 @@ if settings.get("seal_ring"):
                     "-rd", f"input={current}", "-rd", f"output={sealed}"], env=environment, check=True)
     log(f"added the seal ring for {die.width()} x {die.height()} um")
     current = sealed
-fill = settings.get("fill")
-if fill:
+if settings.get("fill"):
     filled = os.path.join(build_dir, "filled.gds")
-    command = ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
-               "-rd", f"output_file={filled}"]
-    for skip in fill.get("skip", []):
-        command += ["-rd", skip]
-    subprocess.run(command + [current], env=environment, check=True)
-    log(f"filled, skipping {', '.join(fill.get('skip', [])) or 'nothing'}")
+    subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(flow_dir, "common", "fill.py")],
+                   env=dict(environment, FLOW_FILL_INPUT=current, FLOW_FILL_OUTPUT=filled), check=True)
+    log("filled")
     current = filled
 
 os.replace(current, os.path.join(build_dir, "final.gds"))

@@ -21,4 +21,24 @@ settings = {
         "@repo/build/flow/dpp_shaper/final.gds",
     ],
     "seal_ring": True,
+    # Fill inside the seal ring, outside the pad ring's cells. Each metal
+    # takes rectangles of its listed sizes in turn, the smaller in what the
+    # larger leave: width, height and pitch in x and y in um, and the
+    # number of passes.
+    "fill": {
+        "pad_libraries": [
+            "@pdk/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
+            "@platform/gds/bondpad_70x70.gds",
+        ],
+        "seal_margin": 6.0,
+        "metals": {
+            "Metal1": [[3.5, 3.5, 5.0, 5.0, 1], [1.0, 1.0, 1.5, 1.5, 3]],
+            "Metal2": [[4.0, 4.0, 5.2, 5.2, 1], [2.0, 2.0, 2.8, 2.8, 1], [1.0, 1.0, 1.5, 1.5, 3]],
+            "Metal3": [[3.0, 3.0, 5.0, 5.0, 1], [2.0, 2.0, 2.8, 2.8, 1], [1.0, 1.0, 1.5, 1.5, 3]],
+            "Metal4": [[3.0, 3.0, 5.0, 5.0, 1], [2.0, 2.0, 2.8, 2.8, 1], [1.0, 1.0, 1.5, 1.5, 3]],
+            "Metal5": [[3.0, 3.0, 5.0, 5.0, 1], [2.0, 2.0, 2.8, 2.8, 1], [1.0, 1.0, 1.5, 1.5, 3]],
+            "TopMetal1": [[5.0, 10.0, 8.1, 13.1, 1]],
+            "TopMetal2": [[5.0, 10.0, 8.1, 13.1, 1]],
+        },
+    },
 }
