@@ -102,9 +102,11 @@ notch, so the wires from the pads beside it run in that gap to the ends of
 the arms.
 
 The kit's density rules ask for 25% of Activ and of each metal in every
-800 um window, and an empty notch is 590 um square. Density is checked with
-the notch empty. Only if windows over the notch fail does the notch take
-the kit's floating fill shapes, and nothing else.
+800 um window, and an empty notch is 590 um square (645 um at the frozen
+outline). Density was checked with the notch empty first, and every window
+over it failed, with 11% of Activ and of Metal1 in the worst. The notch
+therefore takes floating fill shapes on the kit's filler layers, and
+nothing else.
 
 
 Window banks

@@ -1,7 +1,7 @@
 Iwana-DPP integration notes
 ===========================
 
-Iwana-DPP is a complete chip in IHP SG13G2: a 2.65 mm square die with its
+Iwana-DPP is a complete chip in IHP SG13G2: a 2.816 mm square die with its
 own pad ring, seal ring and fill, for a 100-lead TQFP of which 96 leads are
 bonded. It takes four 14-bit ADC buses with their forwarded clocks, is set
 up over SPI and sends its events on a 4-bit readout port. Its ports,
@@ -147,5 +147,4 @@ pad and bonding table, which waits for the pad order of the floorplan
 stage. The ``handoff`` target of the Makefile, which will collect them, is
 not written yet. The bank read latency on the routed, extracted chip has not been
 measured, and sign-off has not been run in either mode at any corner. The
-die size is final, but the core outline and every figure of the floorplan
-document marked as an estimate stay open until RTL freeze.
+core outline and the die size were fixed at RTL freeze.
