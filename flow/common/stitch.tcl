@@ -241,8 +241,13 @@ if {$balancer ne ""} {
 }
 
 # Order each chain: its domains in the order given, each in strips from the
-# end of the last, falling-edge flops after the rising ones of their tree,
-# and no synchronizer's first stage at the end of a segment
+# end of the last, falling-edge flops ahead of the rising ones of their tree,
+# and no synchronizer's first stage at the end of a segment. A falling-edge
+# flop between two rising ones takes its bit half a cycle after the first
+# and hands it on half a cycle later, so that the pair moves a bit by one
+# place a cycle and the chain loses a place. Behind a lockup latch, which
+# holds the last bit of the tree before it through the high phase, the
+# falling-edge flop takes that held bit and counts as a place of its own.
 set chain_order [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set spec [lindex $scan_chains $chain]
@@ -255,7 +260,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set rising [lmap name $order { if {[dict get $elements $name edge] eq "rise"} { set name } else continue }]
     set falling [lmap name $order { if {[dict get $elements $name edge] eq "fall"} { set name } else continue }]
     if {![llength $rising]} { error "chain $chain: domain $domain has only falling-edge flops" }
-    set order [concat $rising $falling]
+    if {[llength $falling] && ![llength $segments]} {
+      error "chain $chain: domain $domain has falling-edge flops but is the first of its chain, so no lockup latch stands ahead of them"
+    }
+    set order [concat $falling $rising]
     set last [lindex $order end]
     if {[dict get $elements $last sync]} {
       for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
