@@ -214,12 +214,17 @@ check-flat-fails: placed-netlists
 
 # Current density of each level's static drop run
 CURRENT_LEVELS ?= dpp_shaper iwana_dpp
-current_run = $(CHECKS_PYTHON) scripts/current_density.py $(1) --lef $(CHECKS_TECH_LEF) --def $(2)
+current_run = $(CHECKS_PYTHON) scripts/current_density.py $(1) --lef $(CHECKS_TECH_LEF) --def $(2) \
+  $(foreach lef,$(3),--cell-lef $(lef))
+
+# The cells', pads' and macros' LEFs, whose supply pin shapes carry current too
+CURRENT_CELL_LEFS_dpp_shaper := $(filter-out $(CHECKS_TECH_LEF),$(PLACED_LEFS_dpp_shaper))
+CURRENT_CELL_LEFS_iwana_dpp := $(filter-out $(CHECKS_TECH_LEF),$(PLACED_LEFS_iwana_dpp))
 
 check-current:
 	@status=0; \
 	$(foreach level,$(CURRENT_LEVELS),echo "current: $(level)"; \
-	  $(call current_run,$(SIGNOFF_OUT_$(level))/ir,$(SIGNOFF_OUT_$(level))/layout/final.def) || status=1;) \
+	  $(call current_run,$(SIGNOFF_OUT_$(level))/ir,$(SIGNOFF_OUT_$(level))/layout/final.def,$(CURRENT_CELL_LEFS_$(level))) || status=1;) \
 	exit $$status
 
 # The hand-made grid passes, and a segment or via over its limit and a bad header fail
@@ -229,6 +234,10 @@ check-current-cases:
 	$(call must_fail,check-current-cases segment,$(call current_run,$(CURRENT_CASES)/segment/VDD.current.csv,$(CURRENT_CASES)/grid.def),$(CHECKS_BUILD)/current/segment.log,FAIL 0.5 mA of 0.44 mA)
 	$(call must_fail,check-current-cases via,$(call current_run,$(CURRENT_CASES)/via/VDD.current.csv,$(CURRENT_CASES)/grid.def),$(CHECKS_BUILD)/current/via.log,FAIL 2.5 mA of 2 mA)
 	$(call must_fail,check-current-cases header,$(call current_run,$(CURRENT_CASES)/header/VDD.current.csv,$(CURRENT_CASES)/grid.def),$(CHECKS_BUILD)/current/header.log,does not start with the header)
+	@$(call current_run,$(CURRENT_CASES)/pin/VDD.current.csv,$(CURRENT_CASES)/grid_pins.def,$(CURRENT_CASES)/cells.lef)
+	$(call must_fail,check-current-cases pin width,$(call current_run,$(CURRENT_CASES)/pin/VDD.current.csv,$(CURRENT_CASES)/grid_pins.def),$(CHECKS_BUILD)/current/pin_width.log,FAIL 3 mA of 0.4 mA)
+	$(call must_fail,check-current-cases pin over,$(call current_run,$(CURRENT_CASES)/pin_over/VDD.current.csv,$(CURRENT_CASES)/grid_pins.def,$(CURRENT_CASES)/cells.lef),$(CHECKS_BUILD)/current/pin_over.log,FAIL 10 mA of 8 mA)
+	$(call must_fail,check-current-cases pin lef,$(call current_run,$(CURRENT_CASES)/pin/VDD.current.csv,$(CURRENT_CASES)/grid_pins.def,$(CHECKS_PLATFORM)/lef/bondpad_70x70.lef),$(CHECKS_BUILD)/current/pin_lef.log,no LEF given for 1 masters)
 
 # Bank read latency of the chip at the slow corner
 LATENCY_NETLIST ?= $(FINAL_NETLIST_iwana_dpp)

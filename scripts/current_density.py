@@ -53,6 +53,87 @@ def read_lef(path):
     return layers, order, vias
 
 
+# Read the pins of the cells, pads and macros: their shapes by pin, in the
+# macro's own coordinates, with its size. Any pin counts that the DEF joins
+# to a supply net, so a bond pad's signal pin counts too
+def read_cell_lef(path, macros):
+    text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+    count = 0
+    for match in re.finditer(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        body = match.group(2)
+        size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+        if not size:
+            raise CannotRun(f"{path}: macro {match.group(1)} has no SIZE")
+        origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M)
+        shift = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+        pins = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+            shapes, layer = [], None
+            for statement in pin.group(2).split(";"):
+                words = statement.split()
+                if "LAYER" in words:
+                    layer = words[words.index("LAYER") + 1]
+                    continue
+                shape = [word for word in ("RECT", "POLYGON") if word in words]
+                if shape and layer is not None:
+                    values = [float(value) for value in words[words.index(shape[0]) + 1:]
+                              if re.fullmatch(r"-?[\d.]+", value)]
+                    if len(values) < 4 or len(values) % 2:
+                        raise CannotRun(f"{path}: a {shape[0]} of {match.group(1)}/{pin.group(1)} cannot be read")
+                    xs, ys = values[0::2], values[1::2]
+                    shapes.append((layer, min(xs) + shift[0], min(ys) + shift[1],
+                                   max(xs) + shift[0], max(ys) + shift[1]))
+            pins[pin.group(1)] = shapes
+        macros[match.group(1)] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins}
+        count += 1
+    if not count:
+        raise CannotRun(f"{path} holds no MACRO")
+    return macros
+
+
+# A macro's point placed with the DEF's orientation, its box's lower left at (px, py)
+def place_point(x, y, width, height, orient, px, py):
+    placed = {"N": (x, y), "S": (width - x, height - y), "W": (height - y, x), "E": (y, width - x),
+              "FN": (width - x, y), "FS": (x, height - y), "FW": (y, x), "FE": (height - y, width - x)}
+    if orient not in placed:
+        raise CannotRun(f"orientation {orient} cannot be read")
+    return placed[orient][0] + px, placed[orient][1] + py
+
+
+# The pin shapes of the cells that each supply net joins, as boxes in microns
+def pin_shapes(text, scale, macros, connections):
+    components = {}
+    match = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS\b", text, re.S | re.M)
+    for statement in (match.group(1).split(";") if match else []):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER") and index + 5 < len(words):
+                components[words[1]] = (words[2], float(words[index + 2]) / scale,
+                                        float(words[index + 3]) / scale, words[index + 5])
+                break
+    missing = sorted({master for master, _, _, _ in components.values() if master not in macros})
+    boxes = {}
+    for net, pairs in connections.items():
+        found = []
+        for instance, pin in pairs:
+            names = components if instance == "*" else [instance]
+            for name in names:
+                if name not in components:
+                    continue
+                master, px, py, orient = components[name]
+                if master not in macros or pin not in macros[master]["pins"]:
+                    continue
+                width, height = macros[master]["size"]
+                for layer, x0, y0, x1, y1 in macros[master]["pins"][pin]:
+                    ax, ay = place_point(x0, y0, width, height, orient, px, py)
+                    bx, by = place_point(x1, y1, width, height, orient, px, py)
+                    found.append((layer, min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)))
+        boxes[net] = found
+    return boxes, missing
+
+
 # A single density, or a table by width (metal) or cut area (via)
 def dc_limit(words):
     if words[0] in ("WIDTH", "CUTAREA"):
@@ -89,11 +170,17 @@ def read_def(path, layers, lef_vias):
     for words in def_section(text, "VIAS"):
         if words and words[0] == "-":
             cuts[words[1]] = def_via_cuts(words, layers)
-    nets = {}
+    nets, connections = {}, {}
     for words in def_section(text, "SPECIALNETS"):
         if words and words[0] == "-":
             nets[words[1]] = net_shapes(words, scale, cuts)
-    return nets
+            pairs, index = [], 2
+            while index + 3 < len(words) and words[index] == "(" and words[index + 3] == ")":
+                if words[index + 1] != "PIN":
+                    pairs.append((words[index + 1], words[index + 2]))
+                index += 4
+            connections[words[1]] = pairs
+    return nets, connections, text, scale
 
 
 def def_via_cuts(words, layers):
@@ -194,6 +281,47 @@ def width_of(wire_index, layer, x0, y0, x1, y1):
     return max((wire[1] for wire in found), default=None)
 
 
+def index_boxes(boxes):
+    box_index = {}
+    for box in boxes:
+        for key in buckets(box[1], box[2], box[3], box[4]):
+            box_index.setdefault((box[0],) + key, []).append(box)
+    return box_index
+
+
+# The width across a segment of the supply's metal that it runs in, from
+# the net's wires and the pin shapes of the cells that it joins: at points
+# along the segment, the widest shape that holds the point, and the
+# narrowest of those along it; None where a point lies in no shape
+def width_from_boxes(box_index, layer, x0, y0, x1, y1):
+    length = math.hypot(x1 - x0, y1 - y0)
+    steps = max(1, math.ceil(length / 2.0))
+    upright = abs(y1 - y0) > abs(x1 - x0)
+    narrowest = None
+    for step in range(steps + 1):
+        x = x0 + (x1 - x0) * step / steps
+        y = y0 + (y1 - y0) * step / steps
+        widest = None
+        for box in box_index.get((layer, math.floor(x / BUCKET), math.floor(y / BUCKET)), []):
+            if box[1] - 1e-3 <= x <= box[3] + 1e-3 and box[2] - 1e-3 <= y <= box[4] + 1e-3:
+                across = box[3] - box[1] if upright else box[4] - box[2]
+                if length == 0:
+                    across = min(box[3] - box[1], box[4] - box[2])
+                widest = across if widest is None else max(widest, across)
+        if widest is None:
+            return None
+        narrowest = widest if narrowest is None else min(narrowest, widest)
+    return narrowest
+
+
+def wire_boxes(wires):
+    boxes = []
+    for layer, width, x0, y0, x1, y1 in wires:
+        half = width / 2
+        boxes.append((layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+    return boxes
+
+
 def distance_to_segment(px, py, x0, y0, x1, y1):
     dx, dy = x1 - x0, y1 - y0
     length = dx * dx + dy * dy
@@ -233,10 +361,11 @@ def read_rows(path):
 
 
 # Judge each segment and via of one net
-def judge_net(path, net, shapes, layers, order, tolerance):
+def judge_net(path, net, shapes, pins, layers, order, tolerance):
     wires, vias = shapes
     wire_index, via_index = index_shapes(wires, vias)
-    results, unknown_widths, unknown_vias = [], 0, 0
+    box_index = index_boxes(wire_boxes(wires) + pins)
+    results, unknown_widths, unknown_vias, pin_widths = [], 0, 0, 0
     for layer0, x0, y0, layer1, x1, y1, amperes in read_rows(path):
         for layer in (layer0, layer1):
             if layer not in layers:
@@ -247,6 +376,12 @@ def judge_net(path, net, shapes, layers, order, tolerance):
             if layer["limit"] is None:
                 raise CannotRun(f"the technology LEF gives {layer0} no DCCURRENTDENSITY")
             width = width_of(wire_index, layer0, x0, y0, x1, y1)
+            source = ""
+            if width is None and pins:
+                width = width_from_boxes(box_index, layer0, x0, y0, x1, y1)
+                if width is not None:
+                    pin_widths += 1
+                    source = " (in the pin shapes of the cells it joins)"
             known = width is not None
             if not known:
                 width = layer["width"]
@@ -255,7 +390,7 @@ def judge_net(path, net, shapes, layers, order, tolerance):
                 raise CannotRun(f"no width is known for {layer0}")
             limit = limit_for(layer, width) * width
             what = f"{layer0} segment ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}), {width:g} um wide" + \
-                ("" if known else " (not among the net's wires, minimum width taken)")
+                (source if known else " (not among the net's wires or pin shapes, minimum width taken)")
         else:
             low, high = sorted((order.index(layer0), order.index(layer1)))
             between = [name for name in order[low + 1:high] if layers[name]["type"] == "CUT"]
@@ -273,7 +408,7 @@ def judge_net(path, net, shapes, layers, order, tolerance):
             what = f"{cut['name']} via at ({where[0]:g}, {where[1]:g}), {count} cut{'s' if count > 1 else ''}" + \
                 ("" if via else " (not among the net's vias, one cut taken)")
         results.append((milliamps / limit, milliamps, limit, what))
-    return results, unknown_widths, unknown_vias
+    return results, unknown_widths, unknown_vias, pin_widths
 
 
 def main():
@@ -282,6 +417,8 @@ def main():
     parser.add_argument("csv", nargs="+", help="NET.current.csv files, or folders that hold them")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF")
+    parser.add_argument("--cell-lef", action="append", default=[],
+                        help="LEF of cells, pads or macros whose supply pin shapes carry current (repeatable)")
     parser.add_argument("--worst", type=int, default=5, help="segments and vias to print per net")
     parser.add_argument("--tolerance", type=float, default=2.0, help="um between a via row's nodes and its via")
     options = parser.parse_args()
@@ -297,7 +434,7 @@ def main():
                 files.extend(found)
             else:
                 files.append(path)
-        for path in [Path(options.lef), Path(options.def_file)] + files:
+        for path in [Path(options.lef), Path(options.def_file)] + [Path(name) for name in options.cell_lef] + files:
             if not path.is_file():
                 raise CannotRun(f"{path} is missing")
 
@@ -310,7 +447,16 @@ def main():
             f"{name} {layers[name]['limit']} mA/{'cut' if layers[name]['type'] == 'CUT' else 'um'}"
             for name in limited if not isinstance(layers[name]["limit"], dict)))
         say(f"reading {options.def_file}")
-        nets = read_def(options.def_file, layers, lef_vias)
+        nets, connections, text, scale = read_def(options.def_file, layers, lef_vias)
+        macros = {}
+        for name in options.cell_lef:
+            say(f"reading {name}")
+            read_cell_lef(name, macros)
+        pins, missing = ({}, [])
+        if macros:
+            pins, missing = pin_shapes(text, scale, macros, connections)
+            if missing:
+                raise CannotRun(f"no LEF given for {len(missing)} masters of the DEF: {', '.join(missing[:10])}")
 
         failed = 0
         for path in files:
@@ -318,19 +464,23 @@ def main():
             if net not in nets:
                 raise CannotRun(f"{options.def_file} has no special net {net} for {path}")
             wires, vias = nets[net]
-            say(f"{net}: {path}, {len(wires)} wires and {len(vias)} vias in the DEF")
-            results, unknown_widths, unknown_vias = judge_net(path, net, nets[net], layers, order,
-                                                              options.tolerance)
+            say(f"{net}: {path}, {len(wires)} wires and {len(vias)} vias in the DEF, "
+                f"{len(pins.get(net, []))} pin shapes of cells")
+            results, unknown_widths, unknown_vias, pin_widths = judge_net(path, net, nets[net], pins.get(net, []),
+                                                                          layers, order, options.tolerance)
             results.sort(key=lambda result: result[0], reverse=True)
             over = [result for result in results if result[0] > 1.0]
             say(f"{net}: {len(results)} segments and vias, {len(over)} over the limit, worst at "
                 f"{100 * results[0][0]:.1f}% of its limit")
+            if pin_widths:
+                say(f"{net}: {pin_widths} segments judged by the width of the cells' pin shapes that hold them")
             if unknown_widths or unknown_vias:
                 say(f"{net}: {unknown_widths} segments judged at the layer's minimum width and "
-                    f"{unknown_vias} vias as one cut, since the DEF has no wire or via of the net there")
+                    f"{unknown_vias} vias as one cut, since neither the DEF nor a cell's pin has "
+                    f"that wire or via of the net")
                 known = [result for result in results if "taken)" not in result[3]]
                 if known:
-                    say(f"{net}: worst on the net's own wires and vias at {100 * known[0][0]:.1f}%, {known[0][3]}")
+                    say(f"{net}: worst among the shapes of known width at {100 * known[0][0]:.1f}%, {known[0][3]}")
             for share, milliamps, limit, what in results[:max(options.worst, len(over[:20]))]:
                 verdict = "FAIL" if share > 1.0 else "ok"
                 say(f"  {verdict:4} {milliamps:.4g} mA of {limit:.4g} mA ({100 * share:.1f}%), {what}")
