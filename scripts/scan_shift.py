@@ -134,6 +134,7 @@ def write_models(work, liberty, macro_liberty, timeout):
     script = [f"read_liberty -ignore_miss_func -ignore_miss_dir {path}" for path in liberty]
     script.append(f"write_verilog -noattr {work / 'cells.v'}")
     run(["yosys", "-q", "-p", "; ".join(script)], work / "cells.log", timeout, work)
+    latches_delayed(work / "cells.v")
     models = [work / "cells.v"]
     if macro_liberty:
         script = [f"read_liberty -lib {path}" for path in macro_liberty]
@@ -141,6 +142,26 @@ def write_models(work, liberty, macro_liberty, timeout):
         run(["yosys", "-q", "-p", "; ".join(script)], work / "macros.log", timeout, work)
         models.append(work / "macros.v")
     return models
+
+
+# Latch cells drive Q 1 ns after they change. A falling-edge flop behind a
+# lockup latch that opens on the same edge must take the latch's old value,
+# as it does in silicon when its hold check in shift mode is met; with no
+# delay the simulation hands it the new value, and the chain reads one place
+# short. The flops keep no delay, and the shift clock's period is 50 ns.
+def latches_delayed(path):
+    text = path.read_text()
+    modules = re.findall(r"^module\s+(\S+?)\(.*?^endmodule", text, re.S | re.M)
+    changed, count = [], 0
+    for body in re.split(r"(?=^module\s)", text, flags=re.M):
+        if re.search(r"always @\*\n[ \t]+if \(", body) and re.search(r"^\s*assign Q = IQ;", body, re.M):
+            body = re.sub(r"^(\s*)assign Q = IQ;", r"\1assign #1 Q = IQ;", body, flags=re.M)
+            count += 1
+        changed.append(body)
+    if not modules or count == 0:
+        raise SystemExit(f"scan: no latch model found in {path}")
+    path.write_text("`timescale 1ns/1ps\n" + "".join(changed))
+    say(f"{count} latch models drive Q 1 ns late")
 
 
 # Physical cells with no model (bond pads, fillers) become empty modules, every pin an input
