@@ -20,23 +20,23 @@
     "sync": false
   },
   "bench": {
-    "top": "iwana_dpp_tb",
+    "top": "dpp_shaper_tb",
     "files": [
-      "rtl/*.sv",
-      "tb/iwana_dpp_tb.sv"
+      "rtl/dpp_shaper.sv",
+      "rtl/shaper_*.sv",
+      "rtl/clock_gate.sv",
+      "rtl/sram_512x32.sv",
+      "tb/dpp_shaper_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/shaper"
     ],
-    "instance": "dut.g_lane[0].u_shaper",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +verilator+error+limit+100000",
-      "+test=align +verilator+error+limit+100000",
-      "+test=resets +verilator+error+limit+100000"
+      "+verilator+error+limit+100000"
     ],
-    "seconds": 33
+    "seconds": 2
   },
   "spec": "doc/specification.rst",
   "model": "model/",
