@@ -101,9 +101,13 @@ bench:
 	done; \
 	exit $$status
 
-# Mutants of the whole RTL, which the chip's testbench must catch
+# Mutants of each level's RTL, which its testbench must catch
 mutants:
-	$(SIGNOFF) run signoff/iwana_dpp.toml --only mutants --out $(SYNTH_DIR)/mutants -j $(THREADS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out $(SYNTH_DIR)/mutants-$$level -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 # Coverage of the RTL by the testbench, on each level, from RTL freeze on
 coverage:
