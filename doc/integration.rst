@@ -13,31 +13,50 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
-signed-off layout. The corners are slow (1.08 V, 125 C), typical (1.2 V,
-25 C) and fast (1.32 V, -40 C).
+routed layout and its sign-off data. The corners are slow (1.08 V, 125 C),
+typical (1.2 V, 25 C) and fast (1.32 V, -40 C), named ``slow``, ``typ``
+and ``fast`` in the file names.
 
 =========================  =====================================  ================================================
 view                       file                                   content
 =========================  =====================================  ================================================
 layout                     ``iwana_dpp.gds``                      the whole die with pad ring, bond pads, seal
-                                                                  ring and fill, the ``dpp_shaper`` blocks and
-                                                                  SRAMs merged in
-abstract                   ``iwana_dpp.lef``                      die outline, bond pads as pins, blockages
-timing model               ``iwana_dpp_<corner>.lib``             the chip's timing at its pins, one file for
-                                                                  each corner
+                                                                  ring and fill, the ``dpp_shaper`` block of
+                                                                  each lane and the SRAMs merged in
+abstract                   ``iwana_dpp.lef``                      die outline, every bond pad as a pin shape on
+                                                                  TopMetal2, blockages on every metal layer
+timing model               ``iwana_dpp_<corner>.lib``             the chip's timing at its pins in the functional
+                                                                  mode, one file for each corner
 netlist                    ``iwana_dpp.v``, ``dpp_shaper.v``      routed gate-level netlists, scan chains
-                                                                  stitched, SRAMs and pad cells as instances
+                                                                  stitched, SRAMs, signal pad cells and bond pads
+                                                                  as instances
 parasitics                 ``iwana_dpp_<corner>.spef``,           extracted from the routed layout, one file for
                            ``dpp_shaper_<corner>.spef``           each corner
 constraints                ``iwana_dpp_func.sdc``,                the board timing by mode, as in
                            ``iwana_dpp_shift.sdc``                ``constraints/``
-pad and bonding table      ``iwana_dpp_pads.csv``                 pad number, edge, position, cell, signal and
-                                                                  package lead; the 4 unbonded leads are marked
+pad and bonding table      ``iwana_dpp_pads.csv``                 pad number, edge, bond pad centre (x and y in
+                                                                  um), pad cell, signal and package lead, one row
+                                                                  for each of the 100 leads
 =========================  =====================================  ================================================
 
 To simulate the routed chip, read ``iwana_dpp.v`` and ``dpp_shaper.v``
-with the kit's cell, SRAM and pad models. For timing, read each level's
-SPEF, the shaper's with its instance path.
+with the kit's cell, SRAM and pad models. The supply pads, corner cells and
+fill cells have no signal pins and are left out of the netlist, and so
+appear only in the GDS. For timing, read each level's SPEF, the shaper's
+with its instance path (``g_lane[0].u_shaper``).
+
+The timing models are written from the functional SDC without its driving
+cells, because your board's drivers index their tables. They hold
+``test_mode`` and ``scan_en`` low, so shift-mode timing must be taken from
+the netlists, the SPEF files and ``iwana_dpp_shift.sdc``. The model leaves
+out the exceptions of the SDC that name a ``-to``, all of them between the
+chip's own clocks, and may therefore state an arc tighter than the chip
+needs.
+
+Leads and pads are numbered counter-clockwise from the top of the west
+edge, 25 leads to an edge, and the pads of each edge are bonded in order to
+its middle leads with an odd spare lead at the edge's end, which leaves
+leads 25, 50, 51 and 75 unbonded (``NC`` in the table).
 
 
 Board-timing constraints
@@ -138,13 +157,11 @@ set and clear the readout bit of ``SOFT_RESET``. The next nibble is then the
 first of a header.
 
 
-Not yet delivered
------------------
+Building the views
+------------------
 
-At this revision the layout is not yet routed. Until it is, none of the
-physical views exists: no GDS, LEF, Liberty, routed netlist or SPEF, and no
-pad and bonding table, which waits for the pad order of the floorplan
-stage. The ``handoff`` target of the Makefile, which will collect them, is
-not written yet. The bank read latency on the routed, extracted chip has not been
-measured, and sign-off has not been run in either mode at any corner. The
-core outline and the die size were fixed at RTL freeze.
+``make handoff`` needs the routed layout of both levels (``make flow``)
+and a sign-off run of both levels, which writes the routed netlists and the
+parasitics. It starts neither of them. It stops with the name of every
+missing input, and also when sign-off has read another layout than the
+one handed off. It writes every view of the table.

@@ -215,3 +215,6 @@ flow-restart:
 	  flow-$(LEVEL)-final
 
 .PHONY: flow flow-restart
+
+# Views for integration, from the final layout and sign-off's output
+include $(FLOW_DIR)/handoff.mk
