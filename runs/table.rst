@@ -29,6 +29,8 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 `align_rejoin`_            bench          n/a      n/a       n/a       n/a       n/a  n/a
 `signoff_freeze`_ (blk)    sign-off       0.430    0.000     0.133     0         0    102,608
 `signoff_freeze`_ (top)    sign-off       0.000    0.000     0.056     0         n/a  984,470
+`signoff_fill`_ (blk)      sign-off       0.430    0.000     0.133     0         0    102,608
+`signoff_fill`_ (top)      sign-off       0.145    0.000     0.032     0         0    981,639
 =========================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -38,3 +40,4 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 .. _route_layout: route_layout.rst
 .. _align_rejoin: align_rejoin.rst
 .. _signoff_freeze: signoff_freeze.rst
+.. _signoff_fill: signoff_fill.rst
