@@ -184,7 +184,7 @@ signoff: synth flow
 	$(MAKE) --no-print-directory checks
 
 # Pictures of the routed levels for the documents, drawn from the final DEF
-figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png
+figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png doc/figures/iwana_dpp_floorplan.png
 
 doc/figures/%.png: build/flow/%/9_final.def flow/common/picture.tcl
 	@mkdir -p doc/figures
@@ -192,6 +192,22 @@ doc/figures/%.png: build/flow/%/9_final.def flow/common/picture.tcl
 	  $(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl > build/flow/$*/picture_readme.log 2>&1 || \
 	  { tail -20 build/flow/$*/picture_readme.log; exit 1; }
 	cp build/flow/$*/readme.png $@
+
+# The chip's floorplan by unit. The script must first stop on a unit whose
+# prefix matches no cell, as it would after a rename.
+doc/figures/iwana_dpp_floorplan.png: FIGURE_LOGS ?= build/figures
+doc/figures/iwana_dpp_floorplan.png: build/flow/iwana_dpp/9_final.def build/flow/dpp_shaper/9_final.def \
+    flow/common/unit_picture.py flow/iwana_dpp/gds_settings.py
+	@mkdir -p doc/figures $(FIGURE_LOGS)
+	@if PICTURE_PREFIX="SPI target=u_spi_renamed" PICTURE_IMAGE=$(FIGURE_LOGS)/renamed_unit.png \
+	  $(KLAYOUT) -zz -r flow/common/unit_picture.py > $(FIGURE_LOGS)/renamed_unit.log 2>&1; then \
+	  echo "picture: a prefix that matches no cell was let through"; exit 1; \
+	elif grep "FAIL no cell matches the prefix u_spi_renamed" $(FIGURE_LOGS)/renamed_unit.log; then \
+	  echo "picture: the renamed unit stopped the picture, as it must"; \
+	else tail -20 $(FIGURE_LOGS)/renamed_unit.log; exit 1; fi
+	PICTURE_IMAGE=$(abspath $@) $(KLAYOUT) -zz -r flow/common/unit_picture.py > $(FIGURE_LOGS)/floorplan.log 2>&1 || \
+	  { tail -20 $(FIGURE_LOGS)/floorplan.log; exit 1; }
+	@grep "^picture: wrote" $(FIGURE_LOGS)/floorplan.log
 
 versions:
 	@$(tool_versions)

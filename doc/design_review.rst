@@ -83,16 +83,19 @@ R10  minor     The SRAM address, data and enable pins      The flow adds hold de
                need 0.85 to 1.4 ns of hold at the slow     keeps room for its cells.
                corner, and the address register sits
                right at the pins.
-R11  minor     The north arm held 417 um of strips and a   The adc3 capture sits beside or above the   Floorplan check in CI.
-               170 um capture band in 590 um, which left   banks, where room remains.
-               3.7 um for halos.
+R11  minor     The north arm held 417 um of strips and a   At the frozen outline the arm is 646 um     Floorplan check in CI.
+               170 um capture band in 590 um, which left   deep, and its banks leave a 210.8 um band   Sign-off placement and macros
+               3.7 um for halos.                           to the north. The placer puts the adc3      checks.
+                                                           capture's pad registers there and most of
+                                                           the rest at the arm's mouth.
 R12  minor     A 4 mA output pad takes 8.6 ns into 10 pF,  Outputs use 16 mA pads.                     Sign-off timing of ``ro_data``
                which leaves about 0.2 ns of the 12 ns                                                  and ``ro_valid`` at both
                clock-to-out.                                                                           corners.
-R13  minor     The empty notch is 590 um square, and the   Density is checked with the notch empty     Sign-off drc with density.
-               kit's density rules ask for 25% of Activ    first. Only if that fails does the notch
-               and of each metal in every 800 um window.   take the kit's floating fill, and the
-                                                           README says so.
+R13  minor     The empty notch is 590 um square, and the   Density was checked with the notch empty    Sign-off drc with density.
+               kit's density rules ask for 25% of Activ    first. Every window over it failed, at 11%
+               and of each metal in every 800 um window.   of Activ and of Metal1 in the worst, so
+                                                           the notch takes the kit's floating fill,
+                                                           and the layout guide says so.
 R14  minor     The SRAM stage of the read path leaves      The figure is corrected, and the read-data  Bank latency measured on the
                about 1.1 ns for the wire, not 1.3 ns,      registers sit against the SRAM pins.        routed, extracted chip.
                once a scan flip-flop's setup is counted.
@@ -134,3 +137,12 @@ S6   serious   ``rst_n`` rising while ``spi_cs_n`` is low  A blocking latch, set
                decoded as a new command and can write a    ends.
                register.
 ===  ========  ==========================================  ==========================================  ==============================
+
+The sign-off runs of both levels at commit ``b173ef7`` passed the three
+testbench runs and every sign-off check that the last column names, with
+timing at the slow, typical and fast corners. The project's own checks on
+their output passed as well: scan shift through every chain, the bank read
+latency (worst read-data slack 1.088 ns) and the SPI resets in shift mode
+(run record of the fill). The floorplan check passed on the placement of
+both levels in the flow run that made that layout. The placed timing of
+the trial netlist (R15) belongs to the plan's trial and was not run again.

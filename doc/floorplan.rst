@@ -1,29 +1,48 @@
 Iwana-DPP floorplan and power grid
 ==================================
 
-The plan's estimates made the chip pad-limited, with a 96-pad ring setting
-the die at 2.65 mm square around an L-shaped core of 1.77 mm. The frozen RTL
-is larger than those estimates, so at RTL freeze the core sets the die: the
-core side is 1,935.36 um and the die 2,816 um square, as the specification's
-section 'Outline at RTL freeze' derives. The notch in the core's north-east
-corner stays empty for the next revision's bias and test-pulse DAC.
-The eight window banks stand in two arms of the L, four in each, with their
-pins facing channels that open into the body, where the lane fronts,
-shapers and event logic sit around the inner corner.
+The chip is a 2,816 um square die with a 96-pad ring around an L-shaped
+core: a square of side S = 1,935.36 um less a north-east notch of a third
+of that in each direction. The notch stays empty of logic for the next
+revision's bias and test-pulse DAC. The eight bank memories stand in the
+two arms of the L, four in each, with their pins facing channels that open
+into the body, the south-west square. The body holds the one ``dpp_shaper``
+block, in its south-west corner, with its own 512x32 delay buffer, and the
+256x32 coefficient memory. The chip thus holds nine 512x32 memories and
+one 256x32 memory. The standard cells of every unit are placed by the
+placer around these macros.
 
-Figures marked *estimate* rest on the estimates below and give the plan's
-pad-limited floorplan. The layout now uses the outline fixed at RTL freeze,
-and the derivations below carry over with S at 1,935.36 um.
+.. figure:: figures/iwana_dpp_floorplan.png
+   :width: 100%
 
-================================================  ============================
-item                                              estimate
-================================================  ============================
-``iwana_dpp`` own logic with two lane fronts      23,000 cells, event FIFO
-                                                  included
-``dpp_shaper``                                    3,500 cells each, two
-standard-cell area in all                         30,000 cells, 0.60 mm2
-core power                                        about 100 mW at 1.2 V
-================================================  ============================
+   The routed chip of the sign-off run at commit ``b173ef7``, drawn by
+   ``make figures`` (``flow/common/unit_picture.py``) from its final DEF.
+   The netlist is flat, so each unit's colour marks the cells that keep its
+   name, which are its registers and the memory wrappers' tie cells.
+
+Every number below is either set by the flow (``flow/iwana_dpp/settings.tcl``
+and ``floorplan.tcl``), read from the layout signed off at commit
+``b173ef7`` (``build/flow/iwana_dpp/``), or measured by the sign-off run at
+that commit (``build/signoff/iwana_dpp/report.json``, recorded in the run
+record of the fill). Each table names its source.
+
+========================================  ====================  ==============================
+figure                                    value                 from
+========================================  ====================  ==============================
+die                                       2,816 um square,      sign-off run at ``b173ef7``
+                                          7.93 mm2
+core side S                               1,935.36 um           settings, frozen at RTL freeze
+standard-cell area, without fill          981,639 um2           sign-off run at ``b173ef7``
+placed standard cells, without fill       50,866                sign-off run at ``b173ef7``
+macro area                                953,137 um2           sign-off run at ``b173ef7``
+cells and macros in the L                 58.1%                 (981,639 + 953,137) /
+                                                                3,328,626 um2
+power, typical corner, workload           61.3 mW               sign-off run at ``b173ef7``
+static IR drop, worst rail                5.77 mV (0.48%)       sign-off run at ``b173ef7``
+========================================  ====================  ==============================
+
+Sign-off's own utilization figure, 51.7%, is the same area over the core's
+bounding square (3,745,618 um2) instead of the L.
 
 
 Die and pad ring
@@ -32,28 +51,30 @@ Die and pad ring
 The pad cells are 80 um wide and 180 um deep, and the corner cells 180 um
 square (``sg13g2_io`` LEF of the PDK). Each pad cell has a 70 um bond pad
 outside it, and the seal ring takes another 70 um to the die edge, as the
-kit's pad-ring set-up places them. The north edge carries the most pads, 25.
+kit's pad-ring set-up places them. The core sets the die, because the 25
+pads of the north edge would need only 2,650 um:
 
-=====================================  ===========  =============================
+=====================================  ===========  ===================================
 quantity                               value        from
-=====================================  ===========  =============================
-pad row of the north edge              2,000 um     25 pads of 80 um
+=====================================  ===========  ===================================
 bond pad and seal-ring offset          140 um       70 + 70 um, each side
 I/O cell depth                         180 um       each side
-die side                               2,650 um     2 x (140 + 180) + 2,000,
-                                                    rounded up by 10 um
-die area                               7.02 mm2
-pad row between the corner cells       2,010 um     2,650 - 2 x 320, which is also
-                                                    the inner edge of the ring
-=====================================  ===========  =============================
+core to pad ring                       120 um       settings, each side
+die side                               2,816 um     2 x (140 + 180 + 120) + 1,935.36,
+                                                    rounded up to whole I/O sites of 1 um
+pad-limited die side                   2,650 um     2 x (140 + 180) + 25 x 80 + 10 um
+                                                    of fillers beside the supply pads
+pad row between the corner cells       2,176 um     2,816 - 2 x 320
+=====================================  ===========  ===================================
 
-The spare length of each pad row is taken up by pad fillers: 10 um on the
-north edge, 90 um on the west and south edges (24 pads) and 170 um on the
-east edge (23 pads).
+The floorplan spreads the pads of each row evenly, in whole microns, and
+keeps 1 um beside every supply pad for an I/O filler. Its log gives 6 um
+between the pads of the north edge (25 pads), 9 um on the west and south
+edges (24 pads) and 13 um on the east edge (23 pads).
 
-Each ADC bus's pads lie as near its arm as the edge allows, so that its
-capture unit sits against them and the ADC clock tree stays local. The
-pads over the notch take the readout, the SPI and supplies.
+Each ADC bus's pads lie along the arm or edge of the core nearest its
+channels, and the pads beside the notch take the readout, the SPI and
+supplies:
 
 =====  =========================  ====================================  ====================================
 edge   direction                  first group                           second group
@@ -65,9 +86,9 @@ south  west to east               ``ts_sync``, ``trig_in``,             adc1 bus
                                   ``trig_out``, 2 core pairs, 1 I/O     arm
                                   pair
 east   south to north             adc2 bus (15 pads), along the east    SPI (4 pads), 1 core pair, 1 I/O
-                                  arm                                   pair, over the notch
+                                  arm                                   pair, beside the notch
 north  west to east               adc3 bus (15 pads), along the north   readout (6 pads), 1 core pair, 1 I/O
-                                  arm                                   pair, over the notch
+                                  arm                                   pair, beside the notch
 =====  =========================  ====================================  ====================================
 
 The exact order of the pads is in the pad and bonding table written with
@@ -77,34 +98,42 @@ the layout.
 Core outline
 ------------
 
-The core is a square of side S less a north-east notch of S/3 by S/3, so
-its area is 8/9 of S squared.
+S was fixed at RTL freeze from the floorplan stage of the frozen netlist
+with one lane, before scan insertion, at the starting utilization of 52%.
+The L is 8/9 of the square of side S:
 
-======================================  ==============  ===================================
-quantity                                value           from
-======================================  ==============  ===================================
-SRAM area                               846,700 um2     10 x 416.64 x 191.34 um (512x32)
-                                                        and 416.64 x 118.78 um (256x32)
-standard-cell area                      603,000 um2     30,000 cells, *estimate*
-content                                 1.45 mm2        *estimate*
-core area at 52% utilization            2.79 mm2        1.45 / 0.52
-S                                       1,770 um        square root of 9/8 x 2.79 mm2
-notch                                   590 x 590 um    S / 3
-body (south-west square)                1,180 x 1,180   2S / 3, in um
-north arm                               1,180 x 590 um  above the body
-east arm                                590 x 1,180 um  east of the body
-core to pad ring                        120 um          (2,010 - 1,770) / 2, each side
-======================================  ==============  ===================================
+==================  ========================  =====================================
+quantity            value                     from
+==================  ========================  =====================================
+standard cells      768,707 um2               floorplan log, before scan
+macros              953,137 um2               8 x 416.64 x 191.34 um (banks),
+                                              416.64 x 118.78 um (coefficients),
+                                              495.36 x 536.76 um (shaper)
+cells and macros    1,721,844 um2
+L at 52%            3,311,238 um2             1,721,844 / 0.52
+S at 52%            1,930.1 um                square root of 9/8 x 3,311,238 um2
+S as frozen         1,935.36 um               4,032 sites of 0.48 um and 512 rows
+                                              of 3.78 um, the first side above
+                                              1,930.1 um that is whole in both
+notch               645.12 x 646.38 um        1,344 sites by 171 rows
+body (south-west)   1,290.24 x 1,288.98 um    2,688 sites by 341 rows
+north arm           1,290.24 x 646.38 um      above the body
+east arm            645.12 x 1,288.98 um      east of the body
+L area              3,328,626 um2             floorplan log, 51.7% utilization
+==================  ========================  =====================================
 
-The 120 um between the core and the pad ring hold the core power ring and
-the wires from the pads. No cell, wire or via below TopMetal1 enters the
-notch, so the wires from the pads beside it run in that gap to the ends of
-the arms.
+In die coordinates the core starts at (440.16, 438.48) um and the inner
+corner of the L, where the notch begins, lies at (1,730.40, 1,727.46) um.
+By sign-off, scan insertion, the clock trees and the repairs had raised the
+standard-cell area to 981,639 um2.
 
-The kit's density rules ask for 25% of Activ and of each metal in every
-800 um window, and an empty notch is 590 um square (645 um at the frozen
-outline). Density was checked with the notch empty first, and every window
-over it failed, with 11% of Activ and of Metal1 in the worst. The notch
+No cell, wire or via below TopMetal1 enters the notch. Its placement
+blockage and its routing blockages on Metal1 to Metal5 and their vias
+start 1 um inside its edges, where the rails of the rows along it reach
+in. The kit's density rules ask for 25% of Activ and of each metal in
+every 800 um window, and the notch is 645 um square. Density was checked
+with the notch empty first, and every window over it failed, with 11% of
+Activ and of Metal1 in the worst (run record of the fill). The notch
 therefore takes floating fill shapes on the kit's filler layers, and
 nothing else.
 
@@ -116,47 +145,102 @@ A 512x32 bank is a strip of 416.64 by 191.34 um with all its pins on one
 long edge. The banks of each arm stand in two facing pairs around a 70 um
 channel, pin edge to pin edge. The channel holds each bank's address,
 write-data and read-data registers and opens into the body, so that every
-bank's read data leaves it on the body side.
+bank's read data leaves it on the body side. Places are snapped to the site
+and row grid, which makes the channels 69.78 um wide in the north arm and
+69.48 um in the east arm:
 
-=====  ======================  ============  ==================================  ====================
-arm    banks                   orientation   pair size                           area used
-=====  ======================  ============  ==================================  ====================
-north  0, 1 (adc0), 6, 7       R90 west of   191.34 + 70 + 191.34 = 452.7 um     905 of 1,180 um
-       (adc3)                  a channel,    wide, 416.64 um deep                wide, 417 of 590 um
-                               R270 east     (north-south channels)              deep
-east   2, 3 (adc1), 4, 5       MX below a    452.7 um tall, 416.64 um wide       905 of 1,180 um
-       (adc2)                  channel, R0   (east-west channels)                tall, 417 of 590 um
-                               above                                             wide
-=====  ======================  ============  ==================================  ====================
+=====  ===============  ============  ===================================  =====================================
+arm    banks            orientation   place in die coordinates             room left in the arm
+=====  ===============  ============  ===================================  =====================================
+north  0, 1 (adc0),     R90 west of   pairs from x 456.00 and 1,249.92 um  15.8 um at the west end, 341.5 um
+       6, 7 (adc3)      the channel,  at y 1,746.36 um, each 452.46 um     between the pairs, 28.0 um at the
+                        R270 east     wide and 416.64 um deep              inner corner, 210.8 um to the north
+east   3, 2 (adc1),     MX below the  pairs from y 585.90 and 1,236.06 um  147.4 um at the south end, 198.0 um
+       5, 4 (adc2)      channel, R0   at x 1,730.40 um, each 452.16 um     between the pairs, 39.2 um at the
+                        above         tall and 416.64 um wide              inner corner, 228.5 um to the east
+=====  ===============  ============  ===================================  =====================================
 
-In the north arm, banks 0 and 1 form the western pair and banks 6 and 7
-the eastern one, nearer the inner corner. The 275 um of width left over
-holds the adc0 capture at the arm's west end, against the adc0 pads, and
-the spacing between the pairs. The 173 um band north of the banks holds the
-adc3 capture against the north pads.
-
-In the east arm, banks 2 and 3 form the southern pair and banks 4 and 5
-the northern one. The 173 um column east of the banks holds the adc2
-capture against the east pads, and the 275 um of height left over holds the
-adc1 capture at the arm's south end and the spacing between the pairs.
+The north banks stand 18.9 um into their arm (20 um in the settings, on
+the row grid). Every route between the body and the north arm crosses the
+arm's edge, and with the banks flush against it global routing overflowed
+at the channel mouths (run record of the chip's global routing).
 
 
 Body
 ----
 
-The lane fronts, with their transport and operand registers, sit at the
-inner corner of the body, where the four bank channels arrive. The
-coefficient SRAM (416.64 by 118.78 um) sits beside them. The two
-``dpp_shaper`` blocks, about 452 by 658 um each with their ports on one
-side edge, stand next to the lane fronts, the second mirrored so that both
-port edges face them. The event builder, the register file and the pass
-scheduler fill the rest of the body, the readout logic lies toward the
-north pads over the notch and the SPI target toward the east pads over the
-notch.
+The ``dpp_shaper`` block, 495.36 by 536.76 um, stands unrotated at
+(452.16, 449.82) um, 12 um from the core's west edge and 11.34 um from its
+south edge (12 um in the settings, on the row grid). Its ports are on its
+north edge and its delay buffer lies along its south edge. Every data port
+of the shaper is registered at its edge, the lane front registers the sum
+that it sends, and a pass feeds the block one sample every second cycle
+and takes back one result, so the block needs no place at the read
+network. In the corner it stays out of the routes between the arms and the
+body, and its port edge faces the lane front's multipliers, which the
+placer put north of it.
+
+The coefficient memory (416.64 by 118.78 um, MX, pins north) stands at
+(999.84, 1,024.38) um, 560 um from the core's west edge and 37.8 um above
+the top of the shaper. It serves the lane loads and the SPI accesses,
+which are few compared with the bank reads, so its place was set by
+routing: 140 um west of its first place, it leaves a 314 um corridor to
+the east arm, through which the read data of banks 2 and 3 and the hit
+filter's wide registers pass north (run record of the chip's global
+routing).
 
 The crossbars, MACs and adder trees are not hardened, because the 256-bit
-read network arrives there from both arms and the placer must be free to
-spread them.
+read network reaches them from both arms and the placer must be free to
+spread them. To keep room for the routes, cells are held to 40% density in
+four boxes 40 um deep at the channel mouths and in the corridor east of
+the coefficient memory, from (1,416.5, 984.4) to (1,730.4, 1,183.2) um
+(floorplan log).
+
+
+Placed units
+------------
+
+The places below are where the middle 80% of each unit's named cells lie
+in the final DEF of the layout signed off at ``b173ef7``, in die
+coordinates, as the log of the floorplan picture prints them. The reason
+given is the data flow that holds the unit there.
+
+======================  ==========================================  ==================================================
+unit                    place, x and y in um                        reason
+======================  ==========================================  ==================================================
+ADC captures            pad registers in the row along their pads;  A bus changes 3.5 to 5.5 ns after each rising edge
+                        the rest of adc0 in the north arm between   of its forwarded clock, so the pad registers stand
+                        its pairs (726 to 1,218, 2,107 to 2,315),   at the pads. The packed words leave at 25 MHz
+                        adc1 south of the east arm (1,494 to        through the crossing FIFO, whose read side the
+                        1,961, 455 to 644), adc2 east of its banks  frame aligner pops, so the FIFO is placed toward
+                        (2,198 to 2,363, 898 to 1,344), adc3 at     the core.
+                        the north arm's mouth and in the channel
+                        of banks 6 and 7 (1,372 to 1,693, 1,499
+                        to 2,202)
+bank channel registers  in the channels, for example bank 0 from    The SRAM stage leaves about 1.1 ns for the wire
+                        x 657 to 675, against pins at x 647         and the clock skew (see `Bank read path`_).
+lane front              transport and operand registers in the      The transport register has a whole cycle to take
+                        gap between the north arm's pairs and just  the read data from any channel. The operands feed
+                        below it (970 to 1,230, 1,620 to 1,880);    eight multipliers and the adder tree, whose sum
+                        multiplier and accumulator stages in the    goes to the shaper's port edge every second cycle.
+                        body's north-west (530 to 920, 1,130 to
+                        1,660)
+coefficient store       around its memory (1,056 to 1,348, 970 to   It loads the lane front's shadow registers and
+                        1,162)                                      answers the register file.
+event builder           middle of the body (919 to 1,468, 1,162 to  It takes the scheduler's records and hands
+                        1,408)                                      entries north to the readout FIFO.
+readout and its FIFO    north of the event builder (1,043 to        Entries cross into ``ro_clk`` there, and the
+                        1,320, 1,465 to 1,608)                      outputs have 12 ns to reach the north pads.
+SPI target              south of the body's middle, beside the      Each access crosses into the core clock to the
+                        register file (997 to 1,219, 671 to 803)    register file, and the 100 ns SCLK period leaves
+                                                                    time for the long wires to its pads beside the
+                                                                    notch.
+======================  ==========================================  ==================================================
+
+The lane front's sub-stages were read from the same DEF by register name
+(``transport_q``, ``operand_q`` and the rest). The inner corner of the L
+holds the adc3 capture's FIFO and parts of the hit filter and the ring
+controller, which write all eight banks.
 
 
 Bank read path
@@ -177,34 +261,53 @@ left for the wire and the clock skew               1.14
 =================================================  ==========  ==============================================
 
 The clock tree must therefore balance each SRAM clock pin against its
-read-data registers. ``A_DOUT`` drives at most 0.064 pF, which allows only a
-few hundred microns of wire (*estimate*). The address and transport stages
-each cross at most about 1.4 mm, from the inner corner to the far end of a
-channel, and are buffered.
+read-data registers. The latency check (``make check-latency``) on the
+output of the sign-off run at ``b173ef7`` found five stages for every bank,
+with these worst setup slacks at the slow corner:
+
+==================  ===========  ===========================
+stage               slack, ns    worst bank or register
+==================  ===========  ===========================
+bank address        2.494        ``u_bank0``
+SRAM pins           6.786        ``u_bank5``
+read data           1.088        ``u_bank5``
+transport           5.205        ``transport_q[103]``
+operand             6.070        ``operand_q[72]``
+==================  ===========  ===========================
 
 The SRAM inputs need 0.85 to 0.94 ns of hold at the slow corner for
-``A_ADDR`` and ``A_DIN`` with sharp edges, and the address register sits at
-the pins, so the flow adds hold delay on the address, data and enable pins
-and leaves room in the channel for those cells.
+``A_ADDR`` and ``A_DIN`` with sharp edges, and the address register sits
+at the pins, so the flow adds hold delay on the address, data and enable
+pins, with 0.1 ns more hold uncertainty at the memories' clock pins, and
+leaves room in the channel for those cells.
 
 
 Power grid
 ----------
 
-The core is fed from its five core supply pairs through a power ring in the
-gap between the core and the pad ring, which follows the L and stays out of
-the notch.
+The core is fed from its five core supply pairs through a ring of
+TopMetal1 and TopMetal2 in the gap between the core and the pad ring. The
+ring is square, 10 um wide for each net with 4 um between them, from 12 um
+outside the core, so on the north and east it passes outside the notch.
+The straps of both TopMetals run on across the notch, which its blockages
+allow.
 
-=============  ===========  ============================================  ===================
-layer          direction    use                                           sheet resistance
-=============  ===========  ============================================  ===================
-TopMetal2      horizontal   main straps, from the ring across the core    0.0145 ohm/sq
-TopMetal1      vertical     main straps, macro grids over rotated banks,  0.021 ohm/sq
-                            ``dpp_shaper`` supply pins
-Metal5         horizontal   straps down to the rails, over the east-arm   0.103 ohm/sq
-                            banks
-Metal1         horizontal   standard-cell rails                           0.135 ohm/sq
-=============  ===========  ============================================  ===================
+=============  ===========  ============================================  ==================  ===================
+layer          direction    use                                           width at pitch, um  sheet resistance
+=============  ===========  ============================================  ==================  ===================
+TopMetal2      horizontal   main straps, from the ring across the core    4 at 75.6           0.0145 ohm/sq
+TopMetal1      vertical     main straps                                   4 at 37.8           0.021 ohm/sq
+TopMetal1      vertical     macro grids over banks 0, 1, 6 and 7          4 at 30             0.021 ohm/sq
+Metal5         horizontal   straps down to the rails                      0.8 at 37.8         0.103 ohm/sq
+Metal5         horizontal   macro grids over banks 2 to 5 and the         1.8 at 22.68        0.103 ohm/sq
+                            coefficient memory
+Metal1         horizontal   standard-cell rails                           0.44                0.135 ohm/sq
+=============  ===========  ============================================  ==================  ===================
+
+The shaper's TopMetal1 supply pins are joined to the TopMetal2 straps
+above them. The vias from the rails to TopMetal1 are two cuts wide, because
+full-width stacks under every TopMetal1 strap took half the upright tracks
+of a routing cell and global routing overflowed in the bank channels.
 
 Signals use Metal1 to Metal5. The SRAM supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) are Metal4 stripes 2.81 um wide across the
@@ -222,28 +325,40 @@ joined to ``VDD``.
   lie over the 38.8 um band next to the channel.
 
 The flow's check for unconnected supply pins runs at every landing, and
-sign-off's grid, macros and ir checks at every full pass.
+sign-off's grid, macros and ir checks at every full pass. All three passed
+in the sign-off run at ``b173ef7``.
 
 
 IR-drop budget
 --------------
 
 The specification allows 3% of static IR drop per rail, shared out between
-the levels because their drops add:
+the levels because their drops add. The sign-off runs at ``b173ef7``
+measured each level's static drop from ideal supplies at the points in the
+last column, leaving the pads' own current out:
 
-==============  ======  =====================  ===================================================
-level           share   at 1.2 V               measured from
-==============  ======  =====================  ===================================================
-``iwana_dpp``   2%      24 mV                  core supply pads to every cell, macro and shaper pin
-``dpp_shaper``  1%      12 mV                  its TopMetal1 supply pins to its own cells and SRAM
-==============  ======  =====================  ===================================================
+==============  ======  ===========  ============================  ===================================================
+level           share   at 1.2 V     measured                      from
+==============  ======  ===========  ============================  ===================================================
+``iwana_dpp``   2%      24 mV        5.77 mV on ``VSS``, 5.61 mV   core supply pads to every cell, macro and shaper pin
+                                     on ``VDD``
+``dpp_shaper``  1%      12 mV        0.43 mV                       its TopMetal1 supply pins to its own cells and SRAM
+==============  ======  ===========  ============================  ===================================================
 
-At about 100 mW (*estimate*) the core draws about 83 mA from 1.2 V, some
-17 mA for each core supply pad, so the top's grid must stay below about
-0.29 ohm from the pads to the worst point. A mesh of 10 um straps at 100 um
-pitch on TopMetal1 and TopMetal2, for example, has an effective sheet resistance of about
-0.2 ohm/sq, and a load spread evenly over a plate fed at its edges peaks
-at about 0.074 times current times sheet resistance, about 1 mV here
-(*estimate*). Most of the budget is therefore left for the pads, the ring,
-the via stacks and the Metal5 straps near the SRAMs, whose current is
-concentrated. Sign-off's ir check gives the measured figure.
+The chip's worst point is a clock buffer at (1,457.5, 1,900.8) um, in the
+channel between banks 6 and 7. The chip's power in the same run is 61.3 mW
+at the typical corner on the testbench's workload, and it counts the
+shaper with the 8.25 mW of the shaper's own run:
+
+==========================  =======
+share                       mW
+==========================  =======
+sequential cells            27.0
+memories and the shaper     18.2
+clock network               10.6
+combinational cells         4.7
+pads                        0.8
+==========================  =======
+
+At 1.2 V that is 51 mA, about 10 mA for each of the five ``VDD`` pads,
+and the measured drop is less than a quarter of the chip's share.

@@ -70,6 +70,13 @@ That is 24 pads on the west edge, 24 on the south, 23 on the east and 25 on
 the north. The order of the pads along each edge is given in the pad and
 bonding table that comes with the layout.
 
+Sign-off's power analysis gives 61.3 mW at 1.2 V and 25 C for the
+testbench's workload, about 51 mA at the core voltage (sign-off run at
+commit ``b173ef7``). The floorplan guide breaks it down. The same run
+timed every port against the budgets of the table at the slow, typical and
+fast corners and found no negative slack. Its IR-drop check left the I/O
+supply out.
+
 The four clocks of the ADC buses, ``core_clk``, ``ro_clk`` and ``spi_sclk``
 are asynchronous to each other. ``rst_n`` is asserted asynchronously and
 released in each domain through its own synchronizer. ``ts_sync`` and

@@ -6,7 +6,7 @@ captures eight channels from four 14-bit ADC buses into window banks,
 rebuilds each hit channel with the crosstalk of the other seven removed,
 deconvolves it, measures its energy and rise time, and sends one event
 record per trigger through a 4-bit readout port. It is one chip in IHP
-SG13G2 with a core clock of 117.5 MHz, eleven SRAMs and a 96-pad ring in a
+SG13G2 with a core clock of 117.5 MHz, ten SRAMs and a 96-pad ring in a
 100-lead TQFP.
 
 This document is the plan of the chip: its units and their pipeline, the
@@ -46,7 +46,7 @@ Data flow
 Samples flow from the pads to a capture unit at each edge, through a
 crossing FIFO into the core clock, through the frame aligner into the eight
 window banks in the two arms of the L-shaped core, over the read network to
-the correction lanes at the inner corner, into the shapers, and from there
+the lane front in the body, into the shaper, and from there
 to the event builder and the readout port.
 
 ===================  ==========  ==================================================
@@ -267,7 +267,8 @@ rounds, 2,200 cycles (18.7 us), which allows about 53,000 events/s. With
 the one lane that the chip has (see `Lane count`_), it takes four rounds,
 4,400 cycles (37.4 us), which allows about 26,700 events/s. The scheduler
 measures every pass from its first bank address to its result record, and
-``LANE_CYCLES`` keeps the longest.
+``LANE_CYCLES`` keeps the longest. The testbench's workload read 1,046
+cycles there in the sign-off run at commit ``b173ef7``.
 
 
 Crosstalk subtraction
@@ -535,7 +536,9 @@ within 10%, take in each shaper's chain. Chain ``k`` enters on
 ``adc{k}_d[0]`` and leaves on ``ro_data[k]``. Each chain is ordered by
 clock tree, with a lockup latch where it passes from one tree to another,
 and no chain ends on a synchronizer's first stage. Clock gates are
-``sg13g2_slgcp_1`` behind ``clock_gate``, enabled by ``scan_en``.
+``sg13g2_slgcp_1`` behind ``clock_gate``, enabled by ``scan_en``. In the
+layout signed off at commit ``b173ef7`` each chain holds 2,581 flops, and
+chain 1 takes in the shaper's 760.
 
 
 Levels
@@ -551,8 +554,8 @@ level            contents                                               instance
 ===============  =====================================================  =========
 
 The shaper is hardened because it repeats, holds its own SRAM and has a
-narrow interface. The crossbars, MACs and adder trees stay soft at the
-congestion point, where the 256-bit read network arrives.
+narrow interface. The crossbars, MACs and adder trees stay soft, so that
+the placer can spread them where the 256-bit read network arrives.
 
 Every data and control input and output of the shaper (``smp_*``,
 ``pass_*``, ``cfg_*``, ``res_*``) is registered at its edge. The clock,
@@ -583,9 +586,10 @@ That is 78 signals and 18 supplies, 24, 24, 23 and 25 pads. Outputs use
 Lane count
 ----------
 
-``LANES`` was set from the first synthesis of the full RTL, to the value
-that brings the chip's total cell count nearest the plan's 30,000. Both
-levels were synthesized at the slow corner before scan insertion:
+``LANES`` was set from the first synthesis of the full RTL, at commit
+``abce00b``, to the value that brings the chip's total cell count nearest
+the plan's 30,000. Both levels were synthesized at the slow corner before
+scan insertion (run record of the lane count):
 
 =====  =====================  =====================  ===========
 LANES  ``iwana_dpp`` cells    ``dpp_shaper`` cells   total cells
@@ -601,6 +605,9 @@ holds eight 16 by 16 multipliers (about 7,300 cells) and the five crossing
 FIFOs and the event FIFO take about 2,300 flip-flops. The per-lane budget
 of 1,100 cycles a pass is unchanged, so two lanes remain a parameter
 change away. The run record of the lane count gives the units' shares.
+The netlist signed off at commit ``b173ef7`` has 42,136 cells at the top
+and 5,290 in the shaper, and 50,866 placed cells once scan, clock trees and
+repairs are in (sign-off run at ``b173ef7``).
 
 Unit boundaries
 ---------------
@@ -776,18 +783,8 @@ Scan shift
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen with one lane. Its floorplan stage, before scan
-insertion, holds 768,707 um2 of standard cells and 953,137 um2 of macros
-(eight banks, the coefficient memory and the shaper block by its outline),
-1,721,844 um2 in all. At the starting utilization of 52% the L needs
-3,311,238 um2, and the L is 8/9 of the square of side S, so
-
-    S = sqrt(1,721,844 / 0.52 * 9 / 8) = 1,930.1 um
-
-rounded up to whole sites and rows: 4,032 sites of 0.48 um and 512 rows of
-3.78 um, S = 1,935.36 um. The notch is S/3, 645.12 um on a side, and the L's
-area is 3,328,626 um2 (51.7% utilization). The die follows from the core,
-120 um to the pads, 180 um of I/O cells and 140 um of bond pad and seal-ring
-offset on each side: 2,815.36 um, rounded up to whole pad sites, 2,816 um
-square (7.93 mm2). The die is now set by the core, not by the 25 pads of the
-north edge, which would need only 2,650 um.
+The RTL was frozen with one lane, and the outline with it: a core side S
+of 1,935.36 um, chosen for 52% utilization of the L at the floorplan stage,
+and a die of 2,816 um square, set by the core rather than by the 25
+pads of the north edge. The floorplan guide derives both and gives the
+places of the memories and the shaper block.
