@@ -282,6 +282,89 @@ pins, with 0.1 ns more hold uncertainty at the memories' clock pins, and
 leaves room in the channel for those cells.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be made in the metal layers alone. Each spare group holds the cells that
+small fixes use most:
+
+=====================  =====  ==================================================
+cell                   count  use
+=====================  =====  ==================================================
+``sg13g2_inv_2``       2      inversion, or a small repeater
+``sg13g2_buf_2``       2      delay or a repeater on a rerouted net
+``sg13g2_nand2_1``     2      gating and decoding
+``sg13g2_nor2_1``      2      gating and decoding
+``sg13g2_a21oi_1``     1      a term added to existing logic
+``sg13g2_o21ai_1``     1      a term added to existing logic
+``sg13g2_mux2_1``      1      a select or a bypass
+``sg13g2_sdfrbpq_1``   1      a register bit, the design's own scan flop
+``sg13g2_tielo``       4      ties, eight inputs each at most, the Liberty
+                              fanout limit
+=====================  =====  ==================================================
+
+A group is 16 cells with 25 tied inputs. Every input but the flop's clock
+is tied low, so the gates hold still and the flop stays in reset. An ECO
+frees a pin by cutting its tie in metal.
+
+Pitch and count
+~~~~~~~~~~~~~~~
+
+A fix is cheap only where a group lies near the logic it changes, so every
+logic cell is given a group within 200 um, which keeps the new wires short
+against the 8.51 ns core period. A square grid whose half diagonal is
+within 200 um has a pitch of at most 283 um. The chip's core side of
+1,935.36 um takes seven squares of 276.48 um (half diagonal 195.5 um) and
+the shaper's core of 480.00 by 521.64 um takes two by two (240.00 by
+260.82 um, half diagonal 177.2 um). ``flow/common/spares.tcl`` places one
+group round the free site nearest each square's centre. It skips a centre
+in the notch, and one with no free site within 150 um, which happens only
+where a memory or the shaper block covers the square. The bank channels
+are kept clear, so groups also stand 10 um beyond both ends of every
+channel. A channel's registers are then within half a bank's 416.64 um
+plus the 40 um of thinned cells at its mouth, which the floorplan check
+allows as 250 um. Where a logic cell is still out of reach, the script adds
+a group beside it.
+
+The count follows from the reach, not from a share of the cells. About 1%
+of the cells is usual. The chip comes out higher, because the memories
+and the channels push groups aside:
+
+========================  ===========  ===========  =====================================
+level                     groups       cells        share of the logic cells
+========================  ===========  ===========  =====================================
+``iwana_dpp``             48           768          1.60% of 48,041, farthest 192 um
+``dpp_shaper``            4            64           1.11% of 5,774, farthest 199 um
+========================  ===========  ===========  =====================================
+
+The figures are those of the floorplan check (``make flow-LEVEL-check``) on
+the placed layout of each level, which fails on a group that is not whole,
+an open input, a spare in a keep-out, a logic cell out of reach, or a
+level with no groups at all (``make flow-LEVEL-check-fails`` shows the last).
+Of the chip's 48 groups, 39 stand at grid points (four centres fall in the
+notch and six under macros), 8 at the channel ends, and one was added
+where the east arm's mouth pushed a grid group aside.
+
+Placement and clock
+~~~~~~~~~~~~~~~~~~~
+
+The spares are placed after global placement and legalization, into sites
+that the script finds free by querying the rows and the placed cells, never
+in the notch, over a memory or its halo, under a placement blockage or in
+a bank channel. They are fixed in place and kept from the repairs
+(``dont_touch``), so that every later stage leaves them as they are.
+
+The spare flop takes the core clock, on the same tree as the logic around
+it. A fix that uses it then needs no new clock route, which would be the
+hardest metal change to time, and the tree's balance is the one that
+sign-off measured. The tree builder stops on a kept flop, so the flow keeps
+the spare flops from the repairs only after the tree is built. The 48 flops'
+clock pins add 0.14 pF to the core tree (2.9 fF each in the typical
+Liberty). They are not stitched into
+the scan chains, whose check and stitching pass over them by name.
+
+
 Power grid
 ----------
 

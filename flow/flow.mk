@@ -14,7 +14,7 @@ FLOW_BUILD := build/flow
 FLOW_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_droute 9_final
 FLOW_COMMON := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/tracks.tcl
 FLOW_LATER := $(FLOW_DIR)/common/checks.tcl $(FLOW_DIR)/common/nets.tcl $(FLOW_DIR)/common/figures.tcl \
-  $(FLOW_DIR)/common/margins.tcl $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/*.tcl))
+  $(FLOW_DIR)/common/margins.tcl $(FLOW_DIR)/common/spares.tcl $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/*.tcl))
 FLOW_CHECK_SCRIPTS := $(wildcard $(FLOW_ROOT)/scripts/check_floorplan*.tcl)
 KLAYOUT ?= klayout
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -62,7 +62,8 @@ flow_script_9_final = $(FLOW_DIR)/common/final.tcl
 
 # One stage of a level: LEVEL, stage, stage before it, more inputs
 define flow_stage
-$(FLOW_BUILD)/$(1)/$(2).inputs: $(call flow_script_$(2),$(1)) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/$(1)/$(2).inputs: $(call flow_script_$(2),$(1)) $(FLOW_DIR)/$(1)/settings.tcl \
+    $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl) $(FLOW_COMMON) \
     $(FLOW_LATER) $(call flow_mode_sdcs,$(1)) $(if $(3),$(FLOW_BUILD)/$(1)/$(3).def) $(4) FORCE
 	$$(call flow_stamp,level=$(1) stage=$(2))
 
@@ -140,8 +141,10 @@ flow-$(1)-scan-check-fails: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_ROOT)/scripts/
 flow-$(1)-check: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS)
 	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(VIEWER) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-# The same check must fail once a bank memory or the delay buffer is moved
-flow-$(1)-check-fails: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS) $(FLOW_ROOT)/scripts/move_macro.tcl
+# The same check must fail once a bank memory or the delay buffer is moved,
+# and on the level without its spare groups
+flow-$(1)-check-fails: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS) $(FLOW_ROOT)/scripts/move_macro.tcl \
+    $(FLOW_ROOT)/scripts/strip_spares.tcl
 	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(VIEWER) -exit -no_init -no_splash scripts/move_macro.tcl \
 	  > $(FLOW_BUILD)/$(1)/moved_macro.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/moved_macro.log; exit 1; }
 	@grep "^moved" $(FLOW_BUILD)/$(1)/moved_macro.log
@@ -149,6 +152,13 @@ flow-$(1)-check-fails: $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_CHECK_SCRIPTS) $(FL
 	  $(VIEWER) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/moved_macro.check 2>&1; \
 	  then echo "check_floorplan passed a moved macro"; exit 1; \
 	  else grep "FAIL" -A3 $(FLOW_BUILD)/$(1)/moved_macro.check; echo "check_floorplan failed the moved macro, as it must"; fi
+	cd $(FLOW_ROOT) && FLOW_LEVEL=$(1) $(VIEWER) -exit -no_init -no_splash scripts/strip_spares.tcl \
+	  > $(FLOW_BUILD)/$(1)/no_spares.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/no_spares.log; exit 1; }
+	@grep "^removed" $(FLOW_BUILD)/$(1)/no_spares.log
+	@cd $(FLOW_ROOT) && if FLOW_LEVEL=$(1) FLOW_CHECK_DEF=$(FLOW_BUILD)/$(1)/no_spares.def \
+	  $(VIEWER) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/no_spares.check 2>&1; \
+	  then echo "check_floorplan passed a level without spares"; exit 1; \
+	  else grep "FAIL" -A3 $(FLOW_BUILD)/$(1)/no_spares.check; echo "check_floorplan failed the level without spares, as it must"; fi
 
 .PHONY: flow-$(1) flow-$(1)-floorplan flow-$(1)-scan flow-$(1)-grid flow-$(1)-place flow-$(1)-check flow-$(1)-check-fails \
   flow-$(1)-stitch flow-$(1)-cts flow-$(1)-groute flow-$(1)-droute flow-$(1)-final flow-$(1)-gds \

@@ -132,6 +132,7 @@ set scan_flops 0
 foreach inst [[block] getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^sg13g2_df} $name]} { lappend faults "[$inst getName] is a plain $name" }
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
   if {[regexp {^sg13g2_sdf} $name]} {
     incr scan_flops
     set sce [$inst findITerm SCE]
@@ -147,6 +148,90 @@ foreach inst [[block] getInsts] {
 }
 if {$scan_flops == 0} { lappend faults "no scan flop" }
 check scan_flops $faults "($scan_flops scan flops)"
+
+# Spare groups: each one whole, clear of the keep-outs, and one within
+# reach of every logic cell
+set wanted [dict create]
+foreach {master count} $spare_group { dict set wanted $master $count }
+set groups [dict create]
+set logic {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_pad $inst] || [$master getType] ne "CORE"} continue
+  if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  } else {
+    lappend logic $inst
+  }
+}
+set faults {}
+set spare_boxes {}
+foreach blockage [[block] getBlockages] { lappend spare_boxes [$blockage getBBox] }
+set spare_keep_outs {}
+foreach box $spare_boxes {
+  lappend spare_keep_outs [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set level_keep_outs {}
+if {[info commands level_spare_keep_outs] ne ""} { set level_keep_outs [level_spare_keep_outs] }
+set spare_keep_outs [concat $spare_keep_outs $level_keep_outs]
+set centres {}
+set spare_cells 0
+dict for {group members} $groups {
+  set counts [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {$master ne $spare_tie} { dict incr counts $master }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    foreach area $spare_keep_outs {
+      if {[overlaps $box {*}$area]} { lappend faults "[$inst getName] is in the keep-out ($area)" }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} &&
+          [$iterm getNet] eq "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is open"
+      }
+    }
+  }
+  if {[lsort -stride 2 $counts] ne [lsort -stride 2 $wanted]} {
+    lappend faults "group $group holds [lsort -stride 2 $counts]"
+  }
+  lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  incr spare_cells [llength $members]
+}
+if {[dict size $groups] == 0} { lappend faults "no spare group" }
+# Cells in the level's keep-outs, the bank channels, have a reach of their
+# own, from the groups at the channels' ends
+set worst 0.0
+set worst_cell ""
+set worst_kept 0.0
+foreach inst $logic {
+  lassign [$inst getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  set reach $spare_reach
+  foreach area $level_keep_outs {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set reach $spare_channel_reach }
+  }
+  if {$reach == $spare_reach} {
+    set worst [expr {max($worst, $nearest)}]
+  } else {
+    set worst_kept [expr {max($worst_kept, $nearest)}]
+  }
+  if {$nearest > $reach && [llength $centres]} {
+    lappend faults [format "%s is %.0f um from the nearest spare group, over %.0f um" [$inst getName] $nearest $reach]
+  }
+}
+check spare_cells $faults [format "(%d groups, %d cells, %.2f%% of %d logic cells, farthest logic cell %.0f um from a group, %.0f um in the channels)" \
+  [dict size $groups] $spare_cells [expr {100.0 * $spare_cells / max(1, [llength $logic])}] [llength $logic] $worst $worst_kept]
 
 # Standard cells stay out of each macro's halo
 proc check_halos {halo} {

@@ -306,6 +306,7 @@ proc check_scan_chains {chains list_file balance sync_patterns blocks} {
 
   # Every scan flop in a chain, and the chains balanced
   foreach inst [[block] getInsts] {
+    if {[string match ${::spare_prefix}* [$inst getName]]} continue
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
       lappend faults "[$inst getName] is in no chain"
     }

@@ -24,6 +24,17 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
 set_propagated_clock [all_clocks]
 
+# Keep the spare flops from the repairs too, now that they hang on the tree:
+# the tree builder stops on a flop that is kept before it runs
+set spare_flops 0
+foreach inst [[block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "kept $spare_flops spare flops"
+
 # Read the constraints of every mode again, so that the port budgets count
 # from the tree
 set ::clock_tree_built 1

@@ -23,6 +23,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design -max_utilization $repair_utilization
 detailed_placement
+
+# Spare groups in the free sites nearest each grid point, then the whole
+# placement checked
+source $flow_dir/common/spares.tcl
+place_spares
 check_placement
 
 # Join the supply pins of the cells that placement added

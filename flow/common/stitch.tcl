@@ -27,6 +27,7 @@ set faults {}
 foreach inst [[block] getInsts] {
   set master_name [[$inst getMaster] getName]
   set name [$inst getName]
+  if {[string match ${spare_prefix}* $name]} continue
   if {[string match sg13g2_sdf* $master_name]} {
     set clock_pin [$inst findITerm CLK]
     set length 1

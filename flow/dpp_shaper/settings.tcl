@@ -42,6 +42,22 @@ set float_pins 1
 set keep_out {}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 
+# Spare cells: one group at the centre of each square of a grid whose half
+# diagonal is within the reach, so that every logic cell has a group within
+# it. Each input is tied low, eight pins to a tie cell at most, and the flop
+# takes the core clock (see the floorplan guide).
+set spare_group {sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 200.0
+set spare_search 150.0
+set spare_extra_groups 12
+set spare_channel_reach 200.0
+set spare_prefix spare_
+set spare_clock_port core_clk
+set spare_macro_halo $sram_halo
+
 # Scan: one chain from scan_in to scan_out on the core clock
 set scan_domains {core core_clk}
 set scan_chains {{in scan_in out scan_out domains core}}

@@ -43,3 +43,52 @@ proc shapers_by_lane {} {
   }
   return $shapers
 }
+
+# Each pair of banks with the channel between them, where the bank
+# channels' registers stand and no spare goes, and the channel's direction
+proc bank_pair_boxes {} {
+  set boxes {}
+  foreach {pairs axis} [list $::north_pairs vertical $::east_pairs horizontal] {
+    foreach pair $pairs {
+      set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+      foreach number [dict get $pair banks] {
+        set found 0
+        foreach inst [insts_of_master $::bank_master] {
+          if {![regexp "u_bank${number}\[./\]u_sram\[./\]" [$inst getName]]} continue
+          set box [$inst getBBox]
+          set x0 [expr {min($x0, [um [$box xMin]])}]
+          set y0 [expr {min($y0, [um [$box yMin]])}]
+          set x1 [expr {max($x1, [um [$box xMax]])}]
+          set y1 [expr {max($y1, [um [$box yMax]])}]
+          set found 1
+        }
+        if {!$found} { error "no memory of bank $number" }
+      }
+      lappend boxes [list $x0 $y0 $x1 $y1] $axis
+    }
+  }
+  return $boxes
+}
+
+proc level_spare_keep_outs {} {
+  return [dict keys [bank_pair_boxes]]
+}
+
+# Spares at both ends of each bank channel, beyond the grid: no spare may
+# stand in the channel, so its registers are reached from its mouth and its
+# far end
+proc level_spare_points {} {
+  set points {}
+  foreach {box axis} [bank_pair_boxes] {
+    lassign $box x0 y0 x1 y1
+    set step $::spare_channel_step
+    if {$axis eq "vertical"} {
+      set middle [expr {($x0 + $x1) / 2}]
+      lappend points [list $middle [expr {$y0 - $step}]] [list $middle [expr {$y1 + $step}]]
+    } else {
+      set middle [expr {($y0 + $y1) / 2}]
+      lappend points [list [expr {$x0 - $step}] $middle] [list [expr {$x1 + $step}] $middle]
+    }
+  }
+  return $points
+}

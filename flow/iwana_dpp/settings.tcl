@@ -86,8 +86,8 @@ set east_pairs {
 # pins north and the second mirrored. The coefficient memory stands above
 # them with its pins north, 40 um up so that the shapers' ports can be
 # reached beneath it, and leaves a corridor along the east arm for the
-# lower channel. The lane fronts fill the inner corner. Offsets count from
-# the core's south-west corner.
+# lower channel. The placer puts the lane front between the shaper and the
+# north arm. Offsets count from the core's south-west corner.
 set shaper_row {x 12.0 y 12.0 gap 20.0 orients {R0 MY R0}}
 set coef_place {x 560.0 gap 40.0 orient MX}
 set macro_halo 8.0
@@ -121,6 +121,25 @@ set repair_utilization 85
 set max_row_utilization 70
 set max_utilization 75
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Spare cells: one group at the centre of each square of a grid whose half
+# diagonal is within the reach, so that every logic cell has a group within
+# it. Each input is tied low, eight pins to a tie cell at most, and the flop
+# takes the core clock (see the floorplan guide). No spare stands in a bank
+# channel, so groups at both its ends reach its registers, within half a
+# bank's 416.64 um and the 40 um of thinned cells at its mouth.
+set spare_group {sg13g2_inv_2 2 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 200.0
+set spare_search 150.0
+set spare_extra_groups 12
+set spare_channel_step 10.0
+set spare_channel_reach 250.0
+set spare_prefix spare_
+set spare_clock_port core_clk
+set spare_macro_halo $macro_halo
 
 # Scan: four chains, chain k from adc{k}_d[0] to ro_data[k], each through its
 # ADC tree, a share of the core tree and of the readout tree, and one
