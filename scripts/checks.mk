@@ -126,7 +126,7 @@ scan_run = $(CHECKS_PYTHON) scripts/scan_shift.py --top $(or $(4),iwana_dpp) --c
   --liberty $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   --macro-liberty $(CHECKS_KIT)/sg13g2_sram/lib/$(BANK_SRAM)_typ_1p20V_25C.lib \
   --macro-liberty $(CHECKS_KIT)/sg13g2_sram/lib/$(COEF_SRAM)_typ_1p20V_25C.lib \
-  --model tests/checks/clock_gates.v --seed $(SCAN_SEED) --threads $(CHECKS_THREADS) --work $(3)
+  --model tests/cases/checks/clock_gates.v --seed $(SCAN_SEED) --threads $(CHECKS_THREADS) --work $(3)
 
 check-scan:
 	@$(call scan_run,$(SCAN_NETLISTS),$(SCAN_CHAINS),$(SCAN_WORK))
@@ -142,7 +142,7 @@ check-scan-placed: stitched-netlists
 # A chain flop turned into a buffer from its scan input shortens chain 1 by one
 SCAN_BROKEN_FLOP ?= $(shell awk '$$1 == 1 && $$2 == 1000 { print $$3 }' $(SCAN_CHAINS))
 check-scan-fails: stitched-netlists
-	@$(CHECKS_PYTHON) tests/checks/break_netlist.py $(PLACED)/iwana_dpp_stitch.v $(CHECKS_BUILD)/scan-broken/iwana_dpp.v \
+	@$(CHECKS_PYTHON) scripts/break_netlist.py $(PLACED)/iwana_dpp_stitch.v $(CHECKS_BUILD)/scan-broken/iwana_dpp.v \
 	  --bypass '$(SCAN_BROKEN_FLOP)' SCD
 	$(call must_fail,check-scan-fails,$(call scan_run,$(CHECKS_BUILD)/scan-broken/iwana_dpp.v $(PLACED)/dpp_shaper_stitch.v,$(SCAN_CHAINS),$(CHECKS_BUILD)/scan-broken),$(CHECKS_BUILD)/scan-broken/check.log,chain 1: FAIL)
 
@@ -150,7 +150,7 @@ check-scan-fails: stitched-netlists
 CONTROL_X_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/$(BANK_SRAM).v $(CHECKS_KIT)/sg13g2_sram/verilog/$(COEF_SRAM).v \
-  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/checks/physical_cells.v
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/cases/checks/physical_cells.v
 CONTROL_X_NETLISTS ?= build/synth/iwana_dpp.v build/synth/dpp_shaper.v
 control_x_run = $(CHECKS_PYTHON) scripts/control_x.py --name $(1) --design $(2) --models $(CONTROL_X_MODELS) \
   --bench tests/control_x_tb.sv --files $(CHECKS_BUILD)/control_x/$(1).f \
@@ -171,7 +171,7 @@ check-control-x-placed: stitched-netlists
 
 # An undriven ro_valid pad input must show as an unknown output
 check-control-x-fails:
-	@$(CHECKS_PYTHON) tests/checks/break_netlist.py $(firstword $(CONTROL_X_NETLISTS)) \
+	@$(CHECKS_PYTHON) scripts/break_netlist.py $(firstword $(CONTROL_X_NETLISTS)) \
 	  $(CHECKS_BUILD)/control_x/broken.v --tie u_pad_north_ro_valid.u_cell c2p z
 	$(call must_fail,check-control-x-fails,$(call control_x_run,broken,$(CHECKS_BUILD)/control_x/broken.v $(wordlist 2,9,$(CONTROL_X_NETLISTS))),$(CHECKS_BUILD)/control_x/broken.check,[1-9][0-9]* with an unknown output)
 
@@ -210,7 +210,7 @@ check-flat-placed: placed-netlists
 
 # A core clock of 4 ns must leave negative setup slack
 check-flat-fails: placed-netlists
-	$(call must_fail,check-flat-fails,$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/checks/flat_fast_clock.sdc,func,slow,$(CHECKS_BUILD)/flat-fails),$(CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup)
+	$(call must_fail,check-flat-fails,$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(CHECKS_BUILD)/flat-fails),$(CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup)
 
 # Current density of each level's static drop run
 CURRENT_LEVELS ?= dpp_shaper iwana_dpp
@@ -228,7 +228,7 @@ check-current:
 	exit $$status
 
 # The hand-made grid passes, and a segment or via over its limit and a bad header fail
-CURRENT_CASES := tests/checks/current_density
+CURRENT_CASES := tests/cases/checks/current_density
 check-current-cases:
 	@$(call current_run,$(CURRENT_CASES)/pass/VDD.current.csv,$(CURRENT_CASES)/grid.def)
 	$(call must_fail,check-current-cases segment,$(call current_run,$(CURRENT_CASES)/segment/VDD.current.csv,$(CURRENT_CASES)/grid.def),$(CHECKS_BUILD)/current/segment.log,FAIL 0.5 mA of 0.44 mA)
@@ -258,7 +258,7 @@ check-latency-placed: placed-netlists
 
 # A read-data register turned into a buffer skips a stage of bank 3
 check-latency-fails: placed-netlists
-	@$(CHECKS_PYTHON) tests/checks/break_netlist.py $(PLACED)/iwana_dpp_place.v $(CHECKS_BUILD)/latency-broken/iwana_dpp.v \
+	@$(CHECKS_PYTHON) scripts/break_netlist.py $(PLACED)/iwana_dpp_place.v $(CHECKS_BUILD)/latency-broken/iwana_dpp.v \
 	  --bypass 'u_bank3.rd_data[5]$$_DFF_PN0_' D
 	$(call must_fail,check-latency-fails,$(call latency_run,$(CHECKS_BUILD)/latency-broken/iwana_dpp.v,$(PLACED)/iwana_dpp_place.spef,ideal,$(CHECKS_BUILD)/latency-broken/latency.log),$(CHECKS_BUILD)/latency-broken/check.log,u_bank3: FAIL)
 
