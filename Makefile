@@ -177,10 +177,13 @@ flow-missing:
 	@false
 
 # Full sign-off of every level, outside CI: the layout to GDS, the sign-off command on each level,
-# the shaper first, and then the project's own checks
+# the shaper first, and then the project's own checks. RELEASE=1 holds both levels to the
+# release bars, with nothing open; RECORD=1 writes the runs' figures into runs/signoff.csv.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
 signoff: synth flow
-	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 # Pictures of the routed levels for the documents, drawn from the final DEF
