@@ -4,9 +4,18 @@ Iwana-DPP integration notes
 Iwana-DPP is a complete chip in IHP SG13G2: a 2.816 mm square die with its
 own pad ring, seal ring and fill, for a 100-lead TQFP of which 96 leads are
 bonded. It takes four 14-bit ADC buses with their forwarded clocks, is set
-up over SPI and sends its events on a 4-bit readout port. Its ports,
-registers and data formats are specified in the interface document, and
-its floorplan and power grid in the floorplan document.
+up over SPI and sends its events on a 4-bit readout port. The chip is built
+with one correction lane, so it holds one hardened ``dpp_shaper`` block and
+ten SRAMs: nine of 512x32 (the eight window banks and the shaper's delay
+buffer) and one of 256x32 (the coefficients). Its ports, registers and data
+formats are specified in the interface document, and its floorplan and
+power grid in the floorplan document.
+
+Every figure below names the run that made it. The figures of the
+read-back, the board timing and the pad table come from the views of the
+sign-off run at commit ``b173ef7`` and stand in ``handoff_readback.rst``,
+which ``make handoff-check`` writes. After the next sign-off run, run
+``make handoff`` and ``make handoff-check`` again to bring them up to date.
 
 
 Hand-off views
@@ -21,83 +30,221 @@ and ``fast`` in the file names.
 view                       file                                   content
 =========================  =====================================  ================================================
 layout                     ``iwana_dpp.gds``                      the whole die with pad ring, bond pads, seal
-                                                                  ring and fill, the ``dpp_shaper`` block of
-                                                                  each lane and the SRAMs merged in
+                                                                  ring and fill, the ``dpp_shaper`` block and
+                                                                  the SRAMs merged in
 abstract                   ``iwana_dpp.lef``                      die outline, every bond pad as a pin shape on
                                                                   TopMetal2, blockages on every metal layer
-timing model               ``iwana_dpp_<corner>.lib``             the chip's timing at its pins in the functional
+timing model, functional   ``iwana_dpp_<corner>.lib``             the chip's timing at its pins in the functional
                                                                   mode, one file for each corner
+timing model, shift        ``iwana_dpp_shift_<corner>.lib``       the same in scan shift mode
 netlist                    ``iwana_dpp.v``, ``dpp_shaper.v``      routed gate-level netlists, scan chains
                                                                   stitched, SRAMs, signal pad cells and bond pads
                                                                   as instances
 parasitics                 ``iwana_dpp_<corner>.spef``,           extracted from the routed layout, one file for
-                           ``dpp_shaper_<corner>.spef``           each corner
+                           ``dpp_shaper_<corner>.spef``           each level and corner
 constraints                ``iwana_dpp_func.sdc``,                the board timing by mode, as in
                            ``iwana_dpp_shift.sdc``                ``constraints/``
-pad and bonding table      ``iwana_dpp_pads.csv``                 pad number, edge, bond pad centre (x and y in
-                                                                  um), pad cell, signal and package lead, one row
-                                                                  for each of the 100 leads
+pad and bonding table      ``iwana_dpp_pads.csv``                 one row for each of the 100 leads, see
+                                                                  `Pad and bonding table`_
 =========================  =====================================  ================================================
 
 To simulate the routed chip, read ``iwana_dpp.v`` and ``dpp_shaper.v``
 with the kit's cell, SRAM and pad models. The supply pads, corner cells and
 fill cells have no signal pins and are left out of the netlist, and so
 appear only in the GDS. For timing, read each level's SPEF, the shaper's
-with its instance path (``g_lane[0].u_shaper``).
+with its instance path (``g_lane[0].u_shaper``). The three SPEF files of a
+level hold the same network and differ only in their capacitance unit
+(``*C_UNIT``), which scales every capacitance to the corner.
 
-The timing models are written from the functional SDC without its driving
-cells, because your board's drivers index their tables. They hold
-``test_mode`` and ``scan_en`` low, so shift-mode timing must be taken from
-the netlists, the SPEF files and ``iwana_dpp_shift.sdc``. The model leaves
-out the exceptions of the SDC that name a ``-to``, all of them between the
-chip's own clocks, and may therefore state an arc tighter than the chip
-needs.
+The timing models are written from the SDC of their mode without its
+driving cells, because your board's drivers index their tables. The
+functional models hold ``test_mode`` and ``scan_en`` low, the shift models
+hold them high. A model leaves out the exceptions of the SDC that name a
+``-to``, all of them between the chip's own clocks, and may therefore state
+an arc tighter than the chip needs.
 
-Leads and pads are numbered counter-clockwise from the top of the west
-edge, 25 leads to an edge, and the pads of each edge are bonded in order to
-its middle leads with an odd spare lead at the edge's end, which leaves
-leads 25, 50, 51 and 75 unbonded (``NC`` in the table).
+Note that the models carry no on-chip variation. Their clock-to-out times
+match a timing run of the netlists without the SDC's 5% derate and board
+driver, and lie about 5% below the netlist read-back, which keeps both.
+Take the clock-to-out against a tight board budget from the read-back
+(column "netlists" of the board table), or derate the model by 5%.
 
 
-Board-timing constraints
-------------------------
+Reading the views back
+----------------------
 
-The board budgets are listed in the specification under *Board timing* and
-in the interface document's port table. The SDC files hold the same figures
-in the form the timing tools read. Every figure is taken at the package
-pin: each clock is created on its own pin, and a delay is counted from
-that clock's edge at the pin. The pad cells' own delays therefore belong to
-the chip's budget, and only the package and board traces belong to yours.
+``make handoff-check`` reads every view of ``build/handoff/`` once, as
+you would, and fails on any miss. Each read-back prints what it read and
+what it gave. When all pass, it writes the figures into
+``handoff_readback.rst``, which is included below.
+
+Abstract and layout
+   KLayout reads ``iwana_dpp.lef`` and ``iwana_dpp.gds``. The outlines must
+   agree, every LEF pin shape must lie exactly on a bond pad of the GDS that
+   carries the pin's label, and no bond pad may be left without a pin. The
+   seal ring must span the die, every metal and the front-end layers must
+   hold fill, and the bond pad centres of the pad table must lie on their
+   pins.
+
+Pad and bonding table
+   ``iwana_dpp_pads.csv`` is checked against the pad groups of the
+   requirements: every edge carries one ADC bus with its forwarded clock,
+   the west, south, east and north edges carry their own additions, 18
+   supply pads form five core pairs and four I/O pairs with a core pair on
+   every edge, and 96 leads are bonded. Every input must be an
+   ``sg13g2_IOPadIn`` and every output a 16 mA ``sg13g2_IOPadOut16mA``.
+
+Timing models
+   Each model is read at all three corners together with the SDC of its
+   mode. The SDC must state the budgets of the interface document, and
+   every arc of the ADC, readout, SPI, trigger and scan ports must fit its
+   board budget. The arcs are taken at the edge rate of the SDC's board
+   driver (``sg13g2_buf_4``), and again with any board edge up to 1.2 ns,
+   where a miss is reported as open. The clock pins must allow their
+   periods, and the asynchronous and static inputs must ask for no hold.
+
+Netlists, parasitics and constraints
+   OpenSTA reads both netlists, both levels' SPEF and the SDC of the mode,
+   one session for each mode and corner, and times the chip flat. The
+   worst setup and hold must be positive and within 0.05 ns of the sign-off
+   run's figures. Sign-off times the top with the shaper's timing model,
+   whereas the read-back uses the shaper's netlist and SPEF, so paths
+   through the shaper can differ slightly. The read-back also times every
+   port group of the board table. Slow and fast are the sign-off corners,
+   and the typical corner is timed as well so that every SPEF is read once.
+
+.. include:: handoff_readback.rst
+   :start-after: .. readback-start
+   :end-before: .. readback-end
+
+.. include:: handoff_readback.rst
+   :start-after: .. timing-start
+   :end-before: .. timing-end
+
+``make handoff-check-fails`` plants one fault for each read-back and
+passes only when the read-back fails on it: a GDS with the bond pad of
+``adc0_clk`` moved by 10 um, a slow model whose ``ro_valid`` clock-to-out
+is 6 ns longer, a pad table with ``spi_miso`` and ``ro_ready`` exchanged
+between the east and north edges, a pad table with the north edge's
+``VDD`` unbonded, and a functional SDC with an 8.0 ns core clock.
+
+The read-back does not run DRC, LVS or a simulation of the netlists,
+because sign-off runs them on the same layout. It compares the GDS with the
+abstract only at the outline and the bond pads.
+
+Open items
+~~~~~~~~~~
+
+These stay open until a later run clears them:
+
+* **Output capacitance.** The kit gives the pad of
+  ``sg13g2_IOPadOut16mA`` a ``max_capacitance`` well below the 10 pF board
+  load, and the models carry it to every output. A capacitance check with
+  the models will flag every output. The delay tables reach 15 pF, so the
+  clock-to-out at 10 pF is characterized.
+* **SPI hold with slow SCLK edges.** At the fast corner, board edges of
+  about 1.2 ns make ``spi_cs_n`` need a short hold after the falling SCLK
+  edge, where the budget of 0 ns allows none (see the list of the
+  read-back). With the edges of the SDC's driver the margin is positive.
+  Keep the SCLK and ``spi_cs_n`` edges as fast as that driver's, or change
+  ``spi_mosi`` and ``spi_cs_n`` no earlier than the listed hold after the
+  falling edge.
+* **Model without variation.** The timing models leave out the 5% OCV, as
+  described under `Hand-off views`_.
+
+
+Board timing
+------------
+
+The board budgets are the specification's, listed under *Board timing*
+there and in the interface document's port table. The SDC files hold the
+same figures in the form the timing tools read, and the read-back checks
+that they agree. Every figure is taken at the package pin: each clock is
+created on its own pin, and a delay is counted from that clock's edge at
+the pin. The pad cells' own delays therefore belong to the chip's budget,
+and only the package and board traces belong to yours.
+
+The table gives, for every interface, what the board must provide and what
+the chip needs or guarantees at the pin. The budget column is the time the
+board's figures leave for the chip's need (setup or hold), or the bound on
+the chip's clock-to-out. The model columns come from the timing models,
+the margin is the smallest over the three corners, and the last column
+gives slack and, for outputs and asynchronous inputs, the arrival at the
+pin from the netlist read-back.
+
+.. include:: handoff_readback.rst
+   :start-after: .. board-start
+   :end-before: .. board-end
+
+The budgets follow from the constraints as below.
 
 * An input delay ``-max X -min Y`` on a data pin means that the board
   changes the pin between ``Y`` and ``X`` ns after the clock edge, and the
   chip takes it at the next edge. For the ADC buses that is 3.5 to 5.5 ns
-  after a rising ``adcK_clk``, for ``ro_ready`` 2 to 9 ns after a rising
-  ``ro_clk``, and for ``spi_mosi`` 0 to 15 ns after a falling SCLK.
+  after a rising ``adcK_clk``, so a word is valid from 5.5 ns after one
+  rising edge to 3.5 ns after the next. That leaves 4.5 ns of setup and
+  3.5 ns of hold around the capturing edge, of which the chip needs only
+  the setup and hold of the board table. For ``ro_ready`` it is 2 to 9 ns after a rising ``ro_clk``, and for
+  ``spi_mosi`` and ``spi_cs_n`` 0 to 15 ns after a falling SCLK.
 * An output delay ``-max X -min Y`` means that the board needs the pin
   stable from ``X`` ns before the capturing edge until ``-Y`` ns after it,
-  so the chip's clock-to-out lies between ``-Y`` and the period
-  less ``X``. For ``ro_data`` and ``ro_valid`` the figures 8 and 0 ns give
-  0 to 12 ns in the 20 ns period. ``spi_miso`` is launched on the falling
-  SCLK edge and needed 10 ns before the rising one, which leaves 40 ns at
-  10 MHz.
+  so the chip's clock-to-out lies between ``-Y`` and the period less ``X``.
+  For ``ro_data`` and ``ro_valid`` the figures 8 and 0 ns give 0 to 12 ns
+  in the 20 ns period. ``spi_miso`` is launched on the falling SCLK edge
+  and needed 10 ns before the rising one, which leaves 40 ns at 10 MHz.
 * Every output drives 10 pF (``set_load``), and every input is modelled
-  with the edge of a ``sg13g2_buf_4`` (``set_driving_cell``). If your load is
-  heavier or your edges slower, the budgets above shrink.
+  with the edge of a ``sg13g2_buf_4`` (``set_driving_cell``). If your load
+  is heavier or your edges slower, the margins shrink. The column for
+  1.2 ns edges shows by how much.
 * ``rst_n``, ``ts_sync`` and ``trig_in`` have no clock. The SDC only bounds
-  their wire to the first synchronizer stage, and the board needs to meet
-  only the pulse widths of the interface document. ``trig_out`` is timed
-  against ``core_clk`` inside the chip, and you must synchronize it on the
-  board.
+  their wire to the first synchronizer stage to 8.0 ns, and the board needs
+  to meet only the pulse widths of the interface document. ``trig_out`` is
+  timed against ``core_clk`` inside the chip to change at most 7.511 ns
+  after the rising edge, and you must synchronize it on the board.
 * The crossings between the chip's clocks are bounded by ``set_max_delay``
   inside the chip and do not concern the board.
-* In shift mode the tester drives the scan inputs (on ``adcK_d[0]``) 5 to
-  20 ns after a rising ``scan_clk`` on the ``core_clk`` pin and strobes the
-  scan outputs (on ``ro_data[k]``) 10 ns before the next rising edge, with
-  ``test_mode``, ``scan_en`` and ``rst_n`` held high.
+* In shift mode the tester drives the scan inputs (on ``adcK_d[0]``) and
+  every other input 5 to 20 ns after a rising ``scan_clk`` on the
+  ``core_clk`` pin and strobes the outputs (the scan outputs on
+  ``ro_data[k]``) 10 ns before the next rising edge, with ``test_mode``,
+  ``scan_en`` and ``rst_n`` held high. Some flip-flops sample on the falling
+  edge of ``scan_clk``, so the inputs must be stable 5 ns before it.
 
 Setup uncertainty is 3% of each clock period and hold uncertainty 50 ps,
 with 5% on-chip variation on cells and nets, at all three corners.
+
+
+Pad and bonding table
+---------------------
+
+Leads and pads are numbered counter-clockwise from the top of the west
+edge, 25 leads to an edge. The pads of each edge are bonded in order to its
+middle leads, with an odd spare lead at the edge's end, which leaves leads
+25, 50, 51 and 75 unbonded (``NC`` in the table).
+
+``make handoff`` writes the table from the final DEF with one row for each
+lead. The columns are listed below.
+
+===========  ====================================================================
+column       content
+===========  ====================================================================
+lead         package lead, 1 to 100
+pad          pad number in the same order, empty for an unbonded lead
+edge         die edge of the pad
+signal       port or supply net on the bond pad, or ``NC``
+direction    ``in``, ``out``, ``power`` or ``ground``
+cell         pad cell of the kit's I/O library
+drive        drive strength of an output pad
+supply       supply pair that the pad serves or is powered from
+pair         for a supply pad, its pair (``core 1`` to ``core 5``, ``I/O 1`` to
+             ``I/O 4``)
+domain       ``core`` for the 1.2 V pads, ``3.3 V I/O`` for the others
+x_um, y_um   bond pad centre on the die, in um from its lower left corner
+===========  ====================================================================
+
+.. include:: handoff_readback.rst
+   :start-after: .. pads-start
+   :end-before: .. pads-end
 
 
 Power-up and calibration
@@ -164,4 +311,13 @@ Building the views
 and a sign-off run of both levels, which writes the routed netlists and the
 parasitics. It starts neither of them. It stops with the name of every
 missing input, and also when sign-off has read another layout than the
-one handed off. It writes every view of the table.
+one handed off. It writes every view of the table, and replaces the old
+views only once all are written.
+
+``make handoff-check`` then reads the views back and rewrites
+``handoff_readback.rst``. It takes the commit of the sign-off run from
+``SIGNOFF_COMMIT`` in ``flow/handoff.mk`` and stops if the sources that
+the run read differ from those of that commit, so set it to the new run's
+commit first. It writes nothing into the notes when a read-back fails.
+``make handoff-check-fails`` shows that each read-back fails on its
+planted fault.

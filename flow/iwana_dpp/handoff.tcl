@@ -6,6 +6,8 @@ set start [clock milliseconds]
 set handoff_dir $::env(FLOW_HANDOFF_DIR)
 set work_dir $::env(FLOW_HANDOFF_WORK)
 set spef $::env(FLOW_SPEF)
+set mode func
+if {[info exists ::env(FLOW_HANDOFF_MODE)]} { set mode $::env(FLOW_HANDOFF_MODE) }
 foreach file [list [stage_path 9_final odb] $sdc_file $spef] {
   if {![file exists $file]} { error "missing input $file" }
 }
@@ -18,7 +20,7 @@ load_stage 9_final
 set channel [open $sdc_file]
 set lines [split [read $channel] \n]
 close $channel
-set view_sdc $work_dir/view_$corner.sdc
+set view_sdc $work_dir/view_${mode}_$corner.sdc
 set channel [open $view_sdc w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\M} $line]} { puts $channel $line }
@@ -30,8 +32,12 @@ set_propagated_clock [all_clocks]
 # Time the routed wires with the parasitics of sign-off
 read_spef $spef
 
-set model $handoff_dir/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner $model
+# Name the functional model by its corner alone, and the shift model by
+# mode and corner
+set model_name ${level}_$corner
+if {$mode ne "func"} { set model_name ${level}_${mode}_$corner }
+set model $handoff_dir/$model_name.lib
+write_timing_model -library_name $model_name $model
 
 # Give IOVDD the voltage of the I/O library, because the model gives every
 # supply the core's nominal voltage
@@ -79,4 +85,4 @@ if {[info exists ::env(FLOW_HANDOFF_LEF)] && $::env(FLOW_HANDOFF_LEF)} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef
   puts "handoff: wrote $handoff_dir/$level.lef"
 }
-puts [format "handoff: %s took %.1f s" $corner [expr {([clock milliseconds] - $start) / 1000.0}]]
+puts [format "handoff: %s %s took %.1f s" $mode $corner [expr {([clock milliseconds] - $start) / 1000.0}]]
