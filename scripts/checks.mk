@@ -277,3 +277,50 @@ check-shift-resets-final:
 # With test_mode at 0 the latch does reach the resets, so the same check must fail
 check-shift-resets-fails:
 	$(call must_fail,check-shift-resets-fails,$(call shift_resets_run,$(SHIFT_RESETS_NETLISTS),0,$(CHECKS_BUILD)/shift_resets/functional.log),$(CHECKS_BUILD)/shift_resets/functional.check,FAIL the SPI resets depend on the blocking latch)
+
+# Clock trees and worst paths of the signed-off layout, one level, mode and corner a session
+RECORDS_BUILD ?= build/records
+RECORDS_RUN ?= sign-off run at commit b173ef7
+RECORDS_TABLES ?= runs/clock_trees_tables.rst
+RECORDS_VIEWER ?= $(VIEWER)
+RECORDS_THREADS ?= $(CHECKS_THREADS)
+RECORDS_PATHS ?= 10
+RECORDS_LAYOUT_iwana_dpp ?= build/flow/iwana_dpp/9_final.def
+RECORDS_LAYOUT_dpp_shaper ?= build/flow/dpp_shaper/9_final.def
+RECORDS_SDC_iwana_dpp_func ?= $(FLAT_SDC_func)
+RECORDS_SDC_iwana_dpp_shift ?= $(FLAT_SDC_shift)
+RECORDS_SDC_dpp_shaper_func ?= constraints/dpp_shaper.sdc
+RECORDS_SESSIONS ?= iwana_dpp-func-slow iwana_dpp-func-fast iwana_dpp-shift-slow iwana_dpp-shift-fast \
+  dpp_shaper-func-slow dpp_shaper-func-fast
+records_libs = $(CHECKS_LIBS_$(2)) $(if $(filter iwana_dpp,$(1)),build/flow/dpp_shaper/dpp_shaper_$(2).lib)
+
+# One session: level, mode, corner, record file, SPEF
+records_session = mkdir -p $(dir $(4)); TREES_LEVEL=$(1) TREES_MODE=$(2) TREES_CORNER=$(3) TREES_OUT=$(4) \
+  TREES_DEF=$(RECORDS_LAYOUT_$(1)) TREES_LEFS="$(PLACED_LEFS_$(1))" TREES_LIBS="$(call records_libs,$(1),$(3))" \
+  TREES_SPEF=$(5) TREES_SDC=$(RECORDS_SDC_$(1)_$(2)) TREES_PATHS=$(RECORDS_PATHS) \
+  $(RECORDS_VIEWER) -exit -no_init -no_splash -threads $(RECORDS_THREADS) scripts/clock_trees.tcl > $(4).log 2>&1; \
+  status=$$?; grep "^trees:" $(4).log || status=1; test $$status -eq 0
+
+records_tables = $(CHECKS_PYTHON) scripts/clock_tables.py --run "$(RECORDS_RUN)" --signoff iwana_dpp=$(SIGNOFF_OUT_iwana_dpp) \
+  --signoff dpp_shaper=$(SIGNOFF_OUT_dpp_shaper) --paths $(RECORDS_PATHS) --out $(2) \
+  $(foreach session,$(RECORDS_SESSIONS),--session $(1)/$(session).tsv)
+
+# Every session in turn, then the tables
+records_one = echo "records: $(2)" && ( $(call records_session,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(RECORDS_BUILD)/$(2).tsv,$(call final_spef,$(word 1,$(1)),$(word 3,$(1)))) )
+
+.PHONY: records records-fail
+records:
+	@$(foreach session,$(RECORDS_SESSIONS),$(call records_one,$(subst -, ,$(session)),$(session)) && ) true
+	@$(call records_tables,$(RECORDS_BUILD),$(RECORDS_TABLES))
+
+# A missing SPEF stops the session, and a record without core_clk stops the tables
+records-fail:
+	$(call must_fail,records-fail spef,$(call records_session,iwana_dpp,func,slow,$(RECORDS_BUILD)/fail/spef.tsv,$(RECORDS_BUILD)/fail/missing.spef),$(RECORDS_BUILD)/fail/spef.check,missing.spef is missing)
+	@mkdir -p $(RECORDS_BUILD)/fail/clock
+	@for session in $(RECORDS_SESSIONS); do \
+	  test -s $(RECORDS_BUILD)/$$session.tsv || { echo "records-fail: run make records first"; exit 1; }; \
+	  grep -v "^clock	core_clk	" $(RECORDS_BUILD)/$$session.tsv > $(RECORDS_BUILD)/fail/clock/$$session.tsv; \
+	  if [ -f $(RECORDS_BUILD)/$$session.tsv.paths.json ]; then \
+	    cp $(RECORDS_BUILD)/$$session.tsv.paths.json $(RECORDS_BUILD)/fail/clock/; fi; \
+	done
+	$(call must_fail,records-fail clock,$(call records_tables,$(RECORDS_BUILD)/fail/clock,$(RECORDS_BUILD)/fail/clock/tables.rst),$(RECORDS_BUILD)/fail/clock.check,no clock core_clk)
