@@ -17,7 +17,7 @@
     "files": ["tb/iwana_dpp_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 33,
+    "seconds": 39,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload +verilator+error+limit+100000",
                  "+test=align +verilator+error+limit+100000",

@@ -29,6 +29,17 @@ BURST_SPACING = 1000
 # Distance from any other trigger of an event that RISE_BAND is set from
 BAND_ISOLATION = 1500
 
+# ts_sync with trig_in: trials, each with a trace of the core channel
+SYNC_TRIALS = 5
+
+# External triggers refused while a trace is held, past bit 14 of BUSY, each 80 ns apart
+BUSY_BURST = 16500
+BUSY_PERIOD_NS = 80
+
+# Restarts with the ADC clocks held through rst_n: adc3 edges of the first run, one more each time
+RESTART_EDGES = 1300
+RESTART_TRIALS = 4
+
 # Reset values of the registers 0x0001 to 0x000B
 RESET_VALUES = [0, 0, 0, 0, 0x100, 0x80, 64, 32 | (320 << 9) | (5 << 18), 0x000FFC00, 0, 0]
 
@@ -455,6 +466,20 @@ def test_align():
         start = p.cursor + 200
         case.event(start, segments=3)
         p.wait(start + 1500)
+
+    # ts_sync and trig_in rising in one core clock period go through their synchronizers
+    # together. The trigger lies in the frame after the synchronized edge, whose first sample
+    # has timestamp 0, or in a frame before it, which still has the old count. A trace of the
+    # core channel gives the trigger's sample, from which the bench checks the timestamp.
+    p.note("ts_sync with trig_in")
+    p.write(pg.REG_TRIG_CTRL, 3)
+    for trial in range(SYNC_TRIALS):
+        p.wait(p.cursor + 600 + trial)          # each trial one sample later in the frames
+        p.trace(6, 2)
+        p.wait(p.cursor + 100)
+        p.sync_trigger()
+        p.trace_wait(p.cursor + 2700)
+    p.write(pg.REG_TRIG_CTRL, case.trig_ctrl)
     p.ts_sync(8)
     p.wait(p.cursor + 100)
     p.read(pg.REG_STATUS, 0, 0x1F)
@@ -463,6 +488,23 @@ def test_align():
     p.wait(start + 1500)
     p.drain(p.cursor + 400)
     p.counters(0)
+
+    # A trace held by the stalled readout refuses every trigger as busy; more than 2^14
+    # external triggers, one every two frames, take BUSY past bit 14
+    p.note("busy count")
+    p.write(pg.REG_TRIG_CTRL, 3)
+    p.counters(1)
+    p.ready(2)
+    p.trace(3, 1)
+    start = p.cursor + 60
+    case.event(start, segments=3)
+    p.wait(start + 700)
+    p.ext_burst(BUSY_BURST, BUSY_PERIOD_NS)
+    p.read_block(pg.REG_PILEUP, 0, BUSY_BURST)
+    p.ready(0)
+    p.trace_wait(p.cursor + 2700)
+    p.drain(p.cursor + 400)
+    p.counters(1)
     return case
 
 
@@ -615,6 +657,23 @@ def test_resets():
     p.test_mode(100)
     p.read_block(pg.REG_CHIP_NUMBER, case.chip_number, *RESET_VALUES[1:6], 100)
     p.read(pg.REG_MISSING_WORDS, 0)
+
+    # rst_n with the ADC clocks stopped, which run again only once the chip is set up: local
+    # triggers on, PRETRIG 0 and a trace of the core channel armed. The core bus's first word
+    # after the reset steps the core channel from zero, so the trace window starts with that
+    # word, and every one of its samples is a code that the ADC drove. Each run has one adc3
+    # edge more than the one before, so the restarts begin at every count of words mod 4.
+    p.note("restart")
+    for trial in range(RESTART_TRIALS):
+        p.adc_hold()
+        p.reset()
+        first_access()
+        p.write(pg.REG_PRETRIG, 0)
+        p.write(pg.REG_TRIG_CTRL, 1)
+        p.trace(6, 3)
+        p.adc_run(RESTART_EDGES + trial)
+        p.trace_wait(p.cursor + 2600)
+    p.adc_run(0)
     return case
 
 
@@ -690,7 +749,7 @@ def pick_rise_band(case, local, summary):
     that the testbench checks, so that each bound is met exactly."""
     outcomes, _ = nominal_outcomes(case, summary)
     accepted = {o.sample for o in outcomes if o.status == "accepted"}
-    others = list(local) + [sample for sample, _ in case.program.ext_triggers]
+    others = list(local) + [sample for sample, _ in case.program.ext_triggers] + case.program.sync_triggers
 
     # Rise times that every variant of an isolated, accepted event agrees on
     candidates = []

@@ -26,6 +26,10 @@ OP_NOTE = 0x12          # text, four characters a word: progress message
 OP_SPI_OTHER = 0x14     # command, address, words...: transfer with another command; spi_miso stays low
 OP_ROUND = 0x15         # compare LANE_CYCLES with the round time of the two latest normal events
 OP_TEST_MODE = 0x16     # samples: test_mode high that long, with the ADC clocks stopped
+OP_SYNC_TRIG = 0x17     # ts_sync and trig_in rising in one core clock period
+OP_EXT_BURST = 0x18     # count, period in ns: that many trig_in pulses, high for half the period
+OP_ADC_HOLD = 0x19      # stop every ADC clock
+OP_ADC_RUN = 0x1A       # edges: run the ADC clocks, and stop them after that many adc3 edges (0: keep running)
 
 # Registers
 REG_ID = 0x0000
@@ -42,6 +46,7 @@ REG_COEF_SET = 0x000A
 REG_TRACE = 0x000B
 REG_STATUS = 0x000C
 REG_PILEUP = 0x0010
+REG_BUSY = 0x0011
 REG_MISSING_WORDS = 0x0015
 REG_LANE_CYCLES = 0x0016
 REG_COEF_BASE = 0x0100
@@ -66,6 +71,8 @@ class Program:
     coef_events: list = field(default_factory=list)     # (sample, set, content)
     coef_select: list = field(default_factory=list)     # (sample, set)
     ext_triggers: list = field(default_factory=list)    # (sample, group)
+    sync_triggers: list = field(default_factory=list)   # samples of ts_sync with trig_in
+    ext_bursts: list = field(default_factory=list)      # (from, to): trig_in pulses that are all refused
     quiet: list = field(default_factory=list)           # (from, to): no crossing may fall here
     aligned: list = field(default_factory=list)         # (from, to): the chip sees the model's streams
     restarts: list = field(default_factory=list)        # samples from which the free region counts again
@@ -174,6 +181,26 @@ class Program:
         self.emit(OP_EXT_TRIG, group)
         self.ext_triggers.append((self.cursor, group))
         self.cursor += 4
+
+    def sync_trigger(self):
+        """ts_sync and trig_in together; the bench checks the trigger's timestamp from a trace."""
+        self.emit(OP_SYNC_TRIG)
+        self.sync_triggers.append(self.cursor)
+        self.cursor += 8
+
+    def ext_burst(self, count, period_ns):
+        self.emit(OP_EXT_BURST, count, period_ns)
+        start = self.cursor
+        self.cursor += (count * period_ns + 19) // 20 + 4
+        self.ext_bursts.append((start, self.cursor))
+
+    def adc_hold(self):
+        self.emit(OP_ADC_HOLD)
+        self.cursor += 4
+
+    def adc_run(self, edges):
+        self.emit(OP_ADC_RUN, edges)
+        self.cursor += edges // 2 + 4
 
     def figure(self, name):
         data = name.encode("ascii")

@@ -26,6 +26,10 @@ module iwana_dpp_tb;
   localparam int OP_SPI_OTHER  = 8'h14;
   localparam int OP_ROUND      = 8'h15;
   localparam int OP_TEST_MODE  = 8'h16;
+  localparam int OP_SYNC_TRIG  = 8'h17;
+  localparam int OP_EXT_BURST  = 8'h18;
+  localparam int OP_ADC_HOLD   = 8'h19;
+  localparam int OP_ADC_RUN    = 8'h1A;
 
   // Registers
   localparam int REG_ID          = 16'h0000;
@@ -51,7 +55,7 @@ module iwana_dpp_tb;
   // Correction lanes of the chip, as the specification sets LANES
   localparam int LANES = 1;
 
-  localparam int HIST = 32768;
+  localparam int HIST = 131072;
   localparam int DECAY = 1678;
   localparam int MAX_EVENTS = 512;
   localparam real MARGIN_NS = 1500.0;
@@ -227,6 +231,22 @@ module iwana_dpp_tb;
   int  bus_delay [4];
   int  bus_edges [4];
   bit  clock_hold = 1'b0;
+  int  adc3_edges = 0;
+
+  always @(posedge adc_clk[3])
+    adc3_edges++;
+
+  // Run the ADC clocks, and stop them again after that many adc3 edges
+  task automatic adc_run(input int edges);
+    int target;
+    target = adc3_edges + edges;
+    clock_hold = 1'b0;
+    if (edges > 0) begin
+      wait (adc3_edges >= target);
+      clock_hold = 1'b1;
+      $display("%0t ns: ADC clocks stopped after %0d adc3 edges", $realtime, edges);
+    end
+  endtask
 
   function automatic logic [13:0] bus_word(input int bus, input int edge_index);
     int index;
@@ -416,9 +436,13 @@ module iwana_dpp_tb;
   // Traces
   bit  trace_armed = 1'b0;
   int  trace_channel = 0;
-  int  trace_purpose = 0;
+  int  trace_purpose = 0;              // 0 measure a bus, 1 verify the window, 2 place a ts_sync trigger,
+                                       // 3 the first words of a bus after a reset
   bit  trace_done = 1'b0;
   real trace_armed_time = 0.0;
+  real ready_time = 0.0;
+  int  sync_trig_epoch = -1;
+  int  sync_trig_group = -1;
   bit  measured [4] = '{0, 0, 0, 0};
   int  measured_offset [4];
   bit  measured_swap [4];
@@ -801,6 +825,87 @@ module iwana_dpp_tb;
         end
   endtask
 
+  // Trace of the trigger that came with a ts_sync in one core clock period. Both edges pass
+  // their two-stage synchronizers together, so the external trigger, taken at the newest
+  // sample of its frame, lies in the frame after the synchronized edge, which has timestamp 0
+  // at its first sample, or in a frame before it, which still has the old count. The window
+  // starts PRETRIG words before the trigger's word, which places the trigger in the stream.
+  task automatic place_sync_trigger();
+    int     first;
+    int     p;
+    longint old_count;
+    int     new_delta;
+    first = -1;
+    for (int q = generated - 512; q > generated - 16000 && q > 0 && first < 0; q--)
+      if (trace_matches(current_trace_channel, q))
+        first = q;
+    if (first < 0) begin
+      fail($sformatf("trace of channel %0d after ts_sync with trig_in matches no window of the channel",
+                     current_trace_channel));
+      return;
+    end
+    if (sync_trig_epoch < 0 || sync_trig_epoch >= sync_time_list.size() || !delta_valid) begin
+      fail("trace to place a ts_sync trigger without a calibrated timestamp and a ts_sync");
+      return;
+    end
+    p = first + 2 * pretrig + 1;
+    old_count = longint'(p) - longint'(current_delta());
+    if (current_timestamp == 48'd1)
+      new_delta = p - 1;
+    else if (longint'(current_timestamp) == old_count)
+      new_delta = p + 1;
+    else begin
+      fail($sformatf("trigger at sample %0d with ts_sync in one clock period has timestamp %0d, expected 1 in the frame after the synchronized edge or the old count %0d before it",
+                     p, current_timestamp, old_count));
+      new_delta = p - int'(current_timestamp);
+    end
+    $display("%0t ns: trigger with ts_sync at sample %0d has timestamp %0d (old count %0d), window from sample %0d",
+             $realtime, p, current_timestamp, old_count, first);
+    sync_delta[sync_trig_epoch] = new_delta;
+    sync_delta_valid[sync_trig_epoch] = 1'b1;
+    ev_known[current] = 1'b1;
+    ev_p[current] = p;
+    ev_window[current] = first;
+    if (sync_trig_group >= 0)
+      ext_event[sync_trig_group] = current;
+    last_matched = p;
+    traces_checked++;
+    sync_trig_epoch = -1;
+    sync_trig_group = -1;
+  endtask
+
+  // Trace of the core bus from its first word after a reset, when the ADC never drove code 0:
+  // the window starts with the word whose core sample rose above TRIG_THRESH, so every sample
+  // of it is one that the ADC drove, and the window is 512 consecutive samples of one channel
+  task automatic check_first_words();
+    int bus;
+    int channel;
+    int first;
+    int zeros;
+    int first_zero;
+    bus = current_trace_channel / 2;
+    zeros = 0;
+    first_zero = -1;
+    for (int n = 0; n < 512; n++)
+      if (trace_samples[n] == 0) begin
+        zeros++;
+        if (first_zero < 0)
+          first_zero = n;
+      end
+    find_trace(bus, channel, first);
+    if (zeros != 0)
+      fail($sformatf("trace of channel %0d from the first words after a reset holds %0d zero samples, the first at sample %0d of the window",
+                     current_trace_channel, zeros, first_zero));
+    else if (channel < 0)
+      fail($sformatf("trace of channel %0d from the first words after a reset matches no window of bus %0d",
+                     current_trace_channel, bus));
+    else begin
+      traces_checked++;
+      $display("%0t ns: trace of channel %0d after the restart holds channel %0d from sample %0d, no zero sample",
+               $realtime, current_trace_channel, channel, first);
+    end
+  endtask
+
   task automatic finish_trace();
     int bus;
     int channel;
@@ -820,7 +925,11 @@ module iwana_dpp_tb;
         $display("%0t ns: trace of channel %0d holds channel %0d from sample %0d, timestamp %0d, offset %0d",
                  $realtime, current_trace_channel, channel, first, current_timestamp, measured_offset[bus]);
       end
-    end else begin
+    end else if (trace_purpose == 2)
+      place_sync_trigger();
+    else if (trace_purpose == 3)
+      check_first_words();
+    else begin
       expected_first = ev_window[current];
       if (!delta_valid)
         fail("trace to verify without a calibrated timestamp");
@@ -1230,6 +1339,42 @@ module iwana_dpp_tb;
         ts_invalid_end[i] = $realtime;
     #120.0;
     ts_sync = 1'b0;
+  endtask
+
+  // ts_sync and trig_in rising in one core clock period, well away from its edges
+  task automatic sync_trigger();
+    @(posedge core_clk);
+    #(1.0);
+    ts_sync = 1'b1;
+    sync_time_list.push_back($realtime);
+    sync_sample_list.push_back(sample_now());
+    sync_delta.push_back(0);
+    sync_delta_valid.push_back(1'b0);
+    for (int i = 0; i < ts_invalid_end.size(); i++)
+      if (ts_invalid_end[i] < 0.0)
+        ts_invalid_end[i] = $realtime;
+    #(1.0);
+    trig_in = 1'b1;
+    ext_time.push_back($realtime);
+    ext_sample.push_back(sample_now());
+    ext_event.push_back(-1);
+    sync_trig_epoch = sync_time_list.size() - 1;
+    sync_trig_group = ext_time.size() - 1;
+    $display("%0t ns: ts_sync and trig_in near sample %0d", $realtime, sample_now());
+    #(120.0);
+    ts_sync = 1'b0;
+    trig_in = 1'b0;
+  endtask
+
+  // trig_in pulses, high and low for half the period each
+  task automatic ext_burst(input int count, input int period_ns);
+    $display("%0t ns: %0d trig_in pulses every %0d ns", $realtime, count, period_ns);
+    for (int i = 0; i < count; i++) begin
+      trig_in = 1'b1;
+      #(0.5 * period_ns);
+      trig_in = 1'b0;
+      #(0.5 * period_ns);
+    end
   endtask
 
   // Trigger outcomes since the counters were cleared
@@ -1672,7 +1817,7 @@ module iwana_dpp_tb;
         OP_TRACE_WAIT: begin
           while (!trace_done) begin
             #1000.0;
-            if ($realtime - trace_armed_time > 600000.0) begin
+            if ($realtime - (trace_armed_time > ready_time ? trace_armed_time : ready_time) > 600000.0) begin
               fail($sformatf("armed trace of channel %0d never completed", trace_channel));
               trace_done = 1'b1;
               trace_armed = 1'b0;
@@ -1681,6 +1826,14 @@ module iwana_dpp_tb;
         end
         OP_CALIBRATE: run_calibration(int'(args[0]));
         OP_TS_SYNC: ts_sync_pulse(int'(args[0]));
+        OP_SYNC_TRIG: sync_trigger();
+        OP_EXT_BURST: ext_burst(int'(args[0]), int'(args[1]));
+        OP_ADC_HOLD: begin
+          clock_hold = 1'b1;
+          start_unaligned();
+          #50.0;
+        end
+        OP_ADC_RUN: adc_run(int'(args[0]));
         OP_READY: begin
           if (int'(args[0]) == 2 && ready_mode != 2) begin
             stall_start.push_back($realtime);
@@ -1688,6 +1841,7 @@ module iwana_dpp_tb;
           end else if (int'(args[0]) != 2 && ready_mode == 2)
             stall_end[$] = $realtime;
           ready_mode = int'(args[0]);
+          ready_time = $realtime;
         end
         OP_DRAIN: drain_readout();
         OP_RESET: begin

@@ -1,0 +1,180 @@
+Chip mutants: tests at the ports for the survivors
+==================================================
+
+The chip's sign-off configuration draws 30 mutants over all modules and 20
+more in control logic, and runs the chip's testbench against each. Its last
+run left nine survivors: four of the 'all' draw (1, 9, 13, 23) and five of
+the control draw (91, 92, 93, 94, 107). The check passed, but three of the
+survivors change behaviour that the specification states and that the
+testbench did not check. The testbench now checks it at the chip's ports,
+and catches all three. The other six cannot be reached at the ports: each
+changes a value that no output uses, or only in states that the rest of the
+design never enters. The RTL and the sign-off configuration are unchanged.
+The runs below were made with ``signoff run signoff/iwana_dpp.toml`` at
+6 threads.
+
+
+What the new tests check
+------------------------
+
+**Survivor 1**, ``timestamp.sv:48``, inverts ``frame_valid`` as the enable
+of ``frame_ts``. The count is then loaded in the cycles between frames, and
+a trigger takes the count of the frame after its own, so every timestamp is
+2 too high. The testbench learns the offset between timestamps and samples
+from its calibration traces and again after each ``ts_sync``, so a constant
+shift went unseen. The interface document's table of concurrent requests
+says that when ``ts_sync`` and a trigger fall in one frame, the frame after
+the synchronized edge has timestamp 0 at its first sample, and a trigger
+takes the count of its own sample. Both inputs go through two-stage
+synchronizers on ``core_clk``. After its capture resets, the align run now
+raises ``ts_sync`` and then ``trig_in`` in the same core clock period, 1 ns
+and 2 ns after an edge. It does this five times, one sample later in the
+frames each time, with a trace of the core channel armed. The trace window
+starts ``PRETRIG`` words before the trigger's word, so the samples of the
+window fix the trigger's sample, at the newest sample of its frame. The
+testbench then requires the timestamp to be 1 (the trigger is in the frame
+after the edge) or the old count of that sample (the trigger is in a frame
+before it). The run gives 1 four times and the old count once. The mutant
+gives 3 in the same four trials, and the run fails.
+
+**Survivor 94**, ``reg_file.sv:205``, clears bit 14 of the increment of
+``BUSY`` (counter 1 of ``counter_q``), so the count falls from 16,383 to 0.
+The interface says that counters are 16 bits and stop at 65,535, and that a
+trigger that arrives while a trace is held counts as busy. The align run now
+ends with a trace held by the stalled readout (``ro_ready`` low). It then
+sends 16,500 ``trig_in`` pulses 80 ns apart, each 40 ns high and 40 ns low,
+which is more than the 30 ns that the interface asks for. That is two frames
+per pulse, so each rising edge is one trigger. The pulses start 700 samples
+after the trace's trigger, so none is a pile-up. The testbench reads
+``PILEUP`` 0 and ``BUSY`` 16,500. The mutant reads 116. These pulses add
+1.3 ms of simulated time to the run.
+
+**Survivor 107**, ``adc_capture.sv:171``, drops the reset of ``slot_q`` on
+bus 3. After a reset, packing starts again at the slot where it stopped.
+``pack_q`` is reset, so the first word written to the FIFO has zero samples
+in the slots that were not filled, and a channel-B word can be taken as
+channel A. The calibration after every reset hid the shift. The interface
+says that the first word after a capture reset is taken as channel A. The
+specification says that a bus joins the frames with its first word, and
+that a bus in reset or not yet joined gives zero samples, so a word comes
+whole. The resets run now ends with four restarts from ``rst_n``. In each
+one, the ADC clocks stay stopped through the reset while ``CHIP_NUMBER``,
+``PRETRIG`` 0, ``TRIG_CTRL`` 1 and a trace of channel 6 are written. The
+clocks then run for 1,300 to 1,303 adc3 edges, one more each time, so the
+four restarts begin at every count of words mod 4. The core bus's first
+word steps the core channel up from zero and triggers at once. With
+``PRETRIG`` 0 the window starts with that word, so every sample of the
+trace must be one that the ADC drove (none is 0), and the window must be
+512 consecutive samples of one channel of the bus. The mutant puts a zero at
+sample 0 of the window in two of the four restarts.
+
+The testbench keeps the portable forms that the ``design`` check asks for
+(14 of 14 items pass). It keeps 131,072 samples of history instead of
+32,768, so that it can still check the trace that is read after the burst
+of ``BUSY``. It also measures a trace's time-out from the later of arming
+and the readout's release. The new steps are opcodes 0x17 to 0x1A of
+``model/program.py``. ``model/make_cases.py`` writes them, and the align and
+resets cases were generated again (``tests/cases/README.rst``). The workload
+case is unchanged, so the power run is unchanged too.
+
+
+Figures
+-------
+
+Before, the mutants run of a clean export of commit ``b917d72``
+(``build/h-mutants/mutants-before``, 651 s). Its RTL, testbench and cases
+are those of commit ``4c693b6``, and the chip's last sign-off run
+(``build/signoff/iwana_dpp``) printed the same two lines:
+
+::
+
+    pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+After, the mutants run of the work tree on top of commit ``b917d72``
+(``build/h-mutants/mutants``, 607 s):
+
+::
+
+    pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Survivor 1 is caught by the align run, survivor 94 by the align run and
+survivor 107 by the resets run. The design and bench run of the same work
+tree passes all three runs. Their run times are 16.5 s (align), 11.7 s
+(resets) and 8.8 s (workload), 37 s in all, against 34 s before, and
+``design.json`` now states 39 s. The coverage run of the same work tree
+passes with the same figures as before: 99.052% of lines (1,463 of 1,477)
+and 96.248% of branches (590 of 613).
+
+
+Survivors that no test at the ports can reach
+---------------------------------------------
+
+**9**, the clock gate of ``w_q`` in the shaper's deconvolution held
+enabled. ``w_q`` loads ``sum[28:3]`` on a clock that ``strobe4`` enables
+(``shaper_deconv.sv:139-149``). Its only reader is ``shaper_energy``
+(``dpp_shaper.sv:306, 336``), which adds or subtracts ``w`` only in cycles
+of ``strobe5`` (``shaper_energy.sv:57-69``; in the clear cycle it takes 0).
+``strobe5`` is ``strobe4`` one cycle later (``dpp_shaper.sv:172``,
+``strobe_q <= {strobe_q[4:1], accept}``). So in every cycle in which it is
+read, ``w_q`` holds the value loaded at the edge that ended the ``strobe4``
+cycle, in both designs. The mutant's extra loads are never read.
+
+**13**, ``frame_data`` never reset. The aligner loads ``frame_data`` in
+every cycle in which it pops, and ``frame_valid``, which is reset, follows
+the pop (``frame_align.sv:84-96``). Only two places read ``frame_data``, and
+both do so under ``frame_valid``. The ring's write-queue entries are clocked
+on ``push = frame_valid && ...`` (``ring_ctrl.sv:138, 141-160``). The hit
+filter's registers are on a clock that ``frame_valid`` enables
+(``hit_detect.sv:51-56, 82-90``), and its difference at line 64 reaches them
+only through that clock. After any reset, ``frame_data`` is therefore read
+only after a pop has written it.
+
+**23**, ``A_REN`` of bank 5's SRAM held high during writes
+(``sram_512x32.sv:16-17``). The macro's model then writes the new word
+through to ``A_DOUT``. A read's word is on ``A_DOUT`` from its SRAM edge
+(edge 2), and ``rd_data`` takes it at edge 3 (``window_bank.sv:31-49,
+62-68``). No other SRAM edge falls between the two. The data is used only in
+the cycle after edge 3, on ``bank_rd_valid`` or ``trace_rd_valid``
+(``ring_ctrl.sv:217-232``, ``lane_front.sv:63, 125-135``,
+``event_builder.sv:352-360``). A write-through changes ``A_DOUT`` and
+``rd_data`` only in cycles in which nothing reads them. The rule that sets
+aside unused reads did not decide this mutant, so it stays a survivor.
+
+**91**, ``trace_pend_q`` stuck at 0 in the branch at
+``event_builder.sv:306``, in the logic of ``trace_abort_q``. That branch
+needs ``!trace_run_q && !ro_link_up``. Without it, ``trace_abort_q`` falls
+through to branches that cannot change it in that state: ``trace_begin``
+needs ``ro_link_up`` (line 282), and both ``trace_end`` (line 285) and the
+setting branch (lines 316-317) need ``trace_run_q``. The mutant is
+equivalent, but its proof did not finish within its minute.
+
+**92**, ``trace_move`` without ``!trace_abort_q``
+(``event_builder.sv:284``). ``trace_abort_q`` is set one cycle after
+``ro_link_up`` falls during a trace (lines 316-317). It ends at
+``trace_end`` as soon as the outstanding read is back (line 286). A trace
+read waits only for a lane read or a queued write (``ring_ctrl.sv:207``) and
+returns three cycles later, so this takes a few cycles. ``ro_link_up``
+(lines 107-111) stays low until the readout soft reset has been released
+through two reset synchronizers (``iwana_dpp.sv:406-420``). The register bit
+is cleared only by the next SPI write, at least 5.6 us later. ``rst_n`` and
+the event-pipeline reset reset the event builder itself. So in every cycle
+with ``trace_abort_q`` high, ``ro_link_up`` is low, and the mutant's extra
+``trace_move`` can do only one thing. It cannot load the output register,
+because ``!ro_link_up`` comes first (line 261). It cannot start a read,
+because that needs ``!trace_abort_q`` (line 342). It cannot end the trace
+sooner, because a full pair implies ``rd_wait_q`` low (lines 342-357), so
+``trace_end`` comes in that cycle anyway. All it does is clear
+``pair_full_q``, which ``trace_begin`` clears (lines 335-339) before any
+later trace reads it.
+
+**93**, ``trace_count_q`` never reset (``event_builder.sv:325-327``).
+``trace_begin`` clears it (line 336) in the cycle before ``trace_run_q``
+rises (lines 309-310). It is read in the read-issue condition and in
+``trace_end`` (lines 285, 342-343), both under ``trace_run_q``. It is also
+read in ``trace_rd_addr`` (line 372). The banks use that address for an
+access only with ``bank_trace_valid``, which comes from a granted request
+of a running trace (``ring_ctrl.sv:207-214``, ``window_bank.sv:38-47``).
+Otherwise a bank's address register takes it with ``enable_q`` low, on an
+idle SRAM.
