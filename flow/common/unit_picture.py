@@ -32,6 +32,7 @@ units = [
     ("event builder", "#4daf4a", ["u_events"]),
     ("readout and its FIFO", "#a65628", ["u_readout", "u_ro_fifo"]),
     ("SPI target", "#f781bf", ["u_spi"]),
+    ("spare cell groups", "#000000", ["spare_"]),
 ]
 blocks = {
     "bank memory, 512x32": "#9ecae1",
@@ -164,7 +165,8 @@ for name, master, x, y, orient in components:
     unit = None
     for label, _, prefixes in units:
         for prefix in prefixes:
-            if name.startswith(prefix + "."):
+            # A prefix that ends in an underscore names cells, not a module
+            if name.startswith(prefix if prefix.endswith("_") else prefix + "."):
                 unit = label
                 prefix_counts[prefix] += 1
                 break
