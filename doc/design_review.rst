@@ -80,7 +80,7 @@ R9   minor     Registering every input of the shaper       Only ``smp_*``, ``pas
                would register ``scan_en``, ``test_mode``   ``res_*`` are registered at the shaper's    shift simulation.
                and ``rst_n`` too.                          edge.
 R10  minor     The SRAM address, data and enable pins      The flow adds hold delay on those pins and  Sign-off hold at both corners.
-               need 0.85 to 1.4 ns of hold at the slow     keeps room for its cells.
+               need 0.85 to 1.38 ns of hold at the slow    keeps room for its cells.
                corner, and the address register sits
                right at the pins.
 R11  minor     The north arm held 417 um of strips and a   At the frozen outline the arm is 646 um     Floorplan check in CI.

@@ -275,8 +275,10 @@ transport           5.205        ``transport_q[103]``
 operand             6.070        ``operand_q[72]``
 ==================  ===========  ===========================
 
-The SRAM inputs need 0.85 to 0.94 ns of hold at the slow corner for
-``A_ADDR`` and ``A_DIN`` with sharp edges, and the address register sits
+The SRAM inputs need 0.85 to 0.91 ns of hold at the slow corner for
+``A_ADDR`` and ``A_DIN`` with sharp edges at the data and clock pins, and
+up to 1.38 ns (``A_ADDR``) at the slowest edges of the kit's Liberty
+table, and the address register sits
 at the pins, so the flow adds hold delay on the address, data and enable
 pins, with 0.1 ns more hold uncertainty at the memories' clock pins, and
 leaves room in the channel for those cells.
