@@ -179,6 +179,10 @@ flow-missing:
 # Full sign-off of every level, outside CI: the layout to GDS, the sign-off command on each level,
 # the shaper first, and then the project's own checks. RELEASE=1 holds both levels to the
 # release bars, with nothing open; RECORD=1 writes the runs' figures into runs/signoff.csv.
+# A release run compares its figures with that file, so it records nothing itself.
+ifeq ($(filter 1,$(RELEASE))$(filter 1,$(RECORD)),11)
+$(error RELEASE=1 compares the figures with runs/signoff.csv: record them in a run of its own)
+endif
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 signoff: synth flow
