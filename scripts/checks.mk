@@ -324,3 +324,19 @@ records-fail:
 	    cp $(RECORDS_BUILD)/$$session.tsv.paths.json $(RECORDS_BUILD)/fail/clock/; fi; \
 	done
 	$(call must_fail,records-fail clock,$(call records_tables,$(RECORDS_BUILD)/fail/clock,$(RECORDS_BUILD)/fail/clock/tables.rst),$(RECORDS_BUILD)/fail/clock.check,no clock core_clk)
+
+# Per-bank latency table for the integration notes, from the latency check's
+# log; a log that lacks a bank must stop it
+LATENCY_TABLE ?= doc/bank_latency_table.rst
+LATENCY_RUN ?= $(RECORDS_RUN)
+latency_table_run = $(CHECKS_PYTHON) scripts/latency_table.py $(1) --run "$(LATENCY_RUN)" --out $(2)
+
+.PHONY: latency-table latency-table-fails
+latency-table:
+	@$(call latency_table_run,$(CHECKS_BUILD)/latency/latency.log,$(LATENCY_TABLE))
+
+latency-table-fails:
+	@mkdir -p $(CHECKS_BUILD)/latency-table
+	@grep -v "u_bank5" $(CHECKS_BUILD)/latency/latency.log > $(CHECKS_BUILD)/latency-table/no_bank5.log
+	$(call must_fail,latency-table-fails,$(call latency_table_run,$(CHECKS_BUILD)/latency-table/no_bank5.log,$(CHECKS_BUILD)/latency-table/table.rst),$(CHECKS_BUILD)/latency-table/check.log,bank 5 is missing)
+
