@@ -1,29 +1,29 @@
 name,figure,value
-dpp_shaper,cell_area_um2,102608
+dpp_shaper,cell_area_um2,102659
 dpp_shaper,core_area_um2,250387
 dpp_shaper,die_area_um2,265889
 dpp_shaper,excepted_endpoints,0
 dpp_shaper,exceptions,2
-dpp_shaper,hold_slack_ns,0.133114
+dpp_shaper,hold_slack_ns,0.133676
 dpp_shaper,period_ns,8.5106
-dpp_shaper,power_mw,8.24995
-dpp_shaper,setup_slack_ns,0.430282
+dpp_shaper,power_mw,8.11978
+dpp_shaper,setup_slack_ns,0.51896
 dpp_shaper,synth_cells,5290
 dpp_shaper,timed_endpoints,4732
-dpp_shaper,wire_length_um,234137
+dpp_shaper,wire_length_um,236161
 iwana_dpp,bench_lane_cycles,1046
 iwana_dpp,bench_workload_from_ns,366678
 iwana_dpp,bench_workload_to_ns,910288
-iwana_dpp,cell_area_um2,981639
+iwana_dpp,cell_area_um2,989534
 iwana_dpp,core_area_um2,3.74562e+06
 iwana_dpp,die_area_um2,7.92986e+06
 iwana_dpp,excepted_endpoints,1344
 iwana_dpp,exceptions,25
-iwana_dpp,hold_slack_ns,0.032009
+iwana_dpp,hold_slack_ns,0.014183
 iwana_dpp,max_delays_ns,8
 iwana_dpp,period_ns,8.5106
-iwana_dpp,power_mw,61.3058
-iwana_dpp,setup_slack_ns,0.144649
+iwana_dpp,power_mw,61.5257
+iwana_dpp,setup_slack_ns,0.264313
 iwana_dpp,synth_cells,42136
 iwana_dpp,timed_endpoints,58325
-iwana_dpp,wire_length_um,3.17121e+06
+iwana_dpp,wire_length_um,3.2239e+06

@@ -31,6 +31,10 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 `signoff_freeze`_ (top)    sign-off       0.000    0.000     0.056     0         n/a  984,470
 `signoff_fill`_ (blk)      sign-off       0.430    0.000     0.133     0         0    102,608
 `signoff_fill`_ (top)      sign-off       0.145    0.000     0.032     0         0    981,639
+`chip_mutants`_            bench          n/a      n/a       n/a       n/a       n/a  n/a
+`signoff_release`_ (blk)   sign-off       0.519    0.000     0.134     0         0    102,659
+`signoff_release`_ (top)   sign-off       0.264    0.000     0.014     0         0    989,534
+`clock_trees`_             records        0.264    n/a       0.014     n/a       n/a  n/a
 =========================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -41,3 +45,6 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 .. _align_rejoin: align_rejoin.rst
 .. _signoff_freeze: signoff_freeze.rst
 .. _signoff_fill: signoff_fill.rst
+.. _chip_mutants: chip_mutants.rst
+.. _signoff_release: signoff_release.rst
+.. _clock_trees: clock_trees.rst
