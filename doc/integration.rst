@@ -13,8 +13,8 @@ power grid in the floorplan document.
 
 Every figure below names the run that made it. The figures of the
 read-back, the board timing and the pad table come from the views of the
-sign-off run at commit ``b173ef7`` and stand in ``handoff_readback.rst``,
-which ``make handoff-check`` writes. After the next sign-off run, run
+release run at commit ``1acadbd`` and stand in ``handoff_readback.rst``,
+which ``make handoff-check`` writes. After another sign-off run, run
 ``make handoff`` and ``make handoff-check`` again to bring them up to date.
 
 
@@ -245,6 +245,24 @@ x_um, y_um   bond pad centre on the die, in um from its lower left corner
 .. include:: handoff_readback.rst
    :start-after: .. pads-start
    :end-before: .. pads-end
+
+
+Bank read latency
+-----------------
+
+A lane reads its eight samples from the eight window banks in the same
+number of cycles for every bank. The table counts the register stages from
+the lane's address register to its operand registers and gives each stage's
+setup slack in ns at the slow corner, from the routed and extracted chip.
+It is written by ``make latency-table`` from the bank latency check
+(``make check-latency``):
+
+.. include:: bank_latency_table.rst
+
+The read-data stage binds in every bank, because the SRAM's clock-to-output
+takes most of the core period. The run record 'Clock trees and worst paths' gives the
+skew from each memory's clock pin to its read-data registers, on which that
+margin depends.
 
 
 Power-up and calibration

@@ -485,22 +485,22 @@ nets. In ``shift`` mode ``test_mode`` and ``scan_en`` are 1, and a
 ``clock_mux`` in each domain puts it on ``core_clk``.
 
 Each clock has a tree of its own from its pad, built with a skew bound of
-0.15 ns. In the sign-off run at commit ``b173ef7`` the trees had these
+0.15 ns. In the release run at commit ``1acadbd`` the trees had these
 insertion delays, from the clock's edge at the port to the clock pins,
 early to late with the 5% OCV, and skew is the difference:
 
 =====================  ==============  =========  ==============  =========
 clock                  slow, ns        skew, ns   fast, ns        skew, ns
 =====================  ==============  =========  ==============  =========
-``core_clk``           1.794 to 2.252  0.458      0.763 to 1.015  0.252
-``core_clk`` (shaper)  0.718 to 0.973  0.255      0.289 to 0.403  0.115
-``adc0_clk``           1.369 to 1.666  0.297      0.566 to 0.696  0.129
-``adc1_clk``           1.082 to 1.385  0.303      0.466 to 0.573  0.107
-``adc2_clk``           1.165 to 1.453  0.288      0.482 to 0.602  0.119
-``adc3_clk``           1.430 to 1.775  0.345      0.595 to 0.714  0.120
-``ro_clk``             1.137 to 1.391  0.253      0.481 to 0.586  0.106
-``spi_sclk``           1.248 to 1.545  0.297      0.545 to 0.664  0.119
-``scan_clk``           1.779 to 2.262  0.483      0.763 to 1.015  0.252
+``core_clk``           1.655 to 2.208  0.553      0.720 to 0.998  0.278
+``core_clk`` (shaper)  0.609 to 0.869  0.260      0.255 to 0.370  0.115
+``adc0_clk``           1.249 to 1.604  0.356      0.534 to 0.699  0.165
+``adc1_clk``           1.084 to 1.392  0.308      0.449 to 0.574  0.125
+``adc2_clk``           1.143 to 1.455  0.311      0.481 to 0.606  0.125
+``adc3_clk``           1.408 to 1.776  0.369      0.601 to 0.724  0.122
+``ro_clk``             1.158 to 1.408  0.250      0.478 to 0.583  0.105
+``spi_sclk``           1.279 to 1.641  0.362      0.563 to 0.714  0.151
+``scan_clk``           1.617 to 2.208  0.591      0.701 to 1.000  0.299
 =====================  ==============  =========  ==============  =========
 
 The ``core_clk`` and ``scan_clk`` rows are the chip's own registers. The
