@@ -15,16 +15,20 @@ placer around these macros.
 .. figure:: figures/iwana_dpp_floorplan.png
    :width: 100%
 
-   The routed chip of the sign-off run at commit ``b173ef7``, drawn by
+   The routed chip of the release run at commit ``1acadbd``, drawn by
    ``make figures`` (``flow/common/unit_picture.py``) from its final DEF.
+   The small black marks are the spare groups.
    The netlist is flat, so each unit's colour marks the cells that keep its
    name, which are its registers and the memory wrappers' tie cells.
 
 Every number below is either set by the flow (``flow/iwana_dpp/settings.tcl``
-and ``floorplan.tcl``), read from the layout signed off at commit
-``b173ef7`` (``build/flow/iwana_dpp/``), or measured by the sign-off run at
-that commit (``build/signoff/iwana_dpp/report.json``, recorded in the run
-record of the fill). Each table names its source.
+and ``floorplan.tcl``), read from a layout signed off at commit
+``b173ef7`` or at ``1acadbd`` (``build/flow/iwana_dpp/``), or measured by the
+sign-off run at that commit (``build/signoff/iwana_dpp/report.json``,
+recorded in the run records of the fill and of the release). The two
+layouts differ only by the spare groups, which the release run added, so
+the floorplan's own figures are the same in both. Each table names its
+source.
 
 ========================================  ====================  ==============================
 figure                                    value                 from
@@ -32,16 +36,16 @@ figure                                    value                 from
 die                                       2,816 um square,      sign-off run at ``b173ef7``
                                           7.93 mm2
 core side S                               1,935.36 um           settings, frozen at RTL freeze
-standard-cell area, without fill          981,639 um2           sign-off run at ``b173ef7``
-placed standard cells, without fill       50,866                sign-off run at ``b173ef7``
-macro area                                953,137 um2           sign-off run at ``b173ef7``
-cells and macros in the L                 58.1%                 (981,639 + 953,137) /
+standard-cell area, without fill          989,534 um2           release run at ``1acadbd``
+placed standard cells, without fill       51,421                release run at ``1acadbd``
+macro area                                953,137 um2           release run at ``1acadbd``
+cells and macros in the L                 58.4%                 (989,534 + 953,137) /
                                                                 3,328,626 um2
-power, typical corner, workload           61.3 mW               sign-off run at ``b173ef7``
-static IR drop, worst rail                5.77 mV (0.48%)       sign-off run at ``b173ef7``
+power, typical corner, workload           61.5 mW               release run at ``1acadbd``
+static IR drop, worst rail                5.89 mV (0.49%)       release run at ``1acadbd``
 ========================================  ====================  ==============================
 
-Sign-off's own utilization figure, 51.7%, is the same area over the core's
+Sign-off's own utilization figure, 51.9%, is the same area over the core's
 bounding square (3,745,618 um2) instead of the L.
 
 
@@ -263,7 +267,9 @@ left for the wire and the clock skew               1.14
 The clock tree must therefore balance each SRAM clock pin against its
 read-data registers. The latency check (``make check-latency``) on the
 output of the sign-off run at ``b173ef7`` found five stages for every bank,
-with these worst setup slacks at the slow corner:
+with these worst setup slacks at the slow corner. On the release run at
+``1acadbd`` the read-data stage's worst slack is 1.151 ns, and the
+integration notes give every bank's stages from that run.
 
 ==================  ===========  ===========================
 stage               slack, ns    worst bank or register
@@ -418,22 +424,24 @@ IR-drop budget
 --------------
 
 The specification allows 3% of static IR drop per rail, shared out between
-the levels because their drops add. The sign-off runs at ``b173ef7``
+the levels because their drops add. The release runs at ``1acadbd``
 measured each level's static drop from ideal supplies at the points in the
 last column, leaving the pads' own current out:
 
 ==============  ======  ===========  ============================  ===================================================
 level           share   at 1.2 V     measured                      from
 ==============  ======  ===========  ============================  ===================================================
-``iwana_dpp``   2%      24 mV        5.77 mV on ``VSS``, 5.61 mV   core supply pads to every cell, macro and shaper pin
+``iwana_dpp``   2%      24 mV        5.89 mV on ``VSS``, 5.79 mV   core supply pads to every cell, macro and shaper pin
                                      on ``VDD``
-``dpp_shaper``  1%      12 mV        0.43 mV                       its TopMetal1 supply pins to its own cells and SRAM
+``dpp_shaper``  1%      12 mV        0.49 mV                       its TopMetal1 supply pins to its own cells and SRAM
 ==============  ======  ===========  ============================  ===================================================
 
-The chip's worst point is a clock buffer at (1,457.5, 1,900.8) um, in the
-channel between banks 6 and 7. The chip's power in the same run is 61.3 mW
-at the typical corner on the testbench's workload, and it counts the
-shaper with the 8.25 mW of the shaper's own run:
+The chip's worst points are a hold buffer at (1,456.4, 1,988.1) um, in the
+channel between banks 6 and 7, on ``VSS`` and a clock buffer at (1,710.0,
+1,516.3) um, at the east arm's mouth, on ``VDD``. The chip's power in the
+same run is 61.5 mW at the typical corner on the testbench's workload, and
+it counts the shaper with the 8.12 mW of the shaper's own run. The sign-off
+run at ``b173ef7`` gave 61.3 mW, shared as below:
 
 ==========================  =======
 share                       mW
