@@ -5,9 +5,13 @@ import argparse
 import collections
 import csv
 import json
+import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import Report  # noqa: E402
 
 BOND_PAD = "bondpad_70x70"
 SEAL_RING = "sealring"
@@ -21,22 +25,11 @@ FILL_LAYERS = {(1, 22): "Activ", (5, 22): "GatPoly", (8, 22): "Metal1", (10, 22)
                (50, 22): "Metal4", (67, 22): "Metal5", (126, 22): "TopMetal1", (134, 22): "TopMetal2"}
 TOLERANCE = 0.001
 
-failures = []
-
-
-def say(text):
-    print(f"layout: {text}", flush=True)
-
-
-def miss(text):
-    failures.append(text)
-    say(f"FAIL {text}")
-
-
-def give_up(text):
-    say(f"ERROR {text}")
-    say("FAIL (the check could not run)")
-    sys.exit(1)
+report = Report("layout")
+failures = report.failures
+say = report.say
+miss = report.miss
+give_up = report.give_up
 
 
 def same_box(first, second):

@@ -3,8 +3,12 @@
 
 import argparse
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import Report  # noqa: E402
 
 # Board edges up to this transition (20 to 80%) at the package pins
 BOARD_EDGE = 1.2
@@ -51,23 +55,12 @@ BUDGETS = {
 }
 LOAD = 10.0
 
-failures = []
+report = Report("liberty")
+failures = report.failures
+say = report.say
+miss = report.miss
+give_up = report.give_up
 opens = []
-
-
-def say(text):
-    print(f"liberty: {text}", flush=True)
-
-
-def miss(text):
-    failures.append(text)
-    say(f"FAIL {text}")
-
-
-def give_up(text):
-    say(f"ERROR {text}")
-    say("FAIL (the check could not run)")
-    sys.exit(1)
 
 
 # Liberty reader: groups as (kind, arguments, attributes, children)

@@ -4,7 +4,11 @@
 import argparse
 import csv
 import json
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import Report  # noqa: E402
 
 EDGES = ("west", "south", "east", "north")
 LEADS = 100
@@ -28,16 +32,10 @@ SUPPLY_CELLS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss", "IOVDD": "sg
 COLUMNS = ["lead", "pad", "edge", "signal", "direction", "cell", "drive", "supply", "pair", "domain",
            "x_um", "y_um"]
 
-failures = []
-
-
-def say(text):
-    print(f"pads: {text}", flush=True)
-
-
-def miss(text):
-    failures.append(text)
-    say(f"FAIL {text}")
+report = Report("pads")
+failures = report.failures
+say = report.say
+miss = report.miss
 
 
 def main():
