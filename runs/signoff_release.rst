@@ -109,7 +109,9 @@ From the same build, at the same commit: ``make handoff`` wrote the views,
 ``doc/handoff_readback.rst``, and ``make handoff-check-fails`` failed every
 planted fault; ``make records`` wrote ``runs/clock_trees_tables.rst`` and
 ``make records-fail`` stopped on both bad inputs; ``make latency-table``
-wrote ``doc/bank_latency_table.rst``; ``make figures`` drew the pictures.
+wrote ``doc/bank_latency_table.rst``; ``make figures`` drew the pictures;
+and ``make checks-fail`` failed each of its six planted faults as it must,
+with the checks' cases in their new place under ``tests/cases/checks/``.
 These generated files were committed after the tag ``v1.0``.
 
 CI (``.ci/run`` from a fresh clone with an empty ``HOME``, held to 7 cores)
