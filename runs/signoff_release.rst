@@ -115,6 +115,5 @@ with the checks' cases in their new place under ``tests/cases/checks/``.
 These generated files were committed after the tag ``v1.0``.
 
 CI (``.ci/run`` from a fresh clone with an empty ``HOME``, held to 7 cores)
-passed 15 of 15 steps in 1,304 s at ``6ac1d38``, which differs from
-``1acadbd`` only in the Makefile's sign-off switches, the latency table's
-script and documents.
+passed 15 of 15 steps in 1,304 s at ``6ac1d38``, before the run, and in
+1,129 s at ``4c999fc``, once the documents above had landed.
