@@ -179,5 +179,7 @@ for name, number, clearance, spacing, widest in METALS:
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+# Leave the write time out, so that the same layout always gives the same file
+options.gds2_write_timestamps = False
 layout.write(target, options)
 log(f"wrote {target}")

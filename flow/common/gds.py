@@ -10,7 +10,9 @@ import pya
 flow_dir = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 repo_dir = os.path.dirname(flow_dir)
 level = os.environ["FLOW_LEVEL"]
-build_dir = os.path.join(repo_dir, "build", "flow", level)
+# The level's build folder and its final DEF; an ECO names its own
+build_dir = os.environ.get("FLOW_GDS_DIR", os.path.join(repo_dir, "build", "flow", level))
+final_def = os.environ.get("FLOW_GDS_DEF", "9_final.def")
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 pdk_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 
@@ -34,9 +36,9 @@ lefdef.map_file = os.path.join(platform_dir, "sg13g2.map")
 lefdef.lef_files = [expand(path) for path in settings["lefs"]]
 lefdef.read_lef_with_def = False
 layout = pya.Layout()
-layout.read(os.path.join(build_dir, "9_final.def"), options)
+layout.read(os.path.join(build_dir, final_def), options)
 top = layout.top_cell()
-log(f"read 9_final.def, top cell {top.name}")
+log(f"read {final_def}, top cell {top.name}")
 
 # Give each cell its drawn layout: empty the abstracts, keep the vias and
 # fill of the DEF, and read the cells' own GDS files over them
@@ -85,6 +87,8 @@ if prefix:
 stream = os.path.join(build_dir, "stream.gds")
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
+# Leave the write time out, so that the same layout always gives the same file
+save.gds2_write_timestamps = False
 layout.write(stream, save)
 log(f"wrote {stream}")
 
