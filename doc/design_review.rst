@@ -10,8 +10,10 @@ that could be shown with a failing case were kept.
 
 Rows R1 to R15 came from the first read of the plan and rows S1 to S6 from
 a second read. Every failing case held against the plan as it then stood,
-and every fix below is now part of the specification. A serious fault
-breaks the function or the chip, a minor one costs margin or area.
+and every fix below is now part of the specification. Row E1 reads the
+change of revision 1.1, ``TRIG_CTRL`` bit 2, against the same trigger
+rules. A serious fault breaks the function or the chip, a minor one costs
+margin or area.
 
 The testbench has three runs. ``workload`` holds the sustained event rate
 and also covers the stalled readout, all eight channels hit, overflowing
@@ -20,7 +22,10 @@ bus starts, the calibration from trace events, ``ts_sync`` against every
 ADC clock, the traces with a throttled readout and each capture reset.
 ``resets`` covers the trigger rules with Poisson and back-to-back triggers,
 the readout, event-pipeline and ``rst_n`` resets, and the SPI transfers
-around them. Each row names the runs that cover it.
+around them. The testbench of revision 1.1 adds the run ``trigout``, which
+covers ``trig_out`` at both values of ``TRIG_CTRL`` bit 2 and the outcomes
+that the interface document lists for it under *Concurrent requests*. Each
+row names the runs that cover it.
 
 ===  ========  ==========================================  ==========================================  ==============================
 id   severity  failing case                                fix                                         covered by
@@ -136,6 +141,16 @@ S6   serious   ``rst_n`` rising while ``spi_cs_n`` is low  A blocking latch, set
                transfer, so the rest of the transfer is    SPI logic in reset until the transfer
                decoded as a new command and can write a    ends.
                register.
+E1   minor     ``trig_out`` for accepted triggers (1.1).   None. At bit 2 = 1 ``trig_out`` marks the   Testbench run trigout of
+               With ``TRIG_CTRL`` bit 2 = 1, while the     triggers that hold a window, and these      revision 1.1.
+               event pipeline is held in reset and until   hold none. ``TRIG_CTRL`` is in no
+               ``PRETRIG`` words are written after its     soft-reset domain, so the pulses return
+               release, every local trigger is refused     with the first accepted trigger. The write
+               and ``trig_out`` stays low, although the    follows the register rule of the interface
+               core channel crosses its threshold. A       document. Both outcomes are listed there
+               ``TRIG_CTRL`` write in the cycle of a       under *Concurrent requests*.
+               local trigger applies only from the next
+               trigger on.
 ===  ========  ==========================================  ==========================================  ==============================
 
 The sign-off runs of both levels at commit ``b173ef7`` passed the three
@@ -146,3 +161,5 @@ latency (worst read-data slack 1.088 ns) and the SPI resets in shift mode
 (run record of the fill). The floorplan check passed on the placement of
 both levels in the flow run that made that layout. The placed timing of
 the trial netlist (R15) belongs to the plan's trial and was not run again.
+Row E1's run belongs to the sign-off of revision 1.1, whose result is in
+the run record of the ECO.

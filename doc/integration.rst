@@ -11,6 +11,14 @@ buffer) and one of 256x32 (the coefficients). Its ports, registers and data
 formats are specified in the interface document, and its floorplan and
 power grid in the floorplan document.
 
+The chip exists in revisions 1.0 and 1.1. Revision 1.1 adds one register
+bit, ``TRIG_CTRL`` bit 2, which limits ``trig_out`` to accepted triggers,
+and is made from the 1.0 layout with metal and via changes alone (the
+metal-only ECO guide). Its outline, pads, pins and their order are those of
+1.0, so the pad and bonding table and the board budgets are the same for
+both. The views and figures below come from release 1.0. ``ID`` tells you
+which revision you have, as described under `Power-up and calibration`_.
+
 Every figure below names the run that made it. The figures of the
 read-back, the board timing and the pad table come from the views of the
 release run at commit ``1acadbd`` and stand in ``handoff_readback.rst``,
@@ -276,7 +284,9 @@ the interface document.
    ``core_clk``, ``ro_clk`` and the four ADC clocks, and hold ``rst_n`` low
    for at least 100 ns after the supplies and clocks are stable. Release
    ``rst_n`` with ``spi_cs_n`` high and wait at least 50 ns before the first
-   transfer. Read ``ID`` and check that it returns 0x1DA0_0100.
+   transfer. Read ``ID`` and check that it returns 0x1DA0_0100
+   (revision 1.0) or 0x1DA0_0101 (revision 1.1). Stop on any other value,
+   and keep the revision for step 7.
 2. **Register set-up.** Write ``CHIP_NUMBER``, ``PRETRIG`` (2 or more),
    ``GATES``, ``RISE_BAND``, ``TRIG_THRESH`` and ``HIT_THRESH``. Leave
    ``TRIG_CTRL`` at 0 for now, and raise ``ro_ready``.
@@ -313,7 +323,10 @@ the interface document.
    ``STATUS`` bit 4 then reads 0 and the headers' timestamp-invalid bit is
    clear.
 7. **Run.** Clear the counters by writing each of them, set ``TRIG_CTRL``
-   and start reading events.
+   and start reading events. On revision 1.1, set bit 2 as well if
+   ``trig_out`` must mark only the local triggers that take a window, and
+   read ``TRIG_CTRL`` back. On 1.0 the bit reads 0, and ``trig_out`` marks
+   every local trigger.
 
 Repeat step 4 for a bus after every reset of its capture, since its A/B
 order and start are new, and repeat step 6 after every reset of the adc3

@@ -5,6 +5,12 @@ This document specifies what you see at the chip's ports and registers. The
 behaviour behind them is in the specification. All timing figures are at
 the package pins, and every output drives 10 pF.
 
+It holds for revisions 1.0 and 1.1. Revision 1.1 is 1.0 with one register
+bit added, ``TRIG_CTRL`` bit 2, which limits ``trig_out`` to accepted
+triggers, and with the minor revision in ``ID`` raised by one. Ports, pads
+and their timing budgets are the same in both. Where a rule holds for one
+revision only, the text says so.
+
 
 Ports
 -----
@@ -82,7 +88,8 @@ are asynchronous to each other. ``rst_n`` is asserted asynchronously and
 released in each domain through its own synchronizer. ``ts_sync`` and
 ``trig_in`` pass through two-stage synchronizers on ``core_clk``, and only
 their rising edges count. ``trig_out`` comes from a flip-flop on
-``core_clk`` and must be synchronized on the board.
+``core_clk`` and must be synchronized on the board. Which triggers it
+marks is given under `Trigger output`_.
 
 In shift mode the same pads serve the scan chains:
 
@@ -279,6 +286,38 @@ For example, a normal event from chip 0x2A with two records and timestamp
 and coarse amplitude 1200 is ``0 6 0 4 0 0 1 F 4 0 0 B 4 4 B 0``.
 
 
+Trigger output
+--------------
+
+``trig_out`` is high for 32 core cycles (272 ns) after a local trigger,
+that is a threshold crossing on the core channel. A local trigger during a
+pulse restarts the 32 cycles. External triggers on ``trig_in`` never drive
+``trig_out``, in either revision.
+
+Which local triggers start or restart a pulse depends on ``TRIG_CTRL``
+bit 2, which exists from revision 1.1:
+
+========  ==========  ================================================
+revision  bit 2       local triggers that start or restart a pulse
+========  ==========  ================================================
+1.0       reads 0     every one, accepted or refused
+1.1       0 (reset)   every one, accepted or refused, exactly as in 1.0
+1.1       1           accepted ones only
+========  ==========  ================================================
+
+A trigger is accepted when it holds a window, and otherwise refused as
+pile-up or busy under the trigger rules of the specification, section
+*Window banks and the ring*. The acceptance is decided in the core cycle in
+which the local trigger is taken, so an accepted trigger's pulse starts in
+the same cycle at either value of bit 2. At bit 2 = 1 a refused trigger
+leaves a running pulse alone, and the pulse ends on its own count. Accepted
+triggers lie at least 512 samples apart, so at bit 2 = 1 every pulse marks
+exactly one local trigger that was given a window, and pulses never merge.
+
+Where a local trigger meets a register write, an external trigger or a
+reset, the outcome is listed under `Concurrent requests`_.
+
+
 Resets
 ------
 
@@ -368,6 +407,27 @@ window ring             trigger and two held windows      the trigger counts as 
                                                           the banks and counted in ``DROPPED_WORDS``
 triggers                local and external trigger at     one trigger
                         one sample
+triggers                local trigger on the even sample  two triggers, taken one after the other in
+                        and external trigger on the odd   consecutive core cycles, the local one first
+                        sample of one frame
+``trig_out`` (1.1)      ``TRIG_CTRL`` write and a local   the trigger is judged with the old value of bit 2;
+                        trigger in one core cycle         the new value applies from the next cycle
+``trig_out`` (1.1)      local and external trigger at     one trigger; at bit 2 = 1 it starts a pulse only
+                        one sample                        if it is accepted
+``trig_out`` (1.1)      local trigger on the even sample  the local one's acceptance alone decides, also when
+                        and external trigger on the odd   the external one that follows is accepted; the
+                        sample of one frame               external one never starts a pulse
+``trig_out`` (1.1)      local trigger and a running       at bit 2 = 0 the 32 cycles restart; at bit 2 = 1
+                        pulse                             they restart only if the trigger is accepted, and
+                                                          otherwise the pulse ends on its own count
+``trig_out`` (1.1)      first local trigger after         after ``rst_n`` bit 2 is 0, so the trigger pulses
+                        ``rst_n``                         as in 1.0
+``trig_out`` (1.1)      local trigger and the event-      the reset leaves ``TRIG_CTRL`` as it is. While the
+                        pipeline reset                    pipeline is held in reset, every trigger is
+                                                          refused (and not counted), and after the release
+                                                          it counts as busy until ``PRETRIG`` words have
+                                                          been written. At bit 2 = 1 no pulse comes in that
+                                                          time, at bit 2 = 0 every local trigger pulses
 timestamp               ``ts_sync`` and a trigger in      the frame after the synchronized edge has
                         one frame                         timestamp 0 at its first sample; a trigger takes
                                                           the count of its own sample
@@ -410,7 +470,8 @@ listed read 0 and ignore writes.
 =============  ==================  ======  ===========  ==============================================
 address        name                access  reset        content
 =============  ==================  ======  ===========  ==============================================
-0x0000         ``ID``              RO      0x1DA0_0100  design code and revision
+0x0000         ``ID``              RO      see below    bits 31:16 design code 0x1DA0, bits 15:8
+                                                        major and bits 7:0 minor revision
 0x0001         ``CHIP_NUMBER``     RW      0            bits 7:0, the header's source byte
 0x0002         ``SOFT_RESET``      RW      0            bits 3:0 capture 0-3, bit 4 readout, bit 5
                                                         event pipeline; a domain is held in reset
@@ -420,7 +481,8 @@ address        name                access  reset        content
                                                         write marks every bus that is out of reset
                                                         calibrated
 0x0004         ``TRIG_CTRL``       RW      0            bit 0 local trigger enable, bit 1 external
-                                                        trigger enable
+                                                        trigger enable, bit 2 ``trig_out`` for
+                                                        accepted triggers only (from revision 1.1)
 0x0005         ``TRIG_THRESH``     RW      0x0100       bits 13:0, core-channel trigger threshold
 0x0006         ``HIT_THRESH``      RW      0x0080       bits 13:0, hit threshold
 0x0007         ``PRETRIG``         RW      64           bits 7:0, pre-trigger length in words
@@ -449,6 +511,11 @@ address        name                access  reset        content
 =============  ==================  ======  ===========  ==============================================
 
 ``GATES`` resets to ``BASE`` 32, ``FLAT`` 320, ``G`` 5.
+
+``ID`` reads 0x1DA0_0100 in revision 1.0 and 0x1DA0_0101 in revision 1.1,
+so software can tell the two apart. In revision 1.0, ``TRIG_CTRL`` bit 2
+reads 0 and ignores writes, like any bit that is not listed. Its effect on
+``trig_out`` is given under `Trigger output`_.
 
 Counters (RC) are 16 bits, stop at 65535, and are cleared by any write and
 by the event-pipeline reset.

@@ -16,6 +16,12 @@ derived in the floorplan document, the ports and registers are specified in
 the interface document, and the review of this plan is in the design review
 document.
 
+The plan holds for revisions 1.0 and 1.1. Revision 1.1 adds ``TRIG_CTRL``
+bit 2, which limits ``trig_out`` to accepted triggers, and raises the
+minor revision in ``ID``. It is made on the released 1.0 layout with metal
+and via changes alone, on spare cells that 1.0 carries, as the metal-only
+ECO guide describes.
+
 
 Channels
 --------
@@ -208,8 +214,20 @@ The hit filter forms ``f[n] = x[n] - x[n-4]`` (signed) on every channel.
 * An external trigger is the rising edge of ``trig_in`` after its
   synchronizer, taken at the newest sample of the frame in which it is seen,
   when the external trigger is enabled.
-* ``trig_out`` is high for 32 core cycles after every local trigger, whether
-  accepted or not.
+* ``trig_out`` is high for 32 core cycles after a local trigger, and a local
+  trigger during a pulse restarts the 32 cycles. External triggers never
+  drive it.
+
+In revision 1.0, and in 1.1 with ``TRIG_CTRL`` bit 2 at 0, every local
+trigger starts the pulse, whether accepted or not. In 1.1 with bit 2 at 1
+only an accepted local trigger starts it, and a refused one leaves a running
+pulse to end on its own count. ``ring_ctrl`` decides the acceptance in the
+cycle in which it takes the local trigger and hands it to ``hit_detect`` in
+that cycle, so the pulse of an accepted trigger starts in the same cycle at
+either setting. When a local trigger on the even sample and an external
+trigger on the odd sample of one frame are taken one after the other, the
+local one's acceptance decides. The interface document lists these
+outcomes under *Concurrent requests*.
 
 For an accepted trigger at sample ``t``, channel ``c`` is hit when
 ``f[n] > HIT_THRESH`` for some ``n`` in ``[t-16, t+64)``. The core channel
@@ -565,6 +583,13 @@ and no chain ends on a synchronizer's first stage. Clock gates are
 layout signed off at commit ``b173ef7`` each chain holds 2,581 flops, and
 chain 1 takes in the shaper's 760.
 
+In revision 1.1 the register of ``TRIG_CTRL`` bit 2 is a spare scan
+flip-flop on the core clock tree, with the reset of bit 1. It is kept out of
+the chains by choice, so the chains, and the chain lengths of the test
+program, stay as released. Joining a chain by metal alone would need
+``scan_en`` and two more reroutes for one bit that a functional test
+reaches through the SPI read-back.
+
 
 Levels
 ------
@@ -721,6 +746,7 @@ signal                       dir   meaning
 ``cal_write``                out   pulse: ``BUS_CAL`` was written
 ``trig_local_en``            out   ``TRIG_CTRL`` bit 0
 ``trig_ext_en``              out   ``TRIG_CTRL`` bit 1
+``trig_accepted_only``       out   ``TRIG_CTRL`` bit 2, from revision 1.1
 ``trig_thresh[13:0]``        out   ``TRIG_THRESH``
 ``hit_thresh[13:0]``         out   ``HIT_THRESH``
 ``pretrig[7:0]``             out   ``PRETRIG``
