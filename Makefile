@@ -8,6 +8,7 @@ endif
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_DIR := build/synth
@@ -153,8 +154,10 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 	@$(call equiv_run,$*,$(SYNTH_DIR)/placed/$*.v,$(SYNTH_DIR)/$*.stages,$(SYNTH_DIR)/equiv-placed-$*)
 
 # Continuous integration
-# Every step runs, and each one that fails or is missing counts as a failure.
-CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing)
+# Every step runs, and each one that fails or is missing counts as a failure. Revision 1.1's
+# steps apply its patch to a copy, run the patched testbench and compare its cones.
+CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing) \
+  eco-bench eco-cones eco-cones-fails
 
 ci:
 	@mkdir -p $(SYNTH_DIR)
@@ -176,8 +179,9 @@ flow-missing:
 	@echo "flow: flow/flow.mk is missing, so the placement flow and its checks did not run"
 	@false
 
-# Full sign-off of every level, outside CI: the layout to GDS, the sign-off command on each level,
-# the shaper first, and then the project's own checks. RELEASE=1 holds both levels to the
+# Full sign-off of every level, outside CI: the layout to GDS and revision 1.1's change on it, the
+# sign-off command on the shaper, the 1.0 chip and revision 1.1, and then the project's own checks
+# on both chip layouts. RELEASE=1 holds both levels to the
 # release bars, with nothing open; RECORD=1 writes the runs' figures into runs/signoff.csv.
 # A release run compares its figures with that file, so it records nothing itself.
 ifeq ($(filter 1,$(RELEASE))$(filter 1,$(RECORD)),11)
@@ -185,10 +189,18 @@ $(error RELEASE=1 compares the figures with runs/signoff.csv: record them in a r
 endif
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-signoff: synth flow
+signoff: synth flow eco
 	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 2 signoff-chip signoff-eco1
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory eco-checks
+
+# The 1.0 chip and revision 1.1 side by side, each on its own threads
+signoff-chip:
+	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-eco1:
+	$(SIGNOFF) run signoff/iwana_dpp_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Pictures of the routed levels for the documents, drawn from the final DEF
 figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png doc/figures/iwana_dpp_floorplan.png

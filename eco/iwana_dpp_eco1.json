@@ -1,0 +1,34 @@
+{
+  "top": "iwana_dpp",
+  "files": ["build/eco1/src/rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106},
+    {"port": "adc0_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "adc1_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "adc2_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "adc3_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "ro_clk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "iwana_dpp_tb",
+    "files": ["build/eco1/src/tb/iwana_dpp_tb.sv"],
+    "inc": [],
+    "data": ["build/eco1/src/tests/cases"],
+    "seconds": 39,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +verilator+error+limit+100000",
+                 "+test=align +verilator+error+limit+100000",
+                 "+test=resets +verilator+error+limit+100000",
+                 "+test=trigout +verilator+error+limit+100000"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/src/model/",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "dpp_shaper"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/iwana_dpp_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
