@@ -39,9 +39,9 @@ note "eco1: base $base_odb"
 # Taps in the 1.0 netlist
 # Synthesis named these nets, so they hold only for the released netlist,
 # which eco/eco.mk checks by the SHA-256 of the base's DEF and GDS before
-# this script runs. Each one was chosen among the nets of equal function
-# for routing on Metal1 to Metal3 alone, so that adding a pin to it leaves
-# Metal4 and above as they are.
+# this script runs. Where nets of equal function exist, the tap is one
+# routed on Metal1 to Metal3 alone, and one with a load to spare under the
+# fanout limit of 8.
 set taps {
   local_trigger     u_hits.trig_local
   not_accepted      net5755
@@ -49,8 +49,7 @@ set taps {
   write_data_2      net2823
   register_read     net4698
   address_0         _32128_
-  address_4_high    _06297_
-  address_4_low     _27473_
+  address_4         _31820_
   read_data_0       _32015_
   read_terms_2      _32046_
 }
@@ -62,8 +61,7 @@ set tap_meaning {
   write_data_2      "bit 2 of the register write data, buffered"
   register_read     "high when a register read loads reg_rdata_q"
   address_0         "reg_addr is 0x0000 (ID)"
-  address_4_high    "reg_addr bits outside the low decode are 0"
-  address_4_low     "reg_addr low bits decode 0x0004 (TRIG_CTRL)"
+  address_4         "reg_addr is 0x0004 (TRIG_CTRL)"
   read_data_0       "next value of reg_rdata_q[0] in 1.0"
   read_terms_2      "the read terms of reg_rdata_q[2] in 1.0, inverted"
 }
@@ -84,10 +82,9 @@ set cells {
   id_read_n         sg13g2_nand2_1   {A @register_read B @address_0 Y eco1_id_read_n}
   read_data_0_n     sg13g2_inv_2     {A @read_data_0 Y eco1_read_data_0_n}
   read_data_0       sg13g2_nand2_1   {A eco1_read_data_0_n B eco1_id_read_n Y eco1_read_data_0}
-  address_4_n       sg13g2_nand2_1   {A @address_4_high B @address_4_low Y eco1_address_4_n}
-  trig_ctrl_2_n     sg13g2_inv_2     {A eco1_trig_ctrl_2 Y eco1_trig_ctrl_2_n}
+  read_select_2_n   sg13g2_nand2_1   {A @address_4 B eco1_trig_ctrl_2 Y eco1_read_select_2_n}
   read_terms_2_n    sg13g2_inv_2     {A @read_terms_2 Y eco1_read_terms_2_n}
-  read_terms_2      sg13g2_o21ai_1   {A1 eco1_address_4_n A2 eco1_trig_ctrl_2_n B1 eco1_read_terms_2_n Y eco1_read_terms_2}
+  read_terms_2      sg13g2_nand2_1   {A eco1_read_terms_2_n B eco1_read_select_2_n Y eco1_read_terms_2}
   local_trigger_n   sg13g2_inv_2     {A @local_trigger Y eco1_local_trigger_n}
   trig_out_start    sg13g2_a21oi_1   {A1 eco1_trig_ctrl_2 A2 @not_accepted B1 eco1_local_trigger_n Y eco1_trig_out_start}
 }
@@ -261,22 +258,21 @@ foreach {inst_name pin net_name} $moves {
   note "pin $inst_name/$pin: from $old to $net_name"
 }
 
-# Whether a net has wire above a layer range
-proc wire_above {name range} {
-  set top [lindex [split $range -] end]
-  set top_level [[[[ord::get_db] getTech] findLayer $top] getRoutingLevel]
+# The highest routing level of a net's wires, 0 for none
+proc wire_top_level {name} {
   set wire [[[block] findNet $name] getWire]
   if {$wire eq "NULL"} { return 0 }
+  set top 0
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   # Opcodes 0 to 3 start or carry a path on a layer, 6 and 7 are vias, 12 ends
   while {[set opcode [$decoder next]] != 12} {
     if {$opcode in {0 1 2 3 6 7}} {
       set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { return 1 }
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} { set top [$layer getRoutingLevel] }
     }
   }
-  return 0
+  return $top
 }
 
 # Clear the wires of every net that lost a pin, since they still reach
@@ -284,6 +280,7 @@ proc wire_above {name range} {
 # net of the change keeps to the lower layers.
 set lost [lsort -unique $lost]
 set touched [lsort -unique [concat $lost $gained]]
+set ranges [dict create]
 foreach name $lost {
   set wire [[[block] findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -298,15 +295,25 @@ foreach name $touched {
 }
 set rerouted [llength $touched]
 note "eco1: $rerouted nets to route, [llength $lost] of them from the start"
-# Keep the new wires low; a net that keeps wires above them is left free,
-# or the router would take those wires down too
-set held {}
+# Keep the new wires low. A net that keeps wires above that range is held
+# to its own highest layer instead, since the router would otherwise take
+# those wires down too, and would be free to branch above them.
+lassign [split $eco_layers -] eco_bottom eco_top
+set tech [[ord::get_db] getTech]
+set eco_top_level [[$tech findLayer $eco_top] getRoutingLevel]
 foreach name $touched {
-  if {$name in $lost || [[[block] findNet $name] getWire] eq "NULL" || ![wire_above $name $eco_layers]} {
-    lappend held $name
+  set top [expr {$name in $lost ? 0 : [wire_top_level $name]}]
+  if {$top > $eco_top_level} {
+    set range $eco_bottom-[[$tech findRoutingLayer $top] getName]
+  } else {
+    set range $eco_layers
   }
+  dict lappend ranges $range $name
 }
-set_net_routing -layers $eco_layers [get_nets $held]
+dict for {range names} $ranges {
+  set_net_routing -layers $range [get_nets $names]
+  note "eco1: [llength $names] nets held to $range"
+}
 
 global_route -end_incremental
 
