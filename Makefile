@@ -190,10 +190,13 @@ endif
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 signoff: synth flow eco
-	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 2 signoff-chip signoff-eco1
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory eco-checks
+	@status=0; \
+	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-chip signoff-eco1 eco-mutants || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step above failed"; fi; \
+	exit $$status
 
 # The 1.0 chip and revision 1.1 side by side, each on its own threads
 signoff-chip:

@@ -153,6 +153,6 @@ eco-signoff: eco
 	$(SIGNOFF) run signoff/iwana_dpp_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 ECO_CHECKS := SIGNOFF_OUT_iwana_dpp=$(ECO_SIGNOFF_OUT) CHECKS_BUILD=build/checks-eco1 \
-  CONTROL_X_RTL='$(ECO_SRC)/rtl/*.sv' CONTROL_X_NETLISTS="$(ECO_SYNTH)/iwana_dpp.v build/synth/dpp_shaper.v"
+  CONTROL_X_RTL='$(ECO_SRC)/rtl/*.sv' CONTROL_X_BENCH=$(ECO_SRC)/tests/control_x_tb.sv CONTROL_X_NETLISTS="$(ECO_SYNTH)/iwana_dpp.v build/synth/dpp_shaper.v"
 eco-checks:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)

@@ -153,8 +153,9 @@ CONTROL_X_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/cases/checks/physical_cells.v
 CONTROL_X_NETLISTS ?= build/synth/iwana_dpp.v build/synth/dpp_shaper.v
 CONTROL_X_RTL ?= rtl/*.sv
+CONTROL_X_BENCH ?= tests/control_x_tb.sv
 control_x_run = $(CHECKS_PYTHON) scripts/control_x.py --name $(1) --design $(2) --models $(CONTROL_X_MODELS) \
-  --bench tests/control_x_tb.sv --files $(CHECKS_BUILD)/control_x/$(1).f \
+  --bench $(CONTROL_X_BENCH) --files $(CHECKS_BUILD)/control_x/$(1).f \
   --command "$(call four_state_run,$(CHECKS_BUILD)/control_x/$(1).f,control_x_tb)"
 
 check-control-x:
