@@ -27,3 +27,19 @@ iwana_dpp,setup_slack_ns,0.264313
 iwana_dpp,synth_cells,42136
 iwana_dpp,timed_endpoints,58325
 iwana_dpp,wire_length_um,3.2239e+06
+iwana_dpp-eco1,bench_lane_cycles,1046
+iwana_dpp-eco1,bench_workload_from_ns,366678
+iwana_dpp-eco1,bench_workload_to_ns,910288
+iwana_dpp-eco1,cell_area_um2,989534
+iwana_dpp-eco1,core_area_um2,3.74562e+06
+iwana_dpp-eco1,die_area_um2,7.92986e+06
+iwana_dpp-eco1,excepted_endpoints,1344
+iwana_dpp-eco1,exceptions,25
+iwana_dpp-eco1,hold_slack_ns,0.014183
+iwana_dpp-eco1,max_delays_ns,8
+iwana_dpp-eco1,period_ns,8.5106
+iwana_dpp-eco1,power_mw,61.5267
+iwana_dpp-eco1,setup_slack_ns,0.264302
+iwana_dpp-eco1,synth_cells,42019
+iwana_dpp-eco1,timed_endpoints,58329
+iwana_dpp-eco1,wire_length_um,3.2256e+06
