@@ -156,3 +156,16 @@ ECO_CHECKS := SIGNOFF_OUT_iwana_dpp=$(ECO_SIGNOFF_OUT) CHECKS_BUILD=build/checks
   CONTROL_X_RTL='$(ECO_SRC)/rtl/*.sv' CONTROL_X_BENCH=$(ECO_SRC)/tests/control_x_tb.sv CONTROL_X_NETLISTS="$(ECO_SYNTH)/iwana_dpp.v build/synth/dpp_shaper.v"
 eco-checks:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+# Revision 1.1's views for integration, from its layout and its sign-off
+# run, and their read-back
+ECO_HANDOFF := HANDOFF_DIR=build/handoff-eco1 HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_STAGE=10_eco \
+  SIGNOFF_OUT_iwana_dpp=$(ECO_SIGNOFF_OUT) HANDOFF_CHECK_DIR=build/handoff_check-eco1 \
+  HANDOFF_READBACK=doc/handoff_readback_1_1.rst
+
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)

@@ -1,8 +1,12 @@
 # Hand-off views of the chip
 
-HANDOFF_DIR := build/handoff
-HANDOFF_NEW := build/handoff.new
-HANDOFF_WORK := build/handoff_work
+HANDOFF_DIR ?= build/handoff
+HANDOFF_NEW = $(HANDOFF_DIR).new
+HANDOFF_WORK = $(HANDOFF_DIR)_work
+
+# The chip's layout: the flow's final stage, or a revision's own
+HANDOFF_LAYOUT ?= $(FLOW_BUILD)/iwana_dpp
+HANDOFF_STAGE ?= 9_final
 HANDOFF_PYTHON ?= python3
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SPEF_slow := slow_1p08V_125C
@@ -24,8 +28,8 @@ HANDOFF_FILES := iwana_dpp.gds iwana_dpp.lef $(foreach corner,$(HANDOFF_CORNERS)
 
 # Inputs are checked, never made, so that the hand-off starts neither the
 # layout flow nor sign-off
-HANDOFF_INPUTS := $(FLOW_BUILD)/iwana_dpp/final.gds $(FLOW_BUILD)/iwana_dpp/9_final.odb \
-  $(FLOW_BUILD)/iwana_dpp/9_final.def $(FLOW_BUILD)/dpp_shaper/9_final.def \
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).odb \
+  $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).def $(FLOW_BUILD)/dpp_shaper/9_final.def \
   $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/dpp_shaper/dpp_shaper_$(corner).lib) \
   $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_OUT_$(level))/layout/final.v $(SIGNOFF_OUT_$(level))/layout/final.def \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner)))) \
@@ -38,6 +42,7 @@ define handoff_views
 	cd $(FLOW_ROOT) && FLOW_LEVEL=iwana_dpp FLOW_CORNER=$(2) FLOW_SDC=$(abspath constraints/iwana_dpp_$(1).sdc) \
 	  FLOW_SPEF=$(abspath $(call handoff_spef,iwana_dpp,$(2))) FLOW_HANDOFF_DIR=$(abspath $(HANDOFF_NEW)) \
 	  FLOW_HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) FLOW_HANDOFF_LEF=$(3) FLOW_HANDOFF_MODE=$(1) \
+	  FLOW_HANDOFF_LAYOUT=$(abspath $(HANDOFF_LAYOUT)) FLOW_HANDOFF_STAGE=$(HANDOFF_STAGE) \
 	  $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) -log $(HANDOFF_WORK)/views_$(1)_$(2).log \
 	  $(FLOW_DIR)/iwana_dpp/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/views_$(1)_$(2).log; exit 1; }
 	@grep -h "^handoff:\|WARNING" $(HANDOFF_WORK)/views_$(1)_$(2).log || true
@@ -52,13 +57,15 @@ handoff:
 
 # Check that sign-off read the layouts handed off, and that the GDS is not
 # older than the chip's DEF
-	@$(foreach level,$(HANDOFF_LEVELS),cmp -s $(SIGNOFF_OUT_$(level))/layout/final.def $(FLOW_BUILD)/$(level)/9_final.def || \
-	  { echo "handoff: sign-off read another layout of $(level) than $(FLOW_BUILD)/$(level)/9_final.def"; exit 1; };)
-	@test ! $(FLOW_BUILD)/iwana_dpp/9_final.def -nt $(FLOW_BUILD)/iwana_dpp/final.gds || \
-	  { echo "handoff: $(FLOW_BUILD)/iwana_dpp/final.gds is older than its DEF, run make flow"; exit 1; }
+	@cmp -s $(SIGNOFF_OUT_iwana_dpp)/layout/final.def $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).def || \
+	  { echo "handoff: sign-off read another layout of iwana_dpp than $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).def"; exit 1; }
+	@cmp -s $(SIGNOFF_OUT_dpp_shaper)/layout/final.def $(FLOW_BUILD)/dpp_shaper/9_final.def || \
+	  { echo "handoff: sign-off read another layout of dpp_shaper than $(FLOW_BUILD)/dpp_shaper/9_final.def"; exit 1; }
+	@test ! $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).def -nt $(HANDOFF_LAYOUT)/final.gds || \
+	  { echo "handoff: $(HANDOFF_LAYOUT)/final.gds is older than its DEF"; exit 1; }
 
 	@rm -rf $(HANDOFF_NEW) && mkdir -p $(HANDOFF_NEW) $(HANDOFF_WORK)
-	cp $(FLOW_BUILD)/iwana_dpp/final.gds $(HANDOFF_NEW)/iwana_dpp.gds
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_NEW)/iwana_dpp.gds
 	$(foreach level,$(HANDOFF_LEVELS),cp $(SIGNOFF_OUT_$(level))/layout/final.v $(HANDOFF_NEW)/$(level).v;)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	  cp $(call handoff_spef,$(level),$(corner)) $(HANDOFF_NEW)/$(level)_$(corner).spef;))
@@ -69,7 +76,7 @@ handoff:
 	$(call handoff_views,shift,slow,0)
 	$(call handoff_views,shift,typ,0)
 	$(call handoff_views,shift,fast,0)
-	$(HANDOFF_PYTHON) $(FLOW_DIR)/iwana_dpp/pad_table.py --def $(FLOW_BUILD)/iwana_dpp/9_final.def \
+	$(HANDOFF_PYTHON) $(FLOW_DIR)/iwana_dpp/pad_table.py --def $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).def \
 	  --out $(HANDOFF_NEW)/iwana_dpp_pads.csv
 
 # Replace the old views only once every new one is written
@@ -91,7 +98,7 @@ HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_STA ?= sta
 HANDOFF_CHECK_MODES := func shift
 HANDOFF_CHECK_CORNERS := slow typ fast
-HANDOFF_READBACK := doc/handoff_readback.rst
+HANDOFF_READBACK ?= doc/handoff_readback.rst
 
 # Commit of the sign-off run in SIGNOFF_OUT_iwana_dpp, which the figures of the
 # notes name; the read-back checks it against the sources that the run read

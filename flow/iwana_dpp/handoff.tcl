@@ -8,12 +8,19 @@ set work_dir $::env(FLOW_HANDOFF_WORK)
 set spef $::env(FLOW_SPEF)
 set mode func
 if {[info exists ::env(FLOW_HANDOFF_MODE)]} { set mode $::env(FLOW_HANDOFF_MODE) }
-foreach file [list [stage_path 9_final odb] $sdc_file $spef] {
+
+# The layout: the flow's final stage, or a later one of a revision
+set stage 9_final
+if {[info exists ::env(FLOW_HANDOFF_LAYOUT)]} {
+  set build_dir [file normalize $::env(FLOW_HANDOFF_LAYOUT)]
+  set stage $::env(FLOW_HANDOFF_STAGE)
+}
+foreach file [list [stage_path $stage odb] $sdc_file $spef] {
   if {![file exists $file]} { error "missing input $file" }
 }
 file mkdir $handoff_dir $work_dir
 
-load_stage 9_final
+load_stage $stage
 
 # Read the SDC without its input drivers, so that the board's own drivers
 # count once in the model
