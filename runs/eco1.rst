@@ -134,3 +134,41 @@ bit 2 register                         ..          4.009       ..         0.266
 
 The pulse start now waits for the acceptance, which takes most of the
 4.4 ns that ``trig_out`` lost. The chip's worst slacks did not move.
+
+
+Hold margin and clock spread
+----------------------------
+
+The change adds no clock sink: the spare flip-flop was already on the core
+clock tree, which keeps its 6,900 sinks. Sign-off of the working tree's
+revision 1.1 layout and the clock-tree record of that layout
+(``make records`` pointed at it) against the release 1.0 run:
+
+=====================================  =========  ============
+figure                                 1.0        revision 1.1
+=====================================  =========  ============
+hold slack, worst, fast corner         +0.014 ns  +0.014 ns
+setup slack, worst, slow corner        +0.264 ns  +0.264 ns
+``core_clk`` register spread, slow     0.321 ns   0.321 ns
+``spi_sclk`` spread, slow              0.167 ns   0.167 ns
+``adc0_clk`` spread, slow              0.157 ns   0.157 ns
+=====================================  =========  ============
+
+The worst hold path is still the scan connection into
+``g_lane[0].u_lane.over_pipe_q[0]`` at the fast corner, which the change
+does not touch.
+
+
+Checks on the revision's layout
+-------------------------------
+
+On the working tree's layout, ``make eco-checks`` passed 8 of 8: the four
+chains of 2,581 flops and the shaper's 760 shift every bit (the new
+register is in no chain), the control outputs are known after reset and
+``ID`` reads 0x1DA0_0101, flat timing passes in both modes at both corners,
+and current density and bank latency pass. The first try of that target
+failed the control-output check on the ID read, since the check's bench
+expected 0x1DA0_0100; the patch now gives the revision's copy of that bench
+the new value. ``make eco-mutants`` caught 12 of 12 hand-made mutants of
+the change with the ``trigout`` run, and ``make eco-mutants-fails`` let 7
+survive with a run that skips the cases with bit 2 set, as it must.
