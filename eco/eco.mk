@@ -169,3 +169,15 @@ eco-handoff:
 
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+# Picture of the change: its nets and spare cells, around the two groups
+ECO_PICTURE_AREA := 1000 780 1480 930
+doc/figures/iwana_dpp_eco1.png: $(ECO_LAYOUT)/10_eco.def eco/eco1_picture.tcl
+	@mkdir -p doc/figures
+	FLOW_LEVEL=iwana_dpp ECO_DEF=$(ECO_LAYOUT)/10_eco.def ECO_AREA="$(ECO_PICTURE_AREA)" ECO_IMAGE=$(abspath $@) \
+	  ECO_CELLS=$$(awk '$$1 == "cell" { print $$5 }' $(ECO_LAYOUT)/eco1.rpt | paste -sd, -) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit -no_init -no_splash -gui eco/eco1_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
+eco-picture: doc/figures/iwana_dpp_eco1.png
+.PHONY: eco-picture

@@ -73,6 +73,16 @@ Five neighbouring nets were moved to make way (``net746``,
 and ``u_sched.word_q[6]``), so sign-off's frozen check counts 29 nets
 rerouted, and no cell added, removed, resized or moved.
 
+.. image:: ../doc/figures/iwana_dpp_eco1.png
+   :width: 600
+   :alt: the nets and spare cells of the change
+
+The picture, drawn by ``make eco-picture`` from the working tree's ECO
+DEF, shows the new nets (green) and the ten spare cells (yellow) between
+x = 1000 and 1480 um and y = 780 and 930 um: group 08 on the left, group 09
+on the right, and the pulse start's net rising to ``rebuffer2619``. The
+other nets and the grid are left out.
+
 The new register stays out of the scan chains: the chains keep the lengths
 of release 1.0, and the one bit is read back through the SPI target.
 
