@@ -26,15 +26,15 @@ Cones
 ``make eco-cones`` compared the 1.0 netlist with that of the patched RTL,
 30,341 points in 3 s:
 
-==================================  ========
-register                            cone
-==================================  ========
-``u_regs.trig_ctrl_q[2]``           new
-``u_regs.reg_rdata_q[0]``           changed
-``u_regs.reg_rdata_q[2]``           changed
+====================================  ========
+register                              cone
+====================================  ========
+``u_regs.trig_ctrl_q[2]``             new
+``u_regs.reg_rdata_q[0]``             changed
+``u_regs.reg_rdata_q[2]``             changed
 ``u_hits.out_count_q[0]`` to ``[5]``  changed
-``u_hits.trig_out``                 changed
-==================================  ========
+``u_hits.trig_out``                   changed
+====================================  ========
 
 The list equals ``eco/eco1.cones``. With two equal netlists the comparison
 fails, as ``make eco-cones-fails`` shows.
@@ -47,20 +47,20 @@ Spare cells and nets
 groups 08 and 09, the nearest to the logic they join (distances from the
 middle of the cells that each one is wired to):
 
-==================  ==================  ========================  ===================  ========
-role                cell                spare                     place, um            distance
-==================  ==================  ========================  ===================  ========
-bit 2 register      ``sdfrbpq_1``       ``spare_09_sdfrbpq_1_11``  (1380.48, 850.50)   119.5
-bit 2 write         ``mux2_1``          ``spare_09_mux2_1_10``     (1396.80, 842.94)   77.8
-ID read             ``nand2_1``         ``spare_08_nand2_1_4``     (1132.80, 858.06)   49.9
-read data 0         ``inv_2``           ``spare_08_inv_2_0``       (1129.44, 854.28)   67.4
-read data 0         ``nand2_1``         ``spare_08_nand2_1_5``     (1124.16, 854.28)   18.0
-bit 2 read select   ``nand2_1``         ``spare_09_nand2_1_4``     (1402.08, 850.50)   72.3
-read terms 2        ``inv_2``           ``spare_08_inv_2_1``       (1131.36, 854.28)   67.0
-read terms 2        ``nand2_1``         ``spare_09_nand2_1_5``     (1399.20, 854.28)   165.3
-local trigger       ``inv_2``           ``spare_09_inv_2_0``       (1405.92, 850.50)   146.1
-pulse start         ``a21oi_1``         ``spare_09_a21oi_1_8``     (1397.28, 850.50)   24.4
-==================  ==================  ========================  ===================  ========
+==================  ==================  ==========================  ===================  ========
+role                cell                spare                       place, um            distance
+==================  ==================  ==========================  ===================  ========
+bit 2 register      ``sdfrbpq_1``       ``spare_09_sdfrbpq_1_11``   (1380.48, 850.50)    119.5
+bit 2 write         ``mux2_1``          ``spare_09_mux2_1_10``      (1396.80, 842.94)    77.8
+ID read             ``nand2_1``         ``spare_08_nand2_1_4``      (1132.80, 858.06)    49.9
+read data 0         ``inv_2``           ``spare_08_inv_2_0``        (1129.44, 854.28)    67.4
+read data 0         ``nand2_1``         ``spare_08_nand2_1_5``      (1124.16, 854.28)    18.0
+bit 2 read select   ``nand2_1``         ``spare_09_nand2_1_4``      (1402.08, 850.50)    72.3
+read terms 2        ``inv_2``           ``spare_08_inv_2_1``        (1131.36, 854.28)    67.0
+read terms 2        ``nand2_1``         ``spare_09_nand2_1_5``      (1399.20, 854.28)    165.3
+local trigger       ``inv_2``           ``spare_09_inv_2_0``        (1405.92, 850.50)    146.1
+pulse start         ``a21oi_1``         ``spare_09_a21oi_1_8``      (1397.28, 850.50)    24.4
+==================  ==================  ==========================  ===================  ========
 
 Three 1.0 pins moved to nets of the change: ``reg_rdata_q[0]``'s D,
 input A2 of ``_64489_`` (the read terms of ``reg_rdata_q[2]``) and the
@@ -182,3 +182,75 @@ expected 0x1DA0_0100; the patch now gives the revision's copy of that bench
 the new value. ``make eco-mutants`` caught 12 of 12 hand-made mutants of
 the change with the ``trigout`` run, and ``make eco-mutants-fails`` let 7
 survive with a run that skips the cases with bit 2 set, as it must.
+
+
+DRC with the kit's extra rules
+------------------------------
+
+The release bars leave the kit's extra DRC rules out above 10,000 cells,
+so they had not run on a layout with the spare groups. They ran once on
+the revision 1.1 GDS, by the sign-off command without the release bars::
+
+    signoff run signoff/iwana_dpp_eco1.toml --only drc -j 4 --out ...
+
+    PASS  drc          3 of 3 items passed, 4679 s
+            note: black boxes, not checked inside: dpp_shaper (passed in build/signoff/dpp_shaper/report.json)
+            note: not counted: 1014 markers inside black boxes, where a bond pad meets its I/O cell
+              (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The main deck with density and the six extra decks counted no marker, in
+78 minutes. The GDS that it read has the SHA-256 ``2c1f31f7…``, the same as
+the revision 1.1 GDS of the release run, and the 1.0 layout differs from it
+only on Metal1 to Metal4 and Via1 to Via3. The shaper is read as a black
+box here, from its own passing run on the same GDS, and the 1,014
+``Pad.fR`` markers where the kit's bond pads meet their I/O cells are not
+counted, as in release 1.0.
+
+
+Sign-off
+--------
+
+Release 1.1 is the run at commit ``e730700``: one ``make signoff
+THREADS=8 FLOW_THREADS=4 RELEASE=1`` from a fresh clone beside the working
+checkout (so that the lock check finds the locked limits), with an empty
+``build/``, in 91 minutes. It rebuilt 1.0 with the released DEF and GDS
+(the base check printed both SHA-256), applied the change (the same DEF,
+``d73fd664…``, and GDS, ``2c1f31f7…``, as the working tree's), listed the
+same cones and masks, and ran the sign-off command under its release bars,
+the 1.0 chip and revision 1.1 side by side after the shaper::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS dpp_shaper: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2251 s
+    PASS  lvs          25 of 25 items passed, 2530 s
+    PASS  drc          3 of 3 items passed, 2897 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iwana_dpp: 31 passed; not applicable: frozen, rebuilt, faults
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       13 of 13 items passed, 760 s
+    PASS  mutants      2 of 2 items passed, 2331 s
+    PASS  lvs          25 of 25 items passed, 2556 s
+    PASS  drc          3 of 3 items passed, 2969 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iwana_dpp-eco1: 32 passed; not applicable: rebuilt, faults
+
+    mutants: PASS                       (the 12 hand-made mutants, make eco-mutants)
+    checks: 8 passed, 0 failed          (1.0 layout)
+    checks: 8 passed, 0 failed          (revision 1.1 layout)
+
+The revision's figures: coverage 99.1% of lines and 96.4% of branches,
+mutants 27 of 30 and 17 of 20 (the survivors are those of 1.0's draw),
+power 61.53 mW, IR drop 0.49%, setup +0.264 ns and hold +0.014 ns. The
+router's own timing in the ECO stage reports one endpoint at -1.762 ns,
+before and after the change alike, as in 1.0's routing stage; sign-off's
+timing of the same layouts passes at +0.264 ns.
+
+Before that run, two sign-off runs on the working tree found two faults,
+both fixed at their cause: a ninth load on ``_38744_/Y`` (electrical), and
+the levels check, which found no run of the shaper on the same RTL while
+the revision's design file named a copy of every RTL file; the design file
+now takes the 1.0 files and only the four changed ones from the copy.

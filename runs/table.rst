@@ -35,6 +35,10 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 `signoff_release`_ (blk)   sign-off       0.519    0.000     0.134     0         0    102,659
 `signoff_release`_ (top)   sign-off       0.264    0.000     0.014     0         0    989,534
 `clock_trees`_             records        0.264    n/a       0.014     n/a       n/a  n/a
+`eco1`_ (layout)           10_eco         -1.762   -1.762    0.056     n/a       0    989,534
+`eco1`_ (blk)              sign-off       0.519    0.000     0.134     0         0    102,659
+`eco1`_ (1.0)              sign-off       0.264    0.000     0.014     0         0    989,534
+`eco1`_ (1.1)              sign-off       0.264    0.000     0.014     0         0    989,534
 =========================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -48,3 +52,4 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 .. _chip_mutants: chip_mutants.rst
 .. _signoff_release: signoff_release.rst
 .. _clock_trees: clock_trees.rst
+.. _eco1: eco1.rst
