@@ -151,18 +151,22 @@ new bit.
 Results
 -------
 
-The figures of the 1.1 build stand in its run record.
+The figures of revision 1.1 come from the release run at commit
+``e730700``, and ``runs/eco1.rst`` gives the rest:
 
-===================================  ==============================
+===================================  =================================================
 figure                               revision 1.1
-===================================  ==============================
-SHA-256 of the rebuilt 1.0 DEF, GDS  see ``runs/eco1.rst``
-spare cells used                     see ``runs/eco1.rst``
-nets rerouted                        see ``runs/eco1.rst``
-router violations, antenna nets      see ``runs/eco1.rst``
-masks changed                        see ``runs/eco1.rst``
-sign-off verdicts                    see ``runs/eco1.rst``
-===================================  ==============================
+===================================  =================================================
+base check                           the rebuilt 1.0 DEF and GDS are the released ones
+cones                                1 new register, 9 changed
+spare cells used                     10, in groups 08 and 09
+nets routed                          24 (7 that lost a pin, 7 that gained one, 10 new),
+                                     and 5 neighbours moved
+router violations, antenna nets      0, 0
+masks changed                        Metal1 to Metal4, Via1 to Via3
+sign-off                             SIGNOFF PASS under the release bars, 32 checks,
+                                     frozen 13 of 13
+===================================  =================================================
 
 
 Next change
