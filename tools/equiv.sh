@@ -2,6 +2,7 @@
 # Equivalence of a netlist with the RTL
 #
 # Usage: tools/equiv.sh LEVEL NETLIST STAGES OUT [LANES]
+# EQUIV_SOURCES, if set, lists the RTL files in place of rtl/*.sv (the derivative's file list).
 # Proves NETLIST (synthesized, or the last netlist of the layout) equal to the RTL of LEVEL, with
 # the synthesis stages in STAGES as hints. Only a proof passes: any other end of the check fails.
 set -euo pipefail
@@ -23,7 +24,7 @@ libs=(
 pad_lib="$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 
 case $level in
-  iwana_dpp)
+  iwana_dpp|iwana_dpp2)
     clocks="'core_clk', 'adc0_clk', 'adc1_clk', 'adc2_clk', 'adc3_clk', 'ro_clk', 'spi_sclk'"
     control="control_rule: off"
     ref_options=(-G "LANES=$lanes" --blackbox dpp_shaper)
@@ -55,6 +56,12 @@ rm -rf "$work/in" "$work/report.json" "$work/equiv.log"
 mkdir -p "$work/in"
 cp -r "$(readlink -f "$stages")" "$work/in/stages"
 root=$(pwd)
+if [[ -n ${EQUIV_SOURCES:-} ]]; then
+  read -r -a sources <<< "$EQUIV_SOURCES"
+  sources=("${sources[@]/#/$root/}")
+else
+  sources=("$root"/rtl/*.sv)
+fi
 
 # Write the reference, without the scan outputs
 echo "equiv: reference of $level"
@@ -67,7 +74,7 @@ for port in "${scan_outputs[@]}"; do
   remove_options+=(--remove-port "$port")
 done
 gatesyn ref --top "$level" "${ref_options[@]}" "${lib_options[@]}" "${remove_options[@]}" \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$root"/rtl/*.sv
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 
 # Model the pads as logic, so that the held scan controls reach the core through them; the
 # checker takes a pad from Liberty as a box, whose output it leaves free

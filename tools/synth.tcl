@@ -1,9 +1,10 @@
 # Synthesis of one level
 
 # Usage: gatesyn tools/synth.tcl LEVEL OUTDIR [LANES]
+# SYNTH_SOURCES, if set, lists the RTL files in place of rtl/*.sv (the derivative's file list).
 lassign $argv level out lanes
-if {$level ni {iwana_dpp dpp_shaper}} {
-    error "synth.tcl: level must be iwana_dpp or dpp_shaper, not '$level'"
+if {$level ni {iwana_dpp iwana_dpp2 dpp_shaper}} {
+    error "synth.tcl: level must be iwana_dpp, iwana_dpp2 or dpp_shaper, not '$level'"
 }
 if {$out eq ""} { set out build/synth }
 if {$lanes eq ""} { set lanes 2 }
@@ -36,9 +37,16 @@ set_keep_registers
 set_reset_inputs rst_n
 
 # Read the RTL
-set sources [lsort [glob rtl/*.sv]]
-if {$level eq "iwana_dpp"} {
-    read_rtl -top iwana_dpp -parameter LANES=$lanes -blackbox dpp_shaper $sources
+if {[info exists env(SYNTH_SOURCES)] && [string trim $env(SYNTH_SOURCES)] ne ""} {
+    set sources $env(SYNTH_SOURCES)
+} else {
+    set sources [lsort [glob rtl/*.sv]]
+}
+foreach source $sources {
+    if {![file readable $source]} { error "synth.tcl: source $source is missing" }
+}
+if {$level in {iwana_dpp iwana_dpp2}} {
+    read_rtl -top $level -parameter LANES=$lanes -blackbox dpp_shaper $sources
     set sdc constraints/iwana_dpp_func.sdc
 } else {
     read_rtl -top dpp_shaper $sources

@@ -14,7 +14,8 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Synthesis, one script for both levels
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
-synth_run = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+# LEVEL, folder, lanes and, for the derivative, its list of RTL files
+synth_run = SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(strip $(4))" $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 
 # Lint of the RTL by the synthesis reader's chip rules
 # Kit cells come as models written from Liberty; SRAMs as the kit's models, the clock gate as a stub.
@@ -30,7 +31,8 @@ lint_run = $(SYNTH) lint --top $(1) --rules chip $(call LINT_MODELS,$(2)) $(3)
 
 # Equivalence of a netlist with the RTL
 EQUIV_INPUTS := tools/equiv.sh tools/equiv_job.yaml tools/tools.mk
-equiv_run = EQUIV_THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(LANES)
+# LEVEL, netlist, stages, folder and, for the derivative, its lanes and list of RTL files
+equiv_run = EQUIV_THREADS=$(THREADS) EQUIV_SOURCES="$(strip $(6))" tools/equiv.sh $(1) $(2) $(3) $(4) $(if $(5),$(5),$(LANES))
 
 # Versions, for the record
 tool_versions = for tool in $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIV); do $$tool --version 2>&1 | head -n 1; done
