@@ -20,6 +20,9 @@ EARLY_DB_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 EQUIV_NETLIST_dpp_shaper ?= $(SYNTH_DIR)/dpp_shaper.v
 EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 
+# The two-lane derivative, whose files are under dpp2/
+-include dpp2/dpp2.mk
+
 .PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:

@@ -1,0 +1,67 @@
+# Iwana-DPP2, the two-lane derivative
+
+DPP2 := iwana_dpp2
+DPP2_BUILD := build/dpp2
+DPP2_SYNTH := $(DPP2_BUILD)/synth
+DPP2_LANES := 2
+DPP2_JSON := designs/iwana_dpp2.json
+DPP2_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DPP2_JSON)"))["files"]))')
+
+.PHONY: dpp2 dpp2-synth dpp2-lint dpp2-sources dpp2-sources-fails dpp2-bench dpp2-coverage dpp2-mutants \
+  dpp2-early dpp2-equiv dpp2-signoff
+
+# Synthesis of the derivative, on the same script as 1.0
+$(DPP2_SYNTH)/$(DPP2).inputs: $(DPP2_RTL) $(DPP2_JSON) constraints/iwana_dpp_func.sdc $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,level=$(DPP2) lanes=$(DPP2_LANES))
+
+$(DPP2_SYNTH)/$(DPP2).v: $(DPP2_SYNTH)/$(DPP2).inputs
+	@echo "synth: $(DPP2) (log in $(DPP2_SYNTH)/$(DPP2).log)"
+	@if [ -f $@ ]; then cp -p $@ $@.last; fi
+	@$(call synth_run,$(DPP2),$(DPP2_SYNTH),$(DPP2_LANES),$(DPP2_RTL)) > $(DPP2_SYNTH)/$(DPP2).log 2>&1 || \
+	  { tail -n 30 $(DPP2_SYNTH)/$(DPP2).log; exit 1; }
+	@grep -E '^synth:' $(DPP2_SYNTH)/$(DPP2).log
+	@test -s $@
+	@if [ -f $@.last ] && cmp -s $@ $@.last; then \
+	  touch -r $@.last $@ $<; echo "synth: $(DPP2) netlist unchanged"; \
+	fi; \
+	rm -f $@.last
+
+dpp2-synth: $(DPP2_SYNTH)/$(DPP2).v
+
+# Lint of the derivative's RTL by the same chip rules
+dpp2-lint: $(SYNTH_DIR)/lint/cells.v
+	@echo "lint: $(DPP2)"
+	@$(call lint_run,$(DPP2),$<,$(DPP2_RTL))
+
+# The derivative's own RTL files against revision 1.1's patched ones: they may differ only in the
+# module's name, its LANES default, the ID and the first comment line. The same comparison must
+# fail on a copy with one more changed line.
+DPP2_SOURCES_CHECK := dpp2/check_sources.py
+dpp2-sources: eco-src
+	@python3 $(DPP2_SOURCES_CHECK) $(ECO_SRC)/rtl dpp2/rtl
+
+dpp2-sources-fails: eco-src
+	@rm -rf $(DPP2_BUILD)/sources-fails && mkdir -p $(DPP2_BUILD)/sources-fails
+	@cp dpp2/rtl/*.sv $(DPP2_BUILD)/sources-fails/
+	@sed -i 's/localparam int COUNTERS = 5;/localparam int COUNTERS = 6;/' $(DPP2_BUILD)/sources-fails/reg_file.sv
+	@if python3 $(DPP2_SOURCES_CHECK) $(ECO_SRC)/rtl $(DPP2_BUILD)/sources-fails > $(DPP2_BUILD)/sources-fails.log 2>&1; then \
+	  cat $(DPP2_BUILD)/sources-fails.log; echo "dpp2-sources-fails: a changed line was let through"; exit 1; fi
+	@grep "FAIL" $(DPP2_BUILD)/sources-fails.log | head -3
+	@echo "dpp2-sources-fails: the comparison failed on a changed line, as it must"
+
+# Sign-off checks of the derivative, each in its own folder
+dpp2-bench:
+	$(SIGNOFF) run signoff/$(DPP2).toml --only design,bench --out $(DPP2_BUILD)/bench -j $(THREADS)
+
+dpp2-coverage:
+	$(SIGNOFF) run signoff/$(DPP2).toml --only coverage --out $(DPP2_BUILD)/coverage -j $(THREADS)
+
+dpp2-mutants:
+	$(SIGNOFF) run signoff/$(DPP2).toml --only mutants --out $(DPP2_BUILD)/mutants -j $(THREADS)
+
+DPP2_EARLY_DB ?= $(if $(wildcard build/flow/$(DPP2)/4_place.odb),build/flow/$(DPP2)/4_place.odb,$(DPP2_SYNTH)/$(DPP2).v)
+dpp2-early: $(DPP2_SYNTH)/$(DPP2).v
+	$(SIGNOFF) run signoff/$(DPP2).toml --early $(DPP2_EARLY_DB) --out $(DPP2_BUILD)/early -j $(THREADS)
+
+dpp2-equiv: $(DPP2_SYNTH)/$(DPP2).v
+	@$(call equiv_run,$(DPP2),$(DPP2_SYNTH)/$(DPP2).v,$(DPP2_SYNTH)/$(DPP2).stages,$(DPP2_BUILD)/equiv,$(DPP2_LANES),$(DPP2_RTL))
