@@ -289,7 +289,9 @@ the interface document.
    for at least 100 ns after the supplies and clocks are stable. Release
    ``rst_n`` with ``spi_cs_n`` high and wait at least 50 ns before the first
    transfer. Read ``ID`` and check that it returns 0x1DA0_0100
-   (revision 1.0) or 0x1DA0_0101 (revision 1.1). Stop on any other value,
+   (revision 1.0), 0x1DA0_0101 (revision 1.1) or 0x1DA0_0200 (the two-lane
+   derivative Iwana-DPP2, which has revision 1.1's ``TRIG_CTRL`` bit 2).
+   Stop on any other value,
    and keep the revision for step 7.
 2. **Register set-up.** Write ``CHIP_NUMBER``, ``PRETRIG`` (2 or more),
    ``GATES``, ``RISE_BAND``, ``TRIG_THRESH`` and ``HIT_THRESH``. Leave

@@ -512,8 +512,9 @@ address        name                access  reset        content
 
 ``GATES`` resets to ``BASE`` 32, ``FLAT`` 320, ``G`` 5.
 
-``ID`` reads 0x1DA0_0100 in revision 1.0 and 0x1DA0_0101 in revision 1.1,
-so software can tell the two apart. In revision 1.0, ``TRIG_CTRL`` bit 2
+``ID`` reads 0x1DA0_0100 in revision 1.0, 0x1DA0_0101 in revision 1.1 and
+0x1DA0_0200 in the two-lane derivative Iwana-DPP2, so software can tell them
+apart. The derivative has revision 1.1's ``TRIG_CTRL`` bit 2. In revision 1.0, ``TRIG_CTRL`` bit 2
 reads 0 and ignores writes, like any bit that is not listed. Its effect on
 ``trig_out`` is given under `Trigger output`_.
 
