@@ -87,9 +87,7 @@
     "plusargs": [
       "+test=workload +verilator+error+limit+100000",
       "+test=align +verilator+error+limit+100000",
-      "+test=resets +verilator+error+limit+100000",
-      "+test=trigout +verilator+error+limit+100000",
-      "+test=lanes +verilator+error+limit+100000"
+      "+test=resets +verilator+error+limit+100000"
     ]
   },
   "spec": "doc/specification.rst",

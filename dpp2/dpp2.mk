@@ -65,3 +65,5 @@ dpp2-early: $(DPP2_SYNTH)/$(DPP2).v
 
 dpp2-equiv: $(DPP2_SYNTH)/$(DPP2).v
 	@$(call equiv_run,$(DPP2),$(DPP2_SYNTH)/$(DPP2).v,$(DPP2_SYNTH)/$(DPP2).stages,$(DPP2_BUILD)/equiv,$(DPP2_LANES),$(DPP2_RTL))
+
+-include dpp2/bench.mk
