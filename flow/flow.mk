@@ -28,6 +28,8 @@ FLOW_NETLIST_dpp_shaper ?= build/synth/dpp_shaper.v
 FLOW_NETLIST_iwana_dpp ?= build/synth/iwana_dpp.v
 FLOW_SDC_dpp_shaper ?= $(call flow_sdc,dpp_shaper)
 FLOW_SDC_iwana_dpp ?= $(call flow_sdc,iwana_dpp)
+FLOW_NETLIST_iwana_dpp2 ?= build/dpp2/synth/iwana_dpp2.v
+FLOW_SDC_iwana_dpp2 ?= $(call flow_sdc,iwana_dpp2)
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
 # stage is redone after an edit or a changed result before it, and not
@@ -200,6 +202,12 @@ $(eval $(call flow_level,iwana_dpp))
 $(FLOW_BUILD)/iwana_dpp/1_floorplan.inputs: $(SHAPER_VIEW_FILES)
 $(FLOW_BUILD)/iwana_dpp/5_stitch.inputs: $(SHAPER_VIEWS)/scan_chains.txt
 flow-dpp_shaper-views: $(SHAPER_VIEW_FILES)
+
+# The two-lane derivative places the released shaper twice
+FLOW_GDS_INPUTS_iwana_dpp2 := $(SHAPER_VIEWS)/final.gds
+$(eval $(call flow_level,iwana_dpp2))
+$(FLOW_BUILD)/iwana_dpp2/1_floorplan.inputs: $(SHAPER_VIEW_FILES)
+$(FLOW_BUILD)/iwana_dpp2/5_stitch.inputs: $(SHAPER_VIEWS)/scan_chains.txt
 
 flow: flow-dpp_shaper flow-iwana_dpp
 
