@@ -67,3 +67,20 @@ dpp2-equiv: $(DPP2_SYNTH)/$(DPP2).v
 	@$(call equiv_run,$(DPP2),$(DPP2_SYNTH)/$(DPP2).v,$(DPP2_SYNTH)/$(DPP2).stages,$(DPP2_BUILD)/equiv,$(DPP2_LANES),$(DPP2_RTL))
 
 -include dpp2/bench.mk
+
+# The derivative's floorplan check must fail once a transport register
+# leaves its region and the trig_out register leaves its pad
+DPP2_FLOW := build/flow/$(DPP2)
+dpp2-check-registers-fails: $(DPP2_FLOW)/4_place.odb scripts/check_floorplan.tcl scripts/move_registers.tcl
+	FLOW_LEVEL=$(DPP2) $(VIEWER) -exit -no_init -no_splash scripts/move_registers.tcl \
+	  > $(DPP2_FLOW)/moved_registers.log 2>&1 || { tail -20 $(DPP2_FLOW)/moved_registers.log; exit 1; }
+	@grep "^moved" $(DPP2_FLOW)/moved_registers.log
+	@if FLOW_LEVEL=$(DPP2) FLOW_CHECK_DEF=$(DPP2_FLOW)/moved_registers.def \
+	  $(VIEWER) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(DPP2_FLOW)/moved_registers.check 2>&1; \
+	  then echo "check_floorplan passed moved registers"; exit 1; fi
+	@grep -A1 "check transport_region: FAIL" $(DPP2_FLOW)/moved_registers.check && \
+	  grep -A1 "check trig_out_register: FAIL" $(DPP2_FLOW)/moved_registers.check || \
+	  { tail -20 $(DPP2_FLOW)/moved_registers.check; echo "check_floorplan did not fail on both registers"; exit 1; }
+	@echo "check_floorplan failed the moved registers, as it must"
+
+.PHONY: dpp2-check-registers-fails

@@ -235,3 +235,53 @@ if {[llength $orients] > 1 && [llength [lsort -unique $orients]] == 1} {
   lappend faults "the shapers are not mirrored"
 }
 check body_macros $faults
+
+# Both lanes' transport registers in one region at the inner corner, where
+# the level sets one
+if {[info exists transport_box]} {
+  lassign $transport_box x0 y0 x1 y1
+  set box [list [expr {$core_x0 + $x0}] [expr {$core_y0 + $y0}] [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]]
+  set faults {}
+  set counts {0 0}
+  foreach inst [[block] getInsts] {
+    set member 0
+    foreach pattern $transport_patterns {
+      if {[string match $pattern [$inst getName]]} { set member 1 }
+    }
+    if {!$member} continue
+    if {[regexp {^g_lane\\?\[(\d)} [$inst getName] -> lane] && $lane < 2} {
+      lset counts $lane [expr {[lindex $counts $lane] + 1}]
+    }
+    if {![inside [$inst getBBox] {*}$box]} { lappend faults "[$inst getName] is out of the transport region" }
+  }
+  if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
+    lappend faults "the lanes have {$counts} transport registers and gates"
+  }
+  check transport_region $faults [format "(lanes {%s} in (%.1f %.1f) to (%.1f %.1f))" $counts {*}$box]
+}
+
+# The trig_out register within reach of its pad's middle, by the core's
+# south edge, where the level sets it
+if {[info exists trig_out_register]} {
+  set faults {}
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $trig_out_register [$inst getName]]} { lappend found $inst }
+  }
+  set pad [pad_of_port trig_out]
+  set detail ""
+  if {[llength $found] != 1 || $pad eq ""} {
+    lappend faults "[llength $found] trig_out registers, pad '$pad'"
+  } else {
+    set box [[lindex $found 0] getBBox]
+    set pad_box [$pad getBBox]
+    set offset [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2 - ([$pad_box xMin] + [$pad_box xMax]) / 2}]])}]
+    set height [expr {[um [$box yMin]] - $core_y0}]
+    if {$offset > $trig_out_reach || $height > 2 * $trig_out_reach} {
+      lappend faults [format "%s stands %.1f um aside of its pad and %.1f um above the core's edge" \
+        [[lindex $found 0] getName] $offset $height]
+    }
+    set detail [format "(%.1f um aside of its pad, %.1f um above the core's edge)" $offset $height]
+  }
+  check trig_out_register $faults $detail
+}

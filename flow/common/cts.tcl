@@ -35,6 +35,9 @@ foreach inst [[block] getInsts] {
 }
 puts "kept $spare_flops spare flops"
 
+# Branches that the level wires by hand after the tree
+if {[llength [info procs level_after_tree]]} { level_after_tree }
+
 # Read the constraints of every mode again, so that the port budgets count
 # from the tree
 set ::clock_tree_built 1

@@ -11,6 +11,9 @@ flow_hook parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# Regions that the level holds some of its cells in
+if {[llength [info procs level_place_regions]]} { level_place_regions }
+
 # Let the ports settle with the cells first, where the level owns its pins
 if {$float_pins} {
   global_placement -skip_io -density $place_density

@@ -217,8 +217,8 @@ place_block [lindex $coefs 0] [expr {$core_x0 + [dict get $coef_place x]}] \
   [expr {$row_top + [dict get $coef_place gap]}] [dict get $coef_place orient]
 
 # Thin out the cells where routes crowd: the mouths of the bank channels,
-# where they open into the body, and the corridor between the coefficient
-# memory and the east arm
+# where they open into the body, and, where set, the corridor between the
+# coefficient memory and the east arm
 set relief {}
 foreach pair $north_pairs {
   set x [expr {$core_x0 + [dict get $pair x] + $bank_h}]
@@ -228,9 +228,11 @@ foreach pair $east_pairs {
   set y [expr {$core_y0 + [dict get $pair y] + $bank_h}]
   lappend relief [list [expr {$inner_x - $mouth_depth}] $y $inner_x [expr {$y + $bank_channel}]]
 }
-set coef_box [[lindex $coefs 0] getBBox]
-lappend relief [list [um [$coef_box xMax]] [expr {[um [$coef_box yMin]] - $mouth_depth}] $inner_x \
-  [expr {[um [$coef_box yMax]] + $mouth_depth}]]
+if {$coef_corridor} {
+  set coef_box [[lindex $coefs 0] getBBox]
+  lappend relief [list [um [$coef_box xMax]] [expr {[um [$coef_box yMin]] - $mouth_depth}] $inner_x \
+    [expr {[um [$coef_box yMax]] + $mouth_depth}]]
+}
 foreach area $relief {
   create_blockage -region $area -max_density $relief_density
   puts [format "cells held to %d%% in (%.1f %.1f) to (%.1f %.1f)" $relief_density {*}$area]

@@ -92,3 +92,111 @@ proc level_spare_points {} {
   }
   return $points
 }
+
+# The pad cell that a port passes through
+proc pad_cell_of_port {port} {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "no port $port" }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} { return [$iterm getInst] }
+  }
+  error "port $port has no pad"
+}
+
+# The one instance whose name matches a pattern
+proc only_inst {pattern} {
+  set found [lsearch -all -inline -glob [lmap inst [[block] getInsts] {$inst getName}] $pattern]
+  if {[llength $found] != 1} { error "[llength $found] instances match $pattern" }
+  return [[block] findInst [lindex $found 0]]
+}
+
+# Hold instances in a box of the core by a region of their own
+proc hold_in_region {name box insts} {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  puts [format "region %s: %d instances in (%.1f %.1f) to (%.1f %.1f)" $name [llength $insts] {*}$box]
+}
+
+# Regions before global placement: both transport sets at the inner
+# corner, and the trig_out register by its pad
+proc level_place_regions {} {
+  global transport_box transport_patterns trig_out_register trig_out_reach core_x0 core_y0
+  set members {}
+  foreach inst [[block] getInsts] {
+    foreach pattern $transport_patterns {
+      if {[string match $pattern [$inst getName]]} { lappend members $inst; break }
+    }
+  }
+  set counts {0 0}
+  foreach inst $members {
+    if {[regexp {^g_lane\\?\[(\d)} [$inst getName] -> lane] && $lane < 2} { lset counts $lane [expr {[lindex $counts $lane] + 1}] }
+  }
+  puts "transport registers and gates by lane: $counts"
+  if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
+    error "the lanes have {$counts} transport registers and gates"
+  }
+  lassign $transport_box x0 y0 x1 y1
+  hold_in_region transport [list [expr {$core_x0 + $x0}] [expr {$core_y0 + $y0}] \
+    [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]] $members
+
+  set register [only_inst $trig_out_register]
+  set pad_box [[pad_cell_of_port trig_out] getBBox]
+  set middle [um [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
+  hold_in_region trig_out [list [expr {$middle - $trig_out_reach}] $core_y0 \
+    [expr {$middle + $trig_out_reach}] [expr {$core_y0 + 2 * $trig_out_reach}]] [list $register]
+}
+
+# After the tree: move the trig_out register's clock pin onto a branch of
+# its own, buffers every step from the core clock pad's net, east along the
+# pad's height and then south through the gap between the shapers
+proc level_after_tree {} {
+  global trig_out_register early_branch_buffer early_branch_step core_x0
+  set register [only_inst $trig_out_register]
+  set clock_pin [$register findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set pad [pad_cell_of_port core_clk]
+  set root [[$pad findITerm p2c] getNet]
+  if {$root eq "NULL" || $leaf eq "NULL"} { error "the trig_out register or the clock pad is not connected" }
+
+  # Waypoints: the core's edge beside the pad, the corner above the register, the register
+  set pad_box [$pad getBBox]
+  set start_y [um [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
+  set start_x [expr {$core_x0 + 5.0}]
+  set box [$register getBBox]
+  set end_x [um [$box xMin]]
+  set end_y [um [$box yMax]]
+  set first [expr {abs($end_x - $start_x)}]
+  set length [expr {$first + abs($start_y - $end_y)}]
+  set count [expr {int(ceil($length / $early_branch_step))}]
+
+  set master [[ord::get_db] findMaster $early_branch_buffer]
+  set net $root
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$i * $length / $count}]
+    if {$along <= $first} {
+      set x [expr {$start_x + $along * ($end_x > $start_x ? 1 : -1)}]
+      set y $start_y
+    } else {
+      set x $end_x
+      set y [expr {$start_y - ($along - $first) * ($end_y < $start_y ? 1 : -1)}]
+    }
+    set buffer [odb::dbInst_create [block] $master early_branch_buffer_$i]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [block] early_branch_$i]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts [format "early branch: %d buffers over %.0f um from %s to %s, off %s" \
+    $count $length [$root getName] [$register getName] [$leaf getName]]
+}

@@ -66,38 +66,58 @@ set port_pin_size 10.0
 
 # Banks: the north arm's pairs face each other across north-south channels,
 # the east arm's across east-west ones, each opening into the body. Offsets
-# count from the arm's south-west corner. The north banks stand 20 um into
-# their arm, because every route between the body and the north arm crosses
-# the arm's edge, and with the banks flush against it only the gaps between
-# them were left for that and global routing overflowed at the mouths.
-# The pairs nearer the inner corner end 28 um (north) and 39 um (east)
-# short of it.
+# count from the arm's south-west corner. Both arms hold their pairs toward
+# the inner corner, where the lane fronts take the read data, so the far
+# pairs' mouths stand about 750 um from it instead of 1.2 mm. The free ends
+# of the arms, by the west and south pad rows, hold the ADC captures. The
+# north banks stand 20 um into their arm, because every route between the
+# body and the north arm crosses the arm's edge.
 set bank_channel 70.0
 set bank_halo 8.0
 set north_pairs {
-  {banks {0 1} x 16.0 y 20.0}
-  {banks {6 7} x 950.0 y 20.0}
+  {banks {0 1} x 450.0 y 20.0}
+  {banks {6 7} x 970.0 y 20.0}
 }
 set east_pairs {
-  {banks {3 2} x 0.0 y 150.0}
-  {banks {5 4} x 0.0 y 950.0}
+  {banks {3 2} x 0.0 y 480.0}
+  {banks {5 4} x 0.0 y 990.0}
 }
 
 # Shapers side by side along the body's south edge, by lane from the west,
-# pins north and the second mirrored. The coefficient memory stands above
-# them with its pins north, 40 um up so that the shapers' ports can be
-# reached beneath it, and leaves a corridor along the east arm for the
-# lower channel. The placer puts the lane front between the shaper and the
-# north arm. Offsets count from the core's south-west corner.
-set shaper_row {x 12.0 y 12.0 gap 20.0 orients {R0 MY R0}}
-set coef_place {x 560.0 gap 40.0 orient MX}
+# pins north toward their lane fronts and the event builder, the second
+# mirrored. They must keep their pins on a north or south edge: the blocks'
+# TopMetal1 supply pins run north-south, and the TopMetal2 straps that feed
+# them run east-west. The 60 um gap between them lies under the trig_out
+# pad, for its register and the early clock branch that reaches it, and
+# the second shaper ends 285 um short of the east arm, so that the arm's
+# south end stays open to the body. The coefficient memory stands on the
+# body's west edge, pins north, clear of both shapers' pins. Offsets count
+# from the core's south-west corner.
+set shaper_row {x 115.0 y 12.0 gap 60.0 orients {R0 MY}}
+set coef_place {x 12.0 gap 300.0 orient MX}
+set coef_corridor 0
 set macro_halo 8.0
 
-# Global routing overflowed where the bank channels open into the body and
-# between the coefficient memory and the east arm: the cells there are held
-# to a lower density over this depth
+# Global routing overflowed where the bank channels open into the body: the
+# cells there are held to a lower density over this depth
 set mouth_depth 40.0
 set relief_density 40
+
+# Both lanes' transport registers and their clock gates in one region at
+# the inner corner, where the near pairs' mouths open, so that each
+# read-data wire runs once from its mouth and branches only at its end.
+# The box counts from the core's south-west corner.
+set transport_box {1180.0 1180.0 1440.0 1440.0}
+set transport_patterns {g_lane*.u_lane.transport_q* g_lane*.u_lane.u_gate_transport.*}
+
+# The trig_out register stands within this distance of its pad's middle,
+# in the gap between the shapers, and takes the core clock from a branch
+# of its own that leaves the pad's net before the tree: its path to the
+# board then starts about a nanosecond before the other registers' clock.
+set trig_out_register {u_hits.trig_out$*}
+set trig_out_reach 30.0
+set early_branch_buffer sg13g2_buf_8
+set early_branch_step 400.0
 
 # Routing
 set signal_layers Metal2-Metal5
@@ -171,6 +191,7 @@ set repair_corners {slow fast}
 # Clock tree: leaves within the cells' fanout limit of 8
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set cts_skew_only 1
 
 # Repairs: the SDC's hold uncertainty, and more at the memories' clock pins
 set setup_margin 0.0
