@@ -84,3 +84,24 @@ dpp2-check-registers-fails: $(DPP2_FLOW)/4_place.odb scripts/check_floorplan.tcl
 	@echo "check_floorplan failed the moved registers, as it must"
 
 .PHONY: dpp2-check-registers-fails
+-include dpp2/checks.mk
+
+# Pictures of the derivative: the routed layout and the floorplan by unit.
+# The unit picture must first stop on a unit whose prefix matches no cell.
+DPP2_FIGURE_LOGS := $(DPP2_BUILD)/figures
+dpp2-figures: doc/figures/$(DPP2).png doc/figures/$(DPP2)_floorplan.png
+
+doc/figures/$(DPP2)_floorplan.png: $(DPP2_FLOW)/9_final.def build/flow/dpp_shaper/9_final.def \
+    flow/common/unit_picture.py flow/$(DPP2)/gds_settings.py
+	@mkdir -p doc/figures $(DPP2_FIGURE_LOGS)
+	@if PICTURE_LEVEL=$(DPP2) PICTURE_PREFIX="lane 1 front=g_lane[1].u_renamed" PICTURE_IMAGE=$(DPP2_FIGURE_LOGS)/renamed_unit.png \
+	  $(KLAYOUT) -zz -r flow/common/unit_picture.py > $(DPP2_FIGURE_LOGS)/renamed_unit.log 2>&1; then \
+	  echo "picture: a prefix that matches no cell was let through"; exit 1; \
+	elif grep "FAIL no cell matches the prefix g_lane\[1\].u_renamed" $(DPP2_FIGURE_LOGS)/renamed_unit.log; then \
+	  echo "picture: the renamed unit stopped the picture, as it must"; \
+	else tail -20 $(DPP2_FIGURE_LOGS)/renamed_unit.log; exit 1; fi
+	PICTURE_LEVEL=$(DPP2) PICTURE_IMAGE=$(abspath $@) $(KLAYOUT) -zz -r flow/common/unit_picture.py \
+	  > $(DPP2_FIGURE_LOGS)/floorplan.log 2>&1 || { tail -20 $(DPP2_FIGURE_LOGS)/floorplan.log; exit 1; }
+	@grep "^picture: wrote" $(DPP2_FIGURE_LOGS)/floorplan.log
+
+.PHONY: dpp2-figures

@@ -10,14 +10,15 @@ import pya
 
 flow_dir = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 repo_dir = os.path.dirname(flow_dir)
-sys.path.insert(0, os.path.join(flow_dir, "iwana_dpp"))
+level = os.environ.get("PICTURE_LEVEL", "iwana_dpp")
+sys.path.insert(0, os.path.join(flow_dir, level))
 from gds_settings import settings  # noqa: E402
 
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 pdk_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
-chip_def = os.environ.get("PICTURE_DEF", os.path.join(repo_dir, "build/flow/iwana_dpp/9_final.def"))
+chip_def = os.environ.get("PICTURE_DEF", os.path.join(repo_dir, f"build/flow/{level}/9_final.def"))
 shaper_def = os.environ.get("PICTURE_SHAPER_DEF", os.path.join(repo_dir, "build/flow/dpp_shaper/9_final.def"))
-image = os.environ.get("PICTURE_IMAGE", os.path.join(repo_dir, "doc/figures/iwana_dpp_floorplan.png"))
+image = os.environ.get("PICTURE_IMAGE", os.path.join(repo_dir, f"doc/figures/{level}_floorplan.png"))
 pixels = int(os.environ.get("PICTURE_PIXELS", "1600"))
 
 # Units by the instance-name prefixes of their cells. The netlist is flat,
@@ -34,6 +35,19 @@ units = [
     ("SPI target", "#f781bf", ["u_spi"]),
     ("spare cell groups", "#000000", ["spare_"]),
 ]
+title = "Iwana-DPP floorplan"
+
+# The two-lane chip: both lanes' transport registers, each lane's front,
+# and the trig_out register with its clock branch
+if level == "iwana_dpp2":
+    title = "Iwana-DPP2 floorplan"
+    lane_index = [name for name, *_ in units].index("lane front")
+    units[lane_index:lane_index + 1] = [
+        ("transport registers, both lanes", "#ffff33", ["g_lane[0].u_lane.transport_", "g_lane[1].u_lane.transport_"]),
+        ("lane 0 front", "#ff7f00", ["g_lane[0].u_lane"]),
+        ("lane 1 front", "#00a0a0", ["g_lane[1].u_lane"]),
+    ]
+    units.insert(-1, ("trig_out register and clock branch", "#ff00ff", ["u_hits.trig_out$_", "early_branch_buffer_"]))
 blocks = {
     "bank memory, 512x32": "#9ecae1",
     "coefficient memory, 256x32": "#c2a5cf",
@@ -127,7 +141,7 @@ log(f"{len(components)} components read from {chip_def}")
 # Sort the cells into units, blocks, pads and the rest
 layout = pya.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("iwana_dpp_floorplan")
+top = layout.create_cell(f"{level}_floorplan")
 groups = {}
 
 
@@ -251,7 +265,7 @@ entries = [(name, colour) for name, colour, _ in units] + list(blocks.items()) +
 legend_x = die.right + 80000
 step = 112000
 legend_top = die.top - 120000
-write("Iwana-DPP floorplan", legend_x, legend_top + 20000, 56.0)
+write(title, legend_x, legend_top + 20000, 56.0)
 for index, (name, colour) in enumerate(entries):
     y = legend_top - (index + 1) * step
     top.shapes(group(name)).insert(pya.Box(legend_x, y, legend_x + 80000, y + 64000))
