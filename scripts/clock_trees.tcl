@@ -30,6 +30,9 @@ set gate_pattern [setting TREES_GATES sg13g2_*lgcp*]
 set mux_pattern [setting TREES_MUXES sg13g2_mux2_*]
 set buffer_pattern [setting TREES_BUFFERS {sg13g2_buf_* sg13g2_dlygate*}]
 set inverter_pattern [setting TREES_INVERTERS sg13g2_inv_*]
+# Registers clocked apart on purpose, as sign-off lists them: recorded on
+# their own and left out of the spread
+set offset_patterns [setting TREES_OFFSETS {}]
 
 # Drop the last record first, so that a failed session leaves none behind
 file delete -force $out_file $out_file.paths.json
@@ -290,7 +293,9 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     if {$min_arrival eq "" || $max_arrival eq ""} { give_up "$clock: no arrival at [get_full_name $pin]" }
     set early [expr {min($early, $min_arrival)}]
     set late [expr {max($late, $max_arrival)}]
-    if {$kind ne "block"} {
+    if {$kind ne "block" && [matches $offset_patterns [get_full_name [cell_of $pin]]]} {
+      record offset $clock [get_full_name $pin] [fmt $min_arrival] [fmt $max_arrival]
+    } elseif {$kind ne "block"} {
       set late_low [expr {min($late_low, $max_arrival)}]
       set register_early [expr {min($register_early, $min_arrival)}]
       set register_late [expr {max($register_late, $max_arrival)}]
