@@ -82,12 +82,14 @@
     "data": [
       "dpp2/tests/cases"
     ],
-    "seconds": 39,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +verilator+error+limit+100000",
       "+test=align +verilator+error+limit+100000",
-      "+test=resets +verilator+error+limit+100000"
+      "+test=resets +verilator+error+limit+100000",
+      "+test=trigout +verilator+error+limit+100000",
+      "+test=lanes +verilator+error+limit+100000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,3 +51,96 @@ dpp2-lane1-fault:
 	  grep -q "BENCH FAIL" $(DPP2_FAULT)/run.log || { tail -n 5 $(DPP2_FAULT)/run.log; echo "dpp2-lane1-fault: no verdict"; exit 1; }
 	@grep -m 3 -i "fail\|error" $(DPP2_FAULT)/run.log
 	@echo "dpp2-lane1-fault: the testbench caught the lane 1 fault, as it must"
+
+# Planted faults that the testbench must catch: a refused trigger planned as accepted, a wrong
+# expected energy, records expected out of channel-list order, a trace expected to end unsent
+# that is sent, and copies of the testbench whose lane count no longer fits the chip, which the
+# round and event figures must reject
+DPP2_BENCH_FAILS := $(DPP2_BUILD)/bench-fails
+DPP2_BENCH_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+  --top-module iwana_dpp2_tb --Mdir $(1)/obj -o bench -j $(THREADS) $(DPP2_SRAM_MODELS) $(2) \
+  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+DPP2_CELLS = python3 -c 'import sys; sys.argv = ["x"]; import importlib.util as u; s = u.spec_from_file_location("m", "eco/mutants.py"); m = u.module_from_spec(s); s.loader.exec_module(m); open("$(1)", "w").write(m.CELLS)'
+DPP2_BENCH_EXPECT_FAIL = timeout 120 $(1)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=$(2) $(3) \
+  > $(1)/$(4).log 2>&1; \
+  if grep -q "BENCH PASS" $(1)/$(4).log; then echo "dpp2-bench-fails: $(4) was let through"; exit 1; fi; \
+  for text in $(5); do grep -q "$$text" $(1)/$(4).log || { tail -n 5 $(1)/$(4).log; \
+    echo "dpp2-bench-fails: $(4) failed without the message '$$text'"; exit 1; }; done; \
+  grep -m 1 "Assertion failed" $(1)/$(4).log | sed 's/.*fail: /  /'
+
+.PHONY: dpp2-bench-fails
+dpp2-bench-fails:
+	@rm -rf $(DPP2_BENCH_FAILS) && mkdir -p $(DPP2_BENCH_FAILS)/bench $(DPP2_BENCH_FAILS)/one-lane $(DPP2_BENCH_FAILS)/no-lanes
+	@$(call DPP2_CELLS,$(DPP2_BENCH_FAILS)/cells.v)
+	@echo "dpp2-bench-fails: build the testbench and two copies with other round counts"
+	@$(call DPP2_BENCH_BUILD,$(DPP2_BENCH_FAILS)/bench,$(DPP2_BENCH_FAILS)/cells.v $(DPP2_RTL) dpp2/tb/iwana_dpp2_tb.sv)
+	@sed 's|return (records + LANES - 1) / LANES;|return records;|' dpp2/tb/iwana_dpp2_tb.sv \
+	  > $(DPP2_BENCH_FAILS)/one-lane/iwana_dpp2_tb.sv
+	@sed 's|return (records + LANES - 1) / LANES;|return 1;|; s|if (pairs < 3) begin|if (pairs < 300) begin|' \
+	  dpp2/tb/iwana_dpp2_tb.sv > $(DPP2_BENCH_FAILS)/no-lanes/iwana_dpp2_tb.sv
+	@! cmp -s dpp2/tb/iwana_dpp2_tb.sv $(DPP2_BENCH_FAILS)/one-lane/iwana_dpp2_tb.sv
+	@! cmp -s dpp2/tb/iwana_dpp2_tb.sv $(DPP2_BENCH_FAILS)/no-lanes/iwana_dpp2_tb.sv
+	@$(call DPP2_BENCH_BUILD,$(DPP2_BENCH_FAILS)/one-lane,$(DPP2_BENCH_FAILS)/cells.v $(DPP2_RTL) \
+	  $(DPP2_BENCH_FAILS)/one-lane/iwana_dpp2_tb.sv)
+	@$(call DPP2_BENCH_BUILD,$(DPP2_BENCH_FAILS)/no-lanes,$(DPP2_BENCH_FAILS)/cells.v $(DPP2_RTL) \
+	  $(DPP2_BENCH_FAILS)/no-lanes/iwana_dpp2_tb.sv)
+	@for plant in plan record order drop; do \
+	  python3 dpp2/model/plant_cases.py $(DPP2_CASES) $(DPP2_BENCH_FAILS)/cases-$$plant $$plant || exit 1; done
+	@echo "dpp2-bench-fails: run trigout with a busy trigger planned as accepted"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,trigout,+cases=$(DPP2_BENCH_FAILS)/cases-plan/,plan,\
+	  "the planned triggers give" "gave no event")
+	@echo "dpp2-bench-fails: run lanes with a wrong expected energy"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,+cases=$(DPP2_BENCH_FAILS)/cases-record/,record,\
+	  "record 3: expected ch 5")
+	@echo "dpp2-bench-fails: run lanes with two records expected out of order"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,+cases=$(DPP2_BENCH_FAILS)/cases-order/,order,\
+	  "record 1: expected ch")
+	@echo "dpp2-bench-fails: run lanes with the trace expected to end unsent but no readout reset"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,+cases=$(DPP2_BENCH_FAILS)/cases-drop/,drop,\
+	  "without an armed trace")
+	@echo "dpp2-bench-fails: run workload with a testbench that counts one round a record"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/one-lane,workload,,one-lane,\
+	  "back-to-back events .* less than 4 rounds")
+	@echo "dpp2-bench-fails: run workload with a testbench that counts one round an event"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/no-lanes,workload,,no-lanes,\
+	  "no two events with different round counts" "longer than 1 rounds of 1.100" "back-to-back pairs .* fewer than 3")
+	@echo "dpp2-bench-fails: every planted fault failed the testbench, as it must"
+
+# Lane 1's shaper starts a pass only in a round that deals it a channel. The pins do not show
+# this, so a probe bound into the chip follows the rounds of every event in the lanes and
+# workload runs. The same probe must fail on a copy of the chip whose lane 1 shaper takes lane
+# 0's pass start.
+DPP2_IDLE := $(DPP2_BUILD)/lane1-idle
+DPP2_IDLE_RUN = for test in lanes workload; do \
+	  echo "$(2): run +test=$$test"; \
+	  timeout 120 $(1)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=$$test \
+	    > $(1)/$$test.log 2>&1; grep "^lane probe:" $(1)/$$test.log || { tail -n 5 $(1)/$$test.log; exit 1; }; done
+
+.PHONY: dpp2-lane1-idle dpp2-lane1-idle-fails
+dpp2-lane1-idle:
+	@rm -rf $(DPP2_IDLE) && mkdir -p $(DPP2_IDLE)
+	@$(call DPP2_CELLS,$(DPP2_IDLE)/cells.v)
+	@python3 dpp2/model/lane_probe.py $(DPP2_IDLE)/lane1_probe.sv
+	@echo "dpp2-lane1-idle: build (log in $(DPP2_IDLE)/build.log)"
+	@$(call DPP2_BENCH_BUILD,$(DPP2_IDLE),$(DPP2_IDLE)/cells.v $(DPP2_RTL) dpp2/tb/iwana_dpp2_tb.sv $(DPP2_IDLE)/lane1_probe.sv)
+	@$(call DPP2_IDLE_RUN,$(DPP2_IDLE),dpp2-lane1-idle)
+	@for test in lanes workload; do grep -q "BENCH PASS" $(DPP2_IDLE)/$$test.log && grep -q "LANE PROBE PASS" $(DPP2_IDLE)/$$test.log || \
+	  { grep -m 3 "lane probe\|Assertion" $(DPP2_IDLE)/$$test.log; echo "dpp2-lane1-idle: FAIL in $$test"; exit 1; }; done
+	@echo "dpp2-lane1-idle: lane 1 started only in the rounds that dealt it a channel"
+
+dpp2-lane1-idle-fails:
+	@rm -rf $(DPP2_IDLE)-fails && mkdir -p $(DPP2_IDLE)-fails
+	@$(call DPP2_CELLS,$(DPP2_IDLE)-fails/cells.v)
+	@python3 dpp2/model/lane_probe.py $(DPP2_IDLE)-fails/lane1_probe.sv
+	@sed 's/^      \.pass_start  (pass_start\[i\]),/      .pass_start  (pass_start[0]),/' dpp2/rtl/iwana_dpp2.sv \
+	  > $(DPP2_IDLE)-fails/iwana_dpp2.sv
+	@! cmp -s dpp2/rtl/iwana_dpp2.sv $(DPP2_IDLE)-fails/iwana_dpp2.sv
+	@echo "dpp2-lane1-idle-fails: build with lane 1's shaper on lane 0's pass start (log in $(DPP2_IDLE)-fails/build.log)"
+	@$(call DPP2_BENCH_BUILD,$(DPP2_IDLE)-fails,$(DPP2_IDLE)-fails/cells.v $(filter-out dpp2/rtl/iwana_dpp2.sv,$(DPP2_RTL)) \
+	  $(DPP2_IDLE)-fails/iwana_dpp2.sv dpp2/tb/iwana_dpp2_tb.sv $(DPP2_IDLE)-fails/lane1_probe.sv)
+	@$(call DPP2_IDLE_RUN,$(DPP2_IDLE)-fails,dpp2-lane1-idle-fails)
+	@for test in lanes workload; do grep -q "LANE PROBE FAIL" $(DPP2_IDLE)-fails/$$test.log || \
+	  { echo "dpp2-lane1-idle-fails: the probe passed the fault in $$test"; exit 1; }; \
+	  grep -m 1 "lane probe: event" $(DPP2_IDLE)-fails/$$test.log; done
+	@echo "dpp2-lane1-idle-fails: the probe caught lane 1's extra pass starts, as it must"

@@ -26,6 +26,15 @@ EXT_AFTER = 4
 SUSTAINED_SPACING = 2000
 BURST_SPACING = 1000
 
+# Back-to-back events of four records, 62.5 kHz, above the rate of about 53,000 events/s of
+# two lanes
+BACK_TO_BACK = 12
+BACK_TO_BACK_SPACING = 800
+
+# Lanes run: events of four records at 50 kHz, which two lanes take with nothing refused
+LANES_BACK_TO_BACK = 7
+LANES_SPACING = 1000
+
 # Distance from any other trigger of an event that RISE_BAND is set from
 BAND_ISOLATION = 1500
 
@@ -44,10 +53,10 @@ RESTART_TRIALS = 4
 RESET_VALUES = [0, 0, 0, 0, 0x100, 0x80, 64, 32 | (320 << 9) | (5 << 18), 0x000FFC00, 0, 0]
 
 # trig_out run: steps on both channels of the core bus, each event a core and a pulser record.
-# One lane takes about 940 samples for such an event, so accepted triggers come 1002 samples
-# apart, which moves each 0.12 cycles against the core clock. A pile-up trigger 494 samples
-# after one leaves time for a second TRIG_CTRL write, and falls within 0.02 cycles of the same
-# phase of the bench's 8.510 ns core clock.
+# Two lanes take one round, about 470 samples, for such an event. Accepted triggers come 1002
+# samples apart, which moves each 0.12 cycles against the core clock. A pile-up trigger 494
+# samples after one leaves time for a second TRIG_CTRL write, and falls within 0.02 cycles of
+# the same phase of the bench's 8.510 ns core clock.
 PLAN_CHARGE = 600
 PLAN_SPACING = 1002
 PLAN_SECOND = 494
@@ -229,11 +238,16 @@ class TriggerPlan:
         self.epoch_start = [0]
         self.holds = []
 
-    def local(self, sample, intent, kind="local", search=False, optional=False):
+    def local(self, sample, intent, kind="local", search=False, optional=False, segments=()):
         # The core bus is not calibrated in this run, so its A/B order after a reset is unknown:
         # put the same step on both of its channels
         charges = [0] * 6 + [PLAN_CHARGE, PLAN_CHARGE]
         rises = [0] * 6 + [1, 1]
+
+        # Hit segments add records, and so rounds, to the event
+        for c in segments:
+            charges[c] = PLAN_CHARGE
+            rises[c] = 1
         self.case.pulses.append(wf.Pulse.from_charges(sample, charges, rises))
         self.add(sample, kind, intent, search, optional)
         return sample
@@ -449,9 +463,9 @@ def test_workload():
     case.startup()
     p.counters(1)
 
-    # Sustained rate, with the other coefficient set written during the passes. One lane
-    # takes four rounds of at most 1,100 cycles (37.4 us) for the core and three segments,
-    # so 25 kHz leaves 2.6 us before the next window is complete.
+    # Sustained rate, with the other coefficient set written during the passes. Two lanes
+    # take two rounds of at most 1,100 cycles (18.7 us) for the core and three segments,
+    # so 25 kHz leaves 21.3 us before the next window is complete.
     first = p.cursor + 400
     count = 12
     spacing = SUSTAINED_SPACING
@@ -466,7 +480,6 @@ def test_workload():
     p.drain(p.cursor + 400)
     p.figure("workload_to_ns")
     p.counters(3)
-    p.figure("lane_cycles")
 
     # Stall the readout with every channel hit; the set switch lands in the first event's passes
     p.note("stall")
@@ -516,6 +529,23 @@ def test_workload():
     p.wait(start + 2000 * 3 + 400)
     p.drain(p.cursor + 400)
 
+    # Events of the core and three segments faster than two lanes take them, so that the passes
+    # of one follow those of the one before at once; some triggers are refused and frames dropped
+    p.note("back to back")
+    start = p.cursor + 300
+    for i in range(BACK_TO_BACK):
+        case.event(start + BACK_TO_BACK_SPACING * i, segments=3)
+        case.records.append((start + BACK_TO_BACK_SPACING * i, 4))
+    p.wait(start + BACK_TO_BACK_SPACING * BACK_TO_BACK + 2500)
+
+    # An event of the core alone takes one round, which gives the fixed delays of the event
+    # figures
+    p.note("one round")
+    start = p.cursor + 300
+    case.core_only(start)
+    case.records.append((start, 1))
+    p.wait(start + 1400)
+
     # Two events have the core alone and two segments with a single sample above HIT_THRESH,
     # one after the trigger and one before it, at each parity in turn. The second of them and
     # an isolated event of 8 records give the round time that LANE_CYCLES must fit in.
@@ -532,6 +562,9 @@ def test_workload():
     p.wait(second + 4800)
     p.round_check()
     p.counters(0)
+    p.figure("lane_cycles")
+    p.figure("event_cycles")
+    p.figure("event_period")
     return case
 
 
@@ -687,7 +720,8 @@ def test_resets():
         case.event(sample, segments=rng.randint(1, 4), pulser=rng.random() < 0.2)
         sample += 60 + int(rng.expovariate(1 / 600))
 
-    # Twice the rate that one lane sustains: windows are refused and frames dropped
+    # Twice the rate that one lane sustains. Two lanes take it with nothing refused, so the
+    # workload's back-to-back events refuse windows and drop frames instead
     sample += 1400
     p.note("burst")
     for _ in range(7):
@@ -840,9 +874,11 @@ def test_trigout():
     p.write(pg.REG_TRIG_CTRL, local_external)
 
     # Accepted, pile-up (one in the running pulse) and busy local triggers; the last one comes
-    # while two windows are held
+    # while two windows are held. Two lanes finish an event of two records before the next
+    # trigger may be accepted, so the first event has two segments more and takes two rounds,
+    # which hold its window until after the busy trigger.
     def refusals(start):
-        plan.local(start, "accepted")
+        plan.local(start, "accepted", segments=(0, 1))
         plan.local(start + 6, "pileup")
         plan.local(start + 42, "pileup")
         plan.local(start + 522, "accepted")
@@ -863,7 +899,7 @@ def test_trigout():
     p.note("bit 2 set")
     p.write(pg.REG_TRIG_CTRL, local_external | dm.TRIG_ACCEPTED_ONLY)
     first = refusals(even(max(p.cursor + 100, external + 600)))
-    sample = first + 1500
+    sample = first + 2000
     p.wait(sample - 100)
     p.ext_at(plan.external(sample, "accepted"))
     for offset in (0, 1):
@@ -926,9 +962,109 @@ def test_trigout():
     return case
 
 
-# The trigout plan needs two windows held at once, which two lanes release too early, so it is
-# left out until its triggers are placed again
-TESTS = [test_workload, test_align, test_resets]
+def test_lanes():
+    case = Case("lanes", 505, description="record counts, order and the two lanes' rounds", chip_number=0x3C)
+    p = case.program
+    extra_contents(case)
+    case.startup()
+    p.counters(1)
+
+    # Events of 1, 3, 4 and 8 records, one at a time; an odd count leaves lane 1 idle in its last
+    # round. Set 1 is written meanwhile, during the passes.
+    p.note("record counts")
+    start = p.cursor + 300
+    case.core_only(start)
+    case.records.append((start, 1))
+    for index, segments in enumerate((2, 3, 6)):
+        at = start + 2500 * (index + 1)
+        case.event(at, segments=segments, pulser=(segments == 6))
+        case.records.append((at, segments + 1 + (segments == 6)))
+    p.wait(start + 200)
+    p.coef(1, 1, 0, 80)
+    p.wait(max(p.cursor + 100, start + 2500 * 4 + 200))
+
+    # Back to back at the rate that two lanes sustain, with COEF_SET switched between events.
+    # Set 0 is rewritten to the third content during the passes while set 1 is in use, because
+    # the events of a set rewritten in use would take a mix of two contents.
+    p.note("back to back")
+    start = p.cursor + 300
+    for i in range(LANES_BACK_TO_BACK):
+        case.event(start + LANES_SPACING * i, segments=3)
+        case.records.append((start + LANES_SPACING * i, 4))
+    p.wait(start + LANES_SPACING // 2)
+    p.write(pg.REG_COEF_SET, 1)
+    p.coef(2, 0, 0, 8)
+    p.coef(2, 0, 64, 16)
+    p.wait(start + LANES_SPACING * 5 + LANES_SPACING // 2)
+    p.write(pg.REG_COEF_SET, 0)
+    p.wait(start + LANES_SPACING * LANES_BACK_TO_BACK + 1000)
+    p.counters(0)
+
+    # A stalled readout drops a whole event of 8 records while both lanes run their rounds
+    p.note("stall")
+    p.ready(2)
+    start = p.cursor + 300
+    for i in range(3):
+        case.event(start + 2600 * i, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
+    p.wait(start + 2600 * 3 + 600)
+    p.ready(0)
+    p.wait(p.cursor + 1000)
+    p.counters(0)
+
+    # Event-pipeline reset in the second round of an event of 8 records
+    p.note("event reset")
+    start = p.cursor + 100
+    case.event(start, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
+    p.wait(start + 700)
+    p.soft_reset(0x20)
+    p.soft_reset(0)
+    p.write(pg.REG_CHIP_NUMBER, case.chip_number)
+    p.read(pg.REG_CHIP_NUMBER, case.chip_number)
+    start = p.cursor + 300
+    case.event(start, segments=3)
+    case.records.append((start, 4))
+    p.wait(start + 1500)
+
+    # A trace held and sent while both lanes run the rounds of the event before it
+    p.note("trace in rounds")
+    start = p.cursor + 100
+    case.event(start, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
+    p.wait(start + 60)
+    p.trace(3, 1)
+    case.event(start + 700, segments=3)
+    p.trace_wait(start + 6500)
+    start = p.cursor + 200
+    case.event(start, segments=2)
+    case.records.append((start, 3))
+    p.wait(start + 1700)
+    p.counters(0)
+
+    # A readout reset ends a trace that waits behind an event of 8 records on a slow readout.
+    # The trace's trigger gives no event, so the counters of this part are cleared unchecked.
+    p.note("trace ended unsent")
+    p.ready(3)
+    start = p.cursor + 100
+    case.event(start, segments=6, pulser=True, charges=(500, 750), rises=(10, 36))
+    p.wait(start + 60)
+    p.trace(5, 1)
+    case.event(start + 700, segments=3)
+    p.wait(start + 2200)
+    p.soft_reset(0x10)
+    p.trace_drop()
+    p.ready(0)
+    p.soft_reset(0)
+    p.write(pg.REG_CHIP_NUMBER, case.chip_number)
+    p.read(pg.REG_CHIP_NUMBER, case.chip_number)
+    p.read(pg.REG_TRACE, 0, 1)
+    start = p.cursor + 300
+    case.event(start, segments=3)
+    case.records.append((start, 4))
+    p.wait(start + 1700)
+    p.counters(1)
+    return case
+
+
+TESTS = [test_workload, test_align, test_resets, test_trigout, test_lanes]
 
 
 def trigger_after(local, sample):
@@ -1083,7 +1219,7 @@ def generate(case, out_dir):
     print(f"{case.name:10s} samples {length:6d}  local triggers {len(local):3d}  matched {len(summary):3d}  "
           f"records per event {sorted(counts)}  nominal {status} dropped words ~{dropped}")
 
-    # Check that the sustained stretch is within the rate that one lane allows
+    # Check that the sustained stretch is within the rate that two lanes allow
     if case.sustained:
         rules = dm.RuleModel(case.config.pretrig)
         inside = [(t, r) for t, r, _ in summary if case.sustained[0] <= t < case.sustained[1]]

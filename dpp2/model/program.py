@@ -20,7 +20,7 @@ OP_RESET = 0x0B         # pulse rst_n at a random phase
 OP_SPI_RESET = 0x0C     # bit, address, words...: write transfer with rst_n pulsed at that bit
 OP_COUNTERS = 0x0D      # mode (0 check and clear, 1 clear, 2 also require an event, 3 also require nothing refused): counters
 OP_EXT_TRIG = 0x0E      # group: pulse trig_in
-OP_FIGURE = 0x0F        # name: print a figure (lane_cycles, or the time for a name ending in _ns)
+OP_FIGURE = 0x0F        # name: print a figure (lane_cycles, event_cycles, event_period, or the time for a name ending in _ns)
 OP_SOFT_RESET = 0x10    # value: write SOFT_RESET
 OP_CHECK_IDLE = 0x11    # check that no event is pending in the bench's books
 OP_READ_BLOCK = 0x13    # address, expected words...: SPI read of consecutive registers
@@ -37,6 +37,7 @@ OP_TRIG_CHECK = 0x1C    # mode (0 check, 1 also clear PILEUP and BUSY, 2 also re
 OP_TRIG_WRITE = 0x1D    # sample, value: TRIG_CTRL write whose last SCLK edge the bench moves across that trigger's cycle
 OP_EXT_AT = 0x1E        # sample: trig_in, so that the external trigger is taken in the frame of that sample
 OP_RESET_IN_PULSE = 0x1F  # pulse rst_n while trig_out is high
+OP_TRACE_DROP = 0x20    # the armed trace was taken but ended unsent by a readout reset
 
 # Plan codes: the outcome in bits 1:0, then flags
 PLAN_ACCEPTED = 0
@@ -243,6 +244,9 @@ class Program:
     def ext_at(self, sample):
         self.emit(OP_EXT_AT, sample)
         self.cursor = max(self.cursor, sample) + 20
+
+    def trace_drop(self):
+        self.emit(OP_TRACE_DROP)
 
     def reset_in_pulse(self):
         self.emit(OP_RESET_IN_PULSE)
