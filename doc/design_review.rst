@@ -10,10 +10,11 @@ that could be shown with a failing case were kept.
 
 Rows R1 to R15 came from the first read of the plan and rows S1 to S6 from
 a second read. Every failing case held against the plan as it then stood,
-and every fix below is now part of the specification. Row E1 reads the
-change of revision 1.1, ``TRIG_CTRL`` bit 2, against the same trigger
-rules. A serious fault breaks the function or the chip, a minor one costs
-margin or area.
+and every fix in the first table below is now part of the specification.
+Row E1 reads the change of revision 1.1, ``TRIG_CTRL`` bit 2, against the
+same trigger rules. Rows D1 to D7, in a table of their own at the end, read
+the plan of the two-lane derivative Iwana-DPP2. A serious fault breaks the
+function or the chip, a minor one costs margin or area.
 
 The testbench has three runs. ``workload`` holds the sustained event rate
 and also covers the stalled readout, all eight channels hit, overflowing
@@ -24,8 +25,13 @@ ADC clock, the traces with a throttled readout and each capture reset.
 the readout, event-pipeline and ``rst_n`` resets, and the SPI transfers
 around them. The testbench of revision 1.1 adds the run ``trigout``, which
 covers ``trig_out`` at both values of ``TRIG_CTRL`` bit 2 and the outcomes
-that the interface document lists for it under *Concurrent requests*. Each
-row names the runs that cover it.
+that the interface document lists for it under *Concurrent requests*. The
+derivative's testbench has these four runs at two lanes and adds the run
+``lanes``. It covers events of 1, 3, 4 and 8 channels, whose records are
+checked against the model in channel-list order, coefficient-set switches
+and writes during passes, a stalled readout, an event-pipeline reset in the
+second round of an event and a trace whose trigger comes during the rounds
+of the event before it. Each row names the runs that cover it.
 
 ===  ========  ==========================================  ==========================================  ==============================
 id   severity  failing case                                fix                                         covered by
@@ -163,3 +169,63 @@ both levels in the flow run that made that layout. The placed timing of
 the trial netlist (R15) belongs to the plan's trial and was not run again.
 Row E1's run belongs to the sign-off of revision 1.1, whose result is in
 the run record of the ECO.
+
+
+Rows D1 to D7 below read the plan of the two-lane derivative Iwana-DPP2,
+which is revision 1.1 with ``LANES`` set to 2, in the same way. The last
+column names the check that covers each row, not its result.
+
+===  ========  ==========================================  ==========================================  ==============================
+id   severity  failing case                                fix                                         covered by
+===  ========  ==========================================  ==========================================  ==============================
+D1   serious   Record order. An event with channels 6, 1,  Records keep the order of the channel       Testbench run lanes of the
+               2 and 3 runs 6 and 1 in round one and 2     list, channel 6 first and then ascending.   derivative, which checks the
+               and 3 in round two, and the scheduler       Once both lanes of a round have finished,   record order against the model
+               writes lane 0's record and then lane 1's    their records are written one a cycle in    for events of 1, 3, 4 and 8
+               through the event builder's one record      lane order.                                 channels.
+               port, so the records leave as 6, 1, 2, 3.
+               The plan ordered them by channel number
+               (1, 2, 3, 6), so a testbench written from
+               it fails on every event with a segment
+               hit, and an RTL change to match would
+               break the 1.0 record format.
+D2   serious   Outline estimate. The 1.11 mm2 of the       S comes from the top's own cell area at     Floorplan log at the RTL
+               two-lane synthesis already holds both       the floorplan stage plus eight banks, the   freeze (51.6% of the L at S =
+               shapers' cells, and the plan added both     coefficient SRAM and two shaper blocks,     2,177.28 um) and the floorplan
+               shaper blocks again as macros. That gave    about 0.97 + 1.22 mm2. That puts S near     check in CI, which holds the
+               an S of 2.245 mm, an outline that starts    2.17 mm and the die near 3.05 mm.           outline.
+               at 48.7% utilization instead of 52%.
+D3   serious   ``trig_out`` setup. In 1.0 its output path  The ``trig_out`` register is placed near    Sign-off port timing of
+               is the worst at +0.264 ns, with the         its pad, on an early branch of the core     ``trig_out`` at the slow
+               register's clock arriving at 1.976 ns over  clock tree. A stronger output pad is the    corner on the derivative's
+               a 1,935 um core. At 0.65 to 0.9 ns of       fallback.                                   routed, extracted layout.
+               insertion delay per mm of core side, a                                                  Floorplan check
+               2,170 um core and a larger tree add 0.15                                                trig_out_register.
+               to 0.3 ns, which leaves the slack near
+               zero or below at the slow corner.
+D4   serious   Transport stage. The plan had one           Both lanes' transport registers are held    Floorplan check
+               transport stage for both lanes, but each    in one region at the inner corner, so each  transport_region, global
+               lane front holds its own ``transport_q``    read wire runs once and branches at its     routing with no overflow, and
+               (224 flops) and clock gate, so at two       end.                                        the bank-read latency check of
+               lanes each read-data register feeds two.                                                five stages for every bank and
+               Placed apart, the two sets double the long                                              both lanes.
+               read wires through the channel mouths,
+               where 1.0 was routed with no Metal4 left.
+D5   minor     The event span from first address to last   The testbench also prints                   Testbench run workload of the
+               record leaves out about 33 cycles an event  ``event_period``, the mean cycles between   derivative.
+               (window reserve, the first round's          consecutive events' first addresses in a
+               coefficient loads, release guard), so       back-to-back run, and the event rate is
+               2,200 cycles alone means about 52,600       computed from it.
+               events/s, not 53,400.
+D6   minor     The bring-up procedure of the integration   The integration notes accept 0x1DA0_0200    The derivative's
+               notes stops on any ``ID`` other than        for the derivative and state that it has    control-output check, which
+               0x1DA0_0100 or 0x1DA0_0101, and ties        bit 2.                                      reads the new ``ID``.
+               ``TRIG_CTRL`` bit 2 to revision 1.1.
+D7   minor     The farthest read-data registers (banks 0   The derivative's floorplan guide gives the  Bank-read slack table of both
+               and 3) lie about 1.5 to 1.65 mm from the    measured distances.                         lanes on the routed layout.
+               inner corner, not 1.4 mm, and the channel
+               mouths of banks 0/1 and 2/3 about 1 mm
+               from it. The 1.0 transport stage had at
+               least 5.2 ns of slack, so timing still
+               holds.
+===  ========  ==========================================  ==========================================  ==============================

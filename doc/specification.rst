@@ -653,8 +653,9 @@ One lane is nearest, so ``LANES`` is 1, and the chip holds ten SRAMs. Every
 setting is far above the plan's estimate, mainly because each lane front
 holds eight 16 by 16 multipliers (about 7,300 cells) and the five crossing
 FIFOs and the event FIFO take about 2,300 flip-flops. The per-lane budget
-of 1,100 cycles a pass is unchanged, so two lanes remain a parameter
-change away. The run record of the lane count gives the units' shares.
+of 1,100 cycles a pass is unchanged at two lanes, which the derivative
+sets (see `Two-lane derivative`_). The run record of the lane count gives
+the units' shares.
 The netlist signed off at commit ``b173ef7`` has 42,136 cells at the top
 and 5,290 in the shaper, and 50,866 placed cells once scan, clock trees and
 repairs are in (sign-off run at ``b173ef7``).
@@ -839,3 +840,147 @@ of 1,935.36 um, chosen for 52% utilization of the L at the floorplan stage,
 and a die of 2,816 um square, set by the core rather than by the 25
 pads of the north edge. The floorplan guide derives both and gives the
 places of the memories and the shaper block.
+
+
+Two-lane derivative
+-------------------
+
+Iwana-DPP2 is revision 1.1 with two lanes. Its top module is
+``iwana_dpp2``, ``LANES`` is 2, and ``ID`` reads 0x1DA0_0200, which is
+major revision 2. It has ``TRIG_CTRL`` bit 2 as revision 1.1 defines it.
+Its pads and pad groups, ports, clocks, modes and board budgets are those
+of ``iwana_dpp``, and the rest of this plan holds for it except where this
+section says otherwise.
+
+The derivative holds eleven SRAMs:
+
+=======================  =====  ===============================
+memory                   count  level
+=======================  =====  ===============================
+512x32 window bank       8      ``iwana_dpp2``
+256x32 coefficients      1      ``iwana_dpp2``
+512x32 delay buffer      2      one in each ``dpp_shaper``
+=======================  =====  ===============================
+
+The two ``dpp_shaper`` blocks are the released shaper layout, placed twice.
+
+
+Lanes and records
+~~~~~~~~~~~~~~~~~
+
+Both lanes start their passes together and issue the same bank addresses,
+so one bank read serves both. Each lane front has a transport stage of its
+own (224 registers behind a clock gate), and each read-data register at
+the banks feeds both stages. An event with ``n`` hit channels takes
+``ceil(n/2)`` rounds. When ``n`` is odd, lane 1 stays idle in the last
+round and its shaper gets no pass start.
+
+While a round runs, the coefficients of the next round are loaded into the
+shadow registers of both lanes through the single port of the coefficient
+SRAM, which SPI accesses also use. Lane 0's words are loaded first and then
+lane 1's, and both loads end within the round.
+
+The channels of an event are dealt to the lanes in the order of its channel
+list (channel 6 first, then the other hit channels in ascending order), so
+lane 0 takes the first channel of each round and lane 1 the second. When
+both lanes of a round have finished, their records are written to the
+event builder's single record port, one a cycle, lane 0's first. The
+records of an event therefore keep the order of its channel list, as in
+revision 1.0. For example, an event with channels 1, 2, 3 and 6 hit runs
+channels 6 and 1 in the first round and 2 and 3 in the second, and its
+records leave as 6, 1, 2, 3.
+
+
+Throughput
+~~~~~~~~~~
+
+Each lane keeps the per-pass budget of `Passes`_, and an event of the core
+and three segments takes two rounds. The testbench's workload run prints
+the figures below. The event rate is 117.5 MHz divided by
+``event_period``, because that period also counts the cycles from one
+event's last record to the next event's first bank address, which the
+event span leaves out.
+
+================  =======================================================  =====  =========================
+figure            measured                                                 limit  workload run
+================  =======================================================  =====  =========================
+``lane_cycles``   longest pass on either lane, from its first bank         1,100  1,046
+                  address to its result record
+``event_cycles``  longest event of the core and three segments, from the   2,200  2,111
+                  first bank address of its first pass to the result
+                  record of its last
+``event_period``  mean cycles between the first bank addresses of such            2,131
+                  events, run back to back
+event rate        117.5 MHz / ``event_period``                                    55,138 events/s
+================  =======================================================  =====  =========================
+
+The values were read in the workload run of the sign-off bench at commit
+``8a285e5``. The testbench sees the chip at its pins alone, so it takes
+the first bank address of a pass from the window's end and the
+record's header, and it measures ``event_period`` between the result
+headers of consecutive events, which in a steady back-to-back run are as
+far apart as their first bank addresses.
+
+
+Sources
+~~~~~~~
+
+Release 1.0's RTL stays in ``rtl/`` as released, and revision 1.1 is the
+patch ``eco/eco1.patch`` applied to a copy of it (``make eco-src``). The
+derivative keeps whole copies of the four files that the patch changes in
+``dpp2/rtl/``. Each is revision 1.1's patched file with only the changes
+below. Every other file is taken from ``rtl/`` as released, and
+``designs/iwana_dpp2.json`` lists them all.
+
+=================  =================  ==============================================
+file               revision 1.1 file  changed lines
+=================  =================  ==============================================
+``iwana_dpp2.sv``  ``iwana_dpp.sv``   title line, module name, ``LANES`` default 2
+``reg_file.sv``    ``reg_file.sv``    ``ID`` value 0x1DA0_0200
+``hit_detect.sv``  ``hit_detect.sv``  none
+``ring_ctrl.sv``   ``ring_ctrl.sv``   none
+=================  =================  ==============================================
+
+``make dpp2-sources`` compares the files with revision 1.1's and fails on
+any other difference. ``make dpp2-sources-fails`` shows the comparison
+failing on a copy with one more changed line. Because ``rtl/`` and the
+patch stay as they are, ``make signoff`` still rebuilds 1.0 and 1.1
+unchanged, and you can read the derivative's RTL without applying one patch
+on top of another. Any later change to these files must give its reason in
+its commit message and in this section.
+
+
+Outline
+~~~~~~~
+
+The RTL was frozen at commit ``8a285e5``, once the two-lane testbench
+passed, with the sources unchanged since they were added. Its synthesized
+top has 55,199 cells, 52,154 of them logic, and the outline was fixed from
+that netlist. It follows the method of
+1.0 in the floorplan document (section *Core outline*). The cell area is
+the top's own at the floorplan stage, before scan insertion. It leaves out
+the shapers' cells, which the two shaper blocks' areas already hold.
+
+==================  ==============  ==============================================
+quantity            value           from
+==================  ==============  ==============================================
+standard cells      954,554 um2     floorplan log, top level only, before scan
+macros              1,219,027 um2   eight banks, the coefficient memory and two
+                                    shaper blocks
+cells and macros    2,173,581 um2
+L at 52%            4,179,963 um2   2,173,581 / 0.52
+S at 52%            2,168.5 um      square root of 9/8 x 4,179,963 um2
+S as frozen         2,177.28 um     4,536 sites of 0.48 um and 576 rows of
+                                    3.78 um, the first side above 2,168.5 um
+                                    that is whole in both (a step of 30.24 um)
+notch               725.76 um       1,512 sites by 192 rows
+                    square
+L area              4,213,821 um2   the square of S less the notch, floorplan
+                                    log, 51.6% utilization
+die side            3,058 um        2 x (140 + 180 + 120) + 2,177.28, rounded up
+                                    to a whole micron
+die area            9,351,364 um2   3,058 um square
+==================  ==============  ==============================================
+
+The core sets the die, because the 25 pads of the north edge alone would
+need 2,650 um.

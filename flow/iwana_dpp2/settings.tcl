@@ -29,11 +29,11 @@ set north_pads 25
 set filler_room 10.0
 set core_to_pads 120.0
 
-# Core: a square of side S less the north-east notch of S/3 by S/3. S comes
-# from 52% utilization of the netlist before the RTL freeze (2,168.5 um),
-# rounded up to 4,536 sites by 576 rows, the first side above it that is
-# whole in both; it is to be fixed again at the freeze. FLOW_CORE_SIDE
-# sets another for a trial, which the floorplan check reports as a miss.
+# Core: a square of side S less the north-east notch of S/3 by S/3. S was
+# fixed at the RTL freeze from 52% utilization of the frozen netlist
+# (2,168.5 um), rounded up to 4,536 sites by 576 rows, the first side above
+# it that is whole in both. FLOW_CORE_SIDE sets another for a trial, which
+# the floorplan check reports as a miss.
 set site_width 0.48
 set row_height 3.78
 set frozen_core_side 2177.28
