@@ -20,6 +20,7 @@ puts "memory clock pins with the hold margin: [memory_hold_margin]"
 # the skew where the tree builder takes a limit
 set cts_options {}
 flow_hook cts
+if {[info exists cts_buffers]} { lappend cts_options -buf_list $cts_buffers }
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
 set_propagated_clock [all_clocks]

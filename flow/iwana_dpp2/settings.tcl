@@ -192,6 +192,10 @@ set repair_corners {slow fast}
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_skew_only 1
+# The largest buffer alone: with the smaller ones as well, the builder put
+# two-level subtrees of 2x and 4x buffers behind the clock gates, and the
+# routed registers of the core tree lay 0.25 ns apart, against 0.19 ns
+set cts_buffers sg13g2_buf_16
 
 # Repairs: the SDC's hold uncertainty, and more at the memories' clock pins
 set setup_margin 0.0
