@@ -105,3 +105,18 @@ doc/figures/$(DPP2)_floorplan.png: $(DPP2_FLOW)/9_final.def build/flow/dpp_shape
 	@grep "^picture: wrote" $(DPP2_FIGURE_LOGS)/floorplan.log
 
 .PHONY: dpp2-figures
+
+# Build and sign off the derivative from a clean checkout: the shaper's
+# layout, views and its own sign-off run (which the check of levels reads),
+# the derivative's synthesis, layout and GDS, the sign-off command, and then
+# the derivative's own checks. RECORD=1 writes the figures into
+# runs/signoff.csv, as for 1.0.
+dpp2-signoff: synth-shaper
+	@status=0; \
+	$(MAKE) --no-print-directory flow-dpp_shaper flow-dpp_shaper-views || status=1; \
+	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory dpp2-synth flow-$(DPP2)-final $(DPP2_FLOW)/final.gds || status=1; \
+	$(SIGNOFF) run signoff/$(DPP2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory dpp2-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "dpp2-signoff: a step above failed"; fi; \
+	exit $$status
