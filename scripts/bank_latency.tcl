@@ -35,6 +35,11 @@ set flop_data_pin [setting LATENCY_FLOP_DATA D]
 set flop_output_pin [setting LATENCY_FLOP_OUTPUT Q]
 set stages 5
 
+# Lanes to trace one by one, LANE standing for the number in their patterns
+set lanes [setting LATENCY_LANES none]
+set lane_transport_pattern [setting LATENCY_LANE_TRANSPORT {g_lane[LANE].u_lane.transport_q*}]
+set lane_operand_pattern [setting LATENCY_LANE_OPERAND {g_lane[LANE].u_lane.operand_q*}]
+
 foreach file [concat $netlists $libs $sdcs] {
   if {![file exists $file]} { give_up "$file is missing" }
 }
@@ -162,74 +167,93 @@ set srams [cells_like [string map [list BANK $bank_pattern] $sram_pattern]]
 if {![llength $srams]} { give_up "no bank SRAM matches [string map [list BANK $bank_pattern] $sram_pattern]" }
 set banks [lmap name [names $srams] { lindex [split $name .] 0 }]
 say "[llength $address] lane address bits, [llength $banks] banks: [join $banks {, }]"
-set transport [cells_like $transport_pattern]
-set operand [cells_like $operand_pattern]
-if {![llength $transport]} { give_up "no transport register matches $transport_pattern" }
-if {![llength $operand]} { give_up "no operand register matches $operand_pattern" }
+
+# Without lanes, one pass over every lane front's registers at once
+if {$lanes eq "none"} {
+  set passes [list [list "" $transport_pattern $operand_pattern]]
+} else {
+  set passes {}
+  foreach lane $lanes {
+    set fill [list LANE $lane]
+    lappend passes [list "lane $lane " [string map $fill $lane_transport_pattern] [string map $fill $lane_operand_pattern]]
+  }
+}
+foreach pass $passes {
+  lassign $pass label pattern_transport pattern_operand
+  if {![llength [cells_like $pattern_transport]]} { give_up "no transport register matches $pattern_transport" }
+  if {![llength [cells_like $pattern_operand]]} { give_up "no operand register matches $pattern_operand" }
+}
 
 set stage_names {"lane address" "bank address" "SRAM" "read data" "transport" "operand"}
 set failed 0
+set failed_names {}
 set worst_slack 1e30
 set widths [dict create]
-foreach bank $banks {
-  set fill [list BANK $bank]
-  set bank_address [cells_like [string map $fill $bank_address_pattern]]
-  set sram [cells_like [string map $fill $sram_pattern]]
-  set read_data [cells_like [string map $fill $read_data_pattern]]
+foreach pass $passes {
+  lassign $pass label pattern_transport pattern_operand
+  set transport [cells_like $pattern_transport]
+  set operand [cells_like $pattern_operand]
+  foreach bank $banks {
+    set fill [list BANK $bank]
+    set bank_address [cells_like [string map $fill $bank_address_pattern]]
+    set sram [cells_like [string map $fill $sram_pattern]]
+    set read_data [cells_like [string map $fill $read_data_pattern]]
 
-  # Each stage's cells and the pins it reads and drives
-  set stage_cells [list $address $bank_address $sram $read_data $transport $operand]
-  set in_ports [list "" $flop_data_pin $sram_address_pins $flop_data_pin $flop_data_pin $flop_data_pin]
-  set out_ports [list $flop_output_pin $flop_output_pin $sram_data_pins $flop_output_pin $flop_output_pin ""]
+    # Each stage's cells and the pins it reads and drives
+    set stage_cells [list $address $bank_address $sram $read_data $transport $operand]
+    set in_ports [list "" $flop_data_pin $sram_address_pins $flop_data_pin $flop_data_pin $flop_data_pin]
+    set out_ports [list $flop_output_pin $flop_output_pin $sram_data_pins $flop_output_pin $flop_output_pin ""]
 
-  set traced [list $address]
-  set faults {}
-  set lines {}
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set from [lindex $traced end]
-    set from_pins [pins_named $from [lindex $out_ports [expr {$stage - 1}]]]
-    set candidates [lindex $stage_cells $stage]
-    set pins [reached $from_pins $candidates [lindex $in_ports $stage]]
-    if {![llength $pins]} {
-      lappend faults "nothing of stage $stage ([lindex $stage_names $stage]) follows stage [expr {$stage - 1}] directly"
-      break
-    }
-    set next [owners $pins]
-    # No register of an earlier stage may reach any register of this one past the stage before it
-    for {set earlier 0} {$earlier < $stage - 1} {incr earlier} {
-      set early_pins [pins_named [lindex $traced $earlier] [lindex $out_ports $earlier]]
-      set skipped [reached $early_pins $candidates [lindex $in_ports $stage]]
-      if {[llength $skipped]} {
-        lappend faults "stage $earlier ([lindex $stage_names $earlier]) reaches [get_full_name [lindex $skipped 0]] of stage $stage ([lindex $stage_names $stage]) directly, skipping a register"
+    set traced [list $address]
+    set faults {}
+    set lines {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set from [lindex $traced end]
+      set from_pins [pins_named $from [lindex $out_ports [expr {$stage - 1}]]]
+      set candidates [lindex $stage_cells $stage]
+      set pins [reached $from_pins $candidates [lindex $in_ports $stage]]
+      if {![llength $pins]} {
+        lappend faults "nothing of stage $stage ([lindex $stage_names $stage]) follows stage [expr {$stage - 1}] directly"
+        break
       }
-    }
-    dict lappend widths $stage [llength $pins]
-    lappend traced $next
+      set next [owners $pins]
+      # No register of an earlier stage may reach any register of this one past the stage before it
+      for {set earlier 0} {$earlier < $stage - 1} {incr earlier} {
+        set early_pins [pins_named [lindex $traced $earlier] [lindex $out_ports $earlier]]
+        set skipped [reached $early_pins $candidates [lindex $in_ports $stage]]
+        if {[llength $skipped]} {
+          lappend faults "stage $earlier ([lindex $stage_names $earlier]) reaches [get_full_name [lindex $skipped 0]] of stage $stage ([lindex $stage_names $stage]) directly, skipping a register"
+        }
+      }
+      dict lappend widths $stage [llength $pins]
+      lappend traced $next
 
-    set end [worst_hop $from $pins]
-    if {$end eq ""} {
-      lappend faults "no timed path from stage [expr {$stage - 1}] to stage $stage"
-      continue
+      set end [worst_hop $from $pins]
+      if {$end eq ""} {
+        lappend faults "no timed path from stage [expr {$stage - 1}] to stage $stage"
+        continue
+      }
+      set slack [get_property $end slack]
+      set arrival [expr {[$end data_arrival_time] * 1e9}]
+      set clock_at [expr {[$end target_clk_delay] * 1e9}]
+      if {$slack < $worst_slack} { set worst_slack $slack }
+      if {$slack < 0} { lappend faults [format "stage %d setup slack %.3f ns" $stage $slack] }
+      lappend lines [format "  %d %-12s %4d bits  slack %7.3f ns  data at %6.3f ns  clock at %s  %s" \
+        $stage [lindex $stage_names $stage] [llength $pins] $slack $arrival \
+        [format "%.3f ns" $clock_at] [get_full_name [get_property $end endpoint]]]
     }
-    set slack [get_property $end slack]
-    set arrival [expr {[$end data_arrival_time] * 1e9}]
-    set clock_at [expr {[$end target_clk_delay] * 1e9}]
-    if {$slack < $worst_slack} { set worst_slack $slack }
-    if {$slack < 0} { lappend faults [format "stage %d setup slack %.3f ns" $stage $slack] }
-    lappend lines [format "  %d %-12s %4d bits  slack %7.3f ns  data at %6.3f ns  clock at %s  %s" \
-      $stage [lindex $stage_names $stage] [llength $pins] $slack $arrival \
-      [format "%.3f ns" $clock_at] [get_full_name [get_property $end endpoint]]]
-  }
 
-  set count [expr {[llength $traced] - 1}]
-  if {[llength $faults]} {
-    incr failed
-    say "$bank: FAIL $count register stages traced"
-  } else {
-    say "$bank: $count register stages from the lane address register to the operand register"
+    set count [expr {[llength $traced] - 1}]
+    if {[llength $faults]} {
+      incr failed
+      lappend failed_names "$label$bank"
+      say "$label$bank: FAIL $count register stages traced"
+    } else {
+      say "$label$bank: $count register stages from the lane address register to the operand register"
+    }
+    foreach line $lines { say $line }
+    foreach fault $faults { say "  FAIL $fault" }
   }
-  foreach line $lines { say $line }
-  foreach fault $faults { say "  FAIL $fault" }
 }
 
 # Every bank must reach each stage with as many bits as the others
@@ -241,9 +265,19 @@ dict for {stage counts} $widths {
   }
 }
 
+if {$lanes eq "none"} {
+  if {$failed || $uneven} {
+    say "FAIL $failed of [llength $banks] banks, $uneven stages reached unevenly"
+    exit 1
+  }
+  say [format "PASS every bank reads in %d stages, worst setup slack %.3f ns" $stages $worst_slack]
+  exit 0
+}
+set lane_list [join $lanes {, }]
 if {$failed || $uneven} {
-  say "FAIL $failed of [llength $banks] banks, $uneven stages reached unevenly"
+  set named [expr {$failed ? " ([join $failed_names {, }])" : ""}]
+  say "FAIL $failed of [expr {[llength $banks] * [llength $lanes]}] banks of lanes $lane_list$named, $uneven stages reached unevenly"
   exit 1
 }
-say [format "PASS every bank reads in %d stages, worst setup slack %.3f ns" $stages $worst_slack]
+say [format "PASS every bank reads in %d stages in lanes %s, worst setup slack %.3f ns" $stages $lane_list $worst_slack]
 exit 0

@@ -88,18 +88,21 @@ PLACED_LEFS_iwana_dpp := $(PLACED_LEFS_dpp_shaper) $(CHECKS_PLATFORM)/lef/sg13g2
 PLACED_LIBS_dpp_shaper := $(CHECKS_LIBS_slow)
 PLACED_LIBS_iwana_dpp := $(CHECKS_LIBS_slow) $(SHAPER_VIEW_slow)
 
-# Write a level's netlist from a stage's DEF when the DEF is newer: LEVEL, stage, name, with parasitics
+# Write a level's netlist from a stage's DEF when the DEF is newer: LEVEL, stage, name, with parasitics,
+# and a folder other than $(PLACED) if given
 # The DEF is no prerequisite, so that these checks never start the layout flow.
-define placed_netlist
-	@mkdir -p $(PLACED)
+placed_netlist = $(call placed_netlist_in,$(1),$(2),$(3),$(4),$(or $(5),$(PLACED)))
+
+define placed_netlist_in
+	@mkdir -p $(5)
 	@test -s build/flow/$(1)/$(2).def || { echo "checks: build/flow/$(1)/$(2).def is missing"; exit 1; }
-	@if [ ! -s $(PLACED)/$(1)_$(3).v -o build/flow/$(1)/$(2).def -nt $(PLACED)/$(1)_$(3).v ] || \
-	  ! grep -q "from build/flow/$(1)/$(2).def" $(PLACED)/$(1)_$(3).log 2>/dev/null; then \
+	@if [ ! -s $(5)/$(1)_$(3).v -o build/flow/$(1)/$(2).def -nt $(5)/$(1)_$(3).v ] || \
+	  ! grep -q "from build/flow/$(1)/$(2).def" $(5)/$(1)_$(3).log 2>/dev/null; then \
 	  NETLIST_DEF=build/flow/$(1)/$(2).def NETLIST_LEFS="$(PLACED_LEFS_$(1))" NETLIST_LIBS="$(PLACED_LIBS_$(1))" \
-	  NETLIST_OUT=$(PLACED)/$(1)_$(3).v NETLIST_SPEF=$(if $(4),$(PLACED)/$(1)_$(3).spef) \
-	  $(CHECKS_OPENROAD) -exit -no_init scripts/def_netlist.tcl > $(PLACED)/$(1)_$(3).log 2>&1 || \
-	  { tail -n 20 $(PLACED)/$(1)_$(3).log; exit 1; }; \
-	  grep "^netlist:" $(PLACED)/$(1)_$(3).log; \
+	  NETLIST_OUT=$(5)/$(1)_$(3).v NETLIST_SPEF=$(if $(4),$(5)/$(1)_$(3).spef) \
+	  $(CHECKS_OPENROAD) -exit -no_init scripts/def_netlist.tcl > $(5)/$(1)_$(3).log 2>&1 || \
+	  { tail -n 20 $(5)/$(1)_$(3).log; exit 1; }; \
+	  grep "^netlist:" $(5)/$(1)_$(3).log; \
 	fi
 endef
 
@@ -154,9 +157,10 @@ CONTROL_X_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CONTROL_X_NETLISTS ?= build/synth/iwana_dpp.v build/synth/dpp_shaper.v
 CONTROL_X_RTL ?= rtl/*.sv
 CONTROL_X_BENCH ?= tests/control_x_tb.sv
+# Name, design files, and a bench and folder other than 1.0's if given
 control_x_run = $(CHECKS_PYTHON) scripts/control_x.py --name $(1) --design $(2) --models $(CONTROL_X_MODELS) \
-  --bench $(CONTROL_X_BENCH) --files $(CHECKS_BUILD)/control_x/$(1).f \
-  --command "$(call four_state_run,$(CHECKS_BUILD)/control_x/$(1).f,control_x_tb)"
+  --bench $(or $(3),$(CONTROL_X_BENCH)) --files $(or $(4),$(CHECKS_BUILD)/control_x)/$(1).f \
+  --command "$(call four_state_run,$(or $(4),$(CHECKS_BUILD)/control_x)/$(1).f,control_x_tb)"
 
 check-control-x:
 	@status=0; \
@@ -185,7 +189,7 @@ FLAT_CORNERS ?= slow fast
 FLAT_NETLISTS ?= $(FINAL_NETLIST_iwana_dpp) $(FINAL_NETLIST_dpp_shaper)
 
 # Run every mode at every corner: netlists, the top's and the block's SPEF (CORNER for its name),
-# clocks, parasitics, more SDC, modes, corners, log folder
+# clocks, parasitics, more SDC, modes, corners, log folder, and a top other than iwana_dpp if given
 case_end := )
 flat_run = mkdir -p $(9); status=0; \
   for mode in $(7); do \
@@ -193,7 +197,7 @@ flat_run = mkdir -p $(9); status=0; \
       case $$mode in $(foreach mode,$(FLAT_MODES),$(mode)$(case_end) sdc="$(FLAT_SDC_$(mode))";;) esac; \
       case $$corner in $(foreach corner,$(FLAT_CORNERS),$(corner)$(case_end) libs="$(CHECKS_LIBS_$(corner))"; \
         spef=$(CHECKS_SPEF_$(corner));;) esac; \
-      FLAT_TOP=iwana_dpp FLAT_BLOCK=dpp_shaper FLAT_NETLISTS="$(1)" FLAT_LIBS="$$libs" FLAT_SDC="$$sdc $(6)" \
+      FLAT_TOP=$(or $(10),iwana_dpp) FLAT_BLOCK=dpp_shaper FLAT_NETLISTS="$(1)" FLAT_LIBS="$$libs" FLAT_SDC="$$sdc $(6)" \
       FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_SPEF=$(subst CORNER,$$spef,$(2)) \
       FLAT_BLOCK_SPEF=$(subst CORNER,$$spef,$(3)) FLAT_CLOCKS=$(4) FLAT_PARASITICS=$(5) \
         $(CHECKS_STA) -no_init -exit scripts/flat_timing.tcl > $(9)/$$mode-$$corner.log 2>&1 || status=1; \

@@ -16,7 +16,9 @@ foreach file [concat $::env(SHIFT_LIBS) $::env(SHIFT_NETLISTS)] {
 }
 foreach lib $::env(SHIFT_LIBS) { read_liberty $lib }
 foreach netlist $::env(SHIFT_NETLISTS) { read_verilog $netlist }
-link_design iwana_dpp
+set top iwana_dpp
+if {[info exists ::env(SHIFT_TOP)] && $::env(SHIFT_TOP) ne ""} { set top $::env(SHIFT_TOP) }
+link_design $top
 puts "shift: read $::env(SHIFT_NETLISTS), test_mode held at $test_mode"
 
 # Find the latch and the reset pins of the SPI registers

@@ -1,0 +1,156 @@
+# Own sign-off checks of the two-lane derivative
+
+DPP2_CHECKS_BUILD := $(DPP2_BUILD)/checks
+DPP2_SIGNOFF_OUT ?= build/signoff/$(DPP2)
+DPP2_FINAL_NETLIST ?= $(DPP2_SIGNOFF_OUT)/layout/final.v
+DPP2_FINAL_NETLISTS := $(DPP2_FINAL_NETLIST) $(FINAL_NETLIST_dpp_shaper)
+DPP2_LANE_NUMBERS := $(shell seq 0 $$(($(DPP2_LANES) - 1)))
+
+.PHONY: dpp2-checks dpp2-checks-fail dpp2-checks-placed dpp2-placed-netlists dpp2-stitched-netlists \
+  dpp2-check-scan dpp2-check-scan-placed dpp2-check-scan-fails \
+  dpp2-check-control-x dpp2-check-control-x-final dpp2-check-control-x-placed dpp2-check-control-x-fails \
+  dpp2-check-flat dpp2-check-flat-placed dpp2-check-flat-fails dpp2-check-current dpp2-check-current-fails \
+  dpp2-check-latency dpp2-check-latency-placed dpp2-check-latency-fails dpp2-latency-table dpp2-latency-table-fails \
+  dpp2-check-shift-resets-final dpp2-check-shift-resets-placed dpp2-check-shift-resets-fails
+
+# Every check on the final data, every check's own failing case, and the checks on the placed data
+DPP2_CHECKS_FINAL := dpp2-check-scan check-scan-shaper dpp2-check-control-x dpp2-check-control-x-final dpp2-check-flat \
+  dpp2-check-current dpp2-check-latency dpp2-check-shift-resets-final
+DPP2_CHECKS_FAIL := dpp2-check-scan-fails dpp2-check-control-x-fails dpp2-check-flat-fails dpp2-check-current-fails \
+  dpp2-check-latency-fails dpp2-latency-table-fails dpp2-check-shift-resets-fails
+DPP2_CHECKS_PLACED := dpp2-check-scan-placed dpp2-check-control-x-placed dpp2-check-flat-placed dpp2-check-latency-placed \
+  dpp2-check-shift-resets-placed
+
+dpp2-checks:
+	$(call checks_all,$(DPP2_CHECKS_FINAL))
+
+dpp2-checks-fail:
+	$(call checks_all,$(DPP2_CHECKS_FAIL))
+
+dpp2-checks-placed:
+	$(call checks_all,$(DPP2_CHECKS_PLACED))
+
+# Netlists of the placed and stitched layouts
+DPP2_PLACED := $(DPP2_CHECKS_BUILD)/placed
+PLACED_LEFS_$(DPP2) := $(PLACED_LEFS_iwana_dpp)
+PLACED_LIBS_$(DPP2) := $(PLACED_LIBS_iwana_dpp)
+
+dpp2-placed-netlists:
+	$(call placed_netlist,$(DPP2),$(CHECKS_STAGE),place,spef,$(DPP2_PLACED))
+	$(call placed_netlist,dpp_shaper,$(CHECKS_STAGE),place,spef,$(DPP2_PLACED))
+
+dpp2-stitched-netlists:
+	$(call placed_netlist,$(DPP2),5_stitch,stitch,,$(DPP2_PLACED))
+	$(call placed_netlist,dpp_shaper,5_stitch,stitch,,$(DPP2_PLACED))
+
+# Scan shift through the four top chains, each of which takes in a shaper's chain
+DPP2_SCAN_CHAINS ?= build/flow/$(DPP2)/scan_chains.txt
+DPP2_STITCHED := $(DPP2_PLACED)/$(DPP2)_stitch.v $(DPP2_PLACED)/dpp_shaper_stitch.v
+
+dpp2-check-scan:
+	@$(call scan_run,$(DPP2_FINAL_NETLISTS),$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan,$(DPP2))
+
+dpp2-check-scan-placed: dpp2-stitched-netlists
+	@$(call scan_run,$(DPP2_STITCHED),$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan-placed,$(DPP2))
+
+# A top-level chain flop turned into a buffer from its scan input shortens chain 1 by one.
+# Shaper flops are passed over, since both instances share one netlist.
+DPP2_SCAN_BROKEN_FLOP ?= $(shell awk '$$1 == 1 && $$2 >= 1000 && $$3 !~ /\// { print $$3; exit }' $(DPP2_SCAN_CHAINS))
+dpp2-check-scan-fails: dpp2-stitched-netlists
+	@$(CHECKS_PYTHON) scripts/break_netlist.py $(DPP2_PLACED)/$(DPP2)_stitch.v $(DPP2_CHECKS_BUILD)/scan-broken/$(DPP2).v \
+	  --bypass '$(DPP2_SCAN_BROKEN_FLOP)' SCD
+	$(call must_fail,dpp2-check-scan-fails,$(call scan_run,$(DPP2_CHECKS_BUILD)/scan-broken/$(DPP2).v $(DPP2_PLACED)/dpp_shaper_stitch.v,$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan-broken,$(DPP2)),$(DPP2_CHECKS_BUILD)/scan-broken/check.log,chain 1: FAIL)
+
+# Control outputs known after reset, with the derivative's bench and ID
+DPP2_CONTROL_X_BENCH ?= dpp2/tests/control_x_tb.sv
+DPP2_CONTROL_X_NETLISTS ?= $(DPP2_SYNTH)/$(DPP2).v $(SYNTH_DIR)/dpp_shaper.v
+DPP2_CONTROL_X_WORK := $(DPP2_CHECKS_BUILD)/control_x
+
+dpp2-check-control-x:
+	@status=0; \
+	$(call control_x_run,rtl,$(DPP2_RTL),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK)) || status=1; \
+	$(call control_x_run,netlist,$(DPP2_CONTROL_X_NETLISTS),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK)) || status=1; \
+	exit $$status
+
+dpp2-check-control-x-final:
+	@$(call control_x_run,final,$(DPP2_FINAL_NETLISTS),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK))
+
+dpp2-check-control-x-placed: dpp2-stitched-netlists
+	@$(call control_x_run,stitched,$(DPP2_STITCHED),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK))
+
+# An undriven ro_valid pad input must show as an unknown output
+dpp2-check-control-x-fails:
+	@$(CHECKS_PYTHON) scripts/break_netlist.py $(firstword $(DPP2_CONTROL_X_NETLISTS)) \
+	  $(DPP2_CONTROL_X_WORK)/broken.v --tie u_pad_north_ro_valid.u_cell c2p z
+	$(call must_fail,dpp2-check-control-x-fails,$(call control_x_run,broken,$(DPP2_CONTROL_X_WORK)/broken.v $(wordlist 2,9,$(DPP2_CONTROL_X_NETLISTS)),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK)),$(DPP2_CONTROL_X_WORK)/broken.check,[1-9][0-9]* with an unknown output)
+
+# Flat timing with the shaper's netlist and SPEF in both lanes
+DPP2_FLAT_PLACED := $(DPP2_PLACED)/$(DPP2)_place.v $(DPP2_PLACED)/dpp_shaper_place.v
+
+dpp2-check-flat:
+	@$(call flat_run,$(DPP2_FINAL_NETLISTS),$(DPP2_SIGNOFF_OUT)/parasitics/CORNER.spef,$(SIGNOFF_OUT_dpp_shaper)/parasitics/CORNER.spef,propagated,extracted,,$(FLAT_MODES),$(FLAT_CORNERS),$(DPP2_CHECKS_BUILD)/flat,$(DPP2))
+
+dpp2-check-flat-placed: dpp2-placed-netlists
+	@$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/dpp_shaper_place.spef,$(CHECKS_CLOCKS),estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(DPP2_CHECKS_BUILD)/flat-placed,$(DPP2))
+
+# A core clock of 4 ns must leave negative setup slack
+dpp2-check-flat-fails: dpp2-placed-netlists
+	$(call must_fail,dpp2-check-flat-fails,$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(DPP2_CHECKS_BUILD)/flat-fails,$(DPP2)),$(DPP2_CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup)
+
+# Current density of the derivative's static drop run
+dpp2-check-current:
+	@$(call current_run,$(DPP2_SIGNOFF_OUT)/ir,$(DPP2_SIGNOFF_OUT)/layout/final.def,$(CURRENT_CELL_LEFS_iwana_dpp))
+
+# The same run with every current a hundred times larger must break a limit
+DPP2_CURRENT_SCALED := $(DPP2_CHECKS_BUILD)/current/scaled
+dpp2-check-current-fails:
+	@rm -rf $(DPP2_CURRENT_SCALED) && mkdir -p $(DPP2_CURRENT_SCALED)
+	@for file in $(DPP2_SIGNOFF_OUT)/ir/*.current.csv; do \
+	  test -s $$file || { echo "dpp2-check-current-fails: no $(DPP2_SIGNOFF_OUT)/ir/*.current.csv"; exit 1; }; \
+	  awk 'BEGIN { FS = OFS = "," } NR > 1 { $$NF = $$NF * 100 } { print }' $$file > $(DPP2_CURRENT_SCALED)/$$(basename $$file); \
+	done
+	$(call must_fail,dpp2-check-current-fails,$(call current_run,$(DPP2_CURRENT_SCALED),$(DPP2_SIGNOFF_OUT)/layout/final.def,$(CURRENT_CELL_LEFS_iwana_dpp)),$(DPP2_CHECKS_BUILD)/current/scaled.check,FAIL [0-9.]+ mA of)
+
+# Bank read latency of both lanes at the slow corner
+DPP2_LATENCY_SPEF ?= $(DPP2_SIGNOFF_OUT)/parasitics/$(CHECKS_SPEF_slow).spef
+dpp2_latency_run = LATENCY_TOP=$(DPP2) LATENCY_LANES="$(DPP2_LANE_NUMBERS)" $(call latency_run,$(1),$(2),$(3),$(4))
+
+dpp2-check-latency:
+	@mkdir -p $(DPP2_CHECKS_BUILD)/latency
+	@$(call dpp2_latency_run,$(DPP2_FINAL_NETLIST),$(DPP2_LATENCY_SPEF),propagated,$(DPP2_CHECKS_BUILD)/latency/latency.log)
+
+dpp2-check-latency-placed: dpp2-placed-netlists
+	@mkdir -p $(DPP2_CHECKS_BUILD)/latency-placed
+	@$(call dpp2_latency_run,$(DPP2_PLACED)/$(DPP2)_place.v,$(DPP2_PLACED)/$(DPP2)_place.spef,$(CHECKS_CLOCKS),$(DPP2_CHECKS_BUILD)/latency-placed/latency.log)
+
+# A lane-1 transport register of bank 3 turned into a buffer skips a stage of that lane alone
+DPP2_LATENCY_BROKEN ?= g_lane[1].u_lane.transport_q[89]$$_DFF_PN0_
+dpp2-check-latency-fails: dpp2-placed-netlists
+	@$(CHECKS_PYTHON) scripts/break_netlist.py $(DPP2_PLACED)/$(DPP2)_place.v $(DPP2_CHECKS_BUILD)/latency-broken/$(DPP2).v \
+	  --bypass '$(DPP2_LATENCY_BROKEN)' D
+	$(call must_fail,dpp2-check-latency-fails,$(call dpp2_latency_run,$(DPP2_CHECKS_BUILD)/latency-broken/$(DPP2).v,$(DPP2_PLACED)/$(DPP2)_place.spef,ideal,$(DPP2_CHECKS_BUILD)/latency-broken/latency.log),$(DPP2_CHECKS_BUILD)/latency-broken/check.log,lane 1 u_bank3: FAIL)
+
+# Latency table of both lanes from the check's log; a log that lacks a bank of lane 1 must stop it
+DPP2_LATENCY_TABLE ?= doc/bank_latency_table_dpp2.rst
+DPP2_LATENCY_RUN ?= sign-off run of $(DPP2) at commit 0d61085
+dpp2_latency_table_run = $(CHECKS_PYTHON) scripts/latency_table.py $(1) --lanes $(DPP2_LANES) --run "$(DPP2_LATENCY_RUN)" \
+  --check "make dpp2-check-latency" --target "make dpp2-latency-table" --out $(2)
+
+dpp2-latency-table:
+	@$(call dpp2_latency_table_run,$(DPP2_CHECKS_BUILD)/latency/latency.log,$(DPP2_LATENCY_TABLE))
+
+dpp2-latency-table-fails:
+	@mkdir -p $(DPP2_CHECKS_BUILD)/latency-table
+	@test -s $(DPP2_CHECKS_BUILD)/latency/latency.log || { echo "dpp2-latency-table-fails: run make dpp2-check-latency first"; exit 1; }
+	@grep -v "lane 1 u_bank5" $(DPP2_CHECKS_BUILD)/latency/latency.log > $(DPP2_CHECKS_BUILD)/latency-table/no_bank5.log
+	$(call must_fail,dpp2-latency-table-fails,$(call dpp2_latency_table_run,$(DPP2_CHECKS_BUILD)/latency-table/no_bank5.log,$(DPP2_CHECKS_BUILD)/latency-table/table.rst),$(DPP2_CHECKS_BUILD)/latency-table/check.log,lane 1 bank 5 is missing)
+
+# SPI resets in shift mode; with test_mode at 0 the check must fail
+dpp2-check-shift-resets-final:
+	@export SHIFT_TOP=$(DPP2); $(call shift_resets_run,$(DPP2_FINAL_NETLIST),1,$(DPP2_CHECKS_BUILD)/shift_resets/final.log)
+
+dpp2-check-shift-resets-placed: dpp2-placed-netlists
+	@export SHIFT_TOP=$(DPP2); $(call shift_resets_run,$(DPP2_PLACED)/$(DPP2)_place.v,1,$(DPP2_CHECKS_BUILD)/shift_resets/placed.log)
+
+dpp2-check-shift-resets-fails:
+	$(call must_fail,dpp2-check-shift-resets-fails,export SHIFT_TOP=$(DPP2); $(call shift_resets_run,$(DPP2_SYNTH)/$(DPP2).v,0,$(DPP2_CHECKS_BUILD)/shift_resets/functional.log),$(DPP2_CHECKS_BUILD)/shift_resets/functional.check,FAIL the SPI resets depend on the blocking latch)
