@@ -59,8 +59,9 @@ dpp2-coverage:
 dpp2-mutants:
 	$(SIGNOFF) run signoff/$(DPP2).toml --only mutants --out $(DPP2_BUILD)/mutants -j $(THREADS)
 
-DPP2_EARLY_DB ?= $(if $(wildcard build/flow/$(DPP2)/4_place.odb),build/flow/$(DPP2)/4_place.odb,$(DPP2_SYNTH)/$(DPP2).v)
-dpp2-early: $(DPP2_SYNTH)/$(DPP2).v
+# The constraints and taps on the placed layout, as a DEF, which the sign-off command reads
+DPP2_EARLY_DB ?= build/flow/$(DPP2)/4_place.def
+dpp2-early: $(DPP2_EARLY_DB)
 	$(SIGNOFF) run signoff/$(DPP2).toml --early $(DPP2_EARLY_DB) --out $(DPP2_BUILD)/early -j $(THREADS)
 
 dpp2-equiv: $(DPP2_SYNTH)/$(DPP2).v
@@ -120,3 +121,10 @@ dpp2-signoff: synth-shaper
 	$(MAKE) --no-print-directory dpp2-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "dpp2-signoff: a step above failed"; fi; \
 	exit $$status
+
+# Steps of the derivative that CI runs after 1.0's: its sources, lint,
+# synthesis, bench, coverage and mutants, and its layout through placement
+# with the floorplan check and the constraints on the placed layout
+DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases-check dpp2-cases-check-fails \
+  dpp2-bench dpp2-bench-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
+  flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early

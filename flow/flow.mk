@@ -10,6 +10,10 @@ ROUTER ?= openroad
 VIEWER ?= openroad
 FLOW_THREADS ?= 4
 
+# A level's layout repeats exactly only at the thread count that made it:
+# the two-lane chip's is pinned at 8
+FLOW_THREADS_iwana_dpp2 := 8
+
 FLOW_BUILD := build/flow
 FLOW_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_droute 9_final
 FLOW_COMMON := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/tracks.tcl
@@ -45,7 +49,7 @@ define flow_run
 	@mkdir -p $(FLOW_BUILD)/$(1)
 	@echo "== $(1) $(3)"
 	cd $(FLOW_ROOT) && $(4) FLOW_LEVEL=$(1) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_NETLIST=$(abspath $(FLOW_NETLIST_$(1))) \
-	  FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) \
+	  FLOW_SDC=$(abspath $(FLOW_SDC_$(1))) $(ROUTER) -exit -no_init -threads $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) \
 	  -log $(FLOW_BUILD)/$(1)/$(3).log $(2) > /dev/null || \
 	  { tail -20 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
 	@grep -h "^stage \|^check \|utilization\|^die \|^side \|^figures \|^chain" $(FLOW_BUILD)/$(1)/$(3).log || true
