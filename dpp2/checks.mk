@@ -154,3 +154,20 @@ dpp2-check-shift-resets-placed: dpp2-placed-netlists
 
 dpp2-check-shift-resets-fails:
 	$(call must_fail,dpp2-check-shift-resets-fails,export SHIFT_TOP=$(DPP2); $(call shift_resets_run,$(DPP2_SYNTH)/$(DPP2).v,0,$(DPP2_CHECKS_BUILD)/shift_resets/functional.log),$(DPP2_CHECKS_BUILD)/shift_resets/functional.check,FAIL the SPI resets depend on the blocking latch)
+
+# Clock trees and worst paths of the derivative's signed-off layout, one
+# mode and corner a session, as for 1.0's records; the trig_out register,
+# which sign-off lists as clocked apart, is recorded on its own
+SIGNOFF_OUT_$(DPP2) ?= $(DPP2_SIGNOFF_OUT)
+RECORDS_LAYOUT_$(DPP2) ?= build/flow/$(DPP2)/9_final.def
+RECORDS_SDC_$(DPP2)_func ?= $(FLAT_SDC_func)
+RECORDS_SDC_$(DPP2)_shift ?= $(FLAT_SDC_shift)
+RECORDS_OFFSETS_$(DPP2) := u_hits.trig_out$$_DFF_PN0_
+DPP2_TREES := $(DPP2_BUILD)/trees
+DPP2_TREES_SESSIONS := $(DPP2)-func-slow $(DPP2)-func-fast $(DPP2)-shift-slow $(DPP2)-shift-fast
+
+.PHONY: dpp2-trees
+dpp2-trees:
+	@$(foreach session,$(DPP2_TREES_SESSIONS),echo "trees: $(session)" && \
+	  ( $(call records_session,$(DPP2),$(word 2,$(subst -, ,$(session))),$(word 3,$(subst -, ,$(session))),$(DPP2_TREES)/$(session).tsv,$(call final_spef,$(DPP2),$(word 3,$(subst -, ,$(session))))) ) && ) true
+	@awk -F'\t' '$$1 == "clock" && $$2 == "core_clk" || $$1 == "offset" { print FILENAME ": " $$0 }' $(DPP2_TREES)/*.tsv

@@ -298,12 +298,12 @@ RECORDS_SDC_iwana_dpp_shift ?= $(FLAT_SDC_shift)
 RECORDS_SDC_dpp_shaper_func ?= constraints/dpp_shaper.sdc
 RECORDS_SESSIONS ?= iwana_dpp-func-slow iwana_dpp-func-fast iwana_dpp-shift-slow iwana_dpp-shift-fast \
   dpp_shaper-func-slow dpp_shaper-func-fast
-records_libs = $(CHECKS_LIBS_$(2)) $(if $(filter iwana_dpp,$(1)),build/flow/dpp_shaper/dpp_shaper_$(2).lib)
+records_libs = $(CHECKS_LIBS_$(2)) $(if $(filter iwana_dpp iwana_dpp2,$(1)),build/flow/dpp_shaper/dpp_shaper_$(2).lib)
 
 # One session: level, mode, corner, record file, SPEF
 records_session = mkdir -p $(dir $(4)); TREES_LEVEL=$(1) TREES_MODE=$(2) TREES_CORNER=$(3) TREES_OUT=$(4) \
   TREES_DEF=$(RECORDS_LAYOUT_$(1)) TREES_LEFS="$(PLACED_LEFS_$(1))" TREES_LIBS="$(call records_libs,$(1),$(3))" \
-  TREES_SPEF=$(5) TREES_SDC=$(RECORDS_SDC_$(1)_$(2)) TREES_PATHS=$(RECORDS_PATHS) \
+  TREES_SPEF=$(5) TREES_SDC=$(RECORDS_SDC_$(1)_$(2)) TREES_PATHS=$(RECORDS_PATHS) TREES_OFFSETS='$(RECORDS_OFFSETS_$(1))' \
   $(RECORDS_VIEWER) -exit -no_init -no_splash -threads $(RECORDS_THREADS) scripts/clock_trees.tcl > $(4).log 2>&1; \
   status=$$?; grep "^trees:" $(4).log || status=1; test $$status -eq 0
 
