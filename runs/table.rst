@@ -39,6 +39,13 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 `eco1`_ (blk)              sign-off       0.519    0.000     0.134     0         0    102,659
 `eco1`_ (1.0)              sign-off       0.264    0.000     0.014     0         0    989,534
 `eco1`_ (1.1)              sign-off       0.264    0.000     0.014     0         0    989,534
+`iwana_dpp2`_ (1.0 plan)   placement      -0.014   -0.014    n/a       n/a       n/a  n/a
+`iwana_dpp2`_ (own plan)   placement      0.000    0.000     n/a       n/a       n/a  1,167,155
+`iwana_dpp2`_              7_groute       0.000    0.000     0.064     0         n/a  1,272,767
+`iwana_dpp2`_              8_droute       -1.035   -1.035    0.061     n/a       0    1,272,778
+`iwana_dpp2`_ (bench)      bench          n/a      n/a       n/a       n/a       n/a  n/a
+`iwana_dpp2`_ (blk)        sign-off       0.519    0.000     0.134     0         0    102,659
+`iwana_dpp2`_ (top)        sign-off       0.842    0.000     0.059     0         0    1,272,778
 =========================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -53,3 +60,4 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 .. _signoff_release: signoff_release.rst
 .. _clock_trees: clock_trees.rst
 .. _eco1: eco1.rst
+.. _iwana_dpp2: iwana_dpp2.rst
