@@ -61,25 +61,34 @@ dpp2-check-scan-fails: dpp2-stitched-netlists
 	  --bypass '$(DPP2_SCAN_BROKEN_FLOP)' SCD
 	$(call must_fail,dpp2-check-scan-fails,$(call scan_run,$(DPP2_CHECKS_BUILD)/scan-broken/$(DPP2).v $(DPP2_PLACED)/dpp_shaper_stitch.v,$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan-broken,$(DPP2)),$(DPP2_CHECKS_BUILD)/scan-broken/check.log,chain 1: FAIL)
 
-# Control outputs known after reset, with the derivative's bench and ID
-DPP2_CONTROL_X_BENCH ?= dpp2/tests/control_x_tb.sv
+# Control outputs known after reset, with the derivative's bench and ID.
+# The bench is revision 1.1's with the top and the ID changed, written
+# into the build folder; each change must hit exactly one line.
+DPP2_CONTROL_X_BENCH ?= $(DPP2_CHECKS_BUILD)/control_x_tb.sv
+$(DPP2_CHECKS_BUILD)/control_x_tb.sv: $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@sed -e "s/^  localparam logic \[31:0\] ID = 32'h1DA0_0101;$$/  localparam logic [31:0] ID = 32'h1DA0_0200;/" \
+	  -e 's/^  iwana_dpp dut ($$/  iwana_dpp2 dut (/' $(ECO_SRC)/tests/control_x_tb.sv > $@.new
+	@changed=$$(diff $(ECO_SRC)/tests/control_x_tb.sv $@.new | grep -c '^>'); \
+	  if [ "$$changed" != 2 ]; then rm -f $@.new; echo "control_x: $$changed lines of 1.1's bench changed, not 2"; exit 1; fi
+	@mv $@.new $@
 DPP2_CONTROL_X_NETLISTS ?= $(DPP2_SYNTH)/$(DPP2).v $(SYNTH_DIR)/dpp_shaper.v
 DPP2_CONTROL_X_WORK := $(DPP2_CHECKS_BUILD)/control_x
 
-dpp2-check-control-x:
+dpp2-check-control-x: $(DPP2_CONTROL_X_BENCH)
 	@status=0; \
 	$(call control_x_run,rtl,$(DPP2_RTL),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK)) || status=1; \
 	$(call control_x_run,netlist,$(DPP2_CONTROL_X_NETLISTS),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK)) || status=1; \
 	exit $$status
 
-dpp2-check-control-x-final:
+dpp2-check-control-x-final: $(DPP2_CONTROL_X_BENCH)
 	@$(call control_x_run,final,$(DPP2_FINAL_NETLISTS),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK))
 
-dpp2-check-control-x-placed: dpp2-stitched-netlists
+dpp2-check-control-x-placed: dpp2-stitched-netlists $(DPP2_CONTROL_X_BENCH)
 	@$(call control_x_run,stitched,$(DPP2_STITCHED),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK))
 
 # An undriven ro_valid pad input must show as an unknown output
-dpp2-check-control-x-fails:
+dpp2-check-control-x-fails: $(DPP2_CONTROL_X_BENCH)
 	@$(CHECKS_PYTHON) scripts/break_netlist.py $(firstword $(DPP2_CONTROL_X_NETLISTS)) \
 	  $(DPP2_CONTROL_X_WORK)/broken.v --tie u_pad_north_ro_valid.u_cell c2p z
 	$(call must_fail,dpp2-check-control-x-fails,$(call control_x_run,broken,$(DPP2_CONTROL_X_WORK)/broken.v $(wordlist 2,9,$(DPP2_CONTROL_X_NETLISTS)),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK)),$(DPP2_CONTROL_X_WORK)/broken.check,[1-9][0-9]* with an unknown output)
