@@ -251,6 +251,16 @@ shapers' chains among them) and the shaper's own chain, and the control
 outputs read ``ID`` 0x1DA0_0200 with no unknown output on the RTL, the
 synthesized and the final netlists.
 
+``make dpp2-signoff THREADS=8`` from a fresh clone of ``0c5b660`` with an
+empty ``build/``, beside the working tree so that the lock check finds the
+locked limits, took 58 minutes. It rebuilt the shaper with its released
+DEF (``04f62417…``) and the derivative with the same DEF (``4a3a70b5…``)
+and GDS (``59c86939…``) as this run, passed the shaper's run, and gave::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS iwana_dpp2: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: 8 passed, 0 failed
+
 CI, from a fresh clone of ``b926b3b`` with an empty ``build/`` and an
 empty ``HOME``, passed its 36 steps in 1,468 s, 18 of them the
 derivative's.
