@@ -102,9 +102,9 @@ dpp2-check-flat:
 dpp2-check-flat-placed: dpp2-placed-netlists
 	@$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/dpp_shaper_place.spef,$(CHECKS_CLOCKS),estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(DPP2_CHECKS_BUILD)/flat-placed,$(DPP2))
 
-# A core clock of 4 ns must leave negative setup slack
+# A core clock of 4 ns must leave negative setup slack, with its paths named
 dpp2-check-flat-fails: dpp2-placed-netlists
-	$(call must_fail,dpp2-check-flat-fails,$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(DPP2_CHECKS_BUILD)/flat-fails,$(DPP2)),$(DPP2_CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup)
+	$(call must_fail,dpp2-check-flat-fails,$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(DPP2_CHECKS_BUILD)/flat-fails,$(DPP2)),$(DPP2_CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup path)
 
 # Current density of the derivative's static drop run
 dpp2-check-current:

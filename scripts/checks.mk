@@ -214,9 +214,9 @@ FLAT_PLACED := $(PLACED)/iwana_dpp_place.v $(PLACED)/dpp_shaper_place.v
 check-flat-placed: placed-netlists
 	@$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,$(CHECKS_CLOCKS),estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(CHECKS_BUILD)/flat-placed)
 
-# A core clock of 4 ns must leave negative setup slack
+# A core clock of 4 ns must leave negative setup slack, with its paths named
 check-flat-fails: placed-netlists
-	$(call must_fail,check-flat-fails,$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(CHECKS_BUILD)/flat-fails),$(CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup)
+	$(call must_fail,check-flat-fails,$(call flat_run,$(FLAT_PLACED),$(PLACED)/iwana_dpp_place.spef,$(PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(CHECKS_BUILD)/flat-fails),$(CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup path)
 
 # Current density of each level's static drop run
 CURRENT_LEVELS ?= dpp_shaper iwana_dpp

@@ -151,9 +151,20 @@ foreach {check path_delay} {setup max hold min} {
     $verdict $mode $corner $check $worst [get_full_name [get_property $worst_end endpoint]] $negative $violators]
   if {$worst < 0} {
     incr failed
+
+    # Name the worst paths before any report, because a report frees the path ends found so far
+    foreach end [lrange [find_timing_paths -path_delay $path_delay -sort_by_slack -group_path_count $worst_count \
+      -slack_max 0] 0 [expr {$worst_count - 1}]] {
+      set slack [get_property $end slack]
+      if {$slack >= 0} continue
+      say [format "FAIL %s %s %s path: %.3f ns from %s to %s" $mode $corner $check $slack \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+
+    # Report the worst endpoints and paths of each group
     report_checks -path_delay $path_delay -group_path_count $worst_count -format end -slack_max 0 -sort_by_slack
-    report_checks -path_delay $path_delay -from [get_property $worst_end startpoint] \
-      -to [get_property $worst_end endpoint] -fields {slew cap input_pins} -digits 3
+    report_checks -path_delay $path_delay -group_path_count $worst_count -slack_max 0 -sort_by_slack \
+      -fields {slew cap input_pins} -digits 3
   }
 }
 
