@@ -11,13 +11,14 @@ DPP2_LANE_NUMBERS := $(shell seq 0 $$(($(DPP2_LANES) - 1)))
   dpp2-check-control-x dpp2-check-control-x-final dpp2-check-control-x-placed dpp2-check-control-x-fails \
   dpp2-check-flat dpp2-check-flat-placed dpp2-check-flat-fails dpp2-check-current dpp2-check-current-fails \
   dpp2-check-latency dpp2-check-latency-placed dpp2-check-latency-fails dpp2-latency-table dpp2-latency-table-fails \
-  dpp2-check-shift-resets-final dpp2-check-shift-resets-placed dpp2-check-shift-resets-fails
+  dpp2-check-shift-resets-final dpp2-check-shift-resets-placed dpp2-check-shift-resets-fails \
+  dpp2-check-clock-current dpp2-check-clock-current-fails
 
 # Every check on the final data, every check's own failing case, and the checks on the placed data
 DPP2_CHECKS_FINAL := dpp2-check-scan check-scan-shaper dpp2-check-control-x dpp2-check-control-x-final dpp2-check-flat \
-  dpp2-check-current dpp2-check-latency dpp2-check-shift-resets-final
+  dpp2-check-current dpp2-check-clock-current dpp2-check-latency dpp2-check-shift-resets-final
 DPP2_CHECKS_FAIL := dpp2-check-scan-fails dpp2-check-control-x-fails dpp2-check-flat-fails dpp2-check-current-fails \
-  dpp2-check-latency-fails dpp2-latency-table-fails dpp2-check-shift-resets-fails
+  dpp2-check-clock-current-fails dpp2-check-latency-fails dpp2-latency-table-fails dpp2-check-shift-resets-fails
 DPP2_CHECKS_PLACED := dpp2-check-scan-placed dpp2-check-control-x-placed dpp2-check-flat-placed dpp2-check-latency-placed \
   dpp2-check-shift-resets-placed
 
@@ -119,6 +120,28 @@ dpp2-check-current-fails:
 	  awk 'BEGIN { FS = OFS = "," } NR > 1 { $$NF = $$NF * 100 } { print }' $$file > $(DPP2_CURRENT_SCALED)/$$(basename $$file); \
 	done
 	$(call must_fail,dpp2-check-current-fails,$(call current_run,$(DPP2_CURRENT_SCALED),$(DPP2_SIGNOFF_OUT)/layout/final.def,$(CURRENT_CELL_LEFS_iwana_dpp)),$(DPP2_CHECKS_BUILD)/current/scaled.check,FAIL [0-9.]+ mA of)
+
+# Current density of the clock nets at the fast corner, where the supply is
+# highest, at the core clock's period
+DPP2_CLOCK_DEF ?= $(DPP2_SIGNOFF_OUT)/layout/final.def
+DPP2_CLOCK_SPEF ?= $(DPP2_SIGNOFF_OUT)/parasitics/$(CHECKS_SPEF_fast).spef
+DPP2_CLOCK_PERIOD := $(shell sed -n 's/^create_clock .*-name core_clk .*-period \([0-9.]*\).*/\1/p' constraints/iwana_dpp_func.sdc)
+clock_current_run = $(CHECKS_PYTHON) scripts/clock_current.py --def $(1) --spef $(2) --tech-lef $(CHECKS_TECH_LEF) \
+  $(foreach lib,$(CHECKS_LIBS_fast) build/flow/dpp_shaper/dpp_shaper_fast.lib,--liberty $(lib)) \
+  --period $(DPP2_CLOCK_PERIOD) --voltage 1.32
+
+dpp2-check-clock-current:
+	@mkdir -p $(DPP2_CHECKS_BUILD)/clock-current
+	@$(call clock_current_run,$(DPP2_CLOCK_DEF),$(DPP2_CLOCK_SPEF)) > $(DPP2_CHECKS_BUILD)/clock-current/check.log 2>&1; \
+	  status=$$?; cat $(DPP2_CHECKS_BUILD)/clock-current/check.log; exit $$status
+
+# The same nets with fifty times the capacitance must break a limit
+DPP2_CLOCK_SCALED := $(DPP2_CHECKS_BUILD)/clock-current/scaled.spef
+dpp2-check-clock-current-fails:
+	@mkdir -p $(DPP2_CHECKS_BUILD)/clock-current
+	@test -s $(DPP2_CLOCK_SPEF) || { echo "dpp2-check-clock-current-fails: $(DPP2_CLOCK_SPEF) is missing"; exit 1; }
+	@awk '$$1 == "*D_NET" { $$3 = $$3 * 50 } { print }' $(DPP2_CLOCK_SPEF) > $(DPP2_CLOCK_SCALED)
+	$(call must_fail,dpp2-check-clock-current-fails,$(call clock_current_run,$(DPP2_CLOCK_DEF),$(DPP2_CLOCK_SCALED)),$(DPP2_CHECKS_BUILD)/clock-current/scaled.check,FAIL [0-9.]+ mA of)
 
 # Bank read latency of both lanes at the slow corner
 DPP2_LATENCY_SPEF ?= $(DPP2_SIGNOFF_OUT)/parasitics/$(CHECKS_SPEF_slow).spef
