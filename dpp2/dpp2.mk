@@ -128,3 +128,22 @@ dpp2-signoff: synth-shaper
 DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases-check dpp2-cases-check-fails \
   dpp2-bench dpp2-bench-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
   flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early
+
+# Clock-tree trials, each laid out from this build's placement in a clone of
+# the committed project and timed by sign-off, and the table that sets them
+# side by side (runs/clock_tree_trials.rst, generated)
+DPP2_TREE_TRIALS := chosen largest mixed large_rule largest_high
+DPP2_TREE_LABELS := chosen=every size, rule|largest=16x alone|mixed=every size|large_rule=8x and 16x, rule|largest_high=16x, rule, M4-M5
+DPP2_TRIALS := $(DPP2_BUILD)/trials
+dpp2_tree_label = $(patsubst $(1)=%,%,$(filter $(1)=%,$(subst |, ,$(subst $(space),~,$(DPP2_TREE_LABELS)))))
+space := $(subst ,, )
+
+dpp2-tree-trial-%:
+	@SIGNOFF=$(SIGNOFF) scripts/tree_trial.sh $* $(DPP2_TRIALS)/$* $(THREADS)
+
+dpp2-tree-trials: $(addprefix dpp2-tree-trial-,$(DPP2_TREE_TRIALS))
+	$(CHECKS_PYTHON) scripts/tree_table.py --run "the trials at commit $$(git rev-parse --short HEAD)" \
+	  --out runs/clock_tree_trials.rst $(foreach trial,$(DPP2_TREE_TRIALS),--trial \
+	  "$(trial):$(subst ~, ,$(call dpp2_tree_label,$(trial))):$(DPP2_TRIALS)/$(trial)/build/signoff-trial:$(DPP2_TRIALS)/$(trial)/build/trees:$(DPP2_TRIALS)/$(trial)/build/flow/$(DPP2)/9_final.def:$(DPP2_TRIALS)/$(trial)/current.log")
+
+.PHONY: dpp2-tree-trials

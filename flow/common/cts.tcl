@@ -55,6 +55,9 @@ detailed_placement
 check_placement
 global_connect
 
+# Routing rules of the finished tree's nets, where the level sets them
+if {[llength [info procs level_clock_routes]]} { level_clock_routes }
+
 stage_figures 6_cts [dict create cell_area_um2 [cell_area]]
 set faults [check_supplies_connected {VDD VSS}]
 save_stage 6_cts

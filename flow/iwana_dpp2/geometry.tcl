@@ -200,3 +200,32 @@ proc level_after_tree {} {
   puts [format "early branch: %d buffers over %.0f um from %s to %s, off %s" \
     $count $length [$root getName] [$register getName] [$leaf getName]]
 }
+
+# After the tree: the routing rule on every clock net that drives a buffer,
+# an inverter or a clock gate, so that the trunks keep half the resistance
+# and their neighbours at a distance; the leaf nets keep the default rule
+proc level_clock_routes {} {
+  global clock_rule
+  if {![info exists clock_rule]} return
+  set layers [dict get $clock_rule layers]
+  create_ndr -name [dict get $clock_rule name] -width [list $layers [dict get $clock_rule width]] \
+    -spacing [list $layers [dict get $clock_rule spacing]]
+  set rule [[block] findNonDefaultRule [dict get $clock_rule name]]
+  set count 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match *lgcp* $master]} {
+        set trunk 1
+        break
+      }
+    }
+    if {!$trunk} continue
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  puts "clock rule [dict get $clock_rule name] on $count trunk nets"
+}

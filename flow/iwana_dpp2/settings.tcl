@@ -192,10 +192,30 @@ set repair_corners {slow fast}
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_skew_only 1
-# The largest buffer alone: with the smaller ones as well, the builder put
-# two-level subtrees of 2x and 4x buffers behind the clock gates, and the
-# routed registers of the core tree lay 0.25 ns apart, against 0.19 ns
-set cts_buffers sg13g2_buf_16
+# Every buffer size, and twice the width and spacing on the clock nets above
+# the leaves. Against the largest buffer alone, this tree spreads the core
+# registers wider (0.26 against 0.19 ns at the slow corner) but takes half
+# the clock power, and every mode meets setup and hold with more margin on
+# setup; the floorplan guide gives the trials.
+set clock_rule {name clock_double layers Metal2:Metal5 width *2 spacing *2}
+
+# Trees tried against it, which FLOW_TREE_TRIAL selects for the run record
+if {[info exists ::env(FLOW_TREE_TRIAL)]} {
+  switch $::env(FLOW_TREE_TRIAL) {
+    mixed { unset clock_rule }
+    largest {
+      unset clock_rule
+      set cts_buffers sg13g2_buf_16
+    }
+    large_rule { set cts_buffers {sg13g2_buf_8 sg13g2_buf_16} }
+    largest_high {
+      set cts_buffers sg13g2_buf_16
+      set clock_rule {name clock_double layers Metal4:Metal5 width *2 spacing *2}
+      set clock_layers Metal4-Metal5
+    }
+    default { error "unknown tree trial $::env(FLOW_TREE_TRIAL)" }
+  }
+}
 
 # Repairs: the SDC's hold uncertainty, and more at the memories' clock pins
 set setup_margin 0.0
