@@ -17,7 +17,8 @@ git clone -q "$root" "$out/repo" || fail "cannot clone $root"
 ln -s ../build "$out/repo/build"
 
 # Start from this build's synthesis, shaper and placement, which no tree
-# setting reaches, with their stamps, so that only the tree and routing are redone
+# setting reaches. Their stamps name the clone's own paths, so they are
+# redone, and must come out the same.
 for path in synth dpp2/synth flow/dpp_shaper signoff/dpp_shaper; do
   test -e "build/$path" || fail "build/$path is missing: build and sign off the derivative first"
   cp -a "build/$path" "$out/build/$(dirname "$path")/"
@@ -32,7 +33,9 @@ cd "$out/repo" || fail "no clone"
 if [ "$trial" = chosen ]; then unset FLOW_TREE_TRIAL; else export FLOW_TREE_TRIAL=$trial; fi
 say "layout (log in $out/flow.log)"
 make --no-print-directory flow-iwana_dpp2-final > ../flow.log 2>&1 || fail "the layout stopped, see $out/flow.log"
-if grep -q "^== iwana_dpp2 [1-5]_\|^== dpp_shaper" ../flow.log; then fail "a stage before the tree was redone"; fi
+for file in flow/dpp_shaper/9_final.def flow/iwana_dpp2/5_stitch.def; do
+  cmp -s "build/$file" "$root/build/$file" || fail "build/$file differs from the one it started from"
+done
 grep "^figures" ../flow.log | sed "s/^/tree trial $trial: /"
 
 # Sign-off's timing, clocks and power on its own parasitics
