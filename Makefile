@@ -182,31 +182,35 @@ flow-missing:
 	@echo "flow: flow/flow.mk is missing, so the placement flow and its checks did not run"
 	@false
 
-# Full sign-off of every level, outside CI: the layout to GDS and revision 1.1's change on it, the
-# sign-off command on the shaper, the 1.0 chip and revision 1.1, and then the project's own checks
-# on both chip layouts. RELEASE=1 holds both levels to the
-# release bars, with nothing open; RECORD=1 writes the runs' figures into runs/signoff.csv.
+# Full sign-off of every level, outside CI: the layouts to GDS and revision 1.1's change on 1.0's,
+# the sign-off command on the shaper, then on the 1.0 chip, revision 1.1 and the two-lane derivative
+# side by side, and then the project's own checks on each chip layout. RELEASE=1 holds every level
+# to the release bars, with nothing open; RECORD=1 writes the runs' figures into runs/signoff.csv.
 # A release run compares its figures with that file, so it records nothing itself.
 ifeq ($(filter 1,$(RELEASE))$(filter 1,$(RECORD)),11)
 $(error RELEASE=1 compares the figures with runs/signoff.csv: record them in a run of its own)
 endif
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-signoff: synth flow eco
+signoff: synth flow eco dpp2-synth flow-$(DPP2)-final $(DPP2_FLOW)/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-chip signoff-eco1 eco-mutants || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-chip signoff-eco1 signoff-dpp2 eco-mutants || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory dpp2-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step above failed"; fi; \
 	exit $$status
 
-# The 1.0 chip and revision 1.1 side by side, each on its own threads
+# The chip levels side by side, each on its own threads
 signoff-chip:
 	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-eco1:
 	$(SIGNOFF) run signoff/iwana_dpp_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-dpp2:
+	$(SIGNOFF) run signoff/$(DPP2).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Pictures of the routed levels for the documents, drawn from the final DEF
 figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png doc/figures/iwana_dpp_floorplan.png
