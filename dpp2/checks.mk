@@ -2,6 +2,8 @@
 
 DPP2_CHECKS_BUILD := $(DPP2_BUILD)/checks
 DPP2_SIGNOFF_OUT ?= build/signoff/$(DPP2)
+# The commit at which that run started, which the generated tables name
+DPP2_SIGNOFF_COMMIT ?= 0d61085
 DPP2_FINAL_NETLIST ?= $(DPP2_SIGNOFF_OUT)/layout/final.v
 DPP2_FINAL_NETLISTS := $(DPP2_FINAL_NETLIST) $(FINAL_NETLIST_dpp_shaper)
 DPP2_LANE_NUMBERS := $(shell seq 0 $$(($(DPP2_LANES) - 1)))
@@ -164,7 +166,7 @@ dpp2-check-latency-fails: dpp2-placed-netlists
 
 # Latency table of both lanes from the check's log; a log that lacks a bank of lane 1 must stop it
 DPP2_LATENCY_TABLE ?= doc/bank_latency_table_dpp2.rst
-DPP2_LATENCY_RUN ?= sign-off run of $(DPP2) at commit 0d61085
+DPP2_LATENCY_RUN ?= sign-off run of $(DPP2) at commit $(DPP2_SIGNOFF_COMMIT)
 dpp2_latency_table_run = $(CHECKS_PYTHON) scripts/latency_table.py $(1) --lanes $(DPP2_LANES) --run "$(DPP2_LATENCY_RUN)" \
   --check "make dpp2-check-latency" --target "make dpp2-latency-table" --out $(2)
 

@@ -129,6 +129,8 @@ DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases
   dpp2-bench dpp2-bench-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
   flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early
 
+-include dpp2/handoff.mk
+
 # Clock-tree trials, each laid out from this build's placement in a clone of
 # the committed project and timed by sign-off, and the table that sets them
 # side by side (runs/clock_tree_trials.rst, generated)

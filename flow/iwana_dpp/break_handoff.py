@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -104,6 +105,38 @@ def edit_period(options):
     say(f"set the period of {options.clock} to {options.period} ns, wrote {options.output}")
 
 
+# Add a delay to every stage slack of one lane's bank in a bank-read table
+def edit_bank(options):
+    with open(options.input) as channel:
+        lines = channel.read().splitlines()
+    pattern = re.compile(rf"^({options.lane}\s+{options.bank}\s+\d+\s+)(.*)$")
+    found = 0
+    for index, line in enumerate(lines):
+        match = pattern.match(line)
+        if not match:
+            continue
+        found += 1
+        figures = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + options.add:.3f}", match.group(2))
+        lines[index] = match.group(1) + figures
+    if found != 1:
+        sys.exit(f"break: {found} rows for lane {options.lane} bank {options.bank} in {options.input}")
+    with open(options.output, "w") as channel:
+        channel.write("\n".join(lines) + "\n")
+    say(f"added {options.add} ns to every stage of lane {options.lane} bank {options.bank}, wrote {options.output}")
+
+
+# Give one input of a sign-off report another SHA-256
+def edit_report(options):
+    with open(options.input) as channel:
+        report = json.load(channel)
+    if options.file not in report.get("inputs", {}):
+        sys.exit(f"break: {options.input} lists no input {options.file}")
+    report["inputs"][options.file] = "0" * 64
+    with open(options.output, "w") as channel:
+        json.dump(report, channel, indent=1)
+    say(f"gave {options.file} another SHA-256 in {options.output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a hand-off view with a planted fault.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -120,11 +153,18 @@ def main():
     sdc = commands.add_parser("sdc")
     sdc.add_argument("--clock", required=True)
     sdc.add_argument("--period", required=True)
-    for command in (gds, liberty, table, sdc):
+    bank = commands.add_parser("bank")
+    bank.add_argument("--lane", type=int, required=True)
+    bank.add_argument("--bank", type=int, required=True)
+    bank.add_argument("--add", type=float, required=True)
+    report = commands.add_parser("report")
+    report.add_argument("--input", dest="file", required=True)
+    for command in (gds, liberty, table, sdc, bank, report):
         command.add_argument("input")
         command.add_argument("output")
     options = parser.parse_args()
-    {"gds": move_bond_pad, "liberty": slow_pin, "table": edit_table, "sdc": edit_period}[options.command](options)
+    {"gds": move_bond_pad, "liberty": slow_pin, "table": edit_table, "sdc": edit_period,
+     "bank": edit_bank, "report": edit_report}[options.command](options)
 
 
 if __name__ == "__main__":

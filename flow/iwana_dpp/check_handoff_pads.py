@@ -5,6 +5,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -36,12 +37,78 @@ report = Report("pads")
 failures = report.failures
 say = report.say
 miss = report.miss
+give_up = report.give_up
+
+
+# Pad table of a read-back document, cut at the rules of its table between
+# the pads markers
+def reference_rows(path):
+    try:
+        with open(path) as channel:
+            text = channel.read()
+    except OSError as error:
+        give_up(f"{path}: {error}")
+    if ".. pads-start" not in text or ".. pads-end" not in text:
+        give_up(f"{path} has no pads markers")
+    lines = text.split(".. pads-start", 1)[1].split(".. pads-end", 1)[0].splitlines()
+    rules = [index for index, line in enumerate(lines) if line.startswith("=") and set(line) <= {"=", " "}]
+    if len(rules) != 3:
+        give_up(f"{path} holds {len(rules)} pad table rules, not 3")
+    starts = [match.start() for match in re.finditer(r"=+", lines[rules[0]])]
+
+    def cells(line):
+        return [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+
+    header = cells(lines[rules[0] + 1])
+    if header != COLUMNS:
+        give_up(f"{path} has the pad table columns {header}, not {COLUMNS}")
+    return [dict(zip(header, cells(line))) for line in lines[rules[1] + 1:rules[2]]]
+
+
+# Every column but the bond pad centre lead by lead against a reference
+# table, and the centres summed up by edge
+def compare_reference(path, rows):
+    say(f"reading {path}")
+    before = reference_rows(path)
+    if [row["lead"] for row in before] != [row["lead"] for row in rows]:
+        miss(f"{path} lists the leads {' '.join(row['lead'] for row in before)}")
+        return []
+    changes = 0
+    for old, new in zip(before, rows):
+        for name in COLUMNS:
+            if name not in ("x_um", "y_um") and old[name] != new[name]:
+                changes += 1
+                miss(f"lead {old['lead']} {name} {old[name] or 'empty'} is now {new[name] or 'empty'}")
+    if not changes:
+        say(f"every lead as in {path} but for the bond pad centre")
+    moves = []
+    for edge in EDGES:
+        pairs = [(old, new) for old, new in zip(before, rows)
+                 if old["edge"] == edge and old["signal"] != "NC" and new["signal"] != "NC"]
+        if not pairs:
+            continue
+        across, along = ("x_um", "y_um") if edge in ("west", "east") else ("y_um", "x_um")
+
+        def values(side, name):
+            return [float(pair[side][name]) for pair in pairs]
+
+        def spread(numbers):
+            low, high = min(numbers), max(numbers)
+            return f"{low:.0f}" if low == high else f"{low:.0f} to {high:.0f}"
+
+        leads = [int(row["lead"]) for row in rows if row["edge"] == edge]
+        moves.append([edge, f"{min(leads)} to {max(leads)}", spread(values(0, across)), spread(values(1, across)),
+                      spread(values(0, along)), spread(values(1, along))])
+        say(f"{edge}: across {moves[-1][2]} um there, {moves[-1][3]} um here; along {moves[-1][4]} um there, "
+            f"{moves[-1][5]} um here")
+    return moves
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the pad and bonding table against the pad groups.")
     parser.add_argument("table", help="pad and bonding table (CSV)")
     parser.add_argument("--json", help="summary to write")
+    parser.add_argument("--reference", help="read-back document whose pad table every lead must keep")
     options = parser.parse_args()
 
     say(f"reading {options.table}")
@@ -153,11 +220,17 @@ def main():
         if [along(row) for row in found] != sorted(along(row) for row in found):
             miss(f"{edge} edge leads are not in counter-clockwise order of their bond pads")
 
+    reference = {}
+    if options.reference:
+        reference = {"reference": os.path.basename(options.reference),
+                     "moves": compare_reference(options.reference, rows)}
+
     if options.json:
         with open(options.json, "w") as channel:
             json.dump({"table": options.table, "leads": len(rows), "bonded": len(bonded),
                        "nc": [int(row["lead"]) for row in rows if row["signal"] == "NC"],
-                       "supplies": supply_total, "edges": summary, "failures": failures}, channel, indent=1)
+                       "supplies": supply_total, "edges": summary, **reference, "failures": failures}, channel,
+                      indent=1)
     if failures:
         say(f"FAIL {len(failures)} misses in {options.table}")
         sys.exit(1)

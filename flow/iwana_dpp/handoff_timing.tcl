@@ -17,13 +17,15 @@ set view_dir $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set spef_corner $::env(HANDOFF_SPEF_CORNER)
+set top iwana_dpp
+if {[info exists ::env(HANDOFF_TOP)] && $::env(HANDOFF_TOP) ne ""} { set top $::env(HANDOFF_TOP) }
 # Sign-off times the top with the shaper's timing model and this read-back
 # with its netlist and SPEF, so paths through the shaper may differ a little
 set tolerance 0.05
 
-set top_netlist $view_dir/iwana_dpp.v
+set top_netlist $view_dir/$top.v
 set block_netlist $view_dir/dpp_shaper.v
-set top_spef $view_dir/iwana_dpp_$corner.spef
+set top_spef $view_dir/${top}_$corner.spef
 set block_spef $view_dir/dpp_shaper_$corner.spef
 set sdc $view_dir/iwana_dpp_$mode.sdc
 foreach file [concat $::env(HANDOFF_LIBS) [list $top_netlist $block_netlist $top_spef $block_spef $sdc $::env(HANDOFF_REPORT)]] {
@@ -39,12 +41,12 @@ foreach netlist [list $top_netlist $block_netlist] {
   say "reading $netlist"
   if {[catch {read_verilog $netlist} message]} { give_up "read_verilog $netlist: $message" }
 }
-if {[catch {link_design iwana_dpp} message] || $message == 0} { give_up "link_design iwana_dpp failed: $message" }
+if {[catch {link_design $top} message] || $message == 0} { give_up "link_design $top failed: $message" }
 set blocks {}
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] eq "dpp_shaper"} { lappend blocks [get_full_name $cell] }
 }
-if {![llength $blocks]} { give_up "iwana_dpp has no instance of dpp_shaper" }
+if {![llength $blocks]} { give_up "$top has no instance of dpp_shaper" }
 say "[llength [get_cells -hierarchical *]] instances, dpp_shaper as [join $blocks {, }]"
 
 # Read each level's parasitics, the block's once for each instance
@@ -85,27 +87,83 @@ close $channel
 
 set results {}
 set failed 0
+
+# The block instance that holds both ends of a path, if one does: such a
+# path is the block's own, which the block's sign-off run times
+proc owner {path} {
+  set ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach block $::blocks {
+    set inside 1
+    foreach name $ends {
+      if {[string first $block/ $name] != 0} { set inside 0 }
+    }
+    if {$inside} { return $block }
+  }
+  return ""
+}
+
+# The worst path that no block holds alone
+proc worst_outside_blocks {delay} {
+  foreach count {200 2000 20000} {
+    set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count -endpoint_path_count 1]
+    foreach path $paths {
+      if {[owner $path] eq ""} { return $path }
+    }
+    if {[llength $paths] < $count} break
+  }
+  give_up "no $delay path outside the blocks"
+}
+
+# Compare one check with a sign-off figure: check, figure name, worst slack,
+# sign-off's, endpoint, and whether the read-back may only be better
+proc compare {check name worst signoff endpoint at_least} {
+  set difference [expr {$worst - $signoff}]
+  set verdict ok
+  if {$worst < 0} {
+    set verdict FAIL
+  } elseif {$at_least && $difference < -$::tolerance} {
+    set verdict FAIL
+  } elseif {!$at_least && abs($difference) > $::tolerance} {
+    set verdict FAIL
+  }
+  if {$verdict eq "FAIL"} { incr ::failed }
+  say [format "%-4s %s %s %s: worst %.3f ns at %s, %s %.3f ns, difference %+.3f ns" \
+    $verdict $::mode $::corner $check $worst $endpoint $name $signoff $difference]
+  return [format {"worst": %.4f, "signoff": %.4f, "difference": %.4f, "endpoint": "%s"} \
+    $worst $signoff $difference $endpoint]
+}
+
 foreach {check delay} {setup max hold min} {
   set worst [worst_slack -$delay]
   if {$worst > 1e29} { give_up "no constrained $check path in mode $mode" }
   set key ${check}_slack_${mode}_${spef_corner}_ns
   if {![dict exists $figures $key]} { give_up "$::env(HANDOFF_REPORT) has no figure $key" }
   set signoff [dict get $figures $key]
-  set difference [expr {$worst - $signoff}]
   set end [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
   set endpoint [get_full_name [get_property $end endpoint]]
-  set verdict ok
-  if {$worst < 0} {
-    set verdict FAIL
-    incr failed
-  } elseif {abs($difference) > $tolerance} {
-    set verdict FAIL
-    incr failed
+  set block [owner $end]
+  if {$block eq ""} {
+    lappend results [format {"%s": {%s}} $check [compare $check sign-off $worst $signoff $endpoint 0]]
+    continue
   }
-  say [format "%-4s %s %s %s: worst %.3f ns at %s, sign-off %.3f ns, difference %+.3f ns" \
-    $verdict $mode $corner $check $worst $endpoint $signoff $difference]
-  lappend results [format {"%s": {"worst": %.4f, "signoff": %.4f, "difference": %.4f, "endpoint": "%s"}} \
-    $check $worst $signoff $difference $endpoint]
+
+  # A block's own worst path must be no worse than in the block's sign-off
+  # run, and the worst of the rest is compared with the chip's
+  if {![info exists block_figures]} {
+    if {![info exists ::env(HANDOFF_BLOCK_REPORT)] || ![file exists $::env(HANDOFF_BLOCK_REPORT)]} {
+      give_up "the worst $check path lies in $block, and no sign-off report of the block is given"
+    }
+    set channel [open $::env(HANDOFF_BLOCK_REPORT)]
+    set block_figures [dict get [json::json2dict [read $channel]] figures]
+    close $channel
+  }
+  if {![dict exists $block_figures $key]} { give_up "$::env(HANDOFF_BLOCK_REPORT) has no figure $key" }
+  set inside [compare $check "block sign-off" $worst [dict get $block_figures $key] $endpoint 1]
+  set top_path [worst_outside_blocks $delay]
+  set top_worst [get_property $top_path slack]
+  set top_endpoint [get_full_name [get_property $top_path endpoint]]
+  set outside [compare $check sign-off $top_worst $signoff $top_endpoint 0]
+  lappend results [format {"%s": {%s, "block": "%s", "inside": {%s}}} $check $outside $block $inside]
 }
 
 # Port groups: worst slack, and for outputs the arrival at the pin
