@@ -144,8 +144,12 @@ dpp2-tree-trial-%:
 	@SIGNOFF=$(SIGNOFF) scripts/tree_trial.sh $* $(DPP2_TRIALS)/$* $(THREADS)
 
 dpp2-tree-trials: $(addprefix dpp2-tree-trial-,$(DPP2_TREE_TRIALS))
-	$(CHECKS_PYTHON) scripts/tree_table.py --run "the trials at commit $$(git rev-parse --short HEAD)" \
+	$(MAKE) --no-print-directory dpp2-tree-table
+
+dpp2-tree-table:
+	$(CHECKS_PYTHON) scripts/tree_table.py --run "the trials, at commits $$(for trial in $(DPP2_TREE_TRIALS); do \
+	  git -C $(DPP2_TRIALS)/$$trial/repo rev-parse --short HEAD; done | sort -u | paste -sd ' ')" \
 	  --out runs/clock_tree_trials.rst $(foreach trial,$(DPP2_TREE_TRIALS),--trial \
 	  "$(trial):$(subst ~, ,$(call dpp2_tree_label,$(trial))):$(DPP2_TRIALS)/$(trial)/build/signoff-trial:$(DPP2_TRIALS)/$(trial)/build/trees:$(DPP2_TRIALS)/$(trial)/build/flow/$(DPP2)/9_final.def:$(DPP2_TRIALS)/$(trial)/current.log")
 
-.PHONY: dpp2-tree-trials
+.PHONY: dpp2-tree-trials dpp2-tree-table

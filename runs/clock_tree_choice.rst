@@ -1,0 +1,110 @@
+Clock tree of the derivative
+============================
+
+Release 2.0 builds its clock trees from every buffer size, balanced on
+skew alone, and routes the clock nets that drive buffers, inverters or
+clock gates at twice the width and twice the spacing (``clock_double`` on
+Metal2 to Metal5). The tree that the derivative was first signed off with
+(commit ``0c5b660``) used ``sg13g2_buf_16`` alone. It held the core
+registers closer together, but that spread bought no timing that the chip
+needs, and it doubled the clock power. This record compares five trees on
+sign-off figures and gives the reason for the choice.
+
+
+How the trials were run
+-----------------------
+
+``make dpp2-tree-trials`` lays out each tree in a clone of the committed
+project, from this build's synthesis, shaper and placement. The clone
+redoes those stages, and the trial stops unless the shaper and the
+stitched placement come out equal to the build's. It then runs the sign-off
+command with ``--only parasitics,slack,clocks,electrical,power``, the
+clock-tree records (``make dpp2-trees``) and the clock current check
+(``make dpp2-check-clock-current``) on that run's parasitics, and
+``scripts/tree_table.py`` writes the table below. ``FLOW_TREE_TRIAL``
+selects each tree in the derivative's settings:
+
+==================  ============================================================
+trial               tree
+==================  ============================================================
+``chosen``          every buffer size, the wide rule on the trunks (release 2.0)
+``largest``         ``sg13g2_buf_16`` alone, no rule (the layout of ``0c5b660``)
+``mixed``           every buffer size, no rule
+``large_rule``      ``sg13g2_buf_8`` and ``sg13g2_buf_16``, the wide rule
+``largest_high``    ``sg13g2_buf_16``, the wide rule on Metal4 and Metal5, and
+                    the clock nets routed on Metal4 and Metal5 alone
+==================  ============================================================
+
+Every trial routed with no global-route overflow and no detailed-route
+violation. The ``largest`` trial gave the DEF of ``0c5b660`` again
+(``4a3a70b5``), so the flow change does not touch a tree without the rule.
+An earlier form of ``largest_high``, with the rule on Metal2 to Metal5 and
+the clock nets on Metal3 to Metal5, overflowed global routing by one track
+in one place beside bank 4, and was not carried on. Power includes each
+shaper at the 8.12 mW of its own sign-off run. The workload is the
+testbench's. The trials ran at commits ``d651af1`` (``chosen``,
+``largest``, ``mixed``) and ``2e811c6`` (the other two), which differ only
+in the Makefile's sign-off target.
+
+.. include:: clock_tree_trials.rst
+
+
+Where the spread comes from
+---------------------------
+
+The 51 clock gates are not the cause. At placement they stand 60 to
+1,340 um from the middle of their registers, and the tree step moves each
+among them: in the routed layout 46 stand within 44 um of that middle
+(a script read both layouts, outside the project). The other five
+(``g_shadow[0]`` of lane 0, both transport gates, which the transport
+region holds, and both queue gates) drive registers spread over a large
+part of the core, so no single place suits them. Moving the gates to their
+registers before the tree was therefore dropped.
+
+The spread lies between subtrees, not inside them. With every buffer size
+the builder hangs two levels of ``sg13g2_buf_2`` and ``sg13g2_buf_4``
+behind most gates, 0.6 to 0.7 ns deep, and their delay follows the routed
+load closely. The 18 event-entry gates, whose 65 registers each lie over
+500 um by 350 um, then spread 0.06 to 0.09 ns inside their own subtrees
+and end 0.1 ns apart from each other. The frame and queue gates, whose
+registers cover most of the core, reach theirs 0.8 to 0.9 ns after the
+gate. Routing moved the placement estimate of 0.198 ns to 0.284 ns. The
+routed clock wires measured 1.6 ohm and 0.13 fF per micron on the trunks
+(3.9 ohm on the leaves, which reach the pins on Metal2). The wide rule
+halves the trunks' resistance and keeps their neighbours away. It took
+the spread at the slow corner from 0.284 to 0.261 ns, widened it at the
+fast corner from 0.116 to 0.124 ns, and made setup 0.19 ns better. On the
+trees of large buffers the rule made the spread wider. Those buffers
+drive long trunks whose delay is set by their load rather than by wire
+resistance, and the rule's wider wires add to that load.
+
+
+The choice
+----------
+
+The chosen tree spends 12.2 mW on the clock, against 24.5 mW for the
+largest buffer alone. The chip's power on the workload falls from 84.4 to
+71.9 mW, 15% less. Setup improves from +0.842 to +0.958 ns. Hold at the
+fast corner is +0.052 against +0.059 ns, and both come from scan
+connections between gated subtrees, which the flow's hold repair holds
+at its 0.02 ns margin over the 0.05 ns uncertainty. The spread is wider
+(0.261 against 0.189 ns at the slow corner), but it is already counted in
+every slack above, and sign-off's clock check at the ports passes with
+either tree. The clock nets' worst current is 27% of the limit, against
+34%. For a hand-off, you would take the tree that meets timing with more
+setup margin and 12 mW less power, so release 2.0 takes it.
+
+The builder's bound stays at 0.15 ns. The spread is listed as open in
+``signoff/pending``, with the best figure (0.189 ns, the largest buffer
+alone) and the attempts above. The tree that would close it must split
+the frame and queue gates' subtrees, or clone those gates, and neither
+was tried.
+
+
+What was not done
+-----------------
+
+* The trials ran only the sign-off groups named above, not DRC, LVS or the
+  function checks. The chosen tree is signed off in full in the
+  derivative's run record and the release run.
+* Gate cloning and useful skew were not tried.
