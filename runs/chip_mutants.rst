@@ -178,3 +178,186 @@ access only with ``bank_trace_valid``, which comes from a granted request
 of a running trace (``ring_ctrl.sv:207-214``, ``window_bank.sv:38-47``).
 Otherwise a bank's address register takes it with ``enable_q`` low, on an
 idle SRAM.
+
+
+Iwana-DPP2, the two-lane derivative
+-----------------------------------
+
+The derivative's configuration draws its own 30 mutants over all modules
+and 20 in control logic, and runs the derivative's testbench against each
+(``make dpp2-mutants``). Its run left six survivors with neither a test
+nor a reason: 11, 13 and 23 of the 'all' draw and 93, 95 and 97 of the
+control draw. No test at the chip's ports can reach any of them. Each
+changes a value only in cycles in which nothing reads it, so every output
+is the same for every input, and each stays a survivor with the reason
+below. Five of them are the derivative's copies of 1.0's survivors (11 of
+1.0's 9, 13 of 13, 23 of 23, 93 of 92, 95 of 93). Their reasons were
+checked again on the derivative's RTL, whose ``ring_ctrl.sv``,
+``hit_detect.sv`` and ``iwana_dpp2.sv`` are its own files under
+``dpp2/rtl``. Survivor 97 comes with the second lane. The RTL and the
+sign-off configuration are unchanged, and no case was added for these
+mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 36
+
+   * - mutant
+     - change, as the mutants run gives it
+     - before / after
+     - reason
+   * - 11 (all)
+     - ``rtl/clock_gate.sv:10``: ``g_lane[0].u_shaper.strobe_q[4]`` stuck
+       at 1 at pin ``GATE`` of ``u_deconv.u_gate_w``
+     - survived without a reason / survives, with the reason below
+     - ``w_q``'s extra loads are never read
+   * - 13 (all)
+     - ``rtl/frame_align.sv:84``: ``u_align.frame_data`` is never reset
+     - survived without a reason / survives, with the reason below
+     - read only under ``frame_valid``, after a pop has written it
+   * - 23 (all)
+     - ``rtl/sram_512x32.sv:17``: ``write`` stuck at 0 in ``~write``
+       (bank 5's ``A_REN`` high during writes)
+     - survived without a reason / survives, with the reason below
+     - the write-through reaches ``rd_data`` only in cycles that nothing
+       reads
+   * - 93 (control)
+     - ``rtl/event_builder.sv:284``: ``!trace_abort_q`` stuck at 1 in
+       ``trace_move``
+     - survived without a reason / survives, with the reason below
+     - the extra moves come only while ``ro_link_up`` is low
+   * - 95 (control)
+     - ``rtl/event_builder.sv:325``: ``u_events.trace_count_q`` is never
+       reset
+     - survived without a reason / survives, with the reason below
+     - read only while a trace runs, which clears it first
+   * - 97 (control)
+     - ``rtl/lane_front.sv:188``: ``dp_busy && !first_q`` stuck at 1 in
+       ``g_lane[1].u_lane.coef_load``
+     - survived without a reason / survives, with the reason below
+     - six more swaps before the first used product, an even number
+
+
+Why no test reaches them
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+**11**, the clock gate of ``w_q`` in lane 0's shaper held enabled. ``w_q``
+loads ``sum[28:3]`` on a clock that ``strobe4`` enables
+(``shaper_deconv.sv:139-149``). Its only reader is ``shaper_energy``
+(``dpp_shaper.sv:306, 336``), which adds or subtracts ``w`` only on a
+clock that ``strobe5 || clear`` enables, and takes 0 in the clear cycle
+(``shaper_energy.sv:56-70``). ``strobe5`` is ``strobe4`` one cycle later
+(``dpp_shaper.sv:172``). So in every cycle in which it is read, ``w_q``
+holds the value loaded at the edge that ended the ``strobe4`` cycle, in
+both designs.
+
+**13**, ``frame_data`` never reset. The aligner loads ``frame_data`` in
+every cycle in which it pops, and ``frame_valid``, which is reset, is that
+pop one cycle later (``frame_align.sv:84-96``). Two places read
+``frame_data``, and both do so under ``frame_valid``. The ring's
+write-queue entries are clocked on ``push = frame_valid && ...``
+(``dpp2/rtl/ring_ctrl.sv:139, 143-163``). The hit filter's frame registers
+are on a clock that ``frame_valid`` enables (``dpp2/rtl/hit_detect.sv:53-58,
+84-95``), and the difference at line 66 reaches a register only through
+that clock. After any reset, ``frame_data`` is therefore read only after a
+pop has written it.
+
+**23**, ``A_REN`` of bank 5's SRAM held high during writes
+(``sram_512x32.sv:16-17``), so the macro's model writes a written word
+through to ``A_DOUT``. A read at edge 0 loads the bank's pin registers at
+edge 1 (``window_bank.sv:31-49``), the SRAM puts the word on ``A_DOUT`` at
+edge 2, and ``rd_data`` takes it at edge 3 (``window_bank.sv:62-68``). No
+SRAM edge falls between the two, and at the read's own edge ``A_WEN`` is
+low: a lane read goes ahead of a write, and a trace read is granted only
+with the write queue empty (``dpp2/rtl/ring_ctrl.sv:208``). Both lane
+fronts and the event builder use ``rd_data`` only in the cycle after edge
+3, on ``bank_rd_valid`` or ``trace_rd_valid`` (``dpp2/rtl/ring_ctrl.sv:219-233``,
+``lane_front.sv:63, 123-136``, ``event_builder.sv:352-362``). A
+write-through changes ``A_DOUT`` and ``rd_data`` only in cycles in which
+nothing reads them.
+
+**93**, ``trace_move`` without ``!trace_abort_q``. ``trace_abort_q`` is
+set one cycle after ``ro_link_up`` falls during a trace
+(``event_builder.sv:316-317``) and ends at ``trace_end`` once no read is
+outstanding (line 286). An outstanding trace read is granted in the first
+cycle with neither a lane read nor a queued write
+(``dpp2/rtl/ring_ctrl.sv:208``). Lane reads come at most one in four
+cycles (``pass_sched.sv:255``), frames at most one in four
+(``frame_align.sv:28, 73-81``), and the queue writes a frame in every
+cycle without a lane read, so the grant comes within a few cycles and the
+word three cycles later. ``ro_link_up`` (lines 107-111) stays low until
+the readout soft reset is released and has passed two reset synchronizers
+(``dpp2/rtl/iwana_dpp2.sv:405-423``), and only a further SPI write clears
+that bit, a transfer of 56 SCLK periods, 5.6 us at 10 MHz. ``rst_n`` and
+the event-pipeline reset reset the event builder itself. So in every cycle
+with ``trace_abort_q`` high, ``ro_link_up`` is low. The mutant's extra
+``trace_move`` cannot load the output register, because ``!ro_link_up``
+comes first (line 261), and cannot start a read, which needs
+``!trace_abort_q`` (line 342). A full pair implies ``rd_wait_q`` low
+(lines 342-361), so ``trace_end`` comes in the same cycle in both designs.
+All the mutant does is clear ``pair_full_q``, which ``trace_begin`` clears
+again (lines 335-339) before a later trace reads it.
+
+**95**, ``trace_count_q`` never reset (``event_builder.sv:325-327``).
+``trace_begin`` clears it (line 336) at the edge at which ``trace_run_q``
+rises (lines 309-310), and nothing else raises ``trace_run_q``. It is read
+in the read-issue condition and in ``trace_end`` (lines 285, 342-343),
+both under ``trace_run_q``, and in ``trace_rd_addr`` (line 372). The banks
+use that address for an access only with ``bank_trace_valid``, which needs
+a request of a running trace granted by the ring
+(``dpp2/rtl/ring_ctrl.sv:208-215``, ``window_bank.sv:38-47``). Otherwise a
+bank's address register takes it with ``enable_q`` low, and the SRAM stays
+idle.
+
+**97**, ``coef_load`` of lane 1's front stuck at 1, so its active
+coefficients swap in every cycle instead of only while a word is in the
+MAC after the pass's first sample (``lane_front.sv:188-205``). A pass start
+loads both registers from the shadow words, so the two designs differ only
+between a pass start and the first product that is used. The scheduler
+raises ``pass_start`` at the edge at which it enters ``ISSUE``
+(``pass_sched.sv:376-397``), sends the first bank address in the next
+cycle and one every four cycles after it (line 255), and a lane read goes
+ahead of any write or trace read at the banks (``window_bank.sv:38-47``,
+``dpp2/rtl/ring_ctrl.sv:208``). With the pass start in cycle p, the first
+word is taken in cycle p+4 (``lane_front.sv:63``, three stages after the
+address, ``dpp2/rtl/ring_ctrl.sv:219-231``), its first sample is in step 0
+in cycle p+6, and ``first_q`` falls after that cycle (lines 97-101). The
+good design swaps first at the end of cycle p+7, and the mutant at the end
+of every cycle from p+1 on, six swaps more, so both hold the same pair from
+cycle p+7 on. The words come every four cycles, so ``dp_busy`` stays high
+until the last sample has left the MAC, and both designs swap in every
+cycle of that time. The one product that differs is made at the end of
+cycle p+6. ``tree_sum`` restarts at step 2 in cycle p+8 (lines 236-241),
+so that product reaches ``smp_data`` only in cycle p+9, with ``smp_valid``
+low, and the shaper takes ``smp_data`` only with ``smp_valid``
+(``dpp_shaper.sv:77-78, 151, 216-223``). Between passes the mutant keeps
+swapping with the MAC's clock stopped, and the next pass start loads the
+registers again. In a round without a channel for lane 1, its front gets
+no pass start and takes no word.
+
+
+Figures
+~~~~~~~
+
+Before, the mutants run of the testbench and cases as committed at
+``58b416b`` (528 s at 4 threads):
+
+::
+
+    pass all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
+    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+After, the mutants run of the work tree on top of ``2dd160c``, whose
+testbench drives each ADC word with the falling clock edge and whose align
+run sends its ``BUSY`` burst every 60 ns (444 s at 4 threads):
+
+::
+
+    pass all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
+    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Every mutant has the same verdict in both runs, and each caught one is
+caught by the same run as before. The six survivors above are the same in
+both. The coverage run of the same work tree gives the figures of before,
+99.526% of lines (1,470 of 1,477) and 97.553% of branches (598 of 613),
+with the same lines and branches left uncovered.

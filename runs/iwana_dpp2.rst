@@ -175,6 +175,39 @@ The testbench sees the chip's pins alone, so ``event_cycles`` is taken
 from the window's end and the record headers and can read long by a few
 cycles, and ``event_period`` is measured between result headers.
 
+The bench check sums the wall times of the five runs against 40 s, because
+gate-level simulation and the mutants repeat them. The C++ build before
+them takes about 21 s at 4 threads and is not counted. The runs simulated
+11.2 ms in all (align 4.26 ms, resets 2.69 ms, workload 2.16 ms, lanes
+1.62 ms, trigout 0.50 ms) at about 350 us a second, and nearly all of that
+time goes into evaluating the chip at each separate time step, mostly its
+clock gates and their triggers. Waits and printing cost little, and no run
+prints more than 100 lines. The testbench drove each ADC word 4.5 ns after
+the rising clock edge and the falling edge 0.5 ns later, three steps a
+cycle on each of the four buses. The word now changes with the falling
+edge, 5.0 ns after the rising one and still inside the bus's 3.5 to 5.5 ns,
+so each bus takes two steps a cycle. This takes 21% of the instructions
+off the trigout run (counted with callgrind), and every run prints the
+same lines as before. The align run's 16,500 ``trig_in`` pulses for
+``BUSY`` now come every 60 ns, high and low for the interface's least
+30 ns, instead of every 80 ns, which takes 0.33 ms off that run. Every case keeps its steps and checks, and the
+figures are unchanged.
+
+The bench (``--only design,bench -j 4``) was run three times before and
+three times after, in turns, once with a load average of 2.7 to 7.6 on
+the machine's 15 cores and once with 10.4 to 13.3:
+
+==============  ==================  ==================  ==============
+load            before, s           after, s            after, mean
+==============  ==================  ==================  ==============
+2.7 to 7.6      30.6, 35.7, 34.5    22.6, 23.1, 25.6    23.8 s (-29%)
+10.4 to 13.3    37.9, 42.6, 38.3    26.5, 23.7, 33.9    28.0 s (-29%)
+==============  ==================  ==================  ==============
+
+In the loaded runs align took 9.8 s on average (12.9 s before), resets
+6.5 s (10.3 s), workload 5.8 s (9.1 s), lanes 4.2 s (5.3 s) and trigout
+1.7 s (2.0 s).
+
 
 Sign-off
 --------
@@ -276,8 +309,9 @@ Not done or not checked
   power, from 12.2 mW to 24.5 mW (71.9 to 84.4 mW in all), for 0.07 ns less
   spread.
 * The testbench's ``event_cycles`` is taken at the pins and can read long
-  by a few cycles. Its bench time, 34 to 38 s, lies near the 40 s limit
-  on a loaded machine.
+  by a few cycles. Its bench time, 23 to 34 s on a loaded machine, moves
+  with the load, because the five runs share the check's four threads with
+  the rest of the machine.
 * The derivative's sign-off run was not a release run, so that the kit's
   extra DRC rules ran; a release run of the derivative belongs to release
   2.0.

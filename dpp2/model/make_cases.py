@@ -41,9 +41,10 @@ BAND_ISOLATION = 1500
 # ts_sync with trig_in: trials, each with a trace of the core channel
 SYNC_TRIALS = 5
 
-# External triggers refused while a trace is held, past bit 14 of BUSY, each 80 ns apart
+# External triggers refused while a trace is held, past bit 14 of BUSY. Each pulse is high and
+# low for 30 ns, the least that the interface allows, so no two rising edges share a frame.
 BUSY_BURST = 16500
-BUSY_PERIOD_NS = 80
+BUSY_PERIOD_NS = 60
 
 # Restarts with the ADC clocks held through rst_n: adc3 edges of the first run, one more each time
 RESTART_EDGES = 1300
@@ -665,7 +666,7 @@ def test_align():
     p.counters(0)
 
     # A trace held by the stalled readout refuses every trigger as busy; more than 2^14
-    # external triggers, one every two frames, take BUSY past bit 14
+    # external triggers, one every one and a half frames, take BUSY past bit 14
     p.note("busy count")
     p.write(pg.REG_TRIG_CTRL, 3)
     p.counters(1)
