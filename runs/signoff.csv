@@ -48,17 +48,17 @@ iwana_dpp2,bench_event_period,2131
 iwana_dpp2,bench_lane_cycles,1046
 iwana_dpp2,bench_workload_from_ns,366678
 iwana_dpp2,bench_workload_to_ns,910288
-iwana_dpp2,cell_area_um2,1.27278e+06
+iwana_dpp2,cell_area_um2,1.22148e+06
 iwana_dpp2,core_area_um2,4.74055e+06
 iwana_dpp2,die_area_um2,9.35136e+06
 iwana_dpp2,event_rate_per_s,55138.4
 iwana_dpp2,excepted_endpoints,1344
 iwana_dpp2,exceptions,25
-iwana_dpp2,hold_slack_ns,0.059423
+iwana_dpp2,hold_slack_ns,0.052201
 iwana_dpp2,max_delays_ns,8
 iwana_dpp2,period_ns,8.5106
-iwana_dpp2,power_mw,84.3827
-iwana_dpp2,setup_slack_ns,0.841709
+iwana_dpp2,power_mw,71.8727
+iwana_dpp2,setup_slack_ns,0.958043
 iwana_dpp2,synth_cells,55277
 iwana_dpp2,timed_endpoints,67681
-iwana_dpp2,wire_length_um,3.96181e+06
+iwana_dpp2,wire_length_um,3.95985e+06
