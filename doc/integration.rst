@@ -21,7 +21,8 @@ has views of its own, which ``make eco-handoff`` writes from its layout and
 sign-off run into ``build/handoff-eco1`` and ``make eco-handoff-check``
 reads back in the same way into ``handoff_readback_1_1.rst``. ``ID`` tells
 you which revision you have, as described under `Power-up and
-calibration`_.
+calibration`_. The two-lane derivative Iwana-DPP2, release 2.0, is
+described under `Iwana-DPP2, release 2.0`_.
 
 Every figure below names the run that made it. The figures of the
 read-back, the board timing and the pad table come from the views of the
@@ -329,7 +330,7 @@ the interface document.
    ``STATUS`` bit 4 then reads 0 and the headers' timestamp-invalid bit is
    clear.
 7. **Run.** Clear the counters by writing each of them, set ``TRIG_CTRL``
-   and start reading events. On revision 1.1, set bit 2 as well if
+   and start reading events. On revision 1.1 and on Iwana-DPP2, set bit 2 as well if
    ``trig_out`` must mark only the local triggers that take a window, and
    read ``TRIG_CTRL`` back. On 1.0 the bit reads 0, and ``trig_out`` marks
    every local trigger.
@@ -339,6 +340,179 @@ order and start are new, and repeat step 6 after every reset of the adc3
 capture and after ``rst_n``. If the host loses track of the event framing,
 set and clear the readout bit of ``SOFT_RESET``. The next nibble is then the
 first of a header.
+
+
+Iwana-DPP2, release 2.0
+-----------------------
+
+Iwana-DPP2 (level ``iwana_dpp2``) is revision 1.1 with two correction
+lanes. It holds two placements of the released ``dpp_shaper`` block,
+``g_lane[0].u_shaper`` and ``g_lane[1].u_shaper``, and eleven SRAMs: ten of
+512x32 (the eight window banks and each shaper's delay buffer) and one of
+256x32. Its ports, pads, pad groups, registers, clocks, modes and board
+budgets are those of 1.0 and 1.1, and ``TRIG_CTRL`` bit 2 works as in 1.1.
+The core is larger, so the die is 3,058 um square and every bond pad
+stands further out along its edge. The floorplan guide of the derivative
+describes the inside, and the specification's section *Two-lane derivative*
+its rules.
+
+
+Differences from revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A board built for 1.0 or 1.1 sees the differences below. Everything else,
+the lead of every signal and supply included, stays as it was.
+
+==============================  ===========================  ===============================
+item                            1.0 and 1.1                  Iwana-DPP2
+==============================  ===========================  ===============================
+``ID``                          0x1DA0_0100, 0x1DA0_0101     0x1DA0_0200
+correction lanes                1                            2
+events of the core and three    about 26,700 events/s        55,138 events/s
+segments, back to back
+die                             2,816 um square              3,058 um square
+bond pad centres                revision 1.1's pad table     the derivative's pad table,
+                                                             every pad further out
+lead assignment                 96 leads bonded, 25, 50,     unchanged
+                                51 and 75 unbonded
+board budgets and SDC files     release 1.0's                the same files
+==============================  ===========================  ===============================
+
+Because no lead changes, the board's footprint and routing stay as they
+are. The package must take the larger die, and the bond diagram must be
+drawn again from the derivative's pad table, since every bond pad moved.
+The table below the pad table gives the moves edge by edge.
+
+
+Bring-up and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bring the derivative up as in `Power-up and calibration`_. Step 1 reads
+``ID`` 0x1DA0_0200, and step 7 treats the derivative as revision 1.1.
+Both lanes take their coefficients from the set that
+``COEF_SET`` selects, so the rule never to rewrite the set in use covers
+both.
+
+The hit channels of an event are dealt to the lanes in pairs, in the order
+of the event's channel list, and a round ends when both lanes have
+delivered. An event with ``n`` hit channels therefore takes ``ceil(n/2)``
+rounds instead of ``n`` passes, and lane 1 idles in the last round when
+``n`` is odd. The records still leave in the order of the channel list,
+channel 6 first, so your event decoder needs no change. ``LANE_CYCLES``
+reads the longest pass on either lane since its last clear.
+
+Each pass keeps the per-pass budget of 1.0, and an event of the core and
+three segments takes two rounds. The derivative's testbench measured the
+figures below in its workload run at the RTL freeze (commit ``8a285e5``):
+
+==========================================  ================  ==============
+figure                                      budget            measured
+==========================================  ================  ==============
+pass, first bank address to result record   1,100 cycles      1,046 cycles
+(``LANE_CYCLES``)
+event of the core and three segments,       2,200 cycles      2,111 cycles
+first bank address to its last record
+mean period of such events, back to back                      2,131 cycles
+event rate, 117.5 MHz / period              about 53,000      55,138
+                                            events/s          events/s
+==========================================  ================  ==============
+
+The period counts the cycles between one event's last record and the next
+event's first bank address, which the event figure leaves out, so the rate
+comes from the period.
+
+
+Views and read-back
+~~~~~~~~~~~~~~~~~~~
+
+``make dpp2-handoff`` writes the derivative's views into
+``build/handoff-dpp2/`` from its release layout and its sign-off run. They
+are the views of `Hand-off views`_ with ``iwana_dpp2`` in place of
+``iwana_dpp`` in the names. The SDC files keep the names
+``iwana_dpp_func.sdc`` and ``iwana_dpp_shift.sdc``, because they are
+release 1.0's files. One view is added:
+
+=========================  ==============================  ================================================
+view                       file                            content
+=========================  ==============================  ================================================
+bank-read table            ``iwana_dpp2_bank_read.rst``    register stages and stage slack of every bank
+                                                           for both lanes, measured on the routed netlist
+                                                           with the slow corner's sign-off parasitics
+=========================  ==============================  ================================================
+
+For timing, read ``dpp_shaper_<corner>.spef`` once for each shaper
+instance path.
+
+``make dpp2-handoff-check`` reads the views back as described under
+`Reading the views back`_ and writes ``handoff_readback_2_0.rst``. It adds
+three read-backs:
+
+Constraints
+   Each SDC file must equal the file of ``constraints/`` at commit
+   ``1acadbd``, release 1.0, byte for byte. Every board budget, clock,
+   load and driver is therefore 1.0's, and the board table below uses the
+   same budgets as the one of 1.0.
+
+Bank read
+   The bank latency check runs again on ``iwana_dpp2.v`` and
+   ``iwana_dpp2_slow.spef``. The handed-off table and the table of these
+   notes must equal its result, row by row.
+
+Pad table against revision 1.1
+   Every lead must carry the pad, signal, cell, drive, supply pair and
+   domain that it carries in revision 1.1's table, and the bond pad moves
+   are summed up by edge.
+
+Sign-off times the chip with the shaper's timing model, and a path that
+starts and ends inside one shaper is timed by the shaper's own sign-off run.
+So when the worst path of a mode and corner lies inside a shaper, the
+timing read-back holds it to the shaper's run, and compares the worst path
+that no shaper holds alone with the chip's run.
+
+.. include:: handoff_readback_2_0.rst
+   :start-after: .. readback-start
+   :end-before: .. readback-end
+
+.. include:: handoff_readback_2_0.rst
+   :start-after: .. timing-start
+   :end-before: .. timing-end
+
+``make dpp2-handoff-check-fails`` plants the faults of 1.0 and three more: a
+functional SDC that differs from release 1.0's, a sign-off report that gives
+the handed-off DEF another SHA-256, and a bank-read table with 0.2 ns added
+to every stage of lane 1's bank 2.
+
+The open items of 1.0 hold for the derivative too. The read-back list above
+gives the SPI hold with slow SCLK edges for this layout.
+
+
+Board timing, pads and bank read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board table has the columns of `Board timing`_ and is measured on the
+derivative's views:
+
+.. include:: handoff_readback_2_0.rst
+   :start-after: .. board-start
+   :end-before: .. board-end
+
+The pad and bonding table has the columns of `Pad and bonding table`_:
+
+.. include:: handoff_readback_2_0.rst
+   :start-after: .. pads-start
+   :end-before: .. pads-end
+
+.. include:: handoff_readback_2_0.rst
+   :start-after: .. moves-start
+   :end-before: .. moves-end
+
+Both lanes read every bank in the same number of cycles. The table gives
+each stage's setup slack in ns at the slow corner, from the routed and
+extracted chip. ``make dpp2-latency-table`` writes it from the bank latency
+check (``make dpp2-check-latency``), and ``make dpp2-handoff-check`` fails
+while it differs from the handed-off views:
+
+.. include:: bank_latency_table_dpp2.rst
 
 
 Building the views
@@ -358,3 +532,13 @@ the run read differ from those of that commit, so set it to the new run's
 commit first. It writes nothing into the notes when a read-back fails.
 ``make handoff-check-fails`` shows that each read-back fails on its
 planted fault.
+
+``make dpp2-handoff`` needs the derivative's layout and GDS
+(``build/flow/iwana_dpp2``), the shaper's layout and views, and the
+sign-off runs of the derivative and the shaper, all of which ``make
+dpp2-signoff`` writes. ``make dpp2-handoff-check`` names the run by
+``DPP2_SIGNOFF_COMMIT`` in ``dpp2/checks.mk``. After another sign-off run
+of the derivative, run ``make dpp2-check-latency dpp2-latency-table
+dpp2-handoff dpp2-handoff-check DPP2_SIGNOFF_COMMIT=<commit>`` with the
+run's commit, in that order, so that the notes' bank-read table follows
+the new layout before the read-back compares it.
