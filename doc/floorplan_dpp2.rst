@@ -7,7 +7,8 @@ L for two lanes. This guide gives what differs from the document
 *Iwana-DPP floorplan and power grid*, which you should read first. Every
 figure is set by ``flow/iwana_dpp2/settings.tcl`` and ``floorplan.tcl`` or
 read from the layout signed off in the sign-off run started at commit
-``0d61085`` (run record of the derivative).
+``e83d81f``, whose clock tree release 2.0 keeps (run records of the
+derivative and of its clock tree).
 
 .. figure:: figures/iwana_dpp2_floorplan.png
 
@@ -30,9 +31,9 @@ body (south-west)      1,451.52 x 1,451.52 um  3,024 sites by 384 rows
 die                    3,058 um square         2 x (140 + 180 + 120) + S, set by
                                                the core
 die area               9,351,364 um2           sign-off's ``die_area_um2``
-cells and macros       59.1% of the L          1,272,778 um2 of cells after scan,
+cells and macros       57.9% of the L          1,221,478 um2 of cells after scan,
                                                trees and repairs and 1,219,027 um2
-                                               of macros (52.6% of the core's
+                                               of macros (51.5% of the core's
                                                bounding square, sign-off's figure)
 =====================  ======================  ====================================
 
@@ -110,9 +111,9 @@ of the core's edge, in that gap (19 um aside, 53 um up in the signed-off
 layout). It takes the core clock from a branch of its own: four
 ``sg13g2_buf_8``, one every 330 um, from the core clock pad's net along
 the pad's height and then south through the gap, which the flow wires after
-the tree is built. Its clock arrives at 1.082 ns at the slow corner,
-against 1.927 to 2.376 ns for the other core registers, and its output
-path keeps 1.076 ns of setup slack into the board's 10 pF against the
+the tree is built. Its clock arrives at 1.051 ns at the slow corner,
+against 1.930 to 2.451 ns for the other core registers, and its output
+path keeps 1.105 ns of setup slack into the board's 10 pF against the
 1.0 ns budget (D3). The sign-off configuration lists the register under
 ``timing.offset``. The floorplan check holds the register's place
 (``trig_out_register``) and the transport region (``transport_region``),
@@ -127,15 +128,27 @@ Cells are held to 40% density 40 um deep at the four channel mouths, as
 in 1.0. The corridor east of 1.0's coefficient memory has no counterpart.
 Global routing reports no overflow, and detailed routing no violation.
 
-The clock trees are built from ``sg13g2_buf_16`` alone, balanced on skew
-without the data paths. The core tree's registers, latches and memories
-lie 0.189 ns apart at the slow corner, against 0.321 ns in 1.0 and the
-builder's bound of 0.15 ns (run record of the derivative). The larger
-buffers cost clock power: 24.5 mW of the chip's 84.4 mW at the typical
-corner on the workload, against 12.2 mW of 71.9 mW with every buffer size (partial sign-off run of
-the layout at ``c70435f``).
+The clock trees are built from every buffer size, balanced on skew without
+the data paths, and the clock nets that drive a buffer, an inverter or a
+clock gate (514 of them) are routed at twice the width and twice the
+spacing on Metal2 to Metal5 (rule ``clock_double``). The leaf nets keep
+the default rule. The core tree's registers, latches and memories lie
+0.261 ns apart at the slow corner and 0.124 ns at the fast one, against
+the builder's bound of 0.15 ns and 0.321 ns in 1.0. The clock takes
+12.2 mW of the chip's 71.9 mW at the typical corner on the workload.
+
+This tree was chosen on sign-off figures over the one built from
+``sg13g2_buf_16`` alone, with which the derivative was first signed off.
+That tree held the registers 0.189 ns apart, but it spent 24.5 mW on the
+clock (84.4 mW in all) and met setup with 0.12 ns less margin (+0.842
+against +0.958 ns). Hold is met in both at the fast corner (+0.059 and
++0.052 ns), and the wider spread is already part of every slack, so no
+path needs the narrower one. You would keep the tree that meets timing
+with more setup margin and 12 mW less power. The run record *Clock tree
+of the derivative* compares five trees and gives the cause of the spread,
+which stays open in ``signoff/pending``.
 
 The power grid is 1.0's, with the macro grids of the north arm's banks on
 TopMetal1 and of the east arm's banks and the coefficient memory on
-Metal5. The static drop is 10.52 mV (0.88%) on the worst rail, within the
+Metal5. The static drop is 7.52 mV (0.63%) on the worst rail, within the
 chip's 2%.
