@@ -10,6 +10,13 @@ Every layout figure below comes from the layout built at commit
 that commit with ``signoff run signoff/iwana_dpp2.toml --record -j 12``,
 unless a line names another run.
 
+That layout's clock tree, built from ``sg13g2_buf_16`` alone, was later
+replaced by the tree of every buffer size with a wide rule on its trunks
+(commit ``905ca23``). The run record *Clock tree of the derivative* gives
+the trials and the reason, and the record of release 2.0 gives the figures
+of the released layout. The clock-tree and sign-off figures below are
+those of the first layout.
+
 
 Freeze and outline
 ------------------
