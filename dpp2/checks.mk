@@ -3,7 +3,7 @@
 DPP2_CHECKS_BUILD := $(DPP2_BUILD)/checks
 DPP2_SIGNOFF_OUT ?= build/signoff/$(DPP2)
 # The commit at which that run started, which the generated tables name
-DPP2_SIGNOFF_COMMIT ?= e83d81f
+DPP2_SIGNOFF_COMMIT ?= 7b70503
 DPP2_FINAL_NETLIST ?= $(DPP2_SIGNOFF_OUT)/layout/final.v
 DPP2_FINAL_NETLISTS := $(DPP2_FINAL_NETLIST) $(FINAL_NETLIST_dpp_shaper)
 DPP2_LANE_NUMBERS := $(shell seq 0 $$(($(DPP2_LANES) - 1)))
