@@ -11,42 +11,51 @@ one over both modes, on global-route estimates up to ``7_groute`` and on
 the router's extraction from ``8_droute`` on, the places over capacity, the
 router's violations, and the level's standard-cell area without fill.
 
-=========================  =============  =======  ========  ========  ========  ===  ============
-run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC  area, um2
-=========================  =============  =======  ========  ========  ========  ===  ============
-`synth_lanes`_ (1)         synthesis      -1.719   -106.3    n/a       n/a       n/a  957,629
-`synth_lanes`_ (2)         synthesis      -1.794   -174.3    n/a       n/a       n/a  1,226,648
-`synth_lanes`_ (3)         synthesis      -1.704   -219.0    n/a       n/a       n/a  1,501,254
-`early_constraints`_       synthesis      n/a      n/a       n/a       n/a       n/a  1,226,648
-`synth_lanes`_ (1)         synthesis      -1.495   -88.9     n/a       n/a       n/a  843,017
-`synth_lanes`_ (2)         synthesis      -1.500   -157.3    n/a       n/a       n/a  1,114,831
-`synth_lanes`_ (3)         synthesis      -1.474   -219.3    n/a       n/a       n/a  1,386,579
-`equiv_placed`_            placement      n/a      n/a       n/a       n/a       n/a  843,017
-`route_congestion`_        7_groute       0.000    0.000     0.051     158       n/a  981,173
-`route_congestion`_        8_droute       0.000    0.000     0.059     0         0    977,542
-`route_layout`_ (blk)      GDS            0.000    0.000     0.099     0         0    102,608
-`route_layout`_ (top)      GDS            -1.933   -8.491    -1.046    0         0    977,542
-`align_rejoin`_            bench          n/a      n/a       n/a       n/a       n/a  n/a
-`signoff_freeze`_ (blk)    sign-off       0.430    0.000     0.133     0         0    102,608
-`signoff_freeze`_ (top)    sign-off       0.000    0.000     0.056     0         n/a  984,470
-`signoff_fill`_ (blk)      sign-off       0.430    0.000     0.133     0         0    102,608
-`signoff_fill`_ (top)      sign-off       0.145    0.000     0.032     0         0    981,639
-`chip_mutants`_            bench          n/a      n/a       n/a       n/a       n/a  n/a
-`signoff_release`_ (blk)   sign-off       0.519    0.000     0.134     0         0    102,659
-`signoff_release`_ (top)   sign-off       0.264    0.000     0.014     0         0    989,534
-`clock_trees`_             records        0.264    n/a       0.014     n/a       n/a  n/a
-`eco1`_ (layout)           10_eco         -1.762   -1.762    0.056     n/a       0    989,534
-`eco1`_ (blk)              sign-off       0.519    0.000     0.134     0         0    102,659
-`eco1`_ (1.0)              sign-off       0.264    0.000     0.014     0         0    989,534
-`eco1`_ (1.1)              sign-off       0.264    0.000     0.014     0         0    989,534
-`iwana_dpp2`_ (1.0 plan)   placement      -0.014   -0.014    n/a       n/a       n/a  n/a
-`iwana_dpp2`_ (own plan)   placement      0.000    0.000     n/a       n/a       n/a  1,167,155
-`iwana_dpp2`_              7_groute       0.000    0.000     0.064     0         n/a  1,272,767
-`iwana_dpp2`_              8_droute       -1.035   -1.035    0.061     n/a       0    1,272,778
-`iwana_dpp2`_ (bench)      bench          n/a      n/a       n/a       n/a       n/a  n/a
-`iwana_dpp2`_ (blk)        sign-off       0.519    0.000     0.134     0         0    102,659
-`iwana_dpp2`_ (top)        sign-off       0.842    0.000     0.059     0         0    1,272,778
-=========================  =============  =======  ========  ========  ========  ===  ============
+================================  =============  =======  ========  ========  ========  ===  ============
+run                               stage reached  WNS, ns  TNS, ns   hold, ns  overflow  DRC  area, um2
+================================  =============  =======  ========  ========  ========  ===  ============
+`synth_lanes`_ (1)                synthesis      -1.719   -106.3    n/a       n/a       n/a  957,629
+`synth_lanes`_ (2)                synthesis      -1.794   -174.3    n/a       n/a       n/a  1,226,648
+`synth_lanes`_ (3)                synthesis      -1.704   -219.0    n/a       n/a       n/a  1,501,254
+`early_constraints`_              synthesis      n/a      n/a       n/a       n/a       n/a  1,226,648
+`synth_lanes`_ (1)                synthesis      -1.495   -88.9     n/a       n/a       n/a  843,017
+`synth_lanes`_ (2)                synthesis      -1.500   -157.3    n/a       n/a       n/a  1,114,831
+`synth_lanes`_ (3)                synthesis      -1.474   -219.3    n/a       n/a       n/a  1,386,579
+`equiv_placed`_                   placement      n/a      n/a       n/a       n/a       n/a  843,017
+`route_congestion`_               7_groute       0.000    0.000     0.051     158       n/a  981,173
+`route_congestion`_               8_droute       0.000    0.000     0.059     0         0    977,542
+`route_layout`_ (blk)             GDS            0.000    0.000     0.099     0         0    102,608
+`route_layout`_ (top)             GDS            -1.933   -8.491    -1.046    0         0    977,542
+`align_rejoin`_                   bench          n/a      n/a       n/a       n/a       n/a  n/a
+`signoff_freeze`_ (blk)           sign-off       0.430    0.000     0.133     0         0    102,608
+`signoff_freeze`_ (top)           sign-off       0.000    0.000     0.056     0         n/a  984,470
+`signoff_fill`_ (blk)             sign-off       0.430    0.000     0.133     0         0    102,608
+`signoff_fill`_ (top)             sign-off       0.145    0.000     0.032     0         0    981,639
+`chip_mutants`_                   bench          n/a      n/a       n/a       n/a       n/a  n/a
+`signoff_release`_ (blk)          sign-off       0.519    0.000     0.134     0         0    102,659
+`signoff_release`_ (top)          sign-off       0.264    0.000     0.014     0         0    989,534
+`clock_trees`_                    records        0.264    n/a       0.014     n/a       n/a  n/a
+`eco1`_ (layout)                  10_eco         -1.762   -1.762    0.056     n/a       0    989,534
+`eco1`_ (blk)                     sign-off       0.519    0.000     0.134     0         0    102,659
+`eco1`_ (1.0)                     sign-off       0.264    0.000     0.014     0         0    989,534
+`eco1`_ (1.1)                     sign-off       0.264    0.000     0.014     0         0    989,534
+`iwana_dpp2`_ (1.0 plan)          placement      -0.014   -0.014    n/a       n/a       n/a  n/a
+`iwana_dpp2`_ (own plan)          placement      0.000    0.000     n/a       n/a       n/a  1,167,155
+`iwana_dpp2`_                     7_groute       0.000    0.000     0.064     0         n/a  1,272,767
+`iwana_dpp2`_                     8_droute       -1.035   -1.035    0.061     n/a       0    1,272,778
+`iwana_dpp2`_ (bench)             bench          n/a      n/a       n/a       n/a       n/a  n/a
+`iwana_dpp2`_ (blk)               sign-off       0.519    0.000     0.134     0         0    102,659
+`iwana_dpp2`_ (top)               sign-off       0.842    0.000     0.059     0         0    1,272,778
+`clock_tree_choice`_ (chosen)     sign-off       0.958    0.000     0.052     0         0    1,221,478
+`clock_tree_choice`_ (largest)    sign-off       0.842    0.000     0.059     0         0    1,272,778
+`clock_tree_choice`_ (mixed)      sign-off       0.769    0.000     0.055     0         0    1,214,962
+`clock_tree_choice`_ (8x, 16x)    sign-off       0.776    0.000     0.032     0         0    1,236,450
+`clock_tree_choice`_ (16x, M4)    sign-off       0.965    0.000     0.020     0         0    1,266,368
+`release_2_0`_ (blk)              sign-off       0.519    0.000     0.134     0         0    102,659
+`release_2_0`_ (1.0)              sign-off       0.264    0.000     0.014     0         0    989,534
+`release_2_0`_ (1.1)              sign-off       0.264    0.000     0.014     0         0    989,534
+`release_2_0`_ (2.0)              sign-off       0.958    0.000     0.052     0         0    1,221,478
+================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
 .. _early_constraints: early_constraints.rst
@@ -61,3 +70,5 @@ run                        stage reached  WNS, ns  TNS, ns   hold, ns  overflow 
 .. _clock_trees: clock_trees.rst
 .. _eco1: eco1.rst
 .. _iwana_dpp2: iwana_dpp2.rst
+.. _clock_tree_choice: clock_tree_choice.rst
+.. _release_2_0: release_2_0.rst
