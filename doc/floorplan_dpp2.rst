@@ -7,8 +7,9 @@ L for two lanes. This guide gives what differs from the document
 *Iwana-DPP floorplan and power grid*, which you should read first. Every
 figure is set by ``flow/iwana_dpp2/settings.tcl`` and ``floorplan.tcl`` or
 read from the layout signed off in the sign-off run started at commit
-``e83d81f``, whose clock tree release 2.0 keeps (run records of the
-derivative and of its clock tree).
+``e83d81f``, which the release 2.0 run at ``7b70503`` rebuilt to the same
+DEF and GDS (run records of the derivative, of its clock tree and of
+release 2.0).
 
 .. figure:: figures/iwana_dpp2_floorplan.png
 
