@@ -80,6 +80,17 @@ from this run, and ``make dpp2-handoff-check-fails`` showed each planted
 fault failing.
 
 
+``make dpp2-checks-fail``, run on the output of the derivative's run at
+``e83d81f`` (the same layout), showed every check's planted case failing
+(``checks: 8 passed, 0 failed``). The flat timing check now names the
+failing paths before it stops, where it used to crash in its report::
+
+    flat: FAIL func slow setup: worst -4.286 ns at u_hits.trig_out$_DFF_PN0_/D, total negative -13472.595 ns, 10647 endpoints negative
+    flat: FAIL func slow setup path: -4.286 ns from u_ring.head_q$_DFFE_PN0P_/Q to u_hits.trig_out$_DFF_PN0_/D
+    flat: FAIL func slow hold path: -0.544 ns from u_bank7.wdata_q[21]$_DFF_PN0_/Q to u_bank7.u_sram.u_macro/A_DIN[23]
+    dpp2-check-flat-fails: the check failed its bad input with 'FAIL func slow setup path', as it must
+
+
 Figures of release 2.0
 ----------------------
 
