@@ -55,28 +55,32 @@ Where the spread comes from
 The 51 clock gates are not the cause. At placement they stand 60 to
 1,340 um from the middle of their registers, and the tree step moves each
 among them: in the routed layout 46 stand within 44 um of that middle
-(a script read both layouts, outside the project). The other five
-(``g_shadow[0]`` of lane 0, both transport gates, which the transport
-region holds, and both queue gates) drive registers spread over a large
-part of the core, so no single place suits them. Moving the gates to their
-registers before the tree was therefore dropped.
+(a script read both layouts, outside the project). The other five stand
+187 to 263 um away: both transport gates, which the transport region
+holds, both queue gates, whose registers spread over most of the core, and
+lane 0's ``g_shadow[0]``. Moving the gates to their registers before the
+tree was therefore dropped.
 
-The spread lies between subtrees, not inside them. With every buffer size
+Most of the spread lies between subtrees. With every buffer size
 the builder hangs two levels of ``sg13g2_buf_2`` and ``sg13g2_buf_4``
 behind most gates, 0.6 to 0.7 ns deep, and their delay follows the routed
 load closely. The 18 event-entry gates, whose 65 registers each lie over
 500 um by 350 um, then spread 0.06 to 0.09 ns inside their own subtrees
 and end 0.1 ns apart from each other. The frame and queue gates, whose
 registers cover most of the core, reach theirs 0.8 to 0.9 ns after the
-gate. Routing moved the placement estimate of 0.198 ns to 0.284 ns. The
-routed clock wires measured 1.6 ohm and 0.13 fF per micron on the trunks
-(3.9 ohm on the leaves, which reach the pins on Metal2). The wide rule
+gate. For the tree of every size without the rule, routing moved the
+router's estimate after the tree, 0.198 ns (run record of the derivative),
+to 0.284 ns on sign-off's parasitics. On the layout of the largest buffer,
+the routed clock wires measured 1.6 ohm and 0.13 fF per micron on the
+trunks, and 3.9 ohm on the leaves, which reach the pins on Metal2 (the
+same script, on sign-off's slow parasitics). The wide rule
 halves the trunks' resistance and keeps their neighbours away. It took
 the spread at the slow corner from 0.284 to 0.261 ns, widened it at the
 fast corner from 0.116 to 0.124 ns, and made setup 0.19 ns better. On the
-trees of large buffers the rule made the spread wider. Those buffers
-drive long trunks whose delay is set by their load rather than by wire
-resistance, and the rule's wider wires add to that load.
+trees of large buffers the rule came with a wider spread (0.223 and
+0.228 ns against 0.189 ns). The likely reason, which was not measured, is
+that those buffers drive long trunks whose delay follows their load more
+than their resistance, and the wider wires add load.
 
 
 The choice
