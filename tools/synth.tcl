@@ -2,10 +2,13 @@
 
 # Usage: gatesyn tools/synth.tcl LEVEL OUTDIR [LANES]
 # SYNTH_SOURCES, if set, lists the RTL files in place of rtl/*.sv (the derivative's file list).
+# SYNTH_SDC, if set, names the level's constraints in place of its base design's (the speed grade's).
 lassign $argv level out lanes
-if {$level ni {iwana_dpp iwana_dpp2 dpp_shaper}} {
-    error "synth.tcl: level must be iwana_dpp, iwana_dpp2 or dpp_shaper, not '$level'"
+set tops {iwana_dpp iwana_dpp iwana_dpp2 iwana_dpp2 iwana_dpp2_133 iwana_dpp2 dpp_shaper dpp_shaper dpp_shaper_133 dpp_shaper}
+if {![dict exists $tops $level]} {
+    error "synth.tcl: level must be one of [dict keys $tops], not '$level'"
 }
+set top [dict get $tops $level]
 if {$out eq ""} { set out build/synth }
 if {$lanes eq ""} { set lanes 2 }
 file mkdir $out
@@ -45,12 +48,15 @@ if {[info exists env(SYNTH_SOURCES)] && [string trim $env(SYNTH_SOURCES)] ne ""}
 foreach source $sources {
     if {![file readable $source]} { error "synth.tcl: source $source is missing" }
 }
-if {$level in {iwana_dpp iwana_dpp2}} {
-    read_rtl -top $level -parameter LANES=$lanes -blackbox dpp_shaper $sources
+if {$top in {iwana_dpp iwana_dpp2}} {
+    read_rtl -top $top -parameter LANES=$lanes -blackbox dpp_shaper $sources
     set sdc constraints/iwana_dpp_func.sdc
 } else {
     read_rtl -top dpp_shaper $sources
     set sdc constraints/dpp_shaper.sdc
+}
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc $env(SYNTH_SDC)
 }
 
 # Constrain the functional mode

@@ -14,8 +14,8 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Synthesis, one script for both levels
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
-# LEVEL, folder, lanes and, for the derivative, its list of RTL files
-synth_run = SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(strip $(4))" $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+# LEVEL, folder, lanes and, for the derivative, its list of RTL files and, for the speed grade, its SDC
+synth_run = SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(strip $(4))" SYNTH_SDC="$(strip $(5))" $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 
 # Lint of the RTL by the synthesis reader's chip rules
 # Kit cells come as models written from Liberty; SRAMs as the kit's models, the clock gate as a stub.
