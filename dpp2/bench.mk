@@ -1,6 +1,5 @@
 # Testbench cases and lane checks of the derivative
 
-DPP2_CASES := dpp2/tests/cases
 DPP2_CASES_OUT := $(DPP2_BUILD)/cases
 VERILATOR ?= verilator
 

@@ -1,30 +1,56 @@
-# Iwana-DPP2, the two-lane derivative
+# Iwana-DPP2, the two-lane derivative, and its speed grade at 133.3 MHz
 
+# The speed grade runs the derivative's targets with DPP2_GRADE=133: make dpp2_133-bench runs
+# make dpp2-bench DPP2_GRADE=133
+DPP2_GRADE ?=
+ifeq ($(DPP2_GRADE),133)
+DPP2 := iwana_dpp2_133
+DPP2_BUILD := build/dpp2_133
+DPP2_SHAPER := dpp_shaper_133
+DPP2_CASES := dpp2_133/tests/cases
+DPP2_FUNC_SDC := constraints/iwana_dpp2_133_func.sdc
+DPP2_PLUSARGS := +period_ns=7.5 +cases=$(DPP2_CASES)/
+else
 DPP2 := iwana_dpp2
 DPP2_BUILD := build/dpp2
+DPP2_SHAPER := dpp_shaper
+DPP2_CASES := dpp2/tests/cases
+DPP2_FUNC_SDC := constraints/iwana_dpp_func.sdc
+DPP2_PLUSARGS :=
+endif
 DPP2_SYNTH := $(DPP2_BUILD)/synth
 DPP2_LANES := 2
-DPP2_JSON := designs/iwana_dpp2.json
-DPP2_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DPP2_JSON)"))["files"]))')
+DPP2_JSON := designs/$(DPP2).json
+dpp2_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+DPP2_RTL := $(call dpp2_rtl,$(DPP2))
+
+dpp2_133-%:
+	@$(MAKE) --no-print-directory DPP2_GRADE=133 dpp2-$*
 
 .PHONY: dpp2 dpp2-synth dpp2-lint dpp2-sources dpp2-sources-fails dpp2-bench dpp2-coverage dpp2-mutants \
   dpp2-early dpp2-equiv dpp2-signoff
 
-# Synthesis of the derivative, on the same script as 1.0
-$(DPP2_SYNTH)/$(DPP2).inputs: $(DPP2_RTL) $(DPP2_JSON) constraints/iwana_dpp_func.sdc $(SYNTH_INPUTS) FORCE
-	$(call content_stamp,level=$(DPP2) lanes=$(DPP2_LANES))
+# Synthesis of each grade's chip, on the same script as 1.0: level, folder, RTL, SDC, and the SDC that
+# the synthesis script takes in place of its base design's
+define dpp2_synth
+$(2)/$(1).inputs: $(3) $(4) $(SYNTH_INPUTS) FORCE
+	$$(call content_stamp,level=$(1) lanes=$(DPP2_LANES))
 
-$(DPP2_SYNTH)/$(DPP2).v: $(DPP2_SYNTH)/$(DPP2).inputs
-	@echo "synth: $(DPP2) (log in $(DPP2_SYNTH)/$(DPP2).log)"
-	@if [ -f $@ ]; then cp -p $@ $@.last; fi
-	@$(call synth_run,$(DPP2),$(DPP2_SYNTH),$(DPP2_LANES),$(DPP2_RTL)) > $(DPP2_SYNTH)/$(DPP2).log 2>&1 || \
-	  { tail -n 30 $(DPP2_SYNTH)/$(DPP2).log; exit 1; }
-	@grep -E '^synth:' $(DPP2_SYNTH)/$(DPP2).log
-	@test -s $@
-	@if [ -f $@.last ] && cmp -s $@ $@.last; then \
-	  touch -r $@.last $@ $<; echo "synth: $(DPP2) netlist unchanged"; \
+$(2)/$(1).v: $(2)/$(1).inputs
+	@echo "synth: $(1) (log in $(2)/$(1).log)"
+	@if [ -f $$@ ]; then cp -p $$@ $$@.last; fi
+	@$$(call synth_run,$(1),$(2),$(if $(3),$(DPP2_LANES),1),$(filter-out designs/%,$(3)),$(5)) > $(2)/$(1).log 2>&1 || \
+	  { tail -n 30 $(2)/$(1).log; exit 1; }
+	@grep -E '^synth:' $(2)/$(1).log
+	@test -s $$@
+	@if [ -f $$@.last ] && cmp -s $$@ $$@.last; then \
+	  touch -r $$@.last $$@ $$<; echo "synth: $(1) netlist unchanged"; \
 	fi; \
-	rm -f $@.last
+	rm -f $$@.last
+endef
+$(eval $(call dpp2_synth,iwana_dpp2,build/dpp2/synth,$(call dpp2_rtl,iwana_dpp2) designs/iwana_dpp2.json,constraints/iwana_dpp_func.sdc,))
+$(eval $(call dpp2_synth,iwana_dpp2_133,build/dpp2_133/synth,$(call dpp2_rtl,iwana_dpp2_133) designs/iwana_dpp2_133.json,constraints/iwana_dpp2_133_func.sdc,constraints/iwana_dpp2_133_func.sdc))
+$(eval $(call dpp2_synth,dpp_shaper_133,build/dpp2_133/synth,,$(RTL) constraints/dpp_shaper_133.sdc,constraints/dpp_shaper_133.sdc))
 
 dpp2-synth: $(DPP2_SYNTH)/$(DPP2).v
 

@@ -11,8 +11,15 @@ VIEWER ?= openroad
 FLOW_THREADS ?= 4
 
 # A level's layout repeats exactly only at the thread count that made it:
-# the two-lane chip's is pinned at 8
+# the two-lane chip's are pinned at 8
 FLOW_THREADS_iwana_dpp2 := 8
+FLOW_THREADS_iwana_dpp2_133 := 8
+
+# A speed grade's level runs its base level's scripts with settings of its own
+FLOW_BASE_dpp_shaper_133 := dpp_shaper
+FLOW_BASE_iwana_dpp2_133 := iwana_dpp2
+flow_base = $(or $(FLOW_BASE_$(1)),$(1))
+flow_level_files = $(sort $(FLOW_DIR)/$(1)/$(2) $(FLOW_DIR)/$(call flow_base,$(1))/$(2))
 
 FLOW_BUILD := build/flow
 FLOW_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_droute 9_final
@@ -34,6 +41,10 @@ FLOW_SDC_dpp_shaper ?= $(call flow_sdc,dpp_shaper)
 FLOW_SDC_iwana_dpp ?= $(call flow_sdc,iwana_dpp)
 FLOW_NETLIST_iwana_dpp2 ?= build/dpp2/synth/iwana_dpp2.v
 FLOW_SDC_iwana_dpp2 ?= $(call flow_sdc,iwana_dpp2)
+FLOW_NETLIST_dpp_shaper_133 ?= build/dpp2_133/synth/dpp_shaper_133.v
+FLOW_SDC_dpp_shaper_133 ?= $(call flow_sdc,dpp_shaper_133)
+FLOW_NETLIST_iwana_dpp2_133 ?= build/dpp2_133/synth/iwana_dpp2_133.v
+FLOW_SDC_iwana_dpp2_133 ?= $(call flow_sdc,iwana_dpp2_133)
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
 # stage is redone after an edit or a changed result before it, and not
@@ -56,9 +67,9 @@ define flow_run
 endef
 
 # Script of each stage
-flow_script_1_floorplan = $(FLOW_DIR)/$(1)/floorplan.tcl
+flow_script_1_floorplan = $(FLOW_DIR)/$(call flow_base,$(1))/floorplan.tcl
 flow_script_2_scan = $(FLOW_DIR)/common/scan.tcl
-flow_script_3_grid = $(FLOW_DIR)/$(1)/grid.tcl
+flow_script_3_grid = $(FLOW_DIR)/$(call flow_base,$(1))/grid.tcl
 flow_script_4_place = $(FLOW_DIR)/common/place.tcl
 flow_script_5_stitch = $(FLOW_DIR)/common/stitch.tcl
 flow_script_6_cts = $(FLOW_DIR)/common/cts.tcl
@@ -68,8 +79,8 @@ flow_script_9_final = $(FLOW_DIR)/common/final.tcl
 
 # One stage of a level: LEVEL, stage, stage before it, more inputs
 define flow_stage
-$(FLOW_BUILD)/$(1)/$(2).inputs: $(call flow_script_$(2),$(1)) $(FLOW_DIR)/$(1)/settings.tcl \
-    $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl) $(FLOW_COMMON) \
+$(FLOW_BUILD)/$(1)/$(2).inputs: $(call flow_script_$(2),$(1)) $(call flow_level_files,$(1),settings.tcl) \
+    $(wildcard $(call flow_level_files,$(1),geometry.tcl)) $(FLOW_COMMON) \
     $(FLOW_LATER) $(call flow_mode_sdcs,$(1)) $(if $(3),$(FLOW_BUILD)/$(1)/$(3).def) $(4) FORCE
 	$$(call flow_stamp,level=$(1) stage=$(2))
 
@@ -82,7 +93,7 @@ endef
 
 # Stages of one level
 define flow_level
-$(call flow_stage,$(1),1_floorplan,,$(wildcard $(FLOW_DIR)/$(1)/geometry.tcl) $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)))
+$(call flow_stage,$(1),1_floorplan,,$(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)))
 $(call flow_stage,$(1),2_scan,1_floorplan)
 $(call flow_stage,$(1),3_grid,2_scan)
 $(call flow_stage,$(1),4_place,3_grid)
@@ -109,7 +120,7 @@ $(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/common/
 # GDS: the final DEF streamed with the kit's layer map and the cells' own
 # layouts; the chip also gets the kit's seal ring and its own fill (common/fill.py)
 $(FLOW_BUILD)/$(1)/final.gds.inputs: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/common/gds.py $(FLOW_DIR)/common/fill.py \
-    $(FLOW_DIR)/$(1)/gds_settings.py $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_GDS_INPUTS_$(1)) FORCE
+    $(call flow_level_files,$(1),gds_settings.py) $(call flow_level_files,$(1),settings.tcl) $(FLOW_GDS_INPUTS_$(1)) FORCE
 	$$(call flow_stamp,level=$(1) gds)
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.gds.inputs
@@ -181,22 +192,29 @@ endef
 
 # The shaper's views, which the chip places as a block: each corner's
 # timing model of the routed block in a session of its own
+define shaper_views
+$(FLOW_BUILD)/$(1)/views.inputs: $(FLOW_BUILD)/$(1)/9_final.def $(FLOW_DIR)/dpp_shaper/abstract.tcl \
+    $(call flow_level_files,$(1),settings.tcl) $(FLOW_COMMON) $(FLOW_SDC_$(1)) FORCE
+	$$(call flow_stamp,level=$(1) views)
+
+$(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/views.inputs
+	$$(call flow_run,$(1),$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_slow,FLOW_CORNER=slow)
+	$$(call flow_run,$(1),$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_typ,FLOW_CORNER=typ)
+	$$(call flow_run,$(1),$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_fast,FLOW_CORNER=fast)
+	@touch $$@
+
+$(FLOW_BUILD)/$(1)/dpp_shaper.lef $(foreach corner,slow typ fast,$(FLOW_BUILD)/$(1)/dpp_shaper_$(corner).lib): \
+    $(FLOW_BUILD)/$(1)/views.done
+	@test -s $$@
+
+flow-$(1)-views: $(FLOW_BUILD)/$(1)/dpp_shaper.lef $(foreach corner,slow typ fast,$(FLOW_BUILD)/$(1)/dpp_shaper_$(corner).lib)
+.PHONY: flow-$(1)-views
+endef
+shaper_view_files = $(FLOW_BUILD)/$(1)/dpp_shaper.lef $(foreach corner,slow typ fast,$(FLOW_BUILD)/$(1)/dpp_shaper_$(corner).lib)
 SHAPER_VIEWS := $(FLOW_BUILD)/dpp_shaper
-SHAPER_VIEW_FILES := $(SHAPER_VIEWS)/dpp_shaper.lef $(foreach corner,slow typ fast,$(SHAPER_VIEWS)/dpp_shaper_$(corner).lib)
+SHAPER_VIEW_FILES := $(call shaper_view_files,dpp_shaper)
 
-$(SHAPER_VIEWS)/views.inputs: $(SHAPER_VIEWS)/9_final.def $(FLOW_DIR)/dpp_shaper/abstract.tcl \
-    $(FLOW_DIR)/dpp_shaper/settings.tcl $(FLOW_COMMON) $(FLOW_SDC_dpp_shaper) FORCE
-	$(call flow_stamp,level=dpp_shaper views)
-
-$(SHAPER_VIEWS)/views.done: $(SHAPER_VIEWS)/views.inputs
-	$(call flow_run,dpp_shaper,$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_slow,FLOW_CORNER=slow)
-	$(call flow_run,dpp_shaper,$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_typ,FLOW_CORNER=typ)
-	$(call flow_run,dpp_shaper,$(FLOW_DIR)/dpp_shaper/abstract.tcl,views_fast,FLOW_CORNER=fast)
-	@touch $@
-
-$(SHAPER_VIEW_FILES): $(SHAPER_VIEWS)/views.done
-	@test -s $@
-
+$(eval $(call shaper_views,dpp_shaper))
 $(eval $(call flow_level,dpp_shaper))
 FLOW_GDS_INPUTS_iwana_dpp := $(SHAPER_VIEWS)/final.gds
 $(eval $(call flow_level,iwana_dpp))
@@ -205,13 +223,20 @@ $(eval $(call flow_level,iwana_dpp))
 # shaper's chain
 $(FLOW_BUILD)/iwana_dpp/1_floorplan.inputs: $(SHAPER_VIEW_FILES)
 $(FLOW_BUILD)/iwana_dpp/5_stitch.inputs: $(SHAPER_VIEWS)/scan_chains.txt
-flow-dpp_shaper-views: $(SHAPER_VIEW_FILES)
 
 # The two-lane derivative places the released shaper twice
 FLOW_GDS_INPUTS_iwana_dpp2 := $(SHAPER_VIEWS)/final.gds
 $(eval $(call flow_level,iwana_dpp2))
 $(FLOW_BUILD)/iwana_dpp2/1_floorplan.inputs: $(SHAPER_VIEW_FILES)
 $(FLOW_BUILD)/iwana_dpp2/5_stitch.inputs: $(SHAPER_VIEWS)/scan_chains.txt
+
+# The speed grade: the shaper laid out again at 133.3 MHz, placed twice
+$(eval $(call flow_level,dpp_shaper_133))
+$(eval $(call shaper_views,dpp_shaper_133))
+FLOW_GDS_INPUTS_iwana_dpp2_133 := $(FLOW_BUILD)/dpp_shaper_133/final.gds
+$(eval $(call flow_level,iwana_dpp2_133))
+$(FLOW_BUILD)/iwana_dpp2_133/1_floorplan.inputs: $(call shaper_view_files,dpp_shaper_133)
+$(FLOW_BUILD)/iwana_dpp2_133/5_stitch.inputs: $(FLOW_BUILD)/dpp_shaper_133/scan_chains.txt
 
 flow: flow-dpp_shaper flow-iwana_dpp
 

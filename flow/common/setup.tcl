@@ -45,7 +45,7 @@ proc read_netlist {} {
     if {![file exists $file]} { error "missing input $file" }
   }
   read_verilog $::netlist
-  link_design $::level
+  link_design $::flow_top
 }
 
 # The database holds the physical views, so only Liberty is read with it
@@ -153,6 +153,9 @@ proc platform_setting {name} {
   error "$name is not set in $::platform_dir/config.mk"
 }
 
+# The module that the level lays out; a speed grade's settings name their
+# base level's
+set flow_top $level
 source $flow_dir/$level/settings.tcl
 
 # Inputs, which the environment may point elsewhere

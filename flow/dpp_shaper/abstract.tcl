@@ -23,18 +23,18 @@ set_propagated_clock [all_clocks]
 # Time the routed wires, so that the model holds the tree's latency
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 
-write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+write_timing_model -library_name ${flow_top}_$corner $build_dir/${flow_top}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $build_dir/$flow_top.lef
 
 # Let the chip mirror the block, which the abstract does not declare
-set channel [open $build_dir/$level.lef]
+set channel [open $build_dir/$flow_top.lef]
 set lef [read $channel]
 close $channel
 if {![regsub {(\n\s*SIZE [^\n]*;)} $lef "\\1\n  SYMMETRY X Y ;" lef]} {
-  error "no SIZE in $build_dir/$level.lef"
+  error "no SIZE in $build_dir/$flow_top.lef"
 }
-set channel [open $build_dir/$level.lef w]
+set channel [open $build_dir/$flow_top.lef w]
 puts -nonewline $channel $lef
 close $channel
-puts "wrote $build_dir/$level.lef and ${level}_$corner.lib"
+puts "wrote $build_dir/$flow_top.lef and ${flow_top}_$corner.lib"
 report_stage_time views_$corner $start
