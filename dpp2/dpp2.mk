@@ -160,14 +160,21 @@ DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases
 # Clock-tree trials, each laid out from this build's placement in a clone of
 # the committed project and timed by sign-off, and the table that sets them
 # side by side (runs/clock_tree_trials.rst, generated)
+ifeq ($(DPP2_GRADE),133)
+DPP2_TREE_TRIALS := chosen split2 split4
+DPP2_TREE_LABELS := chosen=every size, rule|split2=frame and queue gates in 2|split4=frame and queue gates in 4
+DPP2_TREE_TABLE := runs/clock_tree_trials_133.rst
+else
 DPP2_TREE_TRIALS := chosen largest mixed large_rule largest_high
 DPP2_TREE_LABELS := chosen=every size, rule|largest=16x alone|mixed=every size|large_rule=8x and 16x, rule|largest_high=16x, rule, M4-M5
+DPP2_TREE_TABLE := runs/clock_tree_trials.rst
+endif
 DPP2_TRIALS := $(DPP2_BUILD)/trials
 dpp2_tree_label = $(patsubst $(1)=%,%,$(filter $(1)=%,$(subst |, ,$(subst $(space),~,$(DPP2_TREE_LABELS)))))
 space := $(subst ,, )
 
 dpp2-tree-trial-%:
-	@SIGNOFF=$(SIGNOFF) scripts/tree_trial.sh $* $(DPP2_TRIALS)/$* $(THREADS)
+	@SIGNOFF=$(SIGNOFF) scripts/tree_trial.sh $* $(DPP2_TRIALS)/$* $(THREADS) $(DPP2_GRADE)
 
 dpp2-tree-trials: $(addprefix dpp2-tree-trial-,$(DPP2_TREE_TRIALS))
 	$(MAKE) --no-print-directory dpp2-tree-table
@@ -175,7 +182,7 @@ dpp2-tree-trials: $(addprefix dpp2-tree-trial-,$(DPP2_TREE_TRIALS))
 dpp2-tree-table:
 	$(CHECKS_PYTHON) scripts/tree_table.py --run "the trials, at commits $$(for trial in $(DPP2_TREE_TRIALS); do \
 	  git -C $(DPP2_TRIALS)/$$trial/repo rev-parse --short HEAD; done | sort -u | paste -sd ' ')" \
-	  --out runs/clock_tree_trials.rst $(foreach trial,$(DPP2_TREE_TRIALS),--trial \
+	  --level $(DPP2) --out $(DPP2_TREE_TABLE) $(foreach trial,$(DPP2_TREE_TRIALS),--trial \
 	  "$(trial):$(subst ~, ,$(call dpp2_tree_label,$(trial))):$(DPP2_TRIALS)/$(trial)/build/signoff-trial:$(DPP2_TRIALS)/$(trial)/build/trees:$(DPP2_TRIALS)/$(trial)/build/flow/$(DPP2)/9_final.def:$(DPP2_TRIALS)/$(trial)/current.log")
 
 .PHONY: dpp2-tree-trials dpp2-tree-table

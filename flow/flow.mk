@@ -24,7 +24,7 @@ flow_level_files = $(sort $(FLOW_DIR)/$(1)/$(2) $(FLOW_DIR)/$(call flow_base,$(1
 FLOW_BUILD := build/flow
 FLOW_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_droute 9_final
 FLOW_COMMON := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/tracks.tcl
-FLOW_LATER := $(FLOW_DIR)/common/checks.tcl $(FLOW_DIR)/common/nets.tcl $(FLOW_DIR)/common/figures.tcl \
+FLOW_LATER := $(FLOW_DIR)/common/checks.tcl $(FLOW_DIR)/common/clone_gates.tcl $(FLOW_DIR)/common/nets.tcl $(FLOW_DIR)/common/figures.tcl \
   $(FLOW_DIR)/common/margins.tcl $(FLOW_DIR)/common/spares.tcl $(if $(FLOW_HOOKS),$(wildcard $(FLOW_HOOKS)/*.tcl))
 FLOW_CHECK_SCRIPTS := $(wildcard $(FLOW_ROOT)/scripts/check_floorplan*.tcl)
 KLAYOUT ?= klayout

@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--paths", type=int, default=3)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", default="iwana_dpp2")
     args = parser.parse_args()
 
     trials = []
@@ -128,8 +129,8 @@ def main():
             masters, nets, buffers, ruled = read_layout(layout)
             membership = gate_of_sinks(masters, nets)
             trial = {"name": name, "label": label, "buffers": buffers, "ruled": ruled,
-                     "spread_slow": spread(Path(trees) / "iwana_dpp2-func-slow.tsv"),
-                     "spread_fast": spread(Path(trees) / "iwana_dpp2-func-fast.tsv"),
+                     "spread_slow": spread(Path(trees) / f"{args.level}-func-slow.tsv"),
+                     "spread_fast": spread(Path(trees) / f"{args.level}-func-fast.tsv"),
                      "current": current_worst(current),
                      "holds": hold_between(signoff, membership, args.paths)}
             for key in ["clock_power_mw", "power_mw"] + [f"{check}_slack_{mode}_{CORNERS[corner]}_ns"

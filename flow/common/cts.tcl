@@ -20,6 +20,9 @@ puts "memory clock pins with the hold margin: [memory_hold_margin]"
 # the skew where the tree builder takes a limit
 set cts_options {}
 flow_hook cts
+
+# Gates that the level splits before the tree
+if {[llength [info procs level_before_tree]]} { level_before_tree }
 if {[info exists cts_buffers]} { lappend cts_options -buf_list $cts_buffers }
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options

@@ -11,3 +11,18 @@ foreach name {macro_lefs macro_lib_forms macro_libs} {
   set $name [string map [list $repo_dir/build/flow/dpp_shaper/ $shaper_dir/] [set $name]]
 }
 dict set scan_blocks $shaper_master chains $shaper_dir/scan_chains.txt
+
+# Global routing overflowed by one or two tracks at the mouth of the channel
+# between banks 4 and 5, where their read data and the hit filter's wires
+# cross into the body: the mouths hold their cells to 25% instead of 40%
+set relief_density 25
+
+# Trial against the chosen tree: FLOW_GATE_PARTS splits the registers of the
+# frame and queue gates, which cover most of the core, among that many
+# copies of each gate
+if {[info exists ::env(FLOW_GATE_PARTS)]} {
+  source $flow_dir/common/clone_gates.tcl
+  proc level_before_tree {} {
+    clone_clock_gates {u_hits.u_frame_gate.u_cell u_ring.g_queue*.u_gate.u_cell} $::env(FLOW_GATE_PARTS)
+  }
+}
