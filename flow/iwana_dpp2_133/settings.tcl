@@ -26,3 +26,7 @@ if {[info exists ::env(FLOW_GATE_PARTS)]} {
     clone_clock_gates {u_hits.u_frame_gate.u_cell u_ring.g_queue*.u_gate.u_cell} $::env(FLOW_GATE_PARTS)
   }
 }
+
+# Clock branches of the bank memories and their read-data registers
+set bank_branch_buffer sg13g2_buf_8
+source $flow_dir/iwana_dpp2_133/geometry.tcl
