@@ -1,62 +1,184 @@
 #!/usr/bin/env python3
-# Derivative sources against revision 1.1
+# Derived sources against their base release
 
+import argparse
 import difflib
 import pathlib
 import sys
 
-# Changes allowed in each derivative file: its 1.1 file, and pairs of 1.1 line and derivative line
-ALLOWED = {
-    "iwana_dpp2.sv": ("iwana_dpp.sv", [
-        ("// Iwana-DPP chip top level", "// Iwana-DPP2 chip top level: revision 1.1 with two lanes"),
-        ("module iwana_dpp #(", "module iwana_dpp2 #("),
-        ("  parameter int LANES = 1", "  parameter int LANES = 2"),
-    ]),
-    "reg_file.sv": ("reg_file.sv", [
-        ("  localparam logic [31:0] ID_VALUE = 32'h1DA0_0101;",
-         "  localparam logic [31:0] ID_VALUE = 32'h1DA0_0200;"),
-    ]),
-    "hit_detect.sv": ("hit_detect.sv", []),
-    "ring_ctrl.sv": ("ring_ctrl.sv", []),
+# Bounds of every crossing in the speed grade's functional mode, and of the asynchronous inputs
+CROSSINGS = [
+    "-from [get_ports {rst_n ts_sync trig_in}]",
+    "-from [get_clocks core_clk] -to [get_clocks adc0_clk]",
+    "-from [get_clocks adc0_clk] -to [get_clocks core_clk]",
+    "-from [get_clocks core_clk] -to [get_clocks adc1_clk]",
+    "-from [get_clocks adc1_clk] -to [get_clocks core_clk]",
+    "-from [get_clocks core_clk] -to [get_clocks adc2_clk]",
+    "-from [get_clocks adc2_clk] -to [get_clocks core_clk]",
+    "-from [get_clocks core_clk] -to [get_clocks adc3_clk]",
+    "-from [get_clocks adc3_clk] -to [get_clocks core_clk]",
+    "-from [get_clocks core_clk] -to [get_clocks ro_clk]",
+    "-from [get_clocks ro_clk] -to [get_clocks core_clk]",
+    "-from [get_clocks core_clk] -to [get_clocks spi_sclk]",
+    "-from [get_clocks spi_sclk] -to [get_clocks core_clk]",
+    "-from [get_clocks spi_block] -to [get_clocks spi_sclk]",
+]
+CASES = "+cases=dpp2_133/tests/cases/"
+
+# Changes allowed in each derived file: its base file, and for each change the base line, the line or
+# lines that replace it, and the reason
+TABLES = {
+    "2.0": {
+        "subject": "the derivative",
+        "globs": ["*.sv"],
+        "files": {
+            "iwana_dpp2.sv": ("iwana_dpp.sv", [
+                ("// Iwana-DPP chip top level", "// Iwana-DPP2 chip top level: revision 1.1 with two lanes",
+                 "title"),
+                ("module iwana_dpp #(", "module iwana_dpp2 #(", "own module name beside 1.0's"),
+                ("  parameter int LANES = 1", "  parameter int LANES = 2", "two lanes"),
+            ]),
+            "reg_file.sv": ("reg_file.sv", [
+                ("  localparam logic [31:0] ID_VALUE = 32'h1DA0_0101;",
+                 "  localparam logic [31:0] ID_VALUE = 32'h1DA0_0200;", "release 2.0's ID"),
+            ]),
+            "hit_detect.sv": ("hit_detect.sv", []),
+            "ring_ctrl.sv": ("ring_ctrl.sv", []),
+        },
+        "summary": "the derivative's RTL is revision 1.1's with LANES = 2 and ID 0x1DA0_0200",
+    },
+    "133": {
+        "subject": "the speed grade",
+        "globs": ["dpp2_133/rtl/*", "constraints/*133*", "designs/*133*"],
+        "files": {
+            "dpp2_133/rtl/reg_file.sv": ("dpp2/rtl/reg_file.sv", [
+                ("  localparam logic [31:0] ID_VALUE = 32'h1DA0_0200;",
+                 "  localparam logic [31:0] ID_VALUE = 32'h1DA0_0201;", "the speed grade's ID"),
+            ]),
+            "dpp2_133/rtl/hit_detect.sv": ("dpp2/rtl/hit_detect.sv", [
+                ("module hit_detect (", [
+                    "module hit_detect #(",
+                    "  // 37 core cycles at 7.5 ns give the board its 272 ns of trig_out",
+                    "  parameter int TRIG_OUT_CYCLES = 37",
+                    ") (",
+                ], "trig_out length in core cycles, 37 at 7.5 ns for at least 2.0's 272 ns"),
+                ("  // Hold trig_out for 32 cycles after every local trigger, or after every accepted one",
+                 "  // Hold trig_out for TRIG_OUT_CYCLES cycles after every local trigger, or after every accepted one",
+                 "comment follows the parameter"),
+                ("  assign out_count_next = out_start ? 6'd32 : out_count_q - 6'(out_count_q != 6'd0);",
+                 "  assign out_count_next = out_start ? 6'(TRIG_OUT_CYCLES) : out_count_q - 6'(out_count_q != 6'd0);",
+                 "trig_out length from the parameter"),
+            ]),
+            "constraints/iwana_dpp2_133_func.sdc": ("constraints/iwana_dpp_func.sdc", [
+                ("# Iwana-DPP functional mode", "# Iwana-DPP2 speed grade functional mode, core clock at 133.3 MHz",
+                 "title"),
+                ("create_clock -name core_clk -period 8.5106 [get_ports core_clk]",
+                 "create_clock -name core_clk -period 7.5 [get_ports core_clk]", "133.3 MHz core clock"),
+                ("set_clock_uncertainty -setup 0.2553 [get_clocks core_clk]",
+                 "set_clock_uncertainty -setup 0.225 [get_clocks core_clk]", "3 % of the period, as in 2.0"),
+                ("# so that Gray-coded bits reach the synchronizer within one cycle of each other.", [
+                    "# so that Gray-coded bits reach the synchronizer within one cycle of each other. At 7.5 ns the bound",
+                    "# is 7.0 ns, because the readout FIFO's write pointer can step on two consecutive core edges.",
+                ], "states why the bounds are 7.0 ns"),
+            ] + [
+                (f"set_max_delay 8.0 -ignore_clock_latency {path}", f"set_max_delay 7.0 -ignore_clock_latency {path}",
+                 "bound below the 7.5 ns core period")
+                for path in CROSSINGS
+            ]),
+            "constraints/dpp_shaper_133.sdc": ("constraints/dpp_shaper.sdc", [
+                ("# dpp_shaper constraints", "# dpp_shaper constraints, core clock at 133.3 MHz", "title"),
+                ("    create_clock -name core_clk -period 8.5106 [get_ports core_clk]",
+                 "    create_clock -name core_clk -period 7.5 [get_ports core_clk]", "133.3 MHz core clock"),
+                ("    set_clock_uncertainty -setup 0.2553 [get_clocks core_clk]",
+                 "    set_clock_uncertainty -setup 0.225 [get_clocks core_clk]", "3 % of the period, as in 2.0"),
+            ]),
+            "designs/iwana_dpp2_133.json": ("designs/iwana_dpp2.json", [
+                ('    "dpp2/rtl/hit_detect.sv",', '    "dpp2_133/rtl/hit_detect.sv",', "the grade's trig_out length"),
+                ('    "dpp2/rtl/reg_file.sv",', '    "dpp2_133/rtl/reg_file.sv",', "the grade's ID"),
+                ('      "period_ns": 8.5106,', '      "period_ns": 7.5,', "133.3 MHz core clock"),
+                ('      "target_ns": 8.5106', '      "target_ns": 7.5', "133.3 MHz core clock"),
+                ('      "dpp2/tests/cases"', '      "dpp2_133/tests/cases"', "the grade's own bench data"),
+            ] + [
+                (f'      "+test={test} +verilator+error+limit+100000"{end}',
+                 f'      "+test={test} +period_ns=7.5 {CASES} +verilator+error+limit+100000"{end}',
+                 "bench clock and data of the grade")
+                for test, end in [("workload", ","), ("align", ","), ("resets", ","), ("trigout", ","), ("lanes", "")]
+            ] + [
+                ('      "constraints/iwana_dpp_func.sdc"', '      "constraints/iwana_dpp2_133_func.sdc"',
+                 "the grade's functional SDC for the layout"),
+            ]),
+            "designs/dpp_shaper_133.json": ("designs/dpp_shaper.json", [
+                ('      "period_ns": 8.5106,', '      "period_ns": 7.5,', "133.3 MHz core clock"),
+                ('      "target_ns": 8.5106', '      "target_ns": 7.5', "133.3 MHz core clock"),
+                ('      "+verilator+error+limit+100000"', '      "+period_ns=7.5 +verilator+error+limit+100000"',
+                 "bench clock of the grade"),
+                ('      "constraints/dpp_shaper.sdc"', '      "constraints/dpp_shaper_133.sdc"',
+                 "the grade's shaper SDC for the layout"),
+            ]),
+        },
+        "summary": "the speed grade's sources are release 2.0's with ID 0x1DA0_0201, trig_out of 37 cycles "
+                   "and the 7.5 ns core clock",
+    },
 }
 
 
-def main():
-    patched, derivative = (pathlib.Path(arg) for arg in sys.argv[1:3])
+# Apply the listed changes to the base lines; count the changes that do not apply once
+def apply_changes(base_path, lines, changes):
+    expected = list(lines)
     failures = 0
-    present = sorted(path.name for path in derivative.glob("*.sv"))
-    for name in present:
-        if name not in ALLOWED:
-            print(f"FAIL {derivative / name} is not a file that the derivative may hold")
+    for old, new, reason in changes:
+        if not reason:
+            print(f"FAIL the change of '{old}' in {base_path} has no reason")
             failures += 1
-    for name, (base, changes) in ALLOWED.items():
-        ours_path, theirs_path = derivative / name, patched / base
+        hits = [index for index, line in enumerate(expected) if line == old]
+        if len(hits) != 1:
+            print(f"FAIL {base_path} holds the line '{old}' {len(hits)} times, not once")
+            failures += 1
+            continue
+        expected[hits[0]:hits[0] + 1] = [new] if isinstance(new, str) else new
+    return expected, failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base", help="folder of the base release's files")
+    parser.add_argument("derived", help="folder of the derived files")
+    parser.add_argument("--table", choices=sorted(TABLES), default="2.0")
+    args = parser.parse_args()
+    table = TABLES[args.table]
+    base_root, derived_root = pathlib.Path(args.base), pathlib.Path(args.derived)
+    failures = 0
+
+    # Find files that the table does not list
+    present = sorted({str(path.relative_to(derived_root)) for pattern in table["globs"]
+                      for path in derived_root.glob(pattern) if path.is_file()})
+    for name in present:
+        if name not in table["files"]:
+            print(f"FAIL {derived_root / name} is not a file that {table['subject']} may hold")
+            failures += 1
+
+    # Compare every listed file with its base after the listed changes
+    for name, (base, changes) in table["files"].items():
+        ours_path, theirs_path = derived_root / name, base_root / base
         if not ours_path.is_file() or not theirs_path.is_file():
             print(f"FAIL {ours_path} or {theirs_path} is missing")
             failures += 1
             continue
-        theirs = theirs_path.read_text().splitlines()
+        expected, table_failures = apply_changes(theirs_path, theirs_path.read_text().splitlines(), changes)
+        failures += table_failures
         ours = ours_path.read_text().splitlines()
-        expected = list(theirs)
-        for old, new in changes:
-            hits = [index for index, line in enumerate(expected) if line == old]
-            if len(hits) != 1:
-                print(f"FAIL {theirs_path} holds the line '{old}' {len(hits)} times, not once")
-                failures += 1
-                continue
-            expected[hits[0]] = new
         if ours != expected:
             print(f"FAIL {ours_path} differs from {theirs_path} beyond its listed changes:")
             for line in list(difflib.unified_diff(expected, ours, str(theirs_path) + " (listed changes applied)",
                                                   str(ours_path), lineterm="", n=1))[:40]:
                 print("  " + line)
             failures += 1
-        else:
+        elif not table_failures:
             print(f"sources: {ours_path} is {theirs_path} with {len(changes)} listed changes")
     if failures:
         print(f"sources: FAIL {failures} differences")
         return 1
-    print("sources: the derivative's RTL is revision 1.1's with LANES = 2 and ID 0x1DA0_0200")
+    print(f"sources: {table['summary']}")
     return 0
 
 

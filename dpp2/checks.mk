@@ -2,10 +2,29 @@
 
 DPP2_CHECKS_BUILD := $(DPP2_BUILD)/checks
 DPP2_SIGNOFF_OUT ?= build/signoff/$(DPP2)
-# The commit at which that run started, which the generated tables name
+DPP2_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DPP2_JSON)"))["top"])')
+DPP2_SHAPER_VIEWS := build/flow/$(DPP2_SHAPER)
+DPP2_CLOCK_PERIOD := $(shell sed -n 's/^create_clock .*-name core_clk .*-period \([0-9.]*\).*/\1/p' $(DPP2_FUNC_SDC))
+
+# Grade settings. The speed grade's sign-off commit, which its latency table names, stays unknown
+# until you set DPP2_SIGNOFF_COMMIT to the commit at which its sign-off run started.
+ifeq ($(DPP2_GRADE),133)
+DPP2_SIGNOFF_COMMIT ?= unknown
+DPP2_ID := 1DA0_0201
+DPP2_SHAPER_NETLIST := $(DPP2_SYNTH)/$(DPP2_SHAPER).v
+DPP2_SHAPER_SCAN := check-scan-shaper-133
+DPP2_PREFIX := dpp2_133
+else
 DPP2_SIGNOFF_COMMIT ?= 7b70503
+DPP2_ID := 1DA0_0200
+DPP2_SHAPER_NETLIST := $(SYNTH_DIR)/dpp_shaper.v
+DPP2_SHAPER_SCAN := check-scan-shaper
+DPP2_PREFIX := dpp2
+endif
+
 DPP2_FINAL_NETLIST ?= $(DPP2_SIGNOFF_OUT)/layout/final.v
-DPP2_FINAL_NETLISTS := $(DPP2_FINAL_NETLIST) $(FINAL_NETLIST_dpp_shaper)
+DPP2_SHAPER_SIGNOFF := $(SIGNOFF_OUT_$(DPP2_SHAPER))
+DPP2_FINAL_NETLISTS := $(DPP2_FINAL_NETLIST) $(FINAL_NETLIST_$(DPP2_SHAPER))
 DPP2_LANE_NUMBERS := $(shell seq 0 $$(($(DPP2_LANES) - 1)))
 
 .PHONY: dpp2-checks dpp2-checks-fail dpp2-checks-placed dpp2-placed-netlists dpp2-stitched-netlists \
@@ -17,7 +36,7 @@ DPP2_LANE_NUMBERS := $(shell seq 0 $$(($(DPP2_LANES) - 1)))
   dpp2-check-clock-current dpp2-check-clock-current-fails
 
 # Every check on the final data, every check's own failing case, and the checks on the placed data
-DPP2_CHECKS_FINAL := dpp2-check-scan check-scan-shaper dpp2-check-control-x dpp2-check-control-x-final dpp2-check-flat \
+DPP2_CHECKS_FINAL := dpp2-check-scan $(DPP2_SHAPER_SCAN) dpp2-check-control-x dpp2-check-control-x-final dpp2-check-flat \
   dpp2-check-current dpp2-check-clock-current dpp2-check-latency dpp2-check-shift-resets-final
 DPP2_CHECKS_FAIL := dpp2-check-scan-fails dpp2-check-control-x-fails dpp2-check-flat-fails dpp2-check-current-fails \
   dpp2-check-clock-current-fails dpp2-check-latency-fails dpp2-latency-table-fails dpp2-check-shift-resets-fails
@@ -33,28 +52,36 @@ dpp2-checks-fail:
 dpp2-checks-placed:
 	$(call checks_all,$(DPP2_CHECKS_PLACED))
 
-# Netlists of the placed and stitched layouts
+# Netlists of the placed and stitched layouts, with the grade's shaper views
 DPP2_PLACED := $(DPP2_CHECKS_BUILD)/placed
-PLACED_LEFS_$(DPP2) := $(PLACED_LEFS_iwana_dpp)
-PLACED_LIBS_$(DPP2) := $(PLACED_LIBS_iwana_dpp)
+PLACED_LEFS_$(DPP2) := $(filter-out %/dpp_shaper.lef,$(PLACED_LEFS_iwana_dpp)) $(DPP2_SHAPER_VIEWS)/dpp_shaper.lef
+PLACED_LIBS_$(DPP2) := $(CHECKS_LIBS_slow) $(DPP2_SHAPER_VIEWS)/dpp_shaper_slow.lib
 
 dpp2-placed-netlists:
 	$(call placed_netlist,$(DPP2),$(CHECKS_STAGE),place,spef,$(DPP2_PLACED))
-	$(call placed_netlist,dpp_shaper,$(CHECKS_STAGE),place,spef,$(DPP2_PLACED))
+	$(call placed_netlist,$(DPP2_SHAPER),$(CHECKS_STAGE),place,spef,$(DPP2_PLACED))
 
 dpp2-stitched-netlists:
 	$(call placed_netlist,$(DPP2),5_stitch,stitch,,$(DPP2_PLACED))
-	$(call placed_netlist,dpp_shaper,5_stitch,stitch,,$(DPP2_PLACED))
+	$(call placed_netlist,$(DPP2_SHAPER),5_stitch,stitch,,$(DPP2_PLACED))
+
+# The shared runs of flat timing, bank latency and shift resets read the grade's functional SDC
+# and shaper views
+DPP2_GRADE_RUNS := dpp2-check-flat dpp2-check-flat-placed dpp2-check-flat-fails dpp2-check-latency \
+  dpp2-check-latency-placed dpp2-check-latency-fails dpp2-check-shift-resets-final dpp2-check-shift-resets-placed \
+  dpp2-check-shift-resets-fails
+$(DPP2_GRADE_RUNS): FLAT_SDC_func = $(DPP2_FUNC_SDC)
+$(DPP2_GRADE_RUNS): SHAPER_VIEW_slow = $(DPP2_SHAPER_VIEWS)/dpp_shaper_slow.lib
 
 # Scan shift through the four top chains, each of which takes in a shaper's chain
 DPP2_SCAN_CHAINS ?= build/flow/$(DPP2)/scan_chains.txt
-DPP2_STITCHED := $(DPP2_PLACED)/$(DPP2)_stitch.v $(DPP2_PLACED)/dpp_shaper_stitch.v
+DPP2_STITCHED := $(DPP2_PLACED)/$(DPP2)_stitch.v $(DPP2_PLACED)/$(DPP2_SHAPER)_stitch.v
 
 dpp2-check-scan:
-	@$(call scan_run,$(DPP2_FINAL_NETLISTS),$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan,$(DPP2))
+	@$(call scan_run,$(DPP2_FINAL_NETLISTS),$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan,$(DPP2_TOP))
 
 dpp2-check-scan-placed: dpp2-stitched-netlists
-	@$(call scan_run,$(DPP2_STITCHED),$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan-placed,$(DPP2))
+	@$(call scan_run,$(DPP2_STITCHED),$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan-placed,$(DPP2_TOP))
 
 # A top-level chain flop turned into a buffer from its scan input shortens chain 1 by one.
 # Shaper flops are passed over, since both instances share one netlist.
@@ -62,20 +89,24 @@ DPP2_SCAN_BROKEN_FLOP ?= $(shell awk '$$1 == 1 && $$2 >= 1000 && $$3 !~ /\// { p
 dpp2-check-scan-fails: dpp2-stitched-netlists
 	@$(CHECKS_PYTHON) scripts/break_netlist.py $(DPP2_PLACED)/$(DPP2)_stitch.v $(DPP2_CHECKS_BUILD)/scan-broken/$(DPP2).v \
 	  --bypass '$(DPP2_SCAN_BROKEN_FLOP)' SCD
-	$(call must_fail,dpp2-check-scan-fails,$(call scan_run,$(DPP2_CHECKS_BUILD)/scan-broken/$(DPP2).v $(DPP2_PLACED)/dpp_shaper_stitch.v,$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan-broken,$(DPP2)),$(DPP2_CHECKS_BUILD)/scan-broken/check.log,chain 1: FAIL)
+	$(call must_fail,dpp2-check-scan-fails,$(call scan_run,$(DPP2_CHECKS_BUILD)/scan-broken/$(DPP2).v $(DPP2_PLACED)/$(DPP2_SHAPER)_stitch.v,$(DPP2_SCAN_CHAINS),$(DPP2_CHECKS_BUILD)/scan-broken,$(DPP2_TOP)),$(DPP2_CHECKS_BUILD)/scan-broken/check.log,chain 1: FAIL)
 
 # Control outputs known after reset, with the derivative's bench and ID.
 # The bench is revision 1.1's with the top and the ID changed, written
-# into the build folder; each change must hit exactly one line.
+# into the build folder; each change must hit exactly one line. A grade
+# whose core clock differs from 1.1's also changes the bench's period.
 DPP2_CONTROL_X_BENCH ?= $(DPP2_CHECKS_BUILD)/control_x_tb.sv
+DPP2_CONTROL_X_PERIOD := $(filter-out 8.5106,$(DPP2_CLOCK_PERIOD))
+DPP2_CONTROL_X_CHANGES := $(if $(DPP2_CONTROL_X_PERIOD),3,2)
 $(DPP2_CHECKS_BUILD)/control_x_tb.sv: $(ECO_SRC)/applied
 	@mkdir -p $(@D)
-	@sed -e "s/^  localparam logic \[31:0\] ID = 32'h1DA0_0101;$$/  localparam logic [31:0] ID = 32'h1DA0_0200;/" \
-	  -e 's/^  iwana_dpp dut ($$/  iwana_dpp2 dut (/' $(ECO_SRC)/tests/control_x_tb.sv > $@.new
+	@sed -e "s/^  localparam logic \[31:0\] ID = 32'h1DA0_0101;$$/  localparam logic [31:0] ID = 32'h$(DPP2_ID);/" \
+	  -e 's/^  iwana_dpp dut ($$/  $(DPP2_TOP) dut (/' $(ECO_SRC)/tests/control_x_tb.sv > $@.new
+	$(if $(DPP2_CONTROL_X_PERIOD),@sed -i 's/^  localparam real CORE_PERIOD = 8.5106;$$/  localparam real CORE_PERIOD = $(DPP2_CONTROL_X_PERIOD);/' $@.new)
 	@changed=$$(diff $(ECO_SRC)/tests/control_x_tb.sv $@.new | grep -c '^>'); \
-	  if [ "$$changed" != 2 ]; then rm -f $@.new; echo "control_x: $$changed lines of 1.1's bench changed, not 2"; exit 1; fi
+	  if [ "$$changed" != $(DPP2_CONTROL_X_CHANGES) ]; then rm -f $@.new; echo "control_x: $$changed lines of 1.1's bench changed, not $(DPP2_CONTROL_X_CHANGES)"; exit 1; fi
 	@mv $@.new $@
-DPP2_CONTROL_X_NETLISTS ?= $(DPP2_SYNTH)/$(DPP2).v $(SYNTH_DIR)/dpp_shaper.v
+DPP2_CONTROL_X_NETLISTS ?= $(DPP2_SYNTH)/$(DPP2).v $(DPP2_SHAPER_NETLIST)
 DPP2_CONTROL_X_WORK := $(DPP2_CHECKS_BUILD)/control_x
 
 dpp2-check-control-x: $(DPP2_CONTROL_X_BENCH)
@@ -97,21 +128,22 @@ dpp2-check-control-x-fails: $(DPP2_CONTROL_X_BENCH)
 	$(call must_fail,dpp2-check-control-x-fails,$(call control_x_run,broken,$(DPP2_CONTROL_X_WORK)/broken.v $(wordlist 2,9,$(DPP2_CONTROL_X_NETLISTS)),$(DPP2_CONTROL_X_BENCH),$(DPP2_CONTROL_X_WORK)),$(DPP2_CONTROL_X_WORK)/broken.check,[1-9][0-9]* with an unknown output)
 
 # Flat timing with the shaper's netlist and SPEF in both lanes
-DPP2_FLAT_PLACED := $(DPP2_PLACED)/$(DPP2)_place.v $(DPP2_PLACED)/dpp_shaper_place.v
+DPP2_FLAT_PLACED := $(DPP2_PLACED)/$(DPP2)_place.v $(DPP2_PLACED)/$(DPP2_SHAPER)_place.v
 
 dpp2-check-flat:
-	@$(call flat_run,$(DPP2_FINAL_NETLISTS),$(DPP2_SIGNOFF_OUT)/parasitics/CORNER.spef,$(SIGNOFF_OUT_dpp_shaper)/parasitics/CORNER.spef,propagated,extracted,,$(FLAT_MODES),$(FLAT_CORNERS),$(DPP2_CHECKS_BUILD)/flat,$(DPP2))
+	@$(call flat_run,$(DPP2_FINAL_NETLISTS),$(DPP2_SIGNOFF_OUT)/parasitics/CORNER.spef,$(DPP2_SHAPER_SIGNOFF)/parasitics/CORNER.spef,propagated,extracted,,$(FLAT_MODES),$(FLAT_CORNERS),$(DPP2_CHECKS_BUILD)/flat,$(DPP2_TOP))
 
 dpp2-check-flat-placed: dpp2-placed-netlists
-	@$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/dpp_shaper_place.spef,$(CHECKS_CLOCKS),estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(DPP2_CHECKS_BUILD)/flat-placed,$(DPP2))
+	@$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/$(DPP2_SHAPER)_place.spef,$(CHECKS_CLOCKS),estimated,,$(FLAT_MODES),$(FLAT_CORNERS),$(DPP2_CHECKS_BUILD)/flat-placed,$(DPP2_TOP))
 
 # A core clock of 4 ns must leave negative setup slack, with its paths named
 dpp2-check-flat-fails: dpp2-placed-netlists
-	$(call must_fail,dpp2-check-flat-fails,$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/dpp_shaper_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(DPP2_CHECKS_BUILD)/flat-fails,$(DPP2)),$(DPP2_CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup path)
+	$(call must_fail,dpp2-check-flat-fails,$(call flat_run,$(DPP2_FLAT_PLACED),$(DPP2_PLACED)/$(DPP2)_place.spef,$(DPP2_PLACED)/$(DPP2_SHAPER)_place.spef,ideal,estimated,tests/cases/checks/flat_fast_clock.sdc,func,slow,$(DPP2_CHECKS_BUILD)/flat-fails,$(DPP2_TOP)),$(DPP2_CHECKS_BUILD)/flat-fails/check.log,FAIL func slow setup path)
 
 # Current density of the derivative's static drop run
+DPP2_CELL_LEFS := $(filter-out $(CHECKS_TECH_LEF),$(PLACED_LEFS_$(DPP2)))
 dpp2-check-current:
-	@$(call current_run,$(DPP2_SIGNOFF_OUT)/ir,$(DPP2_SIGNOFF_OUT)/layout/final.def,$(CURRENT_CELL_LEFS_iwana_dpp))
+	@$(call current_run,$(DPP2_SIGNOFF_OUT)/ir,$(DPP2_SIGNOFF_OUT)/layout/final.def,$(DPP2_CELL_LEFS))
 
 # The same run with every current a hundred times larger must break a limit
 DPP2_CURRENT_SCALED := $(DPP2_CHECKS_BUILD)/current/scaled
@@ -121,15 +153,14 @@ dpp2-check-current-fails:
 	  test -s $$file || { echo "dpp2-check-current-fails: no $(DPP2_SIGNOFF_OUT)/ir/*.current.csv"; exit 1; }; \
 	  awk 'BEGIN { FS = OFS = "," } NR > 1 { $$NF = $$NF * 100 } { print }' $$file > $(DPP2_CURRENT_SCALED)/$$(basename $$file); \
 	done
-	$(call must_fail,dpp2-check-current-fails,$(call current_run,$(DPP2_CURRENT_SCALED),$(DPP2_SIGNOFF_OUT)/layout/final.def,$(CURRENT_CELL_LEFS_iwana_dpp)),$(DPP2_CHECKS_BUILD)/current/scaled.check,FAIL [0-9.]+ mA of)
+	$(call must_fail,dpp2-check-current-fails,$(call current_run,$(DPP2_CURRENT_SCALED),$(DPP2_SIGNOFF_OUT)/layout/final.def,$(DPP2_CELL_LEFS)),$(DPP2_CHECKS_BUILD)/current/scaled.check,FAIL [0-9.]+ mA of)
 
 # Current density of the clock nets at the fast corner, where the supply is
-# highest, at the core clock's period
+# highest, at the core clock's period in the grade's SDC
 DPP2_CLOCK_DEF ?= $(DPP2_SIGNOFF_OUT)/layout/final.def
 DPP2_CLOCK_SPEF ?= $(DPP2_SIGNOFF_OUT)/parasitics/$(CHECKS_SPEF_fast).spef
-DPP2_CLOCK_PERIOD := $(shell sed -n 's/^create_clock .*-name core_clk .*-period \([0-9.]*\).*/\1/p' constraints/iwana_dpp_func.sdc)
 clock_current_run = $(CHECKS_PYTHON) scripts/clock_current.py --def $(1) --spef $(2) --tech-lef $(CHECKS_TECH_LEF) \
-  $(foreach lib,$(CHECKS_LIBS_fast) build/flow/dpp_shaper/dpp_shaper_fast.lib,--liberty $(lib)) \
+  $(foreach lib,$(CHECKS_LIBS_fast) $(DPP2_SHAPER_VIEWS)/dpp_shaper_fast.lib,--liberty $(lib)) \
   --period $(DPP2_CLOCK_PERIOD) --voltage 1.32
 
 dpp2-check-clock-current:
@@ -147,7 +178,7 @@ dpp2-check-clock-current-fails:
 
 # Bank read latency of both lanes at the slow corner
 DPP2_LATENCY_SPEF ?= $(DPP2_SIGNOFF_OUT)/parasitics/$(CHECKS_SPEF_slow).spef
-dpp2_latency_run = LATENCY_TOP=$(DPP2) LATENCY_LANES="$(DPP2_LANE_NUMBERS)" $(call latency_run,$(1),$(2),$(3),$(4))
+dpp2_latency_run = LATENCY_TOP=$(DPP2_TOP) LATENCY_LANES="$(DPP2_LANE_NUMBERS)" $(call latency_run,$(1),$(2),$(3),$(4))
 
 dpp2-check-latency:
 	@mkdir -p $(DPP2_CHECKS_BUILD)/latency
@@ -164,37 +195,39 @@ dpp2-check-latency-fails: dpp2-placed-netlists
 	  --bypass '$(DPP2_LATENCY_BROKEN)' D
 	$(call must_fail,dpp2-check-latency-fails,$(call dpp2_latency_run,$(DPP2_CHECKS_BUILD)/latency-broken/$(DPP2).v,$(DPP2_PLACED)/$(DPP2)_place.spef,ideal,$(DPP2_CHECKS_BUILD)/latency-broken/latency.log),$(DPP2_CHECKS_BUILD)/latency-broken/check.log,lane 1 u_bank3: FAIL)
 
-# Latency table of both lanes from the check's log; a log that lacks a bank of lane 1 must stop it
-DPP2_LATENCY_TABLE ?= doc/bank_latency_table_dpp2.rst
+# Latency table of both lanes from the check's log; a log that lacks a bank of lane 1 must stop it.
+# The grade's table is written only once its sign-off commit is set, so that it names its run.
+DPP2_LATENCY_TABLE ?= doc/bank_latency_table_$(DPP2_PREFIX).rst
 DPP2_LATENCY_RUN ?= sign-off run of $(DPP2) at commit $(DPP2_SIGNOFF_COMMIT)
 dpp2_latency_table_run = $(CHECKS_PYTHON) scripts/latency_table.py $(1) --lanes $(DPP2_LANES) --run "$(DPP2_LATENCY_RUN)" \
-  --check "make dpp2-check-latency" --target "make dpp2-latency-table" --out $(2)
+  --check "make $(DPP2_PREFIX)-check-latency" --target "make $(DPP2_PREFIX)-latency-table" --out $(2)
 
 dpp2-latency-table:
+	$(if $(filter unknown,$(DPP2_SIGNOFF_COMMIT)),@echo "$(DPP2_PREFIX)-latency-table: set DPP2_SIGNOFF_COMMIT to the commit of the sign-off run in $(DPP2_SIGNOFF_OUT)"; exit 1)
 	@$(call dpp2_latency_table_run,$(DPP2_CHECKS_BUILD)/latency/latency.log,$(DPP2_LATENCY_TABLE))
 
 dpp2-latency-table-fails:
 	@mkdir -p $(DPP2_CHECKS_BUILD)/latency-table
-	@test -s $(DPP2_CHECKS_BUILD)/latency/latency.log || { echo "dpp2-latency-table-fails: run make dpp2-check-latency first"; exit 1; }
+	@test -s $(DPP2_CHECKS_BUILD)/latency/latency.log || { echo "dpp2-latency-table-fails: run make $(DPP2_PREFIX)-check-latency first"; exit 1; }
 	@grep -v "lane 1 u_bank5" $(DPP2_CHECKS_BUILD)/latency/latency.log > $(DPP2_CHECKS_BUILD)/latency-table/no_bank5.log
 	$(call must_fail,dpp2-latency-table-fails,$(call dpp2_latency_table_run,$(DPP2_CHECKS_BUILD)/latency-table/no_bank5.log,$(DPP2_CHECKS_BUILD)/latency-table/table.rst),$(DPP2_CHECKS_BUILD)/latency-table/check.log,lane 1 bank 5 is missing)
 
 # SPI resets in shift mode; with test_mode at 0 the check must fail
 dpp2-check-shift-resets-final:
-	@export SHIFT_TOP=$(DPP2); $(call shift_resets_run,$(DPP2_FINAL_NETLIST),1,$(DPP2_CHECKS_BUILD)/shift_resets/final.log)
+	@export SHIFT_TOP=$(DPP2_TOP); $(call shift_resets_run,$(DPP2_FINAL_NETLIST),1,$(DPP2_CHECKS_BUILD)/shift_resets/final.log)
 
 dpp2-check-shift-resets-placed: dpp2-placed-netlists
-	@export SHIFT_TOP=$(DPP2); $(call shift_resets_run,$(DPP2_PLACED)/$(DPP2)_place.v,1,$(DPP2_CHECKS_BUILD)/shift_resets/placed.log)
+	@export SHIFT_TOP=$(DPP2_TOP); $(call shift_resets_run,$(DPP2_PLACED)/$(DPP2)_place.v,1,$(DPP2_CHECKS_BUILD)/shift_resets/placed.log)
 
 dpp2-check-shift-resets-fails:
-	$(call must_fail,dpp2-check-shift-resets-fails,export SHIFT_TOP=$(DPP2); $(call shift_resets_run,$(DPP2_SYNTH)/$(DPP2).v,0,$(DPP2_CHECKS_BUILD)/shift_resets/functional.log),$(DPP2_CHECKS_BUILD)/shift_resets/functional.check,FAIL the SPI resets depend on the blocking latch)
+	$(call must_fail,dpp2-check-shift-resets-fails,export SHIFT_TOP=$(DPP2_TOP); $(call shift_resets_run,$(DPP2_SYNTH)/$(DPP2).v,0,$(DPP2_CHECKS_BUILD)/shift_resets/functional.log),$(DPP2_CHECKS_BUILD)/shift_resets/functional.check,FAIL the SPI resets depend on the blocking latch)
 
 # Clock trees and worst paths of the derivative's signed-off layout, one
 # mode and corner a session, as for 1.0's records; the trig_out register,
 # which sign-off lists as clocked apart, is recorded on its own
 SIGNOFF_OUT_$(DPP2) ?= $(DPP2_SIGNOFF_OUT)
 RECORDS_LAYOUT_$(DPP2) ?= build/flow/$(DPP2)/9_final.def
-RECORDS_SDC_$(DPP2)_func ?= $(FLAT_SDC_func)
+RECORDS_SDC_$(DPP2)_func ?= $(DPP2_FUNC_SDC)
 RECORDS_SDC_$(DPP2)_shift ?= $(FLAT_SDC_shift)
 RECORDS_OFFSETS_$(DPP2) := u_hits.trig_out$$_DFF_PN0_
 DPP2_TREES := $(DPP2_BUILD)/trees

@@ -60,17 +60,36 @@ dpp2-lint: $(SYNTH_DIR)/lint/cells.v
 	@$(call lint_run,$(DPP2),$<,$(DPP2_RTL))
 
 # The derivative's own RTL files against revision 1.1's patched ones: they may differ only in the
-# module's name, its LANES default, the ID and the first comment line. The same comparison must
-# fail on a copy with one more changed line.
+# module's name, its LANES default, the ID and the first comment line. The speed grade's RTL,
+# constraints and design files against release 2.0's: they may differ only by the grade's table of
+# changes, each with its reason. Each comparison must fail on a copy with one more changed line.
 DPP2_SOURCES_CHECK := dpp2/check_sources.py
-dpp2-sources: eco-src
-	@python3 $(DPP2_SOURCES_CHECK) $(ECO_SRC)/rtl dpp2/rtl
+ifeq ($(DPP2_GRADE),133)
+DPP2_SOURCES_TABLE := 133
+DPP2_SOURCES_BASE := .
+DPP2_SOURCES_OURS := .
+DPP2_SOURCES_NEEDS :=
+DPP2_SOURCES_COPY := --parents dpp2_133/rtl/*.sv constraints/*133* designs/*133*
+DPP2_SOURCES_PLANTED := constraints/iwana_dpp2_133_func.sdc
+DPP2_SOURCES_PLANT := s/^set_clock_uncertainty -setup 0.60 \[get_clocks ro_clk\]$$/set_clock_uncertainty -setup 0.50 [get_clocks ro_clk]/
+else
+DPP2_SOURCES_TABLE := 2.0
+DPP2_SOURCES_BASE := $(ECO_SRC)/rtl
+DPP2_SOURCES_OURS := dpp2/rtl
+DPP2_SOURCES_NEEDS := eco-src
+DPP2_SOURCES_COPY := dpp2/rtl/*.sv
+DPP2_SOURCES_PLANTED := reg_file.sv
+DPP2_SOURCES_PLANT := s/localparam int COUNTERS = 5;/localparam int COUNTERS = 6;/
+endif
 
-dpp2-sources-fails: eco-src
+dpp2-sources: $(DPP2_SOURCES_NEEDS)
+	@python3 $(DPP2_SOURCES_CHECK) --table $(DPP2_SOURCES_TABLE) $(DPP2_SOURCES_BASE) $(DPP2_SOURCES_OURS)
+
+dpp2-sources-fails: $(DPP2_SOURCES_NEEDS)
 	@rm -rf $(DPP2_BUILD)/sources-fails && mkdir -p $(DPP2_BUILD)/sources-fails
-	@cp dpp2/rtl/*.sv $(DPP2_BUILD)/sources-fails/
-	@sed -i 's/localparam int COUNTERS = 5;/localparam int COUNTERS = 6;/' $(DPP2_BUILD)/sources-fails/reg_file.sv
-	@if python3 $(DPP2_SOURCES_CHECK) $(ECO_SRC)/rtl $(DPP2_BUILD)/sources-fails > $(DPP2_BUILD)/sources-fails.log 2>&1; then \
+	@cp $(DPP2_SOURCES_COPY) $(DPP2_BUILD)/sources-fails/
+	@sed -i '$(DPP2_SOURCES_PLANT)' $(DPP2_BUILD)/sources-fails/$(DPP2_SOURCES_PLANTED)
+	@if python3 $(DPP2_SOURCES_CHECK) --table $(DPP2_SOURCES_TABLE) $(DPP2_SOURCES_BASE) $(DPP2_BUILD)/sources-fails > $(DPP2_BUILD)/sources-fails.log 2>&1; then \
 	  cat $(DPP2_BUILD)/sources-fails.log; echo "dpp2-sources-fails: a changed line was let through"; exit 1; fi
 	@grep "FAIL" $(DPP2_BUILD)/sources-fails.log | head -3
 	@echo "dpp2-sources-fails: the comparison failed on a changed line, as it must"

@@ -31,10 +31,12 @@ SIGNOFF_OUT_iwana_dpp ?= build/signoff/iwana_dpp
 SIGNOFF_OUT_dpp_shaper ?= build/signoff/dpp_shaper
 FINAL_NETLIST_iwana_dpp ?= $(SIGNOFF_OUT_iwana_dpp)/layout/final.v
 FINAL_NETLIST_dpp_shaper ?= $(SIGNOFF_OUT_dpp_shaper)/layout/final.v
+SIGNOFF_OUT_dpp_shaper_133 ?= build/signoff/dpp_shaper_133
+FINAL_NETLIST_dpp_shaper_133 ?= $(SIGNOFF_OUT_dpp_shaper_133)/layout/final.v
 final_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(CHECKS_SPEF_$(2)).spef
 SHAPER_VIEW_slow ?= build/flow/dpp_shaper/dpp_shaper_slow.lib
 
-.PHONY: checks checks-fail checks-placed check-scan check-scan-shaper check-scan-placed check-scan-fails \
+.PHONY: checks checks-fail checks-placed check-scan check-scan-shaper check-scan-shaper-133 check-scan-placed check-scan-fails \
   check-control-x check-control-x-final check-control-x-placed check-control-x-fails check-flat placed-netlists stitched-netlists check-flat-placed check-flat-fails \
   check-current check-current-cases check-latency check-latency-placed check-latency-fails \
   check-shift-resets check-shift-resets-final check-shift-resets-fails
@@ -88,6 +90,10 @@ PLACED_LEFS_iwana_dpp := $(PLACED_LEFS_dpp_shaper) $(CHECKS_PLATFORM)/lef/sg13g2
 PLACED_LIBS_dpp_shaper := $(CHECKS_LIBS_slow)
 PLACED_LIBS_iwana_dpp := $(CHECKS_LIBS_slow) $(SHAPER_VIEW_slow)
 
+# The speed grade's shaper, laid out again at 7.5 ns from the same cells
+PLACED_LEFS_dpp_shaper_133 := $(PLACED_LEFS_dpp_shaper)
+PLACED_LIBS_dpp_shaper_133 := $(PLACED_LIBS_dpp_shaper)
+
 # Write a level's netlist from a stage's DEF when the DEF is newer: LEVEL, stage, name, with parasitics,
 # and a folder other than $(PLACED) if given
 # The DEF is no prerequisite, so that these checks never start the layout flow.
@@ -138,6 +144,12 @@ check-scan:
 SCAN_CHAINS_dpp_shaper ?= build/flow/dpp_shaper/scan_chains.txt
 check-scan-shaper:
 	@$(call scan_run,$(FINAL_NETLIST_dpp_shaper),$(SCAN_CHAINS_dpp_shaper),$(CHECKS_BUILD)/scan-shaper,dpp_shaper)
+
+# The speed grade's shaper chain; its module keeps the name dpp_shaper
+SCAN_CHAINS_dpp_shaper_133 ?= build/flow/dpp_shaper_133/scan_chains.txt
+SCAN_WORK_dpp_shaper_133 ?= build/dpp2_133/checks/scan-shaper
+check-scan-shaper-133:
+	@$(call scan_run,$(FINAL_NETLIST_dpp_shaper_133),$(SCAN_CHAINS_dpp_shaper_133),$(SCAN_WORK_dpp_shaper_133),dpp_shaper)
 
 check-scan-placed: stitched-netlists
 	@$(call scan_run,$(PLACED)/iwana_dpp_stitch.v $(PLACED)/dpp_shaper_stitch.v,$(SCAN_CHAINS),$(CHECKS_BUILD)/scan-placed)
@@ -298,7 +310,11 @@ RECORDS_SDC_iwana_dpp_shift ?= $(FLAT_SDC_shift)
 RECORDS_SDC_dpp_shaper_func ?= constraints/dpp_shaper.sdc
 RECORDS_SESSIONS ?= iwana_dpp-func-slow iwana_dpp-func-fast iwana_dpp-shift-slow iwana_dpp-shift-fast \
   dpp_shaper-func-slow dpp_shaper-func-fast
-records_libs = $(CHECKS_LIBS_$(2)) $(if $(filter iwana_dpp iwana_dpp2,$(1)),build/flow/dpp_shaper/dpp_shaper_$(2).lib)
+# Shaper views of each chip level
+RECORDS_SHAPER_iwana_dpp ?= build/flow/dpp_shaper
+RECORDS_SHAPER_iwana_dpp2 ?= build/flow/dpp_shaper
+RECORDS_SHAPER_iwana_dpp2_133 ?= build/flow/dpp_shaper_133
+records_libs = $(CHECKS_LIBS_$(2)) $(if $(RECORDS_SHAPER_$(1)),$(RECORDS_SHAPER_$(1))/dpp_shaper_$(2).lib)
 
 # One session: level, mode, corner, record file, SPEF
 records_session = mkdir -p $(dir $(4)); TREES_LEVEL=$(1) TREES_MODE=$(2) TREES_CORNER=$(3) TREES_OUT=$(4) \
