@@ -23,7 +23,8 @@ EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 # The two-lane derivative, whose files are under dpp2/
 -include dpp2/dpp2.mk
 
-.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE
+.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE \
+  signoff-shaper signoff-shaper-133 signoff-chip signoff-eco1 signoff-dpp2 signoff-dpp2-133
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -183,8 +184,8 @@ flow-missing:
 	@false
 
 # Full sign-off of every level, outside CI: the layouts to GDS and revision 1.1's change on 1.0's,
-# the sign-off command on the shaper, then on the 1.0 chip, revision 1.1 and the two-lane derivative
-# side by side, and then the project's own checks on each chip layout. RELEASE=1 holds every level
+# the sign-off command on both shapers, then on the 1.0 chip, revision 1.1, the two-lane derivative
+# and its speed grade side by side, and then the project's own checks on each chip layout. RELEASE=1 holds every level
 # to the release bars, with nothing open; RECORD=1 writes the runs' figures into runs/signoff.csv.
 # A release run compares its figures with that file, so it records nothing itself.
 ifeq ($(filter 1,$(RELEASE))$(filter 1,$(RECORD)),11)
@@ -192,17 +193,25 @@ $(error RELEASE=1 compares the figures with runs/signoff.csv: record them in a r
 endif
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-signoff: synth flow eco dpp2-synth flow-$(DPP2)-final $(DPP2_FLOW)/final.gds
+signoff: synth flow eco dpp2-synth flow-$(DPP2)-final $(DPP2_FLOW)/final.gds \
+    flow-dpp_shaper_133 flow-dpp_shaper_133-views flow-iwana_dpp2_133-final build/flow/iwana_dpp2_133/final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-chip signoff-eco1 signoff-dpp2 eco-mutants || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-shaper signoff-shaper-133 || status=1; \
+	$(MAKE) --no-print-directory -k -j 5 signoff-chip signoff-eco1 signoff-dpp2 signoff-dpp2-133 eco-mutants || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory dpp2-checks || status=1; \
+	$(MAKE) --no-print-directory dpp2_133-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step above failed"; fi; \
 	exit $$status
 
-# The chip levels side by side, each on its own threads
+# The shapers side by side, and then the chip levels, each on its own threads
+signoff-shaper:
+	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-shaper-133:
+	$(SIGNOFF) run signoff/dpp_shaper_133.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 signoff-chip:
 	$(SIGNOFF) run signoff/iwana_dpp.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
@@ -211,6 +220,9 @@ signoff-eco1:
 
 signoff-dpp2:
 	$(SIGNOFF) run signoff/$(DPP2).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-dpp2-133:
+	$(SIGNOFF) run signoff/iwana_dpp2_133.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Pictures of the routed levels for the documents, drawn from the final DEF
 figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png doc/figures/iwana_dpp_floorplan.png

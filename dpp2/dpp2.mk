@@ -159,11 +159,11 @@ doc/figures/$(DPP2)_floorplan.png: $(DPP2_FLOW)/9_final.def build/flow/dpp_shape
 # runs/signoff.csv, as for 1.0.
 dpp2-signoff: synth-shaper
 	@status=0; \
-	$(MAKE) --no-print-directory flow-dpp_shaper flow-dpp_shaper-views || status=1; \
-	$(SIGNOFF) run signoff/dpp_shaper.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory flow-$(DPP2_SHAPER) flow-$(DPP2_SHAPER)-views || status=1; \
+	$(SIGNOFF) run signoff/$(DPP2_SHAPER).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory dpp2-synth flow-$(DPP2)-final $(DPP2_FLOW)/final.gds || status=1; \
 	$(SIGNOFF) run signoff/$(DPP2).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory dpp2-checks || status=1; \
+	$(MAKE) --no-print-directory dpp2-checks DPP2_GRADE=$(DPP2_GRADE) || status=1; \
 	if [ $$status -ne 0 ]; then echo "dpp2-signoff: a step above failed"; fi; \
 	exit $$status
 
