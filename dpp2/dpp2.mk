@@ -205,3 +205,4 @@ dpp2-tree-table:
 	  "$(trial):$(subst ~, ,$(call dpp2_tree_label,$(trial))):$(DPP2_TRIALS)/$(trial)/build/signoff-trial:$(DPP2_TRIALS)/$(trial)/build/trees:$(DPP2_TRIALS)/$(trial)/build/flow/$(DPP2)/9_final.def:$(DPP2_TRIALS)/$(trial)/current.log")
 
 .PHONY: dpp2-tree-trials dpp2-tree-table
+-include dpp2/trees.mk

@@ -52,14 +52,26 @@ in the Makefile's sign-off target.
 Where the spread comes from
 ---------------------------
 
-The 51 clock gates are not the cause. At placement they stand 60 to
-1,340 um from the middle of their registers, and the tree step moves each
-among them: in the routed layout 46 stand within 44 um of that middle
-(a script read both layouts, outside the project). The other five stand
-187 to 263 um away: both transport gates, which the transport region
-holds, both queue gates, whose registers spread over most of the core, and
-lane 0's ``g_shadow[0]``. Moving the gates to their registers before the
-tree was therefore dropped.
+The 51 clock gates are not the cause. ``make dpp2-tree-geometry`` runs
+``scripts/tree_geometry.py``, which follows the core tree in a layout and
+measures each gate's distance from the middle of its flip-flops, along x
+plus along y. It read the placement that every trial starts from and the
+routed layouts of release 2.0 and of the largest buffer alone, and wrote
+the table *Clock-tree geometry of the derivative*. At placement the gates
+stand 61 to 1,340 um from that middle, and the tree step moves most of
+them among their flip-flops. In release 2.0's layout 45 stand within 37 um
+of it. The other six stand 171 to 250 um away. Both transport gates, which
+the transport region holds, stayed where they were placed, and lane 0's
+``g_shadow[0]`` hardly moved. The frame gate and both queue gates, whose
+flip-flops spread over most of the core, came to 171 to 214 um. Moving the
+gates to their flip-flops before the tree was therefore dropped.
+
+An earlier script outside the project had given 60 to 1,340 um at
+placement, 46 gates within 44 um in the routed layout and five at 187 to
+263 um. The script in the project gives the figures above instead. Its
+figures for the largest buffer's layout (45 gates within 45 um, the frame
+gate at 76 um, and five at 192 to 259 um) lie closer to the earlier ones,
+which suggests that the earlier script read that layout.
 
 Most of the spread lies between subtrees. With every buffer size
 the builder hangs two levels of ``sg13g2_buf_2`` and ``sg13g2_buf_4``
@@ -70,17 +82,37 @@ and end 0.1 ns apart from each other. The frame and queue gates, whose
 registers cover most of the core, reach theirs 0.8 to 0.9 ns after the
 gate. For the tree of every size without the rule, routing moved the
 router's estimate after the tree, 0.198 ns (run record of the derivative),
-to 0.284 ns on sign-off's parasitics. On the layout of the largest buffer,
-the routed clock wires measured 1.6 ohm and 0.13 fF per micron on the
-trunks, and 3.9 ohm on the leaves, which reach the pins on Metal2 (the
-same script, on sign-off's slow parasitics). The wide rule
-halves the trunks' resistance and keeps their neighbours away. It took
-the spread at the slow corner from 0.284 to 0.261 ns, widened it at the
-fast corner from 0.116 to 0.124 ns, and made setup 0.19 ns better. On the
-trees of large buffers the rule came with a wider spread (0.223 and
-0.228 ns against 0.189 ns). The likely reason, which was not measured, is
-that those buffers drive long trunks whose delay follows their load more
-than their resistance, and the wider wires add load.
+to 0.284 ns on sign-off's parasitics.
+
+The same table gives the routed clock wires' resistance and capacitance
+per micron, vias included, from sign-off's slow-corner extraction of each
+tree. Release 2.0's SPEF comes from ``signoff run signoff/iwana_dpp2.toml
+--only parasitics`` at commit ``067ca47`` on its layout (DEF
+``2f1ac9ce…``), whose exported DEF differs from that file only in the
+order of the regions' members, and the trials' from their own runs. On the
+layout of the largest buffer alone the trunks measure 1.62 ohm and 0.129
+fF per micron, and the leaves 3.87 ohm and 0.137 fF, as the earlier script
+had found (1.6 ohm, 0.13 fF and 3.9 ohm). The leaves run 64% of their
+length on Metal2 and Metal3 and the trunks 6%, and the leaves carry 17
+vias per 100 um against 6 on the trunks.
+
+The wide rule was meant to halve the trunks' resistance, but sign-off's
+extraction gives a wire under the rule the resistance of a default one.
+The pad's net ``_000406_`` runs the same 120 um along Metal3 in release
+2.0's layout, at 0.4 um under the rule, and in the trial of every size
+without the rule, at 0.2 um. Read by hand, its largest resistor is
+53.0 ohm in the first SPEF and 52.9 ohm in the second. Over all trunks the
+tree of every size measures 1.86 ohm per micron with the rule and 1.69
+without it, and 0.124 against 0.128 fF per micron. In the parasitics that
+sign-off times, the rule changed the trunks' routes and spacing, not their
+resistance. With it the spread at the slow corner went from 0.284 to
+0.261 ns, the spread at the fast corner from 0.116 to 0.124 ns, and setup
+improved by 0.19 ns. Which part of the routes made these changes was not
+measured. On the trees of large buffers the rule came with a wider spread
+(0.223 and 0.228 ns against 0.189 ns). An earlier reading put that on the
+load of the wider wires, but the ruled trunks of those trees measure 0.123
+and 0.120 fF per micron against 0.129 without the rule, so the cause is
+not known.
 
 
 The choice
@@ -112,3 +144,5 @@ What was not done
   function checks. The chosen tree is signed off in full in the
   derivative's run record and the release run.
 * Gate cloning and useful skew were not tried.
+* Why the wide rule moved the spread and setup, when it left the trunks'
+  resistance as it was in sign-off's parasitics, was not found.

@@ -306,6 +306,78 @@ empty ``HOME``, passed its 36 steps in 1,468 s, 18 of them the
 derivative's.
 
 
+The shaper's setup at the typical corner
+----------------------------------------
+
+The read-back of release 2.0's hand-off views times both levels flat and
+sets the worst path held inside one shaper against the shaper's own
+sign-off figure. At the typical corner it gives 3.458 ns inside
+``g_lane[1].u_shaper``, at ``u_deconv.product_q[37]``, against 1.770 ns
+from the shaper's own run. The two figures belong to different paths.
+
+The shaper's own figure is the worst of all its paths, ports included,
+and at the typical corner that path is a reset recovery from the ``rst_n``
+port. A sign-off run of the shaper in this build at commit ``067ca47``, on
+the layout that release 2.0 rebuilt (DEF ``04f62417…``), gave the release
+run's figures at every corner. Its ``timing/func/typ_1p20V_25C/setup.rpt``
+begins::
+
+    Startpoint: rst_n (input port clocked by core_clk)
+    Endpoint: cfg_k_q[7]$_DFF_PN0_
+              (recovery check against rising-edge clock core_clk)
+    Path Group: asynchronous
+    ...
+                        0.0320    0.0014    0.5216 ^ pass_chan_q[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                  5.0000    5.5216 ^ input external delay
+         1    3.2054    0.0204    0.0029    5.5245 ^ rst_n (in)
+         4   19.4865    0.0975    0.4303    5.9548 ^ hold1046/X (sg13g2_dlygate4sd3_1)
+    ...
+                                            6.8218   data arrival time
+    ...
+                                            8.5923   data required time
+    ...
+                                            1.7704   slack (MET)
+
+The shaper's SDC holds every input port to a budget of 5.0 ns after the
+mean clock arrival at its registers, which the sign-off command takes at
+``pass_chan_q[0]``. ``rst_n`` therefore arrives at 5.52 ns, and a hold-fix
+delay cell (0.430 ns) and seven buffers take it to the reset pin of
+``cfg_k_q[7]`` at 6.82 ns, against 8.59 ns required. The same run's
+endpoint slacks (``sta.tsv``) give the worst path of each kind:
+
+=====================================  ===========  ===========  ===========
+worst path in the shaper's own run     slow, ns     typical, ns  fast, ns
+=====================================  ===========  ===========  ===========
+register to register, setup            0.519        3.459        5.134
+``rst_n`` to a reset pin, recovery     0.881        1.770        2.276
+other input port to register, setup    1.882        2.399        2.695
+=====================================  ===========  ===========  ===========
+
+The register path at the typical corner is ``u_deconv.mul_a_q[9]`` to
+``u_deconv.product_q[37]``, the read-back's path. At the slow corner that
+path is also the shaper's worst, so the two figures agree there (0.519 ns).
+The budget stays 5.0 ns at every corner, so the port paths gain 0.5 to
+0.9 ns from the slow corner to the typical one while the register paths
+gain 2.9 ns, and at the typical and fast corners ``rst_n`` sets the
+shaper's own figure. In the chip the shaper's ``rst_n`` comes from the
+top level's event-pipeline reset synchronizer ``u_rst_events`` on
+``core_clk``, so no path from it is held by one shaper alone. The read-back
+counts those paths with the chip's, whose worst at the typical corner is
+3.489 ns at ``trig_out``. It times recovery checks too, since its worst
+shift-mode path at that corner ends at a reset pin. The +1.688 ns is therefore the margin that the shaper's
+port budget keeps, not a gain of the chip over the shaper.
+
+The speed grade's shaper ``dpp_shaper_133`` keeps the 5.0 ns budget at a
+7.5 ns period. A first sign-off timing of it, made from a trial layout and
+not from the final one, had the recovery from ``rst_n`` to
+``u_deconv.mul_a_q[0]`` as its worst path at the slow, typical and fast
+corners (+0.053 ns at the slow one), ahead of the register path into
+``u_deconv.product_q[37]``. The port budget will therefore most likely set
+the speed grade's own figures as well, and its read-back will show the same
+kind of difference. Its final figures come from the speed grade's own
+sign-off.
+
+
 Not done or not checked
 -----------------------
 
