@@ -1,32 +1,47 @@
-# Testbench cases and lane checks of the derivative
+# Testbench cases and lane checks of the derivative and its speed grade
 
 DPP2_CASES_OUT := $(DPP2_BUILD)/cases
 VERILATOR ?= verilator
 
+# The model's core period, revision and back-to-back spacing of each grade; 2.0 takes the defaults
+ifeq ($(DPP2_GRADE),133)
+DPP2_TARGET := dpp2_133
+DPP2_MODEL_ARGS := --period-ns 7.5 --revision 2 1 --spacing 700
+else
+DPP2_TARGET := dpp2
+DPP2_MODEL_ARGS :=
+endif
+
+# Plusargs of a run on a planted copy of the grade's cases
+dpp2_cases_plusargs = $(filter-out +cases=%,$(DPP2_PLUSARGS)) +cases=$(1)/
+
 .PHONY: dpp2-cases dpp2-cases-check dpp2-cases-check-fails dpp2-lane1-fault
 
 dpp2-cases:
-	python3 dpp2/model/make_cases.py
+	python3 dpp2/model/make_cases.py $(DPP2_MODEL_ARGS) --out $(DPP2_CASES)
 
-# Regenerate into the build folder and compare with the committed cases
+# Regenerate into the build folder and compare with the committed cases byte for byte
 dpp2-cases-check:
 	@rm -rf $(DPP2_CASES_OUT) && mkdir -p $(DPP2_CASES_OUT)
-	@python3 dpp2/model/make_cases.py --out $(DPP2_CASES_OUT) > $(DPP2_BUILD)/cases.log 2>&1 || \
+	@echo "$(DPP2_TARGET)-cases-check: generate $(DPP2_CASES_OUT) with $(or $(DPP2_MODEL_ARGS),the model's defaults)"
+	@python3 dpp2/model/make_cases.py $(DPP2_MODEL_ARGS) --out $(DPP2_CASES_OUT) > $(DPP2_BUILD)/cases.log 2>&1 || \
 	  { tail -n 20 $(DPP2_BUILD)/cases.log; exit 1; }
+	@head -n 2 $(DPP2_BUILD)/cases.log
 	@cp $(DPP2_CASES)/README.rst $(DPP2_CASES_OUT)/ 2>/dev/null || true
 	@diff -r $(DPP2_CASES) $(DPP2_CASES_OUT) > $(DPP2_BUILD)/cases.diff || \
-	  { head -n 20 $(DPP2_BUILD)/cases.diff; echo "dpp2-cases-check: FAIL, cases differ from the generator"; exit 1; }
-	@echo "dpp2-cases-check: cases match the generator"
+	  { head -n 20 $(DPP2_BUILD)/cases.diff; echo "$(DPP2_TARGET)-cases-check: FAIL, cases differ from the generator"; exit 1; }
+	@echo "$(DPP2_TARGET)-cases-check: $(DPP2_CASES) matches the generator byte for byte, $$(find $(DPP2_CASES) -name '*.hex' | wc -l) files"
 
 # Change one committed word in a copy and expect the comparison to fail
 dpp2-cases-check-fails:
 	@rm -rf $(DPP2_BUILD)/cases-bad && mkdir -p $(DPP2_BUILD)/cases-bad
 	@cp -r $(DPP2_CASES)/. $(DPP2_BUILD)/cases-bad/
 	@sed -i '3s/^./f/' $(DPP2_BUILD)/cases-bad/workload/expect.hex
+	@! cmp -s $(DPP2_CASES)/workload/expect.hex $(DPP2_BUILD)/cases-bad/workload/expect.hex
 	@if $(MAKE) --no-print-directory dpp2-cases-check DPP2_CASES=$(DPP2_BUILD)/cases-bad > $(DPP2_BUILD)/cases-bad.log 2>&1; then \
-	  echo "dpp2-cases-check-fails: a changed case file was let through"; exit 1; fi
+	  echo "$(DPP2_TARGET)-cases-check-fails: a changed case file was let through"; exit 1; fi
 	@grep FAIL $(DPP2_BUILD)/cases-bad.log
-	@echo "dpp2-cases-check-fails: the check failed on a changed case file, as it must"
+	@echo "$(DPP2_TARGET)-cases-check-fails: the check failed on a changed case file, as it must"
 
 # Invert one energy bit of lane 1 alone and expect the testbench to fail
 DPP2_FAULT := $(DPP2_BUILD)/lane1-fault
@@ -38,18 +53,19 @@ dpp2-lane1-fault:
 	@sed 's/\.res_energy  (res_energy\[i\]),/.res_energy  (shaper_energy),/; s/^    dpp_shaper u_shaper (/    logic [23:0] shaper_energy;\n    assign res_energy[i] = shaper_energy ^ ((i == 1) ? 24'"'"'h000100 : 24'"'"'h0);\n\n    dpp_shaper u_shaper (/' \
 	  dpp2/rtl/iwana_dpp2.sv > $(DPP2_FAULT)/iwana_dpp2.sv
 	@! cmp -s dpp2/rtl/iwana_dpp2.sv $(DPP2_FAULT)/iwana_dpp2.sv
-	@echo "dpp2-lane1-fault: build (log in $(DPP2_FAULT)/build.log)"
+	@echo "$(DPP2_TARGET)-lane1-fault: build (log in $(DPP2_FAULT)/build.log)"
 	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module iwana_dpp2_tb \
 	  --Mdir $(DPP2_FAULT)/obj -o bench -j $(THREADS) $(DPP2_FAULT)/cells.v $(DPP2_SRAM_MODELS) \
 	  $(filter-out dpp2/rtl/iwana_dpp2.sv,$(DPP2_RTL)) $(DPP2_FAULT)/iwana_dpp2.sv dpp2/tb/iwana_dpp2_tb.sv \
 	  > $(DPP2_FAULT)/build.log 2>&1 || { tail -n 20 $(DPP2_FAULT)/build.log; exit 1; }
-	@echo "dpp2-lane1-fault: run +test=workload"
-	@timeout 120 $(DPP2_FAULT)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=workload > $(DPP2_FAULT)/run.log 2>&1; \
-	  if grep -q "BENCH PASS" $(DPP2_FAULT)/run.log; then echo "dpp2-lane1-fault: the testbench passed a lane 1 fault"; exit 1; fi; \
-	  grep -q "BENCH FAIL" $(DPP2_FAULT)/run.log || { tail -n 5 $(DPP2_FAULT)/run.log; echo "dpp2-lane1-fault: no verdict"; exit 1; }
+	@echo "$(DPP2_TARGET)-lane1-fault: run +test=workload$(if $(DPP2_PLUSARGS), $(DPP2_PLUSARGS))"
+	@timeout 120 $(DPP2_FAULT)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=workload $(DPP2_PLUSARGS) \
+	  > $(DPP2_FAULT)/run.log 2>&1; \
+	  if grep -q "BENCH PASS" $(DPP2_FAULT)/run.log; then echo "$(DPP2_TARGET)-lane1-fault: the testbench passed a lane 1 fault"; exit 1; fi; \
+	  grep -q "BENCH FAIL" $(DPP2_FAULT)/run.log || { tail -n 5 $(DPP2_FAULT)/run.log; echo "$(DPP2_TARGET)-lane1-fault: no verdict"; exit 1; }
 	@grep -m 3 -i "fail\|error" $(DPP2_FAULT)/run.log
-	@echo "dpp2-lane1-fault: the testbench caught the lane 1 fault, as it must"
+	@echo "$(DPP2_TARGET)-lane1-fault: the testbench caught the lane 1 fault, as it must"
 
 # Planted faults that the testbench must catch: a refused trigger planned as accepted, a wrong
 # expected energy, records expected out of channel-list order, a trace expected to end unsent
@@ -63,16 +79,16 @@ DPP2_BENCH_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal
 DPP2_CELLS = python3 -c 'import sys; sys.argv = ["x"]; import importlib.util as u; s = u.spec_from_file_location("m", "eco/mutants.py"); m = u.module_from_spec(s); s.loader.exec_module(m); open("$(1)", "w").write(m.CELLS)'
 DPP2_BENCH_EXPECT_FAIL = timeout 120 $(1)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=$(2) $(3) \
   > $(1)/$(4).log 2>&1; \
-  if grep -q "BENCH PASS" $(1)/$(4).log; then echo "dpp2-bench-fails: $(4) was let through"; exit 1; fi; \
+  if grep -q "BENCH PASS" $(1)/$(4).log; then echo "$(DPP2_TARGET)-bench-fails: $(4) was let through"; exit 1; fi; \
   for text in $(5); do grep -q "$$text" $(1)/$(4).log || { tail -n 5 $(1)/$(4).log; \
-    echo "dpp2-bench-fails: $(4) failed without the message '$$text'"; exit 1; }; done; \
+    echo "$(DPP2_TARGET)-bench-fails: $(4) failed without the message '$$text'"; exit 1; }; done; \
   grep -m 1 "Assertion failed" $(1)/$(4).log | sed 's/.*fail: /  /'
 
 .PHONY: dpp2-bench-fails
 dpp2-bench-fails:
 	@rm -rf $(DPP2_BENCH_FAILS) && mkdir -p $(DPP2_BENCH_FAILS)/bench $(DPP2_BENCH_FAILS)/one-lane $(DPP2_BENCH_FAILS)/no-lanes
 	@$(call DPP2_CELLS,$(DPP2_BENCH_FAILS)/cells.v)
-	@echo "dpp2-bench-fails: build the testbench and two copies with other round counts"
+	@echo "$(DPP2_TARGET)-bench-fails: build the testbench and two copies with other round counts"
 	@$(call DPP2_BENCH_BUILD,$(DPP2_BENCH_FAILS)/bench,$(DPP2_BENCH_FAILS)/cells.v $(DPP2_RTL) dpp2/tb/iwana_dpp2_tb.sv)
 	@sed 's|return (records + LANES - 1) / LANES;|return records;|' dpp2/tb/iwana_dpp2_tb.sv \
 	  > $(DPP2_BENCH_FAILS)/one-lane/iwana_dpp2_tb.sv
@@ -86,25 +102,25 @@ dpp2-bench-fails:
 	  $(DPP2_BENCH_FAILS)/no-lanes/iwana_dpp2_tb.sv)
 	@for plant in plan record order drop; do \
 	  python3 dpp2/model/plant_cases.py $(DPP2_CASES) $(DPP2_BENCH_FAILS)/cases-$$plant $$plant || exit 1; done
-	@echo "dpp2-bench-fails: run trigout with a busy trigger planned as accepted"
-	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,trigout,+cases=$(DPP2_BENCH_FAILS)/cases-plan/,plan,\
+	@echo "$(DPP2_TARGET)-bench-fails: run trigout with a busy trigger planned as accepted"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,trigout,$(call dpp2_cases_plusargs,$(DPP2_BENCH_FAILS)/cases-plan),plan,\
 	  "the planned triggers give" "gave no event")
-	@echo "dpp2-bench-fails: run lanes with a wrong expected energy"
-	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,+cases=$(DPP2_BENCH_FAILS)/cases-record/,record,\
+	@echo "$(DPP2_TARGET)-bench-fails: run lanes with a wrong expected energy"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,$(call dpp2_cases_plusargs,$(DPP2_BENCH_FAILS)/cases-record),record,\
 	  "record 3: expected ch 5")
-	@echo "dpp2-bench-fails: run lanes with two records expected out of order"
-	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,+cases=$(DPP2_BENCH_FAILS)/cases-order/,order,\
+	@echo "$(DPP2_TARGET)-bench-fails: run lanes with two records expected out of order"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,$(call dpp2_cases_plusargs,$(DPP2_BENCH_FAILS)/cases-order),order,\
 	  "record 1: expected ch")
-	@echo "dpp2-bench-fails: run lanes with the trace expected to end unsent but no readout reset"
-	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,+cases=$(DPP2_BENCH_FAILS)/cases-drop/,drop,\
+	@echo "$(DPP2_TARGET)-bench-fails: run lanes with the trace expected to end unsent but no readout reset"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/bench,lanes,$(call dpp2_cases_plusargs,$(DPP2_BENCH_FAILS)/cases-drop),drop,\
 	  "without an armed trace")
-	@echo "dpp2-bench-fails: run workload with a testbench that counts one round a record"
-	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/one-lane,workload,,one-lane,\
+	@echo "$(DPP2_TARGET)-bench-fails: run workload with a testbench that counts one round a record"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/one-lane,workload,$(DPP2_PLUSARGS),one-lane,\
 	  "back-to-back events .* less than 4 rounds")
-	@echo "dpp2-bench-fails: run workload with a testbench that counts one round an event"
-	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/no-lanes,workload,,no-lanes,\
+	@echo "$(DPP2_TARGET)-bench-fails: run workload with a testbench that counts one round an event"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_BENCH_FAILS)/no-lanes,workload,$(DPP2_PLUSARGS),no-lanes,\
 	  "no two events with different round counts" "longer than 1 rounds of 1.100" "back-to-back pairs .* fewer than 3")
-	@echo "dpp2-bench-fails: every planted fault failed the testbench, as it must"
+	@echo "$(DPP2_TARGET)-bench-fails: every planted fault failed the testbench, as it must"
 
 # Lane 1's shaper starts a pass only in a round that deals it a channel. The pins do not show
 # this, so a probe bound into the chip follows the rounds of every event in the lanes and
@@ -112,8 +128,8 @@ dpp2-bench-fails:
 # 0's pass start.
 DPP2_IDLE := $(DPP2_BUILD)/lane1-idle
 DPP2_IDLE_RUN = for test in lanes workload; do \
-	  echo "$(2): run +test=$$test"; \
-	  timeout 120 $(1)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=$$test \
+	  echo "$(2): run +test=$$test$(if $(DPP2_PLUSARGS), $(DPP2_PLUSARGS))"; \
+	  timeout 120 $(1)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=$$test $(DPP2_PLUSARGS) \
 	    > $(1)/$$test.log 2>&1; grep "^lane probe:" $(1)/$$test.log || { tail -n 5 $(1)/$$test.log; exit 1; }; done
 
 .PHONY: dpp2-lane1-idle dpp2-lane1-idle-fails
@@ -121,12 +137,12 @@ dpp2-lane1-idle:
 	@rm -rf $(DPP2_IDLE) && mkdir -p $(DPP2_IDLE)
 	@$(call DPP2_CELLS,$(DPP2_IDLE)/cells.v)
 	@python3 dpp2/model/lane_probe.py $(DPP2_IDLE)/lane1_probe.sv
-	@echo "dpp2-lane1-idle: build (log in $(DPP2_IDLE)/build.log)"
+	@echo "$(DPP2_TARGET)-lane1-idle: build (log in $(DPP2_IDLE)/build.log)"
 	@$(call DPP2_BENCH_BUILD,$(DPP2_IDLE),$(DPP2_IDLE)/cells.v $(DPP2_RTL) dpp2/tb/iwana_dpp2_tb.sv $(DPP2_IDLE)/lane1_probe.sv)
-	@$(call DPP2_IDLE_RUN,$(DPP2_IDLE),dpp2-lane1-idle)
+	@$(call DPP2_IDLE_RUN,$(DPP2_IDLE),$(DPP2_TARGET)-lane1-idle)
 	@for test in lanes workload; do grep -q "BENCH PASS" $(DPP2_IDLE)/$$test.log && grep -q "LANE PROBE PASS" $(DPP2_IDLE)/$$test.log || \
-	  { grep -m 3 "lane probe\|Assertion" $(DPP2_IDLE)/$$test.log; echo "dpp2-lane1-idle: FAIL in $$test"; exit 1; }; done
-	@echo "dpp2-lane1-idle: lane 1 started only in the rounds that dealt it a channel"
+	  { grep -m 3 "lane probe\|Assertion" $(DPP2_IDLE)/$$test.log; echo "$(DPP2_TARGET)-lane1-idle: FAIL in $$test"; exit 1; }; done
+	@echo "$(DPP2_TARGET)-lane1-idle: lane 1 started only in the rounds that dealt it a channel"
 
 dpp2-lane1-idle-fails:
 	@rm -rf $(DPP2_IDLE)-fails && mkdir -p $(DPP2_IDLE)-fails
@@ -135,11 +151,11 @@ dpp2-lane1-idle-fails:
 	@sed 's/^      \.pass_start  (pass_start\[i\]),/      .pass_start  (pass_start[0]),/' dpp2/rtl/iwana_dpp2.sv \
 	  > $(DPP2_IDLE)-fails/iwana_dpp2.sv
 	@! cmp -s dpp2/rtl/iwana_dpp2.sv $(DPP2_IDLE)-fails/iwana_dpp2.sv
-	@echo "dpp2-lane1-idle-fails: build with lane 1's shaper on lane 0's pass start (log in $(DPP2_IDLE)-fails/build.log)"
+	@echo "$(DPP2_TARGET)-lane1-idle-fails: build with lane 1's shaper on lane 0's pass start (log in $(DPP2_IDLE)-fails/build.log)"
 	@$(call DPP2_BENCH_BUILD,$(DPP2_IDLE)-fails,$(DPP2_IDLE)-fails/cells.v $(filter-out dpp2/rtl/iwana_dpp2.sv,$(DPP2_RTL)) \
 	  $(DPP2_IDLE)-fails/iwana_dpp2.sv dpp2/tb/iwana_dpp2_tb.sv $(DPP2_IDLE)-fails/lane1_probe.sv)
-	@$(call DPP2_IDLE_RUN,$(DPP2_IDLE)-fails,dpp2-lane1-idle-fails)
+	@$(call DPP2_IDLE_RUN,$(DPP2_IDLE)-fails,$(DPP2_TARGET)-lane1-idle-fails)
 	@for test in lanes workload; do grep -q "LANE PROBE FAIL" $(DPP2_IDLE)-fails/$$test.log || \
-	  { echo "dpp2-lane1-idle-fails: the probe passed the fault in $$test"; exit 1; }; \
+	  { echo "$(DPP2_TARGET)-lane1-idle-fails: the probe passed the fault in $$test"; exit 1; }; \
 	  grep -m 1 "lane probe: event" $(DPP2_IDLE)-fails/$$test.log; done
-	@echo "dpp2-lane1-idle-fails: the probe caught lane 1's extra pass starts, as it must"
+	@echo "$(DPP2_TARGET)-lane1-idle-fails: the probe caught lane 1's extra pass starts, as it must"

@@ -361,3 +361,82 @@ caught by the same run as before. The six survivors above are the same in
 both. The coverage run of the same work tree gives the figures of before,
 99.526% of lines (1,470 of 1,477) and 97.553% of branches (598 of 613),
 with the same lines and branches left uncovered.
+
+
+Iwana-DPP2 speed grade at 133.3 MHz
+-----------------------------------
+
+The speed grade runs the derivative's testbench with ``+period_ns=7.5`` on
+cases of its own, which the derivative's model writes for the 7.5 ns core
+clock (Testbench cases of the Iwana-DPP2 speed grade). Its RTL is the
+derivative's with two files of its own under ``dpp2_133/rtl``:
+``reg_file.sv``, whose ``ID`` reads 0x1DA0_0201, and ``hit_detect.sv``,
+which holds ``trig_out`` for 37 core cycles. Its configuration
+(``make dpp2_133-mutants``) draws the derivative's 30 and 20 mutants on the
+same lines, those of ``hit_detect.sv`` three lines further down, and every
+mutant gets the derivative's verdict. The six survivors are the
+derivative's six. No test at the ports can reach any of them, through the
+cases or otherwise: each changes a value only in cycles in which nothing
+reads it, and neither of the grade's own files takes part. Each keeps the
+reason given for the derivative above. No case was added for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change, as the mutants run gives it
+     - reason
+   * - 11 (all)
+     - ``rtl/clock_gate.sv:10``: ``g_lane[0].u_shaper.strobe_q[4]`` stuck
+       at 1 at pin ``GATE`` of ``u_deconv.u_gate_w``
+     - ``w_q``'s extra loads are never read
+   * - 13 (all)
+     - ``rtl/frame_align.sv:84``: ``u_align.frame_data`` is never reset
+     - read only under ``frame_valid``, after a pop has written it. In the
+       grade's ``dpp2_133/rtl/hit_detect.sv`` the frame clock and the
+       filter are at lines 56-61 and 87-98, and the difference at line 69.
+   * - 23 (all)
+     - ``rtl/sram_512x32.sv:17``: ``write`` stuck at 0 in ``~write``
+       (bank 5's ``A_REN`` high during writes)
+     - the write-through reaches ``rd_data`` only in cycles that nothing
+       reads
+   * - 93 (control)
+     - ``rtl/event_builder.sv:284``: ``!trace_abort_q`` stuck at 1 in
+       ``trace_move``
+     - the extra moves come only while ``ro_link_up`` is low
+   * - 95 (control)
+     - ``rtl/event_builder.sv:325``: ``u_events.trace_count_q`` is never
+       reset
+     - read only while a trace runs, which clears it first
+   * - 97 (control)
+     - ``rtl/lane_front.sv:188``: ``dp_busy && !first_q`` stuck at 1 in
+       ``g_lane[1].u_lane.coef_load``
+     - six more swaps before the first used product, an even number. The
+       count is in core cycles, so the faster clock leaves it the same.
+
+
+Figures
+~~~~~~~
+
+``make dpp2_133-mutants`` and ``make dpp2_133-coverage`` do not yet give
+figures. With no mutant on, the trigout run fails, because the testbench
+compares every planned ``trig_out`` pulse with 32 core cycles, while the
+grade holds it for 37. The testbench's check of single pulses accepts 31.5
+to 40.5 cycles, but its comparison of the planned pulses does not. Both
+runs stop there (``build/dpp2_133/mutants``, ``build/dpp2_133/coverage``).
+
+The figures below come from the grade's configuration run against a copy
+of the testbench whose comparison takes 37 cycles, with the grade's cases
+and RTL of the work tree on top of ``067ca47``. Its design and bench run
+passes all five runs. The mutants run (``build/dpp2_133/probe/mutants``,
+496 s at 4 threads) gives:
+
+::
+
+    pass all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
+    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Its coverage run (``build/dpp2_133/probe/coverage``) gives the
+derivative's figures, 99.526% of lines (1,470 of 1,477) and 97.553% of
+branches (598 of 613).

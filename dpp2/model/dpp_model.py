@@ -3,6 +3,8 @@
 from dataclasses import dataclass, field
 
 SAMPLE_NS = 20.0
+CORE_PERIOD_NS = 8.5106
+ROUND_CYCLES = 1100
 WINDOW_SAMPLES = 512
 WINDOW_WORDS = 256
 BANK_WORDS = 512
@@ -305,10 +307,15 @@ def event_records(streams, filters, t, window_first, coef, config):
 
 @dataclass
 class RuleTiming:
-    """Nominal timing of the event pipeline, in samples."""
+    """Nominal timing of the event pipeline, in samples, from a round in core cycles."""
     lanes: int = 2
-    round_samples: float = 1100 * 8.5106 / SAMPLE_NS
+    core_period_ns: float = CORE_PERIOD_NS
+    round_cycles: int = ROUND_CYCLES
     ready_delay: float = 4.0
+
+    @property
+    def round_samples(self):
+        return self.round_cycles * self.core_period_ns / SAMPLE_NS
 
 
 @dataclass

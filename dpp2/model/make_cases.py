@@ -26,8 +26,8 @@ EXT_AFTER = 4
 SUSTAINED_SPACING = 2000
 BURST_SPACING = 1000
 
-# Back-to-back events of four records, 62.5 kHz, above the rate of about 53,000 events/s of
-# two lanes
+# Back-to-back events of four records, by default 800 samples apart (62.5 kHz), above the rate
+# of about 53,000 events/s of two lanes at 117.5 MHz. A faster core clock needs them closer.
 BACK_TO_BACK = 12
 BACK_TO_BACK_SPACING = 800
 
@@ -50,20 +50,67 @@ BUSY_PERIOD_NS = 60
 RESTART_EDGES = 1300
 RESTART_TRIALS = 4
 
+# A step hits every channel and gives eight records. A recalibration's trace takes the step that
+# comes this many samples after the trace is armed.
+STEP_RECORDS = 8
+RECALIBRATE_STEP = 40
+
 # Reset values of the registers 0x0001 to 0x000B
 RESET_VALUES = [0, 0, 0, 0, 0x100, 0x80, 64, 32 | (320 << 9) | (5 << 18), 0x000FFC00, 0, 0]
 
 # trig_out run: steps on both channels of the core bus, each event a core and a pulser record.
-# Two lanes take one round, about 470 samples, for such an event. Accepted triggers come 1002
-# samples apart, which moves each 0.12 cycles against the core clock. A pile-up trigger 494
-# samples after one leaves time for a second TRIG_CTRL write, and falls within 0.02 cycles of
-# the same phase of the bench's 8.510 ns core clock.
+# Two lanes take one round, about 470 samples at 117.5 MHz, for such an event. Accepted
+# triggers come at least 1002 samples apart, at the first even spacing that moves each one a
+# tenth of a cycle or more against the bench's core clock. The pile-up triggers of the two
+# TRIG_CTRL writes come at least 20 and 494 samples after an accepted one, the later leaving
+# time for a second write, each at the first even offset within a tenth of a cycle of the
+# accepted trigger's phase. At 8.5106 ns these are 1002, 20 and 494 samples. At 7.5 ns three
+# samples are exactly 8 cycles, so a trigger takes one of three phases only.
 PLAN_CHARGE = 600
-PLAN_SPACING = 1002
-PLAN_SECOND = 494
+PLAN_SPACING_LEAST = 1002
+PLAN_OFFSETS_LEAST = (20, 494)
+PLAN_PHASE_CYCLES = 0.1
 PLAN_PULSER_BASELINE = 2000
 SEARCH_TRIALS = 12
-CORE_PERIOD_NS = 8.5106
+
+
+# Speed grade
+
+@dataclass
+class Grade:
+    period_ns: float = dm.CORE_PERIOD_NS
+    revision: tuple = dm.REVISION
+    spacing: int = BACK_TO_BACK_SPACING
+
+    def id_value(self):
+        return dm.id_value(self.revision)
+
+    def timing(self, round_cycles=dm.ROUND_CYCLES):
+        return dm.RuleTiming(core_period_ns=self.period_ns, round_cycles=round_cycles)
+
+    def phase(self, samples):
+        """Distance in core cycles from `samples` to the nearest whole number of cycles."""
+        cycles = samples * dm.SAMPLE_NS / self.period_ns
+        return abs(cycles - round(cycles))
+
+    def plan_spacing(self):
+        spacing = PLAN_SPACING_LEAST
+        while self.phase(spacing) < PLAN_PHASE_CYCLES:
+            spacing += 2
+        return spacing
+
+    def plan_offsets(self):
+        offsets = []
+        for offset in PLAN_OFFSETS_LEAST:
+            while self.phase(offset) > PLAN_PHASE_CYCLES:
+                offset += 2
+            if offset >= dm.PILEUP_SAMPLES:
+                raise ValueError(f"no pile-up offset near the phase of the accepted trigger at {self.period_ns} ns")
+            offsets.append(offset)
+        return tuple(offsets)
+
+
+GRADE = Grade()
 
 
 def default_config():
@@ -170,7 +217,7 @@ class Case:
         p.note("configure")
         p.write(pg.REG_CHIP_NUMBER, cfg.chip_number)
         p.read(pg.REG_CHIP_NUMBER, cfg.chip_number)
-        p.read(pg.REG_ID, pg.ID_VALUE)
+        p.read(pg.REG_ID, GRADE.id_value())
         p.write(pg.REG_TRIG_CTRL, self.trig_ctrl, cfg.trig_thresh, cfg.hit_thresh, cfg.pretrig,
                 cfg.gates_word(), cfg.rise_band_word(), 0)
 
@@ -191,11 +238,26 @@ class Case:
     def recalibrate(self, bus):
         p = self.program
         p.trace(2 * bus, 0)
-        step = p.cursor + 40
+        step = p.cursor + RECALIBRATE_STEP
         self.step(step)
         p.trace_wait(step + 2500)
         p.calibrate(1 << bus)
         self.align_from(p.cursor + 40)
+
+    def recalibrate_from(self, step, least):
+        """First sample from `least` on, in steps of 100, at which to recalibrate after a step at `step`.
+
+        The rule model at the grade's round time must accept the trace's own step. Rounds of a
+        faster core clock release the first step's window sooner, and a trace step that follows
+        the release by fewer than PRETRIG words would be refused as busy.
+        """
+        arm = pg.spi_samples(56) + RECALIBRATE_STEP
+        rules = dm.RuleModel(self.config.pretrig, GRADE.timing())
+        for sample in range(least, least + 2000, 100):
+            outcomes, _ = rules.run([step, sample + arm], lambda k: STEP_RECORDS)
+            if outcomes[1].status == "accepted":
+                return sample
+        raise ValueError(f"{self.name}: no recalibration after the step at {step} is accepted")
 
     def startup(self, first=100, content=0):
         self.program.wait(first)
@@ -295,9 +357,8 @@ class TriggerPlan:
             holds = [h for h in self.holds if begin <= h[0] < bounds[epoch]]
             records = [len(dm.hit_list(filters, item.sample, cfg.hit_thresh)[0]) for item in items]
             results = []
-            for cycles in (1024, 1100):
-                timing = dm.RuleTiming(round_samples=cycles * CORE_PERIOD_NS / dm.SAMPLE_NS)
-                outcomes, _ = dm.RuleModel(cfg.pretrig, timing).run(
+            for cycles in (1024, dm.ROUND_CYCLES):
+                outcomes, _ = dm.RuleModel(cfg.pretrig, GRADE.timing(cycles)).run(
                     [i.sample for i in items], lambda k: records[k], start=begin, restarts=restarts, holds=holds)
                 results.append([o.status for o in outcomes])
             if results[0] != results[1]:
@@ -535,9 +596,9 @@ def test_workload():
     p.note("back to back")
     start = p.cursor + 300
     for i in range(BACK_TO_BACK):
-        case.event(start + BACK_TO_BACK_SPACING * i, segments=3)
-        case.records.append((start + BACK_TO_BACK_SPACING * i, 4))
-    p.wait(start + BACK_TO_BACK_SPACING * BACK_TO_BACK + 2500)
+        case.event(start + GRADE.spacing * i, segments=3)
+        case.records.append((start + GRADE.spacing * i, 4))
+    p.wait(start + GRADE.spacing * BACK_TO_BACK + 2500)
 
     # An event of the core alone takes one round, which gives the fixed delays of the event
     # figures
@@ -636,7 +697,7 @@ def test_align():
         # reaches both channels of the core bus, whichever way it came out of reset
         start = p.cursor + 1400
         case.step(start)
-        p.wait(start + 1700)
+        p.wait(case.recalibrate_from(start, start + 1700))
         case.recalibrate(bus)
         p.read(pg.REG_STATUS, 0x10 if bus == 3 else 0, 0x1F)
         start = p.cursor + 200
@@ -863,11 +924,13 @@ def test_trigout():
     case.plan = plan = TriggerPlan(case)
     p = case.program
     local_external = dm.TRIG_LOCAL | dm.TRIG_EXTERNAL
+    spacing = GRADE.plan_spacing()
+    offsets = GRADE.plan_offsets()
 
     # Registers straight after the power-on reset, and every TRIG_CTRL bit written
     p.wait(15)
     p.note("first access")
-    p.read(pg.REG_ID, pg.ID_VALUE)
+    p.read(pg.REG_ID, GRADE.id_value())
     p.read(pg.REG_TRIG_CTRL, 0)
     p.write(pg.REG_TRIG_CTRL, 0xFFFFFFFF)
     p.read(pg.REG_TRIG_CTRL, dm.TRIG_CTRL_BITS)
@@ -904,7 +967,7 @@ def test_trigout():
     p.wait(sample - 100)
     p.ext_at(plan.external(sample, "accepted"))
     for offset in (0, 1):
-        sample += PLAN_SPACING + offset
+        sample += spacing + offset
         plan.local(sample, "accepted", kind="both")
         p.wait(sample - 100)
         p.ext_at(sample)
@@ -919,13 +982,13 @@ def test_trigout():
     sample = even(p.cursor + 400)
     for _ in range(SEARCH_TRIALS // 2):
         plan.local(sample, "accepted")
-        for offset in (20, PLAN_SECOND):
+        for offset in offsets:
             plan.local(sample + offset, "pileup", search=True)
             value ^= dm.TRIG_ACCEPTED_ONLY
             p.wait(sample + offset - 340)
             p.trig_write(sample + offset, value)
-        sample += PLAN_SPACING
-    p.wait(sample - PLAN_SPACING + PLAN_SECOND + 60)
+        sample += spacing
+    p.wait(sample - spacing + offsets[-1] + 60)
     p.trig_check(1)
 
     # Event-pipeline reset with bit 2 set: TRIG_CTRL keeps its value, and triggers are refused
@@ -942,7 +1005,7 @@ def test_trigout():
     sample = plan.local(even(p.cursor + 50), "busy")
     p.write(pg.REG_TRIG_CTRL, dm.TRIG_CTRL_BITS)
     p.read(pg.REG_TRIG_CTRL, dm.TRIG_CTRL_BITS)
-    p.read(pg.REG_ID, pg.ID_VALUE)
+    p.read(pg.REG_ID, GRADE.id_value())
     sample = plan.local(even(max(p.cursor + 100, sample + 720)), "accepted")
     p.wait(sample + 60)
     p.trig_check(1)
@@ -953,7 +1016,7 @@ def test_trigout():
     p.wait(sample - 20)
     p.reset_in_pulse()
     plan.new_epoch(p.cursor)
-    p.read(pg.REG_ID, pg.ID_VALUE)
+    p.read(pg.REG_ID, GRADE.id_value())
     p.read(pg.REG_TRIG_CTRL, 0)
     p.write(pg.REG_TRIG_CTRL, dm.TRIG_LOCAL)
     sample = plan.local(even(p.cursor + 100), "accepted")
@@ -1126,7 +1189,7 @@ def check_layout(case, streams, local, summary):
 
 
 def nominal_outcomes(case, summary):
-    rules = dm.RuleModel(case.config.pretrig)
+    rules = dm.RuleModel(case.config.pretrig, GRADE.timing())
     record_count = {t: len(records) for t, records, _ in summary}
     return rules.run([t for t, _, _ in summary], lambda i: record_count[summary[i][0]],
                      restarts=case.program.restarts)
@@ -1222,7 +1285,7 @@ def generate(case, out_dir):
 
     # Check that the sustained stretch is within the rate that two lanes allow
     if case.sustained:
-        rules = dm.RuleModel(case.config.pretrig)
+        rules = dm.RuleModel(case.config.pretrig, GRADE.timing())
         inside = [(t, r) for t, r, _ in summary if case.sustained[0] <= t < case.sustained[1]]
         outcomes, dropped = rules.run([t for t, _ in inside], lambda i: len(inside[i][1]))
         refused = [o.sample for o in outcomes if o.status != "accepted"]
@@ -1234,11 +1297,27 @@ def generate(case, out_dir):
 
 
 def main():
+    global GRADE
     parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--period-ns", type=float, default=dm.CORE_PERIOD_NS,
+                        help="core clock period of the bench")
+    parser.add_argument("--revision", type=int, nargs=2, default=list(dm.REVISION), metavar=("MAJOR", "MINOR"),
+                        help="revision that the ID register reads")
+    parser.add_argument("--spacing", type=int, default=BACK_TO_BACK_SPACING,
+                        help="samples between the workload's back-to-back events")
     args = parser.parse_args()
     out_dir = Path(args.out)
+
+    # Report the grade's values before the runs
+    GRADE = Grade(args.period_ns, tuple(args.revision), args.spacing)
+    offsets = GRADE.plan_offsets()
+    spacing = GRADE.plan_spacing()
+    print(f"grade      core period {GRADE.period_ns} ns  ID 0x{GRADE.id_value():08X}  back to back {GRADE.spacing} "
+          f"samples ({GRADE.spacing * dm.SAMPLE_NS / GRADE.period_ns:.0f} cycles)")
+    print(f"{'':10s} trigout spacing {spacing} samples, {GRADE.phase(spacing):.3f} cycles off a whole cycle; "
+          f"pile-up offsets " + ", ".join(f"{o} ({GRADE.phase(o):.3f})" for o in offsets))
     for test in TESTS:
         case = test()
         if args.only and case.name not in args.only:

@@ -2,8 +2,6 @@
 
 from dataclasses import dataclass, field
 
-from dpp_model import id_value
-
 # Opcodes, as the testbench decodes them
 OP_END = 0x00
 OP_WAIT = 0x01          # sample: wait until that sample has been driven on every bus
@@ -70,8 +68,6 @@ REG_BUSY = 0x0011
 REG_MISSING_WORDS = 0x0015
 REG_LANE_CYCLES = 0x0016
 REG_COEF_BASE = 0x0100
-
-ID_VALUE = id_value()
 
 # SPI timing in samples (100 ns bit, 20 ns sample), with framing gaps
 SPI_BIT_SAMPLES = 5
