@@ -159,3 +159,37 @@ dpp2-lane1-idle-fails:
 	  { echo "$(DPP2_TARGET)-lane1-idle-fails: the probe passed the fault in $$test"; exit 1; }; \
 	  grep -m 1 "lane probe: event" $(DPP2_IDLE)-fails/$$test.log; done
 	@echo "$(DPP2_TARGET)-lane1-idle-fails: the probe caught lane 1's extra pass starts, as it must"
+
+# The locked testbench matches every trig_out pulse to its planned triggers as exactly 32 core
+# cycles, where the speed grade holds trig_out for 37 (277.5 ns, for the board's 272 ns). Its trigout
+# run fails on that, and stays in sign-off's bench as a listed miss. A copy of the testbench with the
+# grade's pulse length runs the same case instead, and the locked one must fail it on the length.
+DPP2_PULSE := $(DPP2_BUILD)/trigout-pulse
+DPP2_PULSE_CYCLES := $(if $(filter 133,$(DPP2_GRADE)),37,32)
+DPP2_PULSE_EDIT := s/\(reach = last\|high\[\$$\]\|low\[\$$\]\|pulse_fall\[pulse\]\) \([-+]\) 32\b/\1 \2 $(DPP2_PULSE_CYCLES)/g
+
+.PHONY: dpp2-trigout-pulse dpp2-trigout-pulse-fails
+dpp2-trigout-pulse:
+	@rm -rf $(DPP2_PULSE) && mkdir -p $(DPP2_PULSE)/copy
+	@$(call DPP2_CELLS,$(DPP2_PULSE)/cells.v)
+	@sed '$(DPP2_PULSE_EDIT)' dpp2/tb/iwana_dpp2_tb.sv > $(DPP2_PULSE)/copy/iwana_dpp2_tb.sv
+	@changed=$$(diff dpp2/tb/iwana_dpp2_tb.sv $(DPP2_PULSE)/copy/iwana_dpp2_tb.sv | grep -c '^>'); \
+	  expected=$(if $(filter 32,$(DPP2_PULSE_CYCLES)),0,6); \
+	  test $$changed -eq $$expected || { echo "$(DPP2_TARGET)-trigout-pulse: $$changed lines changed, not $$expected"; exit 1; }
+	@echo "$(DPP2_TARGET)-trigout-pulse: build a copy of the testbench with $(DPP2_PULSE_CYCLES)-cycle pulses"
+	@$(call DPP2_BENCH_BUILD,$(DPP2_PULSE)/copy,$(DPP2_PULSE)/cells.v $(DPP2_RTL) $(DPP2_PULSE)/copy/iwana_dpp2_tb.sv)
+	@echo "$(DPP2_TARGET)-trigout-pulse: run +test=trigout$(if $(DPP2_PLUSARGS), $(DPP2_PLUSARGS))"
+	@timeout 120 $(DPP2_PULSE)/copy/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=trigout $(DPP2_PLUSARGS) \
+	  > $(DPP2_PULSE)/copy/run.log 2>&1; \
+	  grep -q "BENCH PASS" $(DPP2_PULSE)/copy/run.log || { grep -m 5 -i "fail\|error" $(DPP2_PULSE)/copy/run.log; \
+	    echo "$(DPP2_TARGET)-trigout-pulse: FAIL, see $(DPP2_PULSE)/copy/run.log"; exit 1; }
+	@grep -m 2 "trig_out pulses as planned\|BENCH PASS" $(DPP2_PULSE)/copy/run.log
+	@echo "$(DPP2_TARGET)-trigout-pulse: the trigout case passes with $(DPP2_PULSE_CYCLES)-cycle pulses"
+
+dpp2-trigout-pulse-fails:
+	@rm -rf $(DPP2_PULSE)-fails && mkdir -p $(DPP2_PULSE)-fails
+	@$(call DPP2_CELLS,$(DPP2_PULSE)-fails/cells.v)
+	@echo "$(DPP2_TARGET)-trigout-pulse-fails: build the locked testbench"
+	@$(call DPP2_BENCH_BUILD,$(DPP2_PULSE)-fails,$(DPP2_PULSE)-fails/cells.v $(DPP2_RTL) dpp2/tb/iwana_dpp2_tb.sv)
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_PULSE)-fails,trigout,$(DPP2_PLUSARGS),locked,trig_out.high.from.edge)
+	@echo "$(DPP2_TARGET)-trigout-pulse-fails: the locked testbench failed the pulse length, as it must"

@@ -263,7 +263,7 @@ proc check_orient {inst wanted} {
   return {}
 }
 
-if {$level eq "dpp_shaper"} {
+if {$flow_top eq "dpp_shaper"} {
   source $repo_dir/scripts/check_floorplan_block.tcl
 } else {
   source $repo_dir/scripts/check_floorplan_chip.tcl

@@ -9,7 +9,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def [stage_path 4_place def]
 
-if {$level in {iwana_dpp iwana_dpp2}} {
+if {$flow_top in {iwana_dpp iwana_dpp2}} {
   set inst ""
   foreach candidate [insts_of_master $bank_master] {
     if {[regexp {u_bank6[./]} [$candidate getName]]} { set inst $candidate }
