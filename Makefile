@@ -23,7 +23,7 @@ EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 # The two-lane derivative, whose files are under dpp2/
 -include dpp2/dpp2.mk
 
-.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci signoff flow-missing versions clean FORCE \
+.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci ci-grade signoff flow-missing versions clean FORCE \
   signoff-shaper signoff-shaper-133 signoff-chip signoff-eco1 signoff-dpp2 signoff-dpp2-133
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -163,10 +163,10 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing) \
   eco-bench eco-cones eco-cones-fails $(DPP2_CI_STEPS)
 
-ci:
-	@mkdir -p $(SYNTH_DIR)
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+# Run a list of steps, each even after a failure, and count them: steps, summary file
+define ci_steps
+	passed=0; failed=0; failures=""; \
+	for step in $(1); do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
@@ -174,10 +174,32 @@ ci:
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
 	  fi; \
 	done; \
+	echo "$$passed $$failed$$failures" > $(2)
+endef
+
+# The speed grade's steps run beside the others, on half the threads, once the inputs that both
+# share are built; its log is printed after them
+CI_GRADE_LOG := $(SYNTH_DIR)/ci-133.log
+CI_SHARED := $(SYNTH_DIR)/lint/cells.v
+ci:
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $(SYNTH_DIR)/ci.summary $(SYNTH_DIR)/ci-main.counts $(SYNTH_DIR)/ci-133.counts
+	@$(MAKE) --no-print-directory $(CI_SHARED) || true
+	@( $(MAKE) --no-print-directory ci-grade THREADS=$$(( ($(THREADS) + 1) / 2 )) > $(CI_GRADE_LOG) 2>&1 ) & grade=$$!; \
+	$(call ci_steps,$(CI_STEPS),$(SYNTH_DIR)/ci-main.counts); \
+	wait $$grade; \
+	echo "ci: the speed grade's steps, from $(CI_GRADE_LOG)"; cat $(CI_GRADE_LOG); \
+	test -s $(SYNTH_DIR)/ci-133.counts || echo "0 1 ci-grade" > $(SYNTH_DIR)/ci-133.counts; \
+	read passed failed failures < $(SYNTH_DIR)/ci-main.counts; \
+	read grade_passed grade_failed grade_failures < $(SYNTH_DIR)/ci-133.counts; \
+	passed=$$((passed + grade_passed)); failed=$$((failed + grade_failed)); \
 	echo "$$passed passed, $$failed failed" > $(SYNTH_DIR)/ci.summary; \
-	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed: $$failures $$grade_failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+ci-grade:
+	@$(call ci_steps,$(DPP2_133_CI_STEPS),$(SYNTH_DIR)/ci-133.counts)
 
 flow-missing:
 	@echo "flow: flow/flow.mk is missing, so the placement flow and its checks did not run"

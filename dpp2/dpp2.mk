@@ -174,6 +174,26 @@ DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases
   dpp2-bench dpp2-bench-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
   flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early
 
+# Steps of the speed grade, which CI runs beside the others: the lock of both its configurations,
+# its sources, lint and synthesis, its cases, the shaper's and the chip's bench with their
+# planted faults and the trigout case on the testbench copy, and both levels through placement
+# with their checks and the constraints on the placed layout. Coverage and mutants stop on the
+# locked testbench's trigout run (signoff/pending), so CI leaves them to make signoff.
+DPP2_133_CI_STEPS := dpp2_133-lock dpp2_133-sources dpp2_133-sources-fails dpp2_133-lint dpp2_133-synth \
+  dpp2_133-cases-check dpp2_133-cases-check-fails dpp2_133-shaper-bench dpp2_133-bench dpp2_133-bench-fails \
+  dpp2_133-trigout-pulse dpp2_133-trigout-pulse-fails dpp2_133-lane1-fault dpp2_133-lane1-idle \
+  dpp2_133-lane1-idle-fails flow-dpp_shaper_133-place flow-dpp_shaper_133-check flow-iwana_dpp2_133-place \
+  flow-iwana_dpp2_133-check flow-iwana_dpp2_133-check-fails dpp2_133-check-registers-fails dpp2_133-early
+
+# Each configuration of a grade includes its locked limits, and the shaper's bench of that grade
+.PHONY: dpp2-lock dpp2-shaper-bench
+dpp2-lock:
+	$(SIGNOFF) run signoff/$(DPP2_SHAPER).toml --only lock --out $(DPP2_BUILD)/lock-$(DPP2_SHAPER)
+	$(SIGNOFF) run signoff/$(DPP2).toml --only lock --out $(DPP2_BUILD)/lock-$(DPP2)
+
+dpp2-shaper-bench:
+	$(SIGNOFF) run signoff/$(DPP2_SHAPER).toml --only design,bench --out $(DPP2_BUILD)/shaper-bench -j $(THREADS)
+
 -include dpp2/handoff.mk
 
 # Clock-tree trials, each laid out from this build's placement in a clone of
