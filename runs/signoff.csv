@@ -11,6 +11,18 @@ dpp_shaper,setup_slack_ns,0.51896
 dpp_shaper,synth_cells,5290
 dpp_shaper,timed_endpoints,4732
 dpp_shaper,wire_length_um,236161
+dpp_shaper_133,cell_area_um2,102996
+dpp_shaper_133,core_area_um2,250387
+dpp_shaper_133,die_area_um2,265889
+dpp_shaper_133,excepted_endpoints,0
+dpp_shaper_133,exceptions,2
+dpp_shaper_133,hold_slack_ns,0.124124
+dpp_shaper_133,period_ns,7.5
+dpp_shaper_133,power_mw,9.21229
+dpp_shaper_133,setup_slack_ns,0.053435
+dpp_shaper_133,synth_cells,5369
+dpp_shaper_133,timed_endpoints,4732
+dpp_shaper_133,wire_length_um,232435
 iwana_dpp,bench_lane_cycles,1046
 iwana_dpp,bench_workload_from_ns,366678
 iwana_dpp,bench_workload_to_ns,910288
