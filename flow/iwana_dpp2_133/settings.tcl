@@ -29,4 +29,6 @@ if {[info exists ::env(FLOW_GATE_PARTS)]} {
 
 # Clock branches of the bank memories and their read-data registers
 set bank_branch_buffer sg13g2_buf_8
+set bank_leaf_buffer sg13g2_buf_4
+set bank_leaf_size 8
 source $flow_dir/iwana_dpp2_133/geometry.tcl
