@@ -85,6 +85,14 @@ def edit_table(options):
                 row[column] = ""
         row["signal"] = "NC"
         say(f"left lead {row['lead']} ({signal}, {edge} edge) unbonded")
+    if options.cell:
+        signal, cell = options.cell
+        row = next((row for row in rows if row["signal"] == signal), None)
+        drive = re.search(r"(\d+)mA$", cell)
+        if row is None or not drive:
+            sys.exit(f"break: no lead {signal} or no output pad cell {cell}")
+        row["cell"], row["drive"] = cell, f"{drive.group(1)} mA"
+        say(f"gave lead {row['lead']} ({signal}) the pad cell {cell}")
     with open(options.output, "w", newline="") as channel:
         writer = csv.DictWriter(channel, fieldnames=columns)
         writer.writeheader()
@@ -150,6 +158,7 @@ def main():
     table = commands.add_parser("table")
     table.add_argument("--swap", nargs=2)
     table.add_argument("--unbond", nargs=2, metavar=("SIGNAL", "EDGE"))
+    table.add_argument("--cell", nargs=2, metavar=("SIGNAL", "CELL"))
     sdc = commands.add_parser("sdc")
     sdc.add_argument("--clock", required=True)
     sdc.add_argument("--period", required=True)

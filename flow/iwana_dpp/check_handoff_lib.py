@@ -33,6 +33,7 @@ BUDGETS = {
             ("trigger output", ["trig_out"], "core_clk", "rise", 0.0, 1.0),
         ],
         "async": ["rst_n", "ts_sync", "trig_in"],
+        "async_bound": 8.0,
         "static": ["scan_en", "test_mode"],
         "periods": {"core_clk": 8.5106, "ro_clk": 20.0, "spi_sclk": 100.0,
                     **{f"adc{bus}_clk": 10.0 for bus in range(4)}},
@@ -258,11 +259,13 @@ def gap(launch, capture, period):
     return period if launch == capture else period / 2
 
 
-def check_model(path, corner, driver, budget):
+def check_model(path, corner, driver, budget, cell=None):
     say(f"reading {path}")
     library = Library(path)
     say(f"cell {library.cell[1]}, {len(library.pins)} pins, corner {corner}, board edges of {driver:.3f} ns "
         f"(the SDC's driver) and up to {BOARD_EDGE} ns")
+    if cell and library.cell[1] != cell:
+        miss(f"{path} models the cell {library.cell[1]}, not the chip's module {cell}")
     rows = []
 
     # Clock pins: minimum period and pulse width
@@ -427,6 +430,7 @@ def check_sdc(path, budget):
     clocks = {}
     ports = {}
     loads = []
+    bounds = {}
     outputs = [pin for entry in budget["outputs"] for pin in entry[1]]
     with open(path) as channel:
         for line in channel:
@@ -453,6 +457,10 @@ def check_sdc(path, budget):
             match = re.match(r"set_load (\S+) \[all_outputs\]", line)
             if match:
                 loads.append(float(match.group(1)))
+            match = re.match(r"set_max_delay (\S+) -ignore_clock_latency -from \[get_ports (\{[^}]*\}|\S+)\]$", line)
+            if match:
+                for port in match.group(2).strip("{}").split():
+                    bounds.setdefault(port, []).append(float(match.group(1)))
     pins = {name: port for name, (port, period) in clocks.items()}
     for clock, period in budget["periods"].items():
         found = [value for name, (port, value) in clocks.items() if port == clock]
@@ -474,6 +482,14 @@ def check_sdc(path, budget):
                     compared += 1
     say(f"{compared} port delays, {len(budget['periods'])} clock periods and the {LOAD} pF load as the budget")
 
+    # One bound on each asynchronous input
+    for pin in budget["async"]:
+        if bounds.get(pin) != [budget["async_bound"]]:
+            miss(f"{path} bounds {pin} to {bounds.get(pin, [])} ns, the budget {budget['async_bound']} ns")
+    if budget["async"]:
+        say(f"{' '.join(budget['async'])} bounded to {budget['async_bound']} ns to their first synchronizer stage "
+            f"as the budget")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check the chip's timing models against the board budgets.")
@@ -483,10 +499,26 @@ def main():
     parser.add_argument("--cells", action="append", required=True,
                         help="CORNER=LIBERTY of the kit's cells, for the SDC's board driver")
     parser.add_argument("--driver", default="sg13g2_buf_4/X", help="board driver that the SDC names")
+    parser.add_argument("--cell", help="the chip's module, which every model must name its cell")
+    parser.add_argument("--core-period", type=float, help="core_clk period of the functional budget, in ns")
+    parser.add_argument("--async-bound", type=float,
+                        help="bound from an asynchronous pin to its first synchronizer stage, in ns")
     parser.add_argument("--json", help="figures to write")
     options = parser.parse_args()
 
+    # Take a speed grade's own core clock and asynchronous bound, which its
+    # board budgets follow from
     budget = BUDGETS[options.mode]
+    if options.mode == "func":
+        if options.core_period is not None:
+            budget["periods"]["core_clk"] = options.core_period
+        if options.async_bound is not None:
+            budget["async_bound"] = options.async_bound
+    elif options.core_period is not None or options.async_bound is not None:
+        give_up(f"the {options.mode} mode has its own core clock and no asynchronous bound")
+    say(f"budgets of mode {options.mode}: " + ", ".join(f"{clock} {period} ns"
+                                                        for clock, period in budget["periods"].items())
+        + (f", asynchronous inputs {budget['async_bound']} ns" if budget["async"] else ""))
     check_sdc(options.sdc, budget)
     cells = dict(item.split("=", 1) for item in options.cells)
     driver_cell, driver_pin = options.driver.split("/")
@@ -500,7 +532,7 @@ def main():
             pin_load = float(Library(path).pins["core_clk"][2]["capacitance"])
             drivers[corner] = driver_edge(cells[corner], driver_cell, driver_pin, pin_load)
             say(f"{options.driver} of {cells[corner]} into {pin_load} pF: {drivers[corner]:.3f} ns edge")
-            results[corner] = check_model(path, corner, drivers[corner], budget)
+            results[corner] = check_model(path, corner, drivers[corner], budget, options.cell)
         except OSError as error:
             give_up(str(error))
     for text in sorted(set(opens)):
@@ -510,6 +542,7 @@ def main():
         with open(options.json, "w") as channel:
             json.dump({"mode": options.mode, "models": {item.partition('=')[0]: item.partition('=')[2] for item in options.model},
                        "board_edge": BOARD_EDGE, "driver_edges": drivers, "load": LOAD, "rows": results, "open": sorted(set(opens)),
+                       "periods": budget["periods"], "async_bound": budget.get("async_bound"),
                        "failures": failures}, channel, indent=1)
     if failures:
         say(f"FAIL {len(failures)} misses")

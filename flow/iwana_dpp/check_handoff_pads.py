@@ -28,6 +28,7 @@ ADDED = {
 OUTPUTS = {"trig_out", "spi_miso", "ro_valid"} | {f"ro_data[{bit}]" for bit in range(4)}
 SUPPLIES = {"VDD": 5, "VSS": 5, "IOVDD": 4, "IOVSS": 4}
 CELLS = {"in": "sg13g2_IOPadIn", "out": "sg13g2_IOPadOut16mA"}
+OUTPUT_CELLS = {"sg13g2_IOPadOut4mA": "4 mA", "sg13g2_IOPadOut16mA": "16 mA", "sg13g2_IOPadOut30mA": "30 mA"}
 SUPPLY_CELLS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss", "IOVDD": "sg13g2_IOPadIOVdd",
                 "IOVSS": "sg13g2_IOPadIOVss"}
 COLUMNS = ["lead", "pad", "edge", "signal", "direction", "cell", "drive", "supply", "pair", "domain",
@@ -66,8 +67,9 @@ def reference_rows(path):
 
 
 # Every column but the bond pad centre lead by lead against a reference
-# table, and the centres summed up by edge
-def compare_reference(path, rows):
+# table, and the centres summed up by edge. Where pad cells may change, a
+# lead whose cell and drive alone differ is listed instead of missed.
+def compare_reference(path, rows, cell_changes=None):
     say(f"reading {path}")
     before = reference_rows(path)
     if [row["lead"] for row in before] != [row["lead"] for row in rows]:
@@ -75,12 +77,20 @@ def compare_reference(path, rows):
         return []
     changes = 0
     for old, new in zip(before, rows):
-        for name in COLUMNS:
-            if name not in ("x_um", "y_um") and old[name] != new[name]:
-                changes += 1
-                miss(f"lead {old['lead']} {name} {old[name] or 'empty'} is now {new[name] or 'empty'}")
-    if not changes:
+        differ = [name for name in COLUMNS if name not in ("x_um", "y_um") and old[name] != new[name]]
+        if cell_changes is not None and differ and set(differ) <= {"cell", "drive"} and new["direction"] == "out":
+            cell_changes.append({"lead": int(old["lead"]), "signal": old["signal"], "before": old["cell"],
+                                 "after": new["cell"], "drive": new["drive"]})
+            say(f"lead {old['lead']} {old['signal']}: pad cell {old['cell']} is now {new['cell']} ({new['drive']})")
+            continue
+        for name in differ:
+            changes += 1
+            miss(f"lead {old['lead']} {name} {old[name] or 'empty'} is now {new[name] or 'empty'}")
+    if not changes and not cell_changes:
         say(f"every lead as in {path} but for the bond pad centre")
+    elif not changes:
+        say(f"every lead as in {path} but for the bond pad centre and the pad cell of lead "
+            + ", ".join(str(change["lead"]) for change in cell_changes))
     moves = []
     for edge in EDGES:
         pairs = [(old, new) for old, new in zip(before, rows)
@@ -109,6 +119,8 @@ def main():
     parser.add_argument("table", help="pad and bonding table (CSV)")
     parser.add_argument("--json", help="summary to write")
     parser.add_argument("--reference", help="read-back document whose pad table every lead must keep")
+    parser.add_argument("--cell-changes", action="store_true",
+                        help="let an output take another output pad cell of the kit, and list each such lead")
     options = parser.parse_args()
 
     say(f"reading {options.table}")
@@ -199,10 +211,17 @@ def main():
         else:
             direction = "out" if row["signal"] in OUTPUTS else "in"
             domain = "3.3 V I/O"
-            if row["cell"] != CELLS[direction]:
-                miss(f"{row['signal']} on lead {row['lead']} is a {row['cell']}, not a {CELLS[direction]}")
-            if direction == "out" and row["drive"] != "16 mA":
-                miss(f"{row['signal']} on lead {row['lead']} drives '{row['drive']}', not 16 mA")
+            if direction == "out" and options.cell_changes:
+                if row["cell"] not in OUTPUT_CELLS:
+                    miss(f"{row['signal']} on lead {row['lead']} is a {row['cell']}, not an output pad cell")
+                elif row["drive"] != OUTPUT_CELLS[row["cell"]]:
+                    miss(f"{row['signal']} on lead {row['lead']} drives '{row['drive']}', not the "
+                         f"{OUTPUT_CELLS[row['cell']]} of its {row['cell']}")
+            else:
+                if row["cell"] != CELLS[direction]:
+                    miss(f"{row['signal']} on lead {row['lead']} is a {row['cell']}, not a {CELLS[direction]}")
+                if direction == "out" and row["drive"] != "16 mA":
+                    miss(f"{row['signal']} on lead {row['lead']} drives '{row['drive']}', not 16 mA")
         if row["direction"] != direction:
             miss(f"{row['signal']} on lead {row['lead']} is listed as {row['direction']}, not {direction}")
         if row["domain"] != domain:
@@ -222,8 +241,13 @@ def main():
 
     reference = {}
     if options.reference:
+        cell_changes = [] if options.cell_changes else None
         reference = {"reference": os.path.basename(options.reference),
-                     "moves": compare_reference(options.reference, rows)}
+                     "moves": compare_reference(options.reference, rows, cell_changes)}
+        if cell_changes is not None:
+            reference["cell_changes"] = cell_changes
+    elif options.cell_changes:
+        give_up("pad cells may change only against a reference table")
 
     if options.json:
         with open(options.json, "w") as channel:

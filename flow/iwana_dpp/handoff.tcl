@@ -40,7 +40,8 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Name the functional model by its corner alone, and the shift model by
-# mode and corner
+# mode and corner. Files are named by the level, and the model's cell and the
+# abstract's macro by the module that the netlist holds.
 set model_name ${level}_$corner
 if {$mode ne "func"} { set model_name ${level}_${mode}_$corner }
 set model $handoff_dir/$model_name.lib
@@ -63,7 +64,7 @@ if {![regsub {voltage_map\("IOVDD", [0-9.]+\)} $text "voltage_map(\"IOVDD\", $io
 set channel [open $model w]
 puts -nonewline $channel $text
 close $channel
-puts "handoff: wrote $model, IOVDD at $io_voltage V"
+puts "handoff: wrote $model, cell [[block] getName], IOVDD at $io_voltage V"
 
 # Write the abstract once, after the first corner's model. Each signal port
 # of the floorplan is a 10 um square on Metal5 under its bond pad, so the
@@ -90,6 +91,6 @@ if {[info exists ::env(FLOW_HANDOFF_LEF)] && $::env(FLOW_HANDOFF_LEF)} {
   }
   puts "handoff: $ports signal ports moved to their bond pads"
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef
-  puts "handoff: wrote $handoff_dir/$level.lef"
+  puts "handoff: wrote $handoff_dir/$level.lef, macro [[block] getName]"
 }
 puts [format "handoff: %s %s took %.1f s" $mode $corner [expr {([clock milliseconds] - $start) / 1000.0}]]

@@ -83,6 +83,11 @@ def main():
     parser.add_argument("--corners", default="slow typ fast", help="corners of the timing read-back")
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="iwana_dpp", help="the chip's level, which names its views")
+    parser.add_argument("--shaper", default="dpp_shaper", help="the shaper's level, which names its views")
+    parser.add_argument("--sdc-func", default="iwana_dpp_func.sdc", help="functional SDC among the views")
+    parser.add_argument("--sdc-shift", default="iwana_dpp_shift.sdc", help="shift SDC among the views")
+    parser.add_argument("--clocks", action="store_true",
+                        help="give the clock periods and asynchronous bound that the SDC was checked against")
     parser.add_argument("--target", default="handoff", help="make target of the views, and with -check of this")
     parser.add_argument("--sdc-reference", help="commit whose constraints the check found equal to the SDC views")
     parser.add_argument("--bank", help="figures of the bank-read check")
@@ -93,6 +98,8 @@ def main():
     global STA_CORNERS
     STA_CORNERS = options.corners.split()
     top = options.top
+    shaper = options.shaper
+    sdcs = {"func": options.sdc_func, "shift": options.sdc_shift}
     check_target = f"{options.target}-check"
 
     report = load(options.report)
@@ -123,7 +130,7 @@ def main():
     ]
     if options.hashes:
         lines += [f"The views read back have these SHA-256: " + ", ".join(
-            f"``{name}`` ``{digest(f'{views}/{name}')}``" for name in (f"{top}.gds", f"{top}.v", "dpp_shaper.v")) + ".",
+            f"``{name}`` ``{digest(f'{views}/{name}')}``" for name in (f"{top}.gds", f"{top}.v", f"{shaper}.v")) + ".",
             ""]
 
     # What each read-back read and gave
@@ -141,11 +148,11 @@ def main():
          f"{', '.join(str(lead) for lead in pads['nc'])}, {pads['supplies']} supply pads, every pad group "
          f"on its edge, {layout['table_placed']} of {layout['table_rows']} bond pad centres on the abstract's pins"],
         ["timing model, func", f"``{top}_<corner>.lib`` at " + ", ".join(liberty["models"]) + ", with "
-         "``iwana_dpp_func.sdc``",
+         f"``{sdcs['func']}``",
          f"every ADC, readout, SPI and trigger arc within its board budget, outputs at {liberty['load']:.0f} pF, "
          + smallest(liberty)],
         ["timing model, shift", f"``{top}_shift_<corner>.lib`` at " + ", ".join(liberty_shift["models"])
-         + ", with ``iwana_dpp_shift.sdc``",
+         + f", with ``{sdcs['shift']}``",
          "every scan input and output arc within the tester's budget at 20 MHz, " + smallest(liberty_shift)],
     ]
     for mode in ("func", "shift"):
@@ -160,12 +167,20 @@ def main():
                     gave += (f"; {check} {ns(inside['worst'])} ns inside ``{data[check]['block']}``, "
                              f"{inside['difference']:+.3f} ns from the shaper's own sign-off")
             rows.append([f"timing, {mode}",
-                         f"both netlists, ``{top}_{corner}.spef``, ``dpp_shaper_{corner}.spef`` and "
-                         f"``iwana_dpp_{mode}.sdc`` in OpenSTA", gave])
+                         f"both netlists, ``{top}_{corner}.spef``, ``{shaper}_{corner}.spef`` and "
+                         f"``{sdcs[mode]}`` in OpenSTA", gave])
+
+    # Constraints against a released chip's, or against the sign-off run's own
     if options.sdc_reference:
-        rows.append(["constraints", "``iwana_dpp_func.sdc`` and ``iwana_dpp_shift.sdc``",
-                     f"byte for byte the files of ``constraints/`` at commit ``{options.sdc_reference}``, so every "
-                     f"budget, clock, load and driver is the same"])
+        same = ("which the sign-off run read" if options.sdc_reference == options.commit
+                else "so every budget, clock, load and driver is the same")
+        rows.append(["constraints", f"``{sdcs['func']}`` and ``{sdcs['shift']}``",
+                     f"byte for byte the files of ``constraints/`` at commit ``{options.sdc_reference}``, {same}"])
+    if options.clocks:
+        periods = ", ".join(f"``{clock}`` {period:g} ns" for clock, period in liberty["periods"].items())
+        rows.append(["clocks", f"``{sdcs['func']}`` with the board budgets of the timing model read-back",
+                     f"periods {periods}, asynchronous inputs bounded to {liberty['async_bound']:g} ns from the pin "
+                     f"to their first synchronizer stage"])
     if options.bank:
         bank = load(options.bank)
         if bank["failures"]:
@@ -178,9 +193,19 @@ def main():
                      f"{' or '.join(str(count) for count in bank['cycles'])} cycles, worst stage slack {worst}, "
                      f"both tables equal to the one measured"])
     if "reference" in pads:
-        rows.append(["pad table", f"``{top}_pads.csv`` against the table of ``{pads['reference']}``",
-                     f"every lead with the pad, signal, direction, cell, drive, supply, pair and domain that it has "
-                     f"there, the bond pad centres moved as below the pad table"])
+        changes = pads.get("cell_changes")
+        if changes is None:
+            kept = ("every lead with the pad, signal, direction, cell, drive, supply, pair and domain that it has "
+                    "there, the bond pad centres moved as below the pad table")
+        elif not changes:
+            kept = ("every lead with the pad, signal, direction, cell, drive, supply, pair and domain that it has "
+                    "there, so no pad cell changed, and the bond pad centres as below the pad table")
+        else:
+            changed = ", ".join(f"lead {change['lead']} (``{change['signal']}``) from ``{change['before']}`` to "
+                                f"``{change['after']}``, {change['drive']}" for change in changes)
+            kept = ("every lead with the pad, signal, direction, supply, pair and domain that it has there, and "
+                    f"the pad cell changed on {changed}, the bond pad centres as below the pad table")
+        rows.append(["pad table", f"``{top}_pads.csv`` against the table of ``{pads['reference']}``", kept])
     lines += table(["read-back", "read", "gave"], rows)
     opens = sorted(set(liberty["open"]) | set(liberty_shift["open"]))
     if opens:
@@ -259,16 +284,16 @@ def main():
         ("SPI output", "samples ``spi_miso`` at the rising SCLK, needs 10 ns of setup",
          "clock-to-out from the {edge} SCLK, at most 40 ns", "clock-to-out max", "spi_out", "setup"),
         ("trigger output", "synchronizes ``trig_out``",
-         "clock-to-out from the {edge} ``core_clk``, at most 7.511 ns", "clock-to-out max", "trigger_out", "setup"),
+         "clock-to-out from the {edge} ``core_clk``, at most {budget} ns", "clock-to-out max", "trigger_out", "setup"),
     ]:
         figures, margin, slow_edges, budget, clock_edge = model_figures(interface, figure)
         slack = sta("func", group, check)
         if figure.startswith("clock-to-out"):
             slack += " (arrival " + sta("func", group, check, "arrival") + ")"
-        rows.append([interface, board, chip.format(edge=clock_edge), budget, figures, ns(margin), ns(slow_edges),
-                     slack])
+        rows.append([interface, board, chip.format(edge=clock_edge, budget=budget), budget, figures, ns(margin),
+                     ns(slow_edges), slack])
     rows.append(["asynchronous inputs", "``rst_n`` low at least 100 ns, ``ts_sync`` and ``trig_in`` high and low "
-                 "at least 30 ns", "pin to first synchronizer stage", "8.000",
+                 "at least 30 ns", "pin to first synchronizer stage", ns(liberty["async_bound"]),
                  "", "", "", sta("func", "async_in", "setup") + " (arrival "
                  + sta("func", "async_in", "setup", "arrival") + ")"])
     for board, chip, interface, figure, group, check in [

@@ -19,15 +19,23 @@ set corner $::env(HANDOFF_CORNER)
 set spef_corner $::env(HANDOFF_SPEF_CORNER)
 set top iwana_dpp
 if {[info exists ::env(HANDOFF_TOP)] && $::env(HANDOFF_TOP) ne ""} { set top $::env(HANDOFF_TOP) }
+
+# A speed grade names its views by its level and keeps its base design's
+# module and the shaper's, so module and file names may differ
+set module $top
+if {[info exists ::env(HANDOFF_MODULE)] && $::env(HANDOFF_MODULE) ne ""} { set module $::env(HANDOFF_MODULE) }
+set shaper dpp_shaper
+if {[info exists ::env(HANDOFF_SHAPER)] && $::env(HANDOFF_SHAPER) ne ""} { set shaper $::env(HANDOFF_SHAPER) }
 # Sign-off times the top with the shaper's timing model and this read-back
 # with its netlist and SPEF, so paths through the shaper may differ a little
 set tolerance 0.05
 
 set top_netlist $view_dir/$top.v
-set block_netlist $view_dir/dpp_shaper.v
+set block_netlist $view_dir/$shaper.v
 set top_spef $view_dir/${top}_$corner.spef
-set block_spef $view_dir/dpp_shaper_$corner.spef
+set block_spef $view_dir/${shaper}_$corner.spef
 set sdc $view_dir/iwana_dpp_$mode.sdc
+if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} { set sdc $::env(HANDOFF_SDC) }
 foreach file [concat $::env(HANDOFF_LIBS) [list $top_netlist $block_netlist $top_spef $block_spef $sdc $::env(HANDOFF_REPORT)]] {
   if {![file exists $file]} { give_up "$file is missing" }
 }
@@ -41,12 +49,12 @@ foreach netlist [list $top_netlist $block_netlist] {
   say "reading $netlist"
   if {[catch {read_verilog $netlist} message]} { give_up "read_verilog $netlist: $message" }
 }
-if {[catch {link_design $top} message] || $message == 0} { give_up "link_design $top failed: $message" }
+if {[catch {link_design $module} message] || $message == 0} { give_up "link_design $module failed: $message" }
 set blocks {}
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] eq "dpp_shaper"} { lappend blocks [get_full_name $cell] }
 }
-if {![llength $blocks]} { give_up "$top has no instance of dpp_shaper" }
+if {![llength $blocks]} { give_up "$module has no instance of dpp_shaper" }
 say "[llength [get_cells -hierarchical *]] instances, dpp_shaper as [join $blocks {, }]"
 
 # Read each level's parasitics, the block's once for each instance
