@@ -29,6 +29,28 @@ proc middle_of_pins {pins} {
   return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
 }
 
+# Remove the clock buffers that the moved pins leave with nothing to
+# drive, and then those that fed only them
+proc remove_idle_buffers {nets} {
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+      }
+      if {$loads || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+      set input [[$driver findITerm A] getNet]
+      puts "bank branch: removed [$driver getName], which drove nothing"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      if {$input ne "NULL"} { lappend next $input }
+    }
+    set nets [lsort -unique $next]
+  }
+}
+
 proc bank_read_branches {} {
   global bank_branch_buffer bank_leaf_buffer bank_leaf_size
   set root_master [[ord::get_db] findMaster $bank_branch_buffer]
@@ -54,6 +76,7 @@ proc bank_read_branches {} {
     }}} $pins]
 
     # Build the branch and move the pins onto it
+    set old_nets [lsort -unique [lmap pin $pins {$pin getNet}]]
     set root [branch_buffer $root_master bank_clock_$banks {*}[middle_of_pins [concat $clock_pin $pins]] $leaf]
     $clock_pin disconnect
     $clock_pin connect $root
@@ -66,6 +89,7 @@ proc bank_read_branches {} {
       }
     }
     puts "bank branch: $bank memory and 32 read-data registers in $part groups on [$root getName], off [$leaf getName]"
+    remove_idle_buffers $old_nets
     incr banks
   }
   detailed_placement
