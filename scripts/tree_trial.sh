@@ -52,7 +52,7 @@ grep "^figures" ../flow.log | sed "s/^/tree trial $trial: /"
 say "sign-off timing and power (log in $out/signoff.log)"
 "$signoff" run signoff/$level.toml --only parasitics,slack,clocks,electrical,power -j "$threads" \
   --out build/signoff-trial > ../signoff.log 2>&1
-grep -q "^SIGNOFF PARTIAL" ../signoff.log || fail "sign-off gave no verdict, see $out/signoff.log"
+grep -q "^SIGNOFF \(PARTIAL\|FAIL\)" ../signoff.log || fail "sign-off gave no verdict, see $out/signoff.log"
 grep "^PASS\|^FAIL\|^figures" ../signoff.log | sed "s/^/tree trial $trial: /"
 
 # Spread of the trees, and current of the clock nets
