@@ -200,8 +200,8 @@ dpp2-shaper-bench:
 # the committed project and timed by sign-off, and the table that sets them
 # side by side (runs/clock_tree_trials.rst, generated)
 ifeq ($(DPP2_GRADE),133)
-DPP2_TREE_TRIALS := chosen split2 split4
-DPP2_TREE_LABELS := chosen=every size, rule|split2=frame and queue gates in 2|split4=frame and queue gates in 4
+DPP2_TREE_TRIALS := chosen bank_leaf split2 split4
+DPP2_TREE_LABELS := chosen=banks one level up|bank_leaf=banks at their leaf|split2=frame and queue gates in 2|split4=frame and queue gates in 4
 DPP2_TREE_TABLE := runs/clock_tree_trials_133.rst
 else
 DPP2_TREE_TRIALS := chosen largest mixed large_rule largest_high

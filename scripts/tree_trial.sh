@@ -35,9 +35,10 @@ cp -a build/flow/$level/scan_chains.txt "$out/build/flow/$level/" || fail "no sc
 # Lay out the trial's tree; the chosen one takes no setting
 cd "$out/repo" || fail "no clone"
 # Trials named split2, split4 and so on copy the frame and queue gates
-unset FLOW_TREE_TRIAL FLOW_GATE_PARTS
+unset FLOW_TREE_TRIAL FLOW_GATE_PARTS FLOW_BANK_BRANCH_LEVEL
 case $trial in
   chosen) ;;
+  bank_leaf) export FLOW_BANK_BRANCH_LEVEL=0 ;;
   split[0-9]*) export FLOW_GATE_PARTS=${trial#split} ;;
   *) export FLOW_TREE_TRIAL=$trial ;;
 esac

@@ -1,12 +1,6 @@
 # Two-lane chip geometry at 133.3 MHz
 
-# After the tree: give each bank memory and its read-data registers a small
-# branch of their own, fed from the memory's leaf. The read takes 6.4 to
-# 6.7 ns of the 7.5 ns cycle at the slow corner, so the memory and the
-# registers that take its data must see the same clock edge. The branch's
-# first buffer drives the memory's clock pin and four buffers of eight
-# registers each, within the cells' fanout limit of 8, so the memory's edge
-# leads its registers' by one buffer in every bank alike.
+# Buffer of a branch, with its own net
 proc branch_buffer {master name x y input} {
   set buffer [odb::dbInst_create [block] $master ${name}_buffer]
   $buffer setLocation $x $y
@@ -51,6 +45,13 @@ proc remove_idle_buffers {nets} {
   }
 }
 
+# After the tree: give each bank memory and its read-data registers a small
+# branch of their own, fed from the tree above the memory's leaf. The read
+# takes 6.4 to 6.7 ns of the 7.5 ns cycle at the slow corner, so the memory
+# and the registers that take its data must see the same clock edge. The
+# branch's first buffer drives the memory's clock pin and four buffers of
+# eight registers each, within the cells' fanout limit of 8, so the
+# memory's edge leads its registers' by one buffer in every bank alike.
 proc bank_read_branches {} {
   global bank_branch_buffer bank_leaf_buffer bank_leaf_size
   set root_master [[ord::get_db] findMaster $bank_branch_buffer]
@@ -75,8 +76,19 @@ proc bank_read_branches {} {
       expr {$ay != $by ? $ay - $by : $ax - $bx}
     }}} $pins]
 
+    # Feed the branch from the level of the tree that the settings name,
+    # counted up from the memory's leaf
+    set old_nets [lsort -unique [concat [lmap pin $pins {$pin getNet}] [list $leaf]]]
+    for {set level 0} {$level < $::bank_branch_level} {incr level} {
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "$bank: no buffer drives [$leaf getName]" }
+      set leaf [[$driver findITerm A] getNet]
+    }
+
     # Build the branch and move the pins onto it
-    set old_nets [lsort -unique [lmap pin $pins {$pin getNet}]]
     set root [branch_buffer $root_master bank_clock_$banks {*}[middle_of_pins [concat $clock_pin $pins]] $leaf]
     $clock_pin disconnect
     $clock_pin connect $root

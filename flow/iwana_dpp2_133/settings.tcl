@@ -31,4 +31,10 @@ if {[info exists ::env(FLOW_GATE_PARTS)]} {
 set bank_branch_buffer sg13g2_buf_8
 set bank_leaf_buffer sg13g2_buf_4
 set bank_leaf_size 8
+# Fed from one level above the memory's leaf, the branch's registers end
+# level with the rest of the tree: the core spread at the slow corner falls
+# from 0.53 to 0.38 ns against the memory's leaf itself, which the trial
+# bank_leaf keeps
+set bank_branch_level 1
+if {[info exists ::env(FLOW_BANK_BRANCH_LEVEL)]} { set bank_branch_level $::env(FLOW_BANK_BRANCH_LEVEL) }
 source $flow_dir/iwana_dpp2_133/geometry.tcl
