@@ -137,7 +137,7 @@ dpp2-check-registers-fails: $(DPP2_FLOW)/4_place.odb scripts/check_floorplan.tcl
 DPP2_FIGURE_LOGS := $(DPP2_BUILD)/figures
 dpp2-figures: doc/figures/$(DPP2).png doc/figures/$(DPP2)_floorplan.png
 
-doc/figures/$(DPP2)_floorplan.png: $(DPP2_FLOW)/9_final.def build/flow/dpp_shaper/9_final.def \
+doc/figures/$(DPP2)_floorplan.png: $(DPP2_FLOW)/9_final.def build/flow/$(DPP2_SHAPER)/9_final.def \
     flow/common/unit_picture.py flow/$(DPP2)/gds_settings.py
 	@mkdir -p doc/figures $(DPP2_FIGURE_LOGS)
 	@if PICTURE_LEVEL=$(DPP2) PICTURE_PREFIX="lane 1 front=g_lane[1].u_renamed" PICTURE_IMAGE=$(DPP2_FIGURE_LOGS)/renamed_unit.png \
@@ -146,7 +146,7 @@ doc/figures/$(DPP2)_floorplan.png: $(DPP2_FLOW)/9_final.def build/flow/dpp_shape
 	elif grep "FAIL no cell matches the prefix g_lane\[1\].u_renamed" $(DPP2_FIGURE_LOGS)/renamed_unit.log; then \
 	  echo "picture: the renamed unit stopped the picture, as it must"; \
 	else tail -20 $(DPP2_FIGURE_LOGS)/renamed_unit.log; exit 1; fi
-	PICTURE_LEVEL=$(DPP2) PICTURE_IMAGE=$(abspath $@) $(KLAYOUT) -zz -r flow/common/unit_picture.py \
+	PICTURE_LEVEL=$(DPP2) PICTURE_SHAPER_DEF=$(abspath build/flow/$(DPP2_SHAPER)/9_final.def) PICTURE_IMAGE=$(abspath $@) $(KLAYOUT) -zz -r flow/common/unit_picture.py \
 	  > $(DPP2_FIGURE_LOGS)/floorplan.log 2>&1 || { tail -20 $(DPP2_FIGURE_LOGS)/floorplan.log; exit 1; }
 	@grep "^picture: wrote" $(DPP2_FIGURE_LOGS)/floorplan.log
 

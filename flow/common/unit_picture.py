@@ -39,8 +39,8 @@ title = "Iwana-DPP floorplan"
 
 # The two-lane chip: both lanes' transport registers, each lane's front,
 # and the trig_out register with its clock branch
-if level == "iwana_dpp2":
-    title = "Iwana-DPP2 floorplan"
+if level in ("iwana_dpp2", "iwana_dpp2_133"):
+    title = "Iwana-DPP2 floorplan" if level == "iwana_dpp2" else "Iwana-DPP2 at 7.5 ns"
     lane_index = [name for name, *_ in units].index("lane front")
     units[lane_index:lane_index + 1] = [
         ("transport registers, both lanes", "#ffff33", ["g_lane[0].u_lane.transport_", "g_lane[1].u_lane.transport_"]),
@@ -48,6 +48,8 @@ if level == "iwana_dpp2":
         ("lane 1 front", "#00a0a0", ["g_lane[1].u_lane"]),
     ]
     units.insert(-1, ("trig_out register and clock branch", "#ff00ff", ["u_hits.trig_out$_", "early_branch_buffer_"]))
+    if level == "iwana_dpp2_133":
+        units.insert(-1, ("bank clock branches", "#00ff00", ["bank_clock_"]))
 blocks = {
     "bank memory, 512x32": "#9ecae1",
     "coefficient memory, 256x32": "#c2a5cf",
