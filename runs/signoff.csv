@@ -74,3 +74,22 @@ iwana_dpp2,setup_slack_ns,0.958043
 iwana_dpp2,synth_cells,55277
 iwana_dpp2,timed_endpoints,67681
 iwana_dpp2,wire_length_um,3.95985e+06
+iwana_dpp2_133,bench_event_cycles,2110
+iwana_dpp2_133,bench_event_period,2131
+iwana_dpp2_133,bench_lane_cycles,1046
+iwana_dpp2_133,bench_workload_from_ns,366678
+iwana_dpp2_133,bench_workload_to_ns,910288
+iwana_dpp2_133,cell_area_um2,1.21678e+06
+iwana_dpp2_133,core_area_um2,4.74055e+06
+iwana_dpp2_133,die_area_um2,9.35136e+06
+iwana_dpp2_133,event_rate_per_s,62568.4
+iwana_dpp2_133,excepted_endpoints,1344
+iwana_dpp2_133,exceptions,25
+iwana_dpp2_133,hold_slack_ns,0.037332
+iwana_dpp2_133,max_delays_ns,7
+iwana_dpp2_133,period_ns,7.5
+iwana_dpp2_133,power_mw,77.233
+iwana_dpp2_133,setup_slack_ns,0.12387
+iwana_dpp2_133,synth_cells,55378
+iwana_dpp2_133,timed_endpoints,67681
+iwana_dpp2_133,wire_length_um,3.96522e+06
