@@ -22,7 +22,8 @@ sign-off run into ``build/handoff-eco1`` and ``make eco-handoff-check``
 reads back in the same way into ``handoff_readback_1_1.rst``. ``ID`` tells
 you which revision you have, as described under `Power-up and
 calibration`_. The two-lane derivative Iwana-DPP2, release 2.0, is
-described under `Iwana-DPP2, release 2.0`_.
+described under `Iwana-DPP2, release 2.0`_, and its speed grade at
+133.3 MHz under `Iwana-DPP2 at 133.3 MHz`_.
 
 Every figure below names the run that made it. The figures of the
 read-back, the board timing and the pad table come from the views of the
@@ -139,7 +140,8 @@ passes only when the read-back fails on it: a GDS with the bond pad of
 ``adc0_clk`` moved by 10 um, a slow model whose ``ro_valid`` clock-to-out
 is 6 ns longer, a pad table with ``spi_miso`` and ``ro_ready`` exchanged
 between the east and north edges, a pad table with the north edge's
-``VDD`` unbonded, and a functional SDC with an 8.0 ns core clock.
+``VDD`` unbonded, and a functional SDC with an 8.0 ns core clock, which
+both the netlist timing and the timing models must fail.
 
 The read-back does not run DRC, LVS or a simulation of the netlists,
 because sign-off runs them on the same layout. It compares the GDS with the
@@ -290,8 +292,9 @@ the interface document.
    for at least 100 ns after the supplies and clocks are stable. Release
    ``rst_n`` with ``spi_cs_n`` high and wait at least 50 ns before the first
    transfer. Read ``ID`` and check that it returns 0x1DA0_0100
-   (revision 1.0), 0x1DA0_0101 (revision 1.1) or 0x1DA0_0200 (the two-lane
-   derivative Iwana-DPP2, which has revision 1.1's ``TRIG_CTRL`` bit 2).
+   (revision 1.0), 0x1DA0_0101 (revision 1.1), 0x1DA0_0200 (the two-lane
+   derivative Iwana-DPP2, which has revision 1.1's ``TRIG_CTRL`` bit 2) or
+   0x1DA0_0201 (Iwana-DPP2 at 133.3 MHz).
    Stop on any other value,
    and keep the revision for step 7.
 2. **Register set-up.** Write ``CHIP_NUMBER``, ``PRETRIG`` (2 or more),
@@ -515,6 +518,194 @@ while it differs from the handed-off views:
 .. include:: bank_latency_table_dpp2.rst
 
 
+Iwana-DPP2 at 133.3 MHz
+-----------------------
+
+The speed grade of Iwana-DPP2 (level ``iwana_dpp2_133``) is the two-lane
+chip of release 2.0 timed and laid out for a 133.3 MHz core clock (7.5 ns)
+instead of 117.5 MHz. Its module is still ``iwana_dpp2``, and its ports,
+pads, pad groups, floorplan, registers, modes and the rest of its clocks
+are those of 2.0. Both lanes hold the shaper laid out again at 7.5 ns
+(level ``dpp_shaper_133``, module ``dpp_shaper``). Two sources differ from
+2.0. ``ID`` reads 0x1DA0_0201, and a local trigger holds ``trig_out`` high
+for 37 core cycles instead of 32, so that the pulse keeps its length in
+time. The functional constraints are the grade's own, with the core clock
+at 7.5 ns and every crossing and asynchronous input bounded to 7.0 ns
+instead of 8.0 ns. The shift constraints are release 1.0's.
+
+
+Differences from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A board built for release 2.0 changes one thing, the frequency of its
+``core_clk`` source. The lead of every signal and supply and every board
+budget stay as they were. The table lists what differs inside the chip and
+how the board sees it. The speed grade's figures come from its sign-off run
+at commit ``40782fe``, and 2.0's from the release record
+*Release 2.0*.
+
+=============================================  ========================  ==========================
+item                                           release 2.0               speed grade
+=============================================  ========================  ==========================
+``ID``                                         0x1DA0_0200               0x1DA0_0201
+``core_clk``                                   117.5 MHz (8.5106 ns)     133.3 MHz (7.5 ns)
+``trig_out`` pulse                             32 core cycles, 272.3 ns  37 core cycles, 277.5 ns
+``trig_out`` output budget before the next     1.0 ns                    1.0 ns
+rising ``core_clk``
+``trig_out`` clock-to-out, at most             7.511 ns                  6.500 ns
+asynchronous inputs, pin to first              8.0 ns                    7.0 ns
+synchronizer stage
+events of the core and three segments,         55,138 events/s           62,568 events/s
+back to back
+power on the workload, typical corner          71.87 mW                  77.23 mW
+functional SDC                                 ``iwana_dpp_func.sdc``,   ``iwana_dpp2_133_func.sdc``
+                                               release 1.0's
+shift SDC                                      ``iwana_dpp_shift.sdc``   the same file
+=============================================  ========================  ==========================
+
+The ``trig_out`` budget at the pin stays 1.0 ns before the next rising
+``core_clk`` edge, so the chip's bound on its clock-to-out shrinks with the
+period, from 7.511 ns to 6.5 ns. You synchronize ``trig_out`` on the board
+as before. The 7.0 ns bound on ``rst_n``, ``ts_sync`` and ``trig_in`` lies
+inside the chip, and the board meets only the pulse widths of the interface
+document. A 30 ns pulse on ``ts_sync`` or ``trig_in`` spans four core
+cycles at 7.5 ns, so the synchronizers still never miss one.
+
+
+Bring-up and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bring the speed grade up as release 2.0. Step 1 of `Power-up and
+calibration`_ reads ``ID`` 0x1DA0_0201, and step 7 treats the chip as
+revision 1.1.
+
+Drive ``core_clk`` from a 133.3 MHz source. The layout is timed at a period
+of 7.5 ns, so the period at the pin must never be shorter. The constraints
+keep 3% of it, 0.225 ns, as setup uncertainty, as for every clock of 2.0.
+``ro_clk``, the four ADC clocks and SCLK keep their frequencies, and the
+scan clock of shift mode keeps its 20 MHz.
+
+A local trigger holds ``trig_out`` high for 37 core cycles, 277.5 ns, and a
+local trigger during a pulse restarts the count. Release 2.0 gives 32
+cycles, 272.3 ns. Both give the board at least 272 ns, so a board that
+takes 2.0's pulse takes this one. ``TRIG_CTRL`` bit 2 works as in 2.0.
+
+The faster clock raises the power. The sign-off run gives 77.23 mW
+at the typical corner on the workload, 13.15 mW of it in the
+clock, where release 2.0 gives 71.87 mW, 12.19 mW of it in the clock.
+
+The lanes and the event builder are 2.0's, so a pass and an event take
+about as many core cycles as in 2.0, and the event rate grows with the clock
+to about 62,500 events/s. The target is at least 60,000 events/s. The speed grade's
+testbench measured the figures below in the workload run of its sign-off
+run:
+
+==========================================  ================  ==================
+figure                                      budget            measured
+==========================================  ================  ==================
+pass, first bank address to result record   1,100 cycles      1,046 cycles
+(``LANE_CYCLES``)
+event of the core and three segments,       2,200 cycles      2,110 cycles
+first bank address to its last record
+mean period of such events, back to back                      2,131 cycles
+event rate, 133.3 MHz / period              at least 60,000   62,568
+                                            events/s          events/s
+==========================================  ================  ==================
+
+
+Views and read-back
+~~~~~~~~~~~~~~~~~~~
+
+``make dpp2_133-handoff`` writes the speed grade's views into
+``build/handoff-dpp2_133/`` from its layout and its sign-off run, and
+``make dpp2_133-handoff-check`` reads them back into
+``handoff_readback_2_1.rst``. They are 2.0's views, named by the speed
+grade's levels so that they never mix with 2.0's. Inside, every view names
+the chip's modules, as the netlist does and as sign-off read them.
+
+================  ======================================  ==========================================
+view              file                                    name inside
+================  ======================================  ==========================================
+layout            ``iwana_dpp2_133.gds``                  top cell ``iwana_dpp2``, two cells
+                                                          ``dpp_shaper``
+abstract          ``iwana_dpp2_133.lef``                  macro ``iwana_dpp2``
+timing models     ``iwana_dpp2_133_<corner>.lib``,        cell ``iwana_dpp2``
+                  ``iwana_dpp2_133_shift_<corner>.lib``
+netlists          ``iwana_dpp2_133.v``,                   modules ``iwana_dpp2`` and ``dpp_shaper``
+                  ``dpp_shaper_133.v``
+parasitics        ``iwana_dpp2_133_<corner>.spef``,       designs ``iwana_dpp2`` and ``dpp_shaper``
+                  ``dpp_shaper_133_<corner>.spef``
+constraints       ``iwana_dpp2_133_func.sdc``,            the committed files of ``constraints/``
+                  ``iwana_dpp_shift.sdc``
+pad table         ``iwana_dpp2_133_pads.csv``             one row for each of the 100 leads
+bank-read table   ``iwana_dpp2_133_bank_read.rst``        both lanes, as for 2.0
+================  ======================================  ==========================================
+
+Since the cells of 2.0 and of the speed grade have the same names, keep
+their views in separate libraries, and tell the parts apart on the board by
+``ID``. Read ``dpp_shaper_133_<corner>.spef`` once for each shaper instance
+path, as for 2.0.
+
+The read-back is 2.0's, with three differences:
+
+Constraints
+   Each SDC file must equal the file of ``constraints/`` at the commit of
+   the speed grade's sign-off run, byte for byte. The functional file is
+   not release 1.0's, so the board budgets are checked one by one instead.
+
+Clocks and budgets
+   The timing models are read against ``core_clk`` at 7.5 ns and the
+   asynchronous inputs bounded to 7.0 ns. The functional SDC must give
+   exactly these figures, and the ``trig_out`` clock-to-out must stay
+   within 6.5 ns. The read-back lists the periods and the bound that it
+   checked.
+
+Pad table against release 2.0
+   Every lead must carry the pad, signal, direction, cell, drive, supply
+   pair and domain that it carries in 2.0's table. An output whose pad cell
+   changed to another output pad of the kit is named, lead by lead, in the
+   read-back instead of failing it, and any other change fails.
+
+.. include:: handoff_readback_2_1.rst
+   :start-after: .. readback-start
+   :end-before: .. readback-end
+
+.. include:: handoff_readback_2_1.rst
+   :start-after: .. timing-start
+   :end-before: .. timing-end
+
+``make dpp2_133-handoff-check-fails`` plants 2.0's faults with a 6.0 ns core
+clock in place of the 8.0 ns one, which would lengthen the speed grade's
+period instead of shortening it. It also gives ``trig_out`` a 30 mA pad
+cell, which the pad read-back must name, and ``adc0_clk`` an output pad
+cell, which it must fail.
+
+The board table has the columns of `Board timing`_ and is measured on the
+speed grade's views:
+
+.. include:: handoff_readback_2_1.rst
+   :start-after: .. board-start
+   :end-before: .. board-end
+
+The pad and bonding table has the columns of `Pad and bonding table`_, and
+the table below it compares the bond pad centres with 2.0's:
+
+.. include:: handoff_readback_2_1.rst
+   :start-after: .. pads-start
+   :end-before: .. pads-end
+
+.. include:: handoff_readback_2_1.rst
+   :start-after: .. moves-start
+   :end-before: .. moves-end
+
+Both lanes read every bank in the same number of cycles. ``make
+dpp2_133-latency-table`` writes the table from the bank latency check of
+the speed grade, and ``make dpp2_133-handoff-check`` fails while it
+differs from the handed-off views:
+
+.. include:: bank_latency_table_dpp2_133.rst
+
+
 Building the views
 ------------------
 
@@ -542,3 +733,12 @@ of the derivative, run ``make dpp2-check-latency dpp2-latency-table
 dpp2-handoff dpp2-handoff-check DPP2_SIGNOFF_COMMIT=<commit>`` with the
 run's commit, in that order, so that the notes' bank-read table follows
 the new layout before the read-back compares it.
+
+``make dpp2_133-handoff``, ``make dpp2_133-handoff-check`` and ``make
+dpp2_133-handoff-check-fails`` do the same for the speed grade. They need
+the speed grade's layout and GDS (``build/flow/iwana_dpp2_133``), the
+layout and views of ``dpp_shaper_133``, and the sign-off runs of both
+levels, and they name the run by the commit that ``DPP2_SIGNOFF_COMMIT``
+gives with ``DPP2_GRADE=133``. After another sign-off run of the speed
+grade, run ``make dpp2_133-check-latency dpp2_133-latency-table
+dpp2_133-handoff dpp2_133-handoff-check`` in that order.

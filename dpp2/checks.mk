@@ -6,10 +6,10 @@ DPP2_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DPP2_JSON)"
 DPP2_SHAPER_VIEWS := build/flow/$(DPP2_SHAPER)
 DPP2_CLOCK_PERIOD := $(shell sed -n 's/^create_clock .*-name core_clk .*-period \([0-9.]*\).*/\1/p' $(DPP2_FUNC_SDC))
 
-# Grade settings. The speed grade's sign-off commit, which its latency table names, stays unknown
-# until you set DPP2_SIGNOFF_COMMIT to the commit at which its sign-off run started.
+# Grade settings: the commit at which each grade's sign-off run started, which its latency table
+# and read-back name
 ifeq ($(DPP2_GRADE),133)
-DPP2_SIGNOFF_COMMIT ?= unknown
+DPP2_SIGNOFF_COMMIT ?= 40782fe
 DPP2_ID := 1DA0_0201
 DPP2_SHAPER_NETLIST := $(DPP2_SYNTH)/$(DPP2_SHAPER).v
 DPP2_SHAPER_SCAN := check-scan-shaper-133
