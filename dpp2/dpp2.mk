@@ -57,7 +57,7 @@ dpp2-synth: $(DPP2_SYNTH)/$(DPP2).v
 # Lint of the derivative's RTL by the same chip rules
 dpp2-lint: $(SYNTH_DIR)/lint/cells.v
 	@echo "lint: $(DPP2)"
-	@$(call lint_run,$(DPP2),$<,$(DPP2_RTL))
+	@$(call lint_run,$(DPP2_TOP),$<,$(DPP2_RTL))
 
 # The derivative's own RTL files against revision 1.1's patched ones: they may differ only in the
 # module's name, its LANES default, the ID and the first comment line. The speed grade's RTL,
