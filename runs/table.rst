@@ -55,6 +55,10 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 `release_2_0`_ (1.0)              sign-off       0.264    0.000     0.014     0         0    989,534
 `release_2_0`_ (1.1)              sign-off       0.264    0.000     0.014     0         0    989,534
 `release_2_0`_ (2.0)              sign-off       0.958    0.000     0.052     0         0    1,221,478
+`iwana_dpp2_133`_ (first)         7_groute       0.132    0.000     0.047     70        n/a  1,209,218
+`iwana_dpp2_133`_ (mouths 25%)    sign-off       0.044    0.000     0.004     0         0    1,216,049
+`iwana_dpp2_133`_ (blk)           sign-off       0.053    0.000     0.124     0         0    102,996
+`iwana_dpp2_133`_ (final)         sign-off       0.124    0.000     0.037     0         0    1,216,778
 ================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -72,3 +76,4 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 .. _iwana_dpp2: iwana_dpp2.rst
 .. _clock_tree_choice: clock_tree_choice.rst
 .. _release_2_0: release_2_0.rst
+.. _iwana_dpp2_133: iwana_dpp2_133.rst
