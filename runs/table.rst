@@ -59,6 +59,8 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 `iwana_dpp2_133`_ (mouths 25%)    sign-off       0.044    0.000     0.004     0         0    1,216,049
 `iwana_dpp2_133`_ (blk)           sign-off       0.053    0.000     0.124     0         0    102,996
 `iwana_dpp2_133`_ (final)         sign-off       0.124    0.000     0.037     0         0    1,216,778
+`release_2_1`_ (blk 2.1)          sign-off       0.053    0.000     0.124     0         0    102,996
+`release_2_1`_ (2.1)              sign-off       0.124    0.000     0.037     0         0    1,216,778
 ================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -77,3 +79,4 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 .. _clock_tree_choice: clock_tree_choice.rst
 .. _release_2_0: release_2_0.rst
 .. _iwana_dpp2_133: iwana_dpp2_133.rst
+.. _release_2_1: release_2_1.rst
