@@ -167,11 +167,11 @@ CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard f
 define ci_steps
 	passed=0; failed=0; failures=""; \
 	for step in $(1); do \
-	  echo "ci: $$step"; \
+	  echo "ci: $$step"; started=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - started )) s"; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - started )) s"; \
 	  fi; \
 	done; \
 	echo "$$passed $$failed$$failures" > $(2)

@@ -85,11 +85,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=7.5 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
-      "+test=align +period_ns=7.5 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
-      "+test=resets +period_ns=7.5 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
-      "+test=trigout +period_ns=7.5 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
-      "+test=lanes +period_ns=7.5 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000"
+      "+test=workload +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
+      "+test=align +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
+      "+test=resets +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
+      "+test=trigout +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
+      "+test=lanes +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,36 +160,62 @@ dpp2-lane1-idle-fails:
 	  grep -m 1 "lane probe: event" $(DPP2_IDLE)-fails/$$test.log; done
 	@echo "$(DPP2_TARGET)-lane1-idle-fails: the probe caught lane 1's extra pass starts, as it must"
 
-# The locked testbench matches every trig_out pulse to its planned triggers as exactly 32 core
-# cycles, where the speed grade holds trig_out for 37 (277.5 ns, for the board's 272 ns). Its trigout
-# run fails on that, and stays in sign-off's bench as a listed miss. A copy of the testbench with the
-# grade's pulse length runs the same case instead, and the locked one must fail it on the length.
-DPP2_PULSE := $(DPP2_BUILD)/trigout-pulse
-DPP2_PULSE_CYCLES := $(if $(filter 133,$(DPP2_GRADE)),37,32)
-DPP2_PULSE_EDIT := s/\(reach = last\|high\[\$$\]\|low\[\$$\]\|pulse_fall\[pulse\]\) \([-+]\) 32\b/\1 \2 $(DPP2_PULSE_CYCLES)/g
+# The testbench takes the trig_out pulse length as +trig_pulse_cycles (32 when absent, 37 for the
+# speed grade). Each grade's trigout run must fail on the other grade's length, on that alone.
+DPP2_LENGTH := $(DPP2_BUILD)/trigout-length
+ifeq ($(DPP2_GRADE),133)
+DPP2_LENGTH_WRONG := 32
+DPP2_LENGTH_MESSAGE := "trig_out high from edge [0-9]* to [0-9]* (37 cycles)"
+else
+DPP2_LENGTH_WRONG := 37
+DPP2_LENGTH_MESSAGE := "trig_out high from edge [0-9]* to [0-9]* (32 cycles)"
+endif
 
-.PHONY: dpp2-trigout-pulse dpp2-trigout-pulse-fails
-dpp2-trigout-pulse:
-	@rm -rf $(DPP2_PULSE) && mkdir -p $(DPP2_PULSE)/copy
-	@$(call DPP2_CELLS,$(DPP2_PULSE)/cells.v)
-	@sed '$(DPP2_PULSE_EDIT)' dpp2/tb/iwana_dpp2_tb.sv > $(DPP2_PULSE)/copy/iwana_dpp2_tb.sv
-	@changed=$$(diff dpp2/tb/iwana_dpp2_tb.sv $(DPP2_PULSE)/copy/iwana_dpp2_tb.sv | grep -c '^>'); \
-	  expected=$(if $(filter 32,$(DPP2_PULSE_CYCLES)),0,6); \
-	  test $$changed -eq $$expected || { echo "$(DPP2_TARGET)-trigout-pulse: $$changed lines changed, not $$expected"; exit 1; }
-	@echo "$(DPP2_TARGET)-trigout-pulse: build a copy of the testbench with $(DPP2_PULSE_CYCLES)-cycle pulses"
-	@$(call DPP2_BENCH_BUILD,$(DPP2_PULSE)/copy,$(DPP2_PULSE)/cells.v $(DPP2_RTL) $(DPP2_PULSE)/copy/iwana_dpp2_tb.sv)
-	@echo "$(DPP2_TARGET)-trigout-pulse: run +test=trigout$(if $(DPP2_PLUSARGS), $(DPP2_PLUSARGS))"
-	@timeout 120 $(DPP2_PULSE)/copy/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=trigout $(DPP2_PLUSARGS) \
-	  > $(DPP2_PULSE)/copy/run.log 2>&1; \
-	  grep -q "BENCH PASS" $(DPP2_PULSE)/copy/run.log || { grep -m 5 -i "fail\|error" $(DPP2_PULSE)/copy/run.log; \
-	    echo "$(DPP2_TARGET)-trigout-pulse: FAIL, see $(DPP2_PULSE)/copy/run.log"; exit 1; }
-	@grep -m 2 "trig_out pulses as planned\|BENCH PASS" $(DPP2_PULSE)/copy/run.log
-	@echo "$(DPP2_TARGET)-trigout-pulse: the trigout case passes with $(DPP2_PULSE_CYCLES)-cycle pulses"
+.PHONY: dpp2-trigout-length-fails
+dpp2-trigout-length-fails:
+	@rm -rf $(DPP2_LENGTH) && mkdir -p $(DPP2_LENGTH)
+	@$(call DPP2_CELLS,$(DPP2_LENGTH)/cells.v)
+	@echo "$(DPP2_TARGET)-trigout-length-fails: build the testbench (log in $(DPP2_LENGTH)/build.log)"
+	@$(call DPP2_BENCH_BUILD,$(DPP2_LENGTH),$(DPP2_LENGTH)/cells.v $(DPP2_RTL) dpp2/tb/iwana_dpp2_tb.sv)
+	@echo "$(DPP2_TARGET)-trigout-length-fails: run trigout with +trig_pulse_cycles=$(DPP2_LENGTH_WRONG)"
+	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_LENGTH),trigout,$(filter-out +trig_pulse_cycles=%,$(DPP2_PLUSARGS)) \
+	  +trig_pulse_cycles=$(DPP2_LENGTH_WRONG),length-$(DPP2_LENGTH_WRONG),$(DPP2_LENGTH_MESSAGE))
+	@fails=$$(grep -c "Assertion failed" $(DPP2_LENGTH)/length-$(DPP2_LENGTH_WRONG).log); \
+	  other=$$(grep "Assertion failed" $(DPP2_LENGTH)/length-$(DPP2_LENGTH_WRONG).log | \
+	    grep -vc "trig_out high\|trig_out pulses for the triggers\|no trig_out pulse for the trigger"); \
+	  echo "$(DPP2_TARGET)-trigout-length-fails: $$fails failures, $$other of them not on the pulse length"; \
+	  test $$other -eq 0
+	@echo "$(DPP2_TARGET)-trigout-length-fails: the trigout run failed on a $(DPP2_LENGTH_WRONG)-cycle length, as it must"
 
-dpp2-trigout-pulse-fails:
-	@rm -rf $(DPP2_PULSE)-fails && mkdir -p $(DPP2_PULSE)-fails
-	@$(call DPP2_CELLS,$(DPP2_PULSE)-fails/cells.v)
-	@echo "$(DPP2_TARGET)-trigout-pulse-fails: build the locked testbench"
-	@$(call DPP2_BENCH_BUILD,$(DPP2_PULSE)-fails,$(DPP2_PULSE)-fails/cells.v $(DPP2_RTL) dpp2/tb/iwana_dpp2_tb.sv)
-	@$(call DPP2_BENCH_EXPECT_FAIL,$(DPP2_PULSE)-fails,trigout,$(DPP2_PLUSARGS),locked,trig_out.high.from.edge)
-	@echo "$(DPP2_TARGET)-trigout-pulse-fails: the locked testbench failed the pulse length, as it must"
+# The pass and figure lines of 2.0's five runs, which the testbench's pulse-length argument must
+# leave as release 2.0 gave them. runs/bench_lines_2_0.txt holds release 2.0's lines, written
+# by make dpp2-bench-lines DPP2_BENCH_RUNS=<the release run's bench folder>.
+DPP2_BENCH_RUNS ?= $(DPP2_BUILD)/bench/bench
+DPP2_BENCH_LINES := runs/bench_lines_2_0.txt
+dpp2_bench_lines = for test in workload align resets trigout lanes; do \
+	  log="$(1)/run.test=$$test,verilator+error+limit+100000.log"; \
+	  test -s "$$log" || { echo "dpp2-bench-release: $$log is missing"; exit 1; }; \
+	  grep -E "^(BENCH (PASS|FAIL)|FIGURE )" "$$log" | sed "s/^/$$test: /"; done
+
+.PHONY: dpp2-bench-lines dpp2-bench-release dpp2-bench-release-fails
+dpp2-bench-lines:
+	@{ echo "# Pass and figure lines of the derivative's five bench runs in release 2.0's sign-off run at 7b70503"; \
+	  echo "# Generated by make dpp2-bench-lines from that run's bench folder; do not edit"; \
+	  $(call dpp2_bench_lines,$(DPP2_BENCH_RUNS)); } > $(DPP2_BENCH_LINES).new && mv $(DPP2_BENCH_LINES).new $(DPP2_BENCH_LINES)
+	@grep -c "^[a-z]*: " $(DPP2_BENCH_LINES)
+
+dpp2-bench-release:
+	@test -z "$(DPP2_GRADE)" || { echo "dpp2-bench-release: release 2.0's lines are the derivative's, not the speed grade's"; exit 1; }
+	@mkdir -p $(DPP2_BUILD)/bench-release
+	@$(call dpp2_bench_lines,$(DPP2_BENCH_RUNS)) > $(DPP2_BUILD)/bench-release/lines.txt
+	@grep -v "^#" $(DPP2_BENCH_LINES) | diff - $(DPP2_BUILD)/bench-release/lines.txt || \
+	  { echo "dpp2-bench-release: FAIL, the runs in $(DPP2_BENCH_RUNS) differ from release 2.0's"; exit 1; }
+	@echo "dpp2-bench-release: $$(wc -l < $(DPP2_BUILD)/bench-release/lines.txt) pass and figure lines of the five runs equal release 2.0's"
+
+# A copy of the runs with one figure changed must fail the comparison
+dpp2-bench-release-fails:
+	@rm -rf $(DPP2_BUILD)/bench-release-bad && mkdir -p $(DPP2_BUILD)/bench-release-bad
+	@cp $(DPP2_BENCH_RUNS)/run.test=*.log $(DPP2_BUILD)/bench-release-bad/
+	@sed -i 's/^FIGURE event_cycles \([0-9]*\)/FIGURE event_cycles 1\1/' \
+	  "$(DPP2_BUILD)/bench-release-bad/run.test=workload,verilator+error+limit+100000.log"
+	$(call must_fail,dpp2-bench-release-fails,$(MAKE) --no-print-directory dpp2-bench-release DPP2_BENCH_RUNS=$(DPP2_BUILD)/bench-release-bad,$(DPP2_BUILD)/bench-release-bad.check,differ from release 2.0's)

@@ -100,8 +100,8 @@ TABLES = {
                 ('      "dpp2/tests/cases"', '      "dpp2_133/tests/cases"', "the grade's own bench data"),
             ] + [
                 (f'      "+test={test} +verilator+error+limit+100000"{end}',
-                 f'      "+test={test} +period_ns=7.5 {CASES} +verilator+error+limit+100000"{end}',
-                 "bench clock and data of the grade")
+                 f'      "+test={test} +period_ns=7.5 +trig_pulse_cycles=37 {CASES} +verilator+error+limit+100000"{end}',
+                 "bench clock, trig_out length and data of the grade")
                 for test, end in [("workload", ","), ("align", ","), ("resets", ","), ("trigout", ","), ("lanes", "")]
             ] + [
                 ('      "constraints/iwana_dpp_func.sdc"', '      "constraints/iwana_dpp2_133_func.sdc"',
@@ -118,6 +118,51 @@ TABLES = {
         },
         "summary": "the speed grade's sources are release 2.0's with ID 0x1DA0_0201, trig_out of 37 cycles "
                    "and the 7.5 ns core clock",
+    },
+    "tb": {
+        "subject": "the derivative's testbench",
+        "globs": ["dpp2/tb/*"],
+        "files": {
+            "dpp2/tb/iwana_dpp2_tb.sv": ("dpp2/tb/iwana_dpp2_tb.sv", [
+                ("  real trig_out_rise = 0.0;", [
+                    "  real trig_out_rise = 0.0;",
+                    "  int  trig_pulse_cycles = 32;         // core cycles of a trig_out pulse, +trig_pulse_cycles=N",
+                    "  initial void'($value$plusargs(\"trig_pulse_cycles=%d\", trig_pulse_cycles));",
+                ], "pulse length as a run argument, 32 when absent"),
+                ("        if ($realtime - trig_out_rise < 31.5 * core_period || $realtime - trig_out_rise > 40.5 * core_period)",
+                 "        if ($realtime - trig_out_rise < (trig_pulse_cycles - 0.5) * core_period || "
+                 "$realtime - trig_out_rise > (trig_pulse_cycles + 8.5) * core_period)",
+                 "length check of every pulse follows the argument"),
+                ('          fail($sformatf("trig_out high for %0.1f ns, not 32 core cycles", $realtime - trig_out_rise));',
+                 '          fail($sformatf("trig_out high for %0.1f ns, not %0d core cycles", $realtime - trig_out_rise, '
+                 'trig_pulse_cycles));',
+                 "its message"),
+                ("  // at most 32 edges apart make one pulse, from the first start's edge to 32 edges after the",
+                 "  // at most trig_pulse_cycles edges apart make one pulse, from the first start's edge to",
+                 "comment of the matching"),
+                ("  // last one's.", "  // trig_pulse_cycles edges after the last one's.", "comment of the matching"),
+                ("      reach = last + 32;", "      reach = last + trig_pulse_cycles;",
+                 "matching of pulses to planned triggers"),
+                ("        reach = last + 32;", "        reach = last + trig_pulse_cycles;",
+                 "matching of pulses to planned triggers"),
+                ("        ok = ok && epoch_end[e] <= high[$] + 32;",
+                 "        ok = ok && epoch_end[e] <= high[$] + trig_pulse_cycles;",
+                 "matching of pulses to planned triggers"),
+                ("        ok = ok && pulse_fall[pulse] >= low[$] + 32 && pulse_fall[pulse] <= high[$] + 32;",
+                 "        ok = ok && pulse_fall[pulse] >= low[$] + trig_pulse_cycles && "
+                 "pulse_fall[pulse] <= high[$] + trig_pulse_cycles;",
+                 "matching of pulses to planned triggers"),
+                ("                       plan_sample[cluster[0]], plan_sample[cluster[$]], low[0], high[0], "
+                 "low[$] + 32, high[$] + 32));",
+                 "                       plan_sample[cluster[0]], plan_sample[cluster[$]], low[0], high[0], "
+                 "low[$] + trig_pulse_cycles, high[$] + trig_pulse_cycles));",
+                 "its message"),
+                ("        learn_edge(plan_sample[cluster[$]], e, pulse_fall[pulse] - 32);",
+                 "        learn_edge(plan_sample[cluster[$]], e, pulse_fall[pulse] - trig_pulse_cycles);",
+                 "matching of pulses to planned triggers"),
+            ]),
+        },
+        "summary": "the derivative's testbench is release 2.0's with the trig_out pulse length as a run argument",
     },
 }
 

@@ -9,7 +9,7 @@ DPP2_BUILD := build/dpp2_133
 DPP2_SHAPER := dpp_shaper_133
 DPP2_CASES := dpp2_133/tests/cases
 DPP2_FUNC_SDC := constraints/iwana_dpp2_133_func.sdc
-DPP2_PLUSARGS := +period_ns=7.5 +cases=$(DPP2_CASES)/
+DPP2_PLUSARGS := +period_ns=7.5 +trig_pulse_cycles=37 +cases=$(DPP2_CASES)/
 else
 DPP2 := iwana_dpp2
 DPP2_BUILD := build/dpp2
@@ -82,10 +82,34 @@ DPP2_SOURCES_PLANTED := reg_file.sv
 DPP2_SOURCES_PLANT := s/localparam int COUNTERS = 5;/localparam int COUNTERS = 6;/
 endif
 
-dpp2-sources: $(DPP2_SOURCES_NEEDS)
+# The testbench against release 2.0's, taken from the repository's history
+DPP2_TB_RELEASE := 7b70503
+DPP2_TB_BASE := $(DPP2_BUILD)/sources-tb/release
+DPP2_TB_PLANT := s/^  int  pulses_matched = 0;$$/  int  pulses_matched = 1;/
+
+.PHONY: dpp2-sources-tb dpp2-sources-tb-fails
+$(DPP2_TB_BASE)/dpp2/tb/iwana_dpp2_tb.sv: FORCE
+	@mkdir -p $(@D)
+	@git show $(DPP2_TB_RELEASE):dpp2/tb/iwana_dpp2_tb.sv > $@.new || \
+	  { echo "dpp2-sources-tb: release $(DPP2_TB_RELEASE)'s testbench is not in this repository's history"; exit 1; }
+	@mv $@.new $@
+
+dpp2-sources-tb: $(DPP2_TB_BASE)/dpp2/tb/iwana_dpp2_tb.sv
+	@python3 $(DPP2_SOURCES_CHECK) --table tb $(DPP2_TB_BASE) .
+
+dpp2-sources-tb-fails: $(DPP2_TB_BASE)/dpp2/tb/iwana_dpp2_tb.sv
+	@rm -rf $(DPP2_BUILD)/sources-tb/planted && mkdir -p $(DPP2_BUILD)/sources-tb/planted/dpp2/tb
+	@sed '$(DPP2_TB_PLANT)' dpp2/tb/iwana_dpp2_tb.sv > $(DPP2_BUILD)/sources-tb/planted/dpp2/tb/iwana_dpp2_tb.sv
+	@! cmp -s dpp2/tb/iwana_dpp2_tb.sv $(DPP2_BUILD)/sources-tb/planted/dpp2/tb/iwana_dpp2_tb.sv
+	@if python3 $(DPP2_SOURCES_CHECK) --table tb $(DPP2_TB_BASE) $(DPP2_BUILD)/sources-tb/planted > $(DPP2_BUILD)/sources-tb/planted.log 2>&1; then \
+	  cat $(DPP2_BUILD)/sources-tb/planted.log; echo "dpp2-sources-tb-fails: a changed line was let through"; exit 1; fi
+	@grep "FAIL" $(DPP2_BUILD)/sources-tb/planted.log | head -3
+	@echo "dpp2-sources-tb-fails: the comparison failed on a changed testbench line, as it must"
+
+dpp2-sources: $(DPP2_SOURCES_NEEDS) dpp2-sources-tb
 	@python3 $(DPP2_SOURCES_CHECK) --table $(DPP2_SOURCES_TABLE) $(DPP2_SOURCES_BASE) $(DPP2_SOURCES_OURS)
 
-dpp2-sources-fails: $(DPP2_SOURCES_NEEDS)
+dpp2-sources-fails: $(DPP2_SOURCES_NEEDS) dpp2-sources-tb-fails
 	@rm -rf $(DPP2_BUILD)/sources-fails && mkdir -p $(DPP2_BUILD)/sources-fails
 	@cp $(DPP2_SOURCES_COPY) $(DPP2_BUILD)/sources-fails/
 	@sed -i '$(DPP2_SOURCES_PLANT)' $(DPP2_BUILD)/sources-fails/$(DPP2_SOURCES_PLANTED)
@@ -171,18 +195,17 @@ dpp2-signoff: synth-shaper
 # synthesis, bench, coverage and mutants, and its layout through placement
 # with the floorplan check and the constraints on the placed layout
 DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases-check dpp2-cases-check-fails \
-  dpp2-bench dpp2-bench-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
+  dpp2-bench dpp2-bench-release dpp2-bench-release-fails dpp2-bench-fails dpp2-trigout-length-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
   flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early
 
 # Steps of the speed grade, which CI runs beside the others: the lock of both its configurations,
 # its sources, lint and synthesis, its cases, the shaper's and the chip's bench with their
-# planted faults and the trigout case on the testbench copy, and both levels through placement
-# with their checks and the constraints on the placed layout. Coverage and mutants stop on the
-# locked testbench's trigout run (signoff/pending), so CI leaves them to make signoff.
+# planted faults and the trigout run on 2.0's pulse length, coverage and mutants, and both levels
+# through placement with their checks and the constraints on the placed layout
 DPP2_133_CI_STEPS := dpp2_133-lock dpp2_133-sources dpp2_133-sources-fails dpp2_133-lint dpp2_133-synth \
   dpp2_133-cases-check dpp2_133-cases-check-fails dpp2_133-shaper-bench dpp2_133-bench dpp2_133-bench-fails \
-  dpp2_133-trigout-pulse dpp2_133-trigout-pulse-fails dpp2_133-lane1-fault dpp2_133-lane1-idle \
-  dpp2_133-lane1-idle-fails flow-dpp_shaper_133-place flow-dpp_shaper_133-check flow-iwana_dpp2_133-place \
+  dpp2_133-trigout-length-fails dpp2_133-lane1-fault dpp2_133-lane1-idle dpp2_133-lane1-idle-fails \
+  dpp2_133-coverage dpp2_133-mutants flow-dpp_shaper_133-place flow-dpp_shaper_133-check flow-iwana_dpp2_133-place \
   flow-iwana_dpp2_133-check flow-iwana_dpp2_133-check-fails dpp2_133-check-registers-fails dpp2_133-early
 
 # Each configuration of a grade includes its locked limits, and the shaper's bench of that grade
