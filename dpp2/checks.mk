@@ -230,6 +230,12 @@ RECORDS_LAYOUT_$(DPP2) ?= build/flow/$(DPP2)/9_final.def
 RECORDS_SDC_$(DPP2)_func ?= $(DPP2_FUNC_SDC)
 RECORDS_SDC_$(DPP2)_shift ?= $(FLAT_SDC_shift)
 RECORDS_OFFSETS_$(DPP2) := u_hits.trig_out$$_DFF_PN0_
+# The speed grade's bank branches: each memory leads its read-data registers
+# by one buffer on purpose, so their sinks are recorded per branch and the
+# tree's own spread is given without them as well
+ifeq ($(DPP2_GRADE),133)
+RECORDS_BRANCHES_$(DPP2) := bank_clock_?_buffer
+endif
 DPP2_TREES := $(DPP2_BUILD)/trees
 DPP2_TREES_SESSIONS := $(DPP2)-func-slow $(DPP2)-func-fast $(DPP2)-shift-slow $(DPP2)-shift-fast
 
@@ -237,4 +243,30 @@ DPP2_TREES_SESSIONS := $(DPP2)-func-slow $(DPP2)-func-fast $(DPP2)-shift-slow $(
 dpp2-trees:
 	@$(foreach session,$(DPP2_TREES_SESSIONS),echo "trees: $(session)" && \
 	  ( $(call records_session,$(DPP2),$(word 2,$(subst -, ,$(session))),$(word 3,$(subst -, ,$(session))),$(DPP2_TREES)/$(session).tsv,$(call final_spef,$(DPP2),$(word 3,$(subst -, ,$(session))))) ) && ) true
-	@awk -F'\t' '$$1 == "clock" && $$2 == "core_clk" || $$1 == "offset" { print FILENAME ": " $$0 }' $(DPP2_TREES)/*.tsv
+	@awk -F'\t' '$$1 == "clock" && $$2 == "core_clk" || $$1 == "offset" || $$1 == "balanced" { print FILENAME ": " $$0 }' $(DPP2_TREES)/*.tsv
+
+# Core clock spread of the grade in three figures, from the func records at
+# both corners: the tree's own sinks, each bank branch's lead, and all sinks
+DPP2_SPREAD := $(DPP2_BUILD)/tree-spread
+DPP2_SPREAD_TABLE ?= runs/clock_spread_$(DPP2_GRADE).rst
+DPP2_SPREAD_RUN ?= sign-off run at commit $(DPP2_SIGNOFF_COMMIT)
+clock_spread_run = $(CHECKS_PYTHON) scripts/clock_spread.py --slow $(1)/$(DPP2)-func-slow.tsv \
+  --fast $(1)/$(DPP2)-func-fast.tsv --run "$(DPP2_SPREAD_RUN)" --records "make $(DPP2_PREFIX)-trees" \
+  --target "make $(DPP2_PREFIX)-tree-spread" --out $(2)
+
+.PHONY: dpp2-tree-spread dpp2-tree-spread-fails
+dpp2-tree-spread:
+	$(if $(RECORDS_BRANCHES_$(DPP2)),,@echo "$(DPP2_PREFIX)-tree-spread: $(DPP2) has no bank branches"; exit 1)
+	@$(call clock_spread_run,$(DPP2_TREES),$(DPP2_SPREAD_TABLE))
+
+# Records without their branch lines must stop the table, and a branch
+# pattern that matches no instance must stop the session
+dpp2-tree-spread-fails: RECORDS_BRANCHES_$(DPP2) = bank_branch_?_buffer
+dpp2-tree-spread-fails:
+	@mkdir -p $(DPP2_SPREAD)/no-branches
+	@for corner in slow fast; do \
+	  test -s $(DPP2_TREES)/$(DPP2)-func-$$corner.tsv || { echo "$(DPP2_PREFIX)-tree-spread-fails: run make $(DPP2_PREFIX)-trees first"; exit 1; }; \
+	  grep -v "^branch	" $(DPP2_TREES)/$(DPP2)-func-$$corner.tsv > $(DPP2_SPREAD)/no-branches/$(DPP2)-func-$$corner.tsv; \
+	done
+	$(call must_fail,dpp2-tree-spread-fails branches,$(call clock_spread_run,$(DPP2_SPREAD)/no-branches,$(DPP2_SPREAD)/no-branches/table.rst),$(DPP2_SPREAD)/no-branches.check,no branch lines)
+	$(call must_fail,dpp2-tree-spread-fails pattern,$(call records_session,$(DPP2),func,slow,$(DPP2_SPREAD)/pattern/$(DPP2)-func-slow.tsv,$(call final_spef,$(DPP2),slow)),$(DPP2_SPREAD)/pattern.check,branch pattern bank_branch_.*_buffer matches no instance)

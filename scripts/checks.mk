@@ -320,7 +320,7 @@ records_libs = $(CHECKS_LIBS_$(2)) $(if $(RECORDS_SHAPER_$(1)),$(RECORDS_SHAPER_
 records_session = mkdir -p $(dir $(4)); TREES_LEVEL=$(1) TREES_MODE=$(2) TREES_CORNER=$(3) TREES_OUT=$(4) \
   TREES_DEF=$(RECORDS_LAYOUT_$(1)) TREES_LEFS="$(PLACED_LEFS_$(1))" TREES_LIBS="$(call records_libs,$(1),$(3))" \
   TREES_SPEF=$(5) TREES_SDC=$(RECORDS_SDC_$(1)_$(2)) TREES_PATHS=$(RECORDS_PATHS) TREES_OFFSETS='$(RECORDS_OFFSETS_$(1))' \
-  $(RECORDS_VIEWER) -exit -no_init -no_splash -threads $(RECORDS_THREADS) scripts/clock_trees.tcl > $(4).log 2>&1; \
+  TREES_BRANCHES='$(RECORDS_BRANCHES_$(1))' $(RECORDS_VIEWER) -exit -no_init -no_splash -threads $(RECORDS_THREADS) scripts/clock_trees.tcl > $(4).log 2>&1; \
   status=$$?; grep "^trees:" $(4).log || status=1; test $$status -eq 0
 
 records_tables = $(CHECKS_PYTHON) scripts/clock_tables.py --run "$(RECORDS_RUN)" --signoff iwana_dpp=$(SIGNOFF_OUT_iwana_dpp) \

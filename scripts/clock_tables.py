@@ -66,6 +66,9 @@ def read_session(path):
             session["paths"] = {"check": row[1], "file": path.parent / row[2], "count": int(row[3])}
         elif kind == "annotation":
             session[kind] = row[1]
+        elif kind in ("branch", "balanced", "balanced_end"):
+            # Branch lines give the grade's clock spread in its own table
+            continue
         else:
             raise RecordError(f"{path}: unknown line '{kind}'")
     for clock in EXPECTED_CLOCKS.get((level, mode), []):

@@ -14,6 +14,11 @@ proc setting {name {default ""}} {
   give_up "$name is not set"
 }
 
+proc optional_setting {name} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return ""
+}
+
 set level [setting TREES_LEVEL]
 set mode [setting TREES_MODE]
 set corner [setting TREES_CORNER]
@@ -32,7 +37,11 @@ set buffer_pattern [setting TREES_BUFFERS {sg13g2_buf_* sg13g2_dlygate*}]
 set inverter_pattern [setting TREES_INVERTERS sg13g2_inv_*]
 # Registers clocked apart on purpose, as sign-off lists them: recorded on
 # their own and left out of the spread
-set offset_patterns [setting TREES_OFFSETS {}]
+set offset_patterns [optional_setting TREES_OFFSETS]
+# Root buffers of branches built after the tree, whose sinks lead or lag
+# the tree's on purpose: recorded per branch and apart from the spread that
+# the tree balances
+set branch_patterns [optional_setting TREES_BRANCHES]
 
 # Drop the last record first, so that a failed session leaves none behind
 file delete -force $out_file $out_file.paths.json
@@ -54,6 +63,16 @@ foreach lef $lefs {
 # Read the DEF, since the viewer can't read the router's newer database
 say "reading $def"
 if {[catch {read_def $def} message]} { give_up "read_def $def: $message" }
+
+# Find the branch roots before the long reads, so that a wrong pattern stops early
+set branch_roots {}
+foreach pattern $branch_patterns {
+  set found [lmap cell [get_cells -quiet $pattern] { get_full_name $cell }]
+  if {![llength $found]} { give_up "branch pattern $pattern matches no instance" }
+  lappend branch_roots {*}$found
+}
+set branch_roots [lsort -unique $branch_roots]
+if {[llength $branch_roots]} { say "[llength $branch_roots] branch roots: [join $branch_roots {, }]" }
 say "reading $spef"
 if {[catch {read_spef $spef} message]} { give_up "read_spef $spef: $message" }
 # The shaper's SDC picks its mode by this variable
@@ -208,6 +227,35 @@ proc sink_latency {pin inverted side} {
   return [get_property $pin arrival_${side}_$edge]
 }
 
+# Cells that carry a clock down to a pin, from its pad or source on, each
+# with the latency at its output for the edge that reaches the pin
+proc cells_above {pin clock inverted} {
+  set chain {}
+  set edge [expr {$inverted ? "fall" : "rise"}]
+  for {set step 0} {$step < 50} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} break
+    set driver ""
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] eq "output" && ![is_port $other]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set cell [cell_of $driver]
+    set ref [get_property $cell ref_name]
+    set chain [linsert $chain 0 "[get_full_name $cell]:$ref:[fmt [get_property $driver arrival_max_$edge]]"]
+    if {[matches $::pad_pattern $ref]} break
+    if {[matches $::inverter_pattern $ref]} { set edge [expr {$edge eq "rise" ? "fall" : "rise"}] }
+    set pin ""
+    foreach input [get_pins -quiet -of_objects $cell] {
+      if {[get_property $input direction] ne "input" || ![has_clock $input $clock]} continue
+      if {[matches $::gate_pattern $ref] && ![get_property $input is_clock]} continue
+      set pin $input
+    }
+    if {$pin eq ""} break
+  }
+  return $chain
+}
+
 # A report's text, kept beside the record as well
 set reports_file $out_file.reports
 close [open $reports_file w]
@@ -240,6 +288,7 @@ foreach side {setup hold} {
 }
 
 # Clock trees
+set branch_clocks [dict create]
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set object [get_clocks $clock]
   set sources [get_property $object sources]
@@ -283,6 +332,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set late_low 1e30
   set register_early 1e30
   set register_late -1e30
+  set sink_info [dict create]
   foreach sink $sinks {
     lassign $sink pin kind depth inverted
     dict incr counts $kind
@@ -296,6 +346,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     if {$kind ne "block" && [matches $offset_patterns [get_full_name [cell_of $pin]]]} {
       record offset $clock [get_full_name $pin] [fmt $min_arrival] [fmt $max_arrival]
     } elseif {$kind ne "block"} {
+      dict set sink_info [get_full_name $pin] [list $pin $kind $max_arrival $inverted]
       set late_low [expr {min($late_low, $max_arrival)}]
       set register_early [expr {min($register_early, $min_arrival)}]
       set register_late [expr {max($register_late, $max_arrival)}]
@@ -314,6 +365,70 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   say [format "%-10s pad %s, %d sinks, %d buffers, %d inverters, %d gates, %d muxes, levels %d to %d, latency %.3f to %.3f ns" \
     $clock [dict get $tree pad] [llength $sinks] [dict get $tree buffers] [dict get $tree inverters] \
     [llength [dict get $tree gates]] [llength [dict get $tree muxes]] $level_min $level_max $early $late]
+
+  # Branches after the tree: each memory's lead over its registers
+  set branch_pins [dict create]
+  foreach root $branch_roots {
+    set root_cell [get_cells $root]
+    set input ""
+    foreach pin [get_pins -of_objects $root_cell] {
+      if {[get_property $pin direction] eq "input"} { set input $pin }
+    }
+    if {$input eq "" || ![has_clock $input $clock]} continue
+    dict set branch_clocks $root $clock
+    set branch [walk_tree $clock [lmap output [outputs_of $root_cell] { get_nets -of_objects $output }]]
+    set memory_pin ""
+    set registers 0
+    set register_low 1e30
+    set register_high -1e30
+    foreach sink [dict get $branch sinks] {
+      set name [get_full_name [lindex $sink 0]]
+      if {![dict exists $sink_info $name]} { give_up "branch $root: $name is no register or memory sink of $clock" }
+      lassign [dict get $sink_info $name] - branch_kind arrival
+      dict set branch_pins $name $root
+      if {$branch_kind eq "memory"} {
+        if {$memory_pin ne ""} { give_up "branch $root reaches two memories, $memory_pin and $name" }
+        set memory_pin $name
+        set memory_late $arrival
+      } else {
+        incr registers
+        set register_low [expr {min($register_low, $arrival)}]
+        set register_high [expr {max($register_high, $arrival)}]
+      }
+    }
+    if {$memory_pin eq ""} { give_up "branch $root reaches no memory" }
+    if {!$registers} { give_up "branch $root reaches no register" }
+    set lead [expr {$register_low - $memory_late}]
+    record branch $clock $root [get_full_name [get_nets -of_objects $input]] $memory_pin [fmt $memory_late] \
+      $registers [fmt $register_low] [fmt $register_high] [fmt $lead]
+    say [format "%-10s branch %s: memory %s at %.3f ns, %d registers at %.3f to %.3f ns, lead %.3f ns" \
+      $clock $root $memory_pin $memory_late $registers $register_low $register_high $lead]
+  }
+
+  # Spread of the sinks that the tree balances, without the branches
+  if {[dict size $branch_pins]} {
+    set balanced 0
+    set balanced_low {1e30}
+    set balanced_high {-1e30}
+    dict for {name info} $sink_info {
+      if {[dict exists $branch_pins $name]} continue
+      set arrival [lindex $info 2]
+      incr balanced
+      if {$arrival < [lindex $balanced_low 0]} { set balanced_low [linsert $info 0 $arrival] }
+      if {$arrival > [lindex $balanced_high 0]} { set balanced_high [linsert $info 0 $arrival] }
+    }
+    if {!$balanced} { give_up "clock $clock: every sink lies on a branch" }
+    set spread [expr {[lindex $balanced_high 0] - [lindex $balanced_low 0]}]
+    record balanced $clock $balanced [fmt [lindex $balanced_low 0]] [fmt [lindex $balanced_high 0]] [fmt $spread] \
+      [get_full_name [lindex $balanced_low 1]] [get_full_name [lindex $balanced_high 1]]
+    foreach end {earliest latest} found [list $balanced_low $balanced_high] {
+      lassign $found arrival end_pin - - end_inverted
+      record balanced_end $clock $end [get_full_name $end_pin] [fmt $arrival] \
+        [join [cells_above $end_pin $clock $end_inverted] ,]
+    }
+    say [format "%-10s %d sinks off the branches, latency %.3f to %.3f ns, spread %.3f ns" $clock $balanced \
+      [lindex $balanced_low 0] [lindex $balanced_high 0] $spread]
+  }
 
   # The timer's own latency and skew reports
   set latency [report_text $clock report_clock_latency -clock $object -digits 3]
@@ -335,6 +450,10 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     if {![dict exists $skews $side $clock]} { give_up "report_clock_skew -$side has no section for $clock" }
     record skew $clock $side [dict get $skews $side $clock]
   }
+}
+
+foreach root $branch_roots {
+  if {![dict exists $branch_clocks $root]} { give_up "branch root $root carries no clock" }
 }
 
 # Memories: the skew from each clock pin to the registers its read data reaches
