@@ -270,3 +270,17 @@ dpp2-tree-spread-fails:
 	done
 	$(call must_fail,dpp2-tree-spread-fails branches,$(call clock_spread_run,$(DPP2_SPREAD)/no-branches,$(DPP2_SPREAD)/no-branches/table.rst),$(DPP2_SPREAD)/no-branches.check,no branch lines)
 	$(call must_fail,dpp2-tree-spread-fails pattern,$(call records_session,$(DPP2),func,slow,$(DPP2_SPREAD)/pattern/$(DPP2)-func-slow.tsv,$(call final_spef,$(DPP2),slow)),$(DPP2_SPREAD)/pattern.check,branch pattern bank_branch_.*_buffer matches no instance)
+
+# The same figures for each clock-tree trial, from its own layout and sign-off parasitics
+DPP2_SPREAD_TRIALS := $(DPP2_BUILD)/trial-spread
+dpp2_spread_trial = $(MAKE) --no-print-directory dpp2-trees DPP2_GRADE=$(DPP2_GRADE) DPP2_TREES=$(DPP2_SPREAD_TRIALS)/$(1) \
+  RECORDS_LAYOUT_$(DPP2)=$(DPP2_TRIALS)/$(1)/build/flow/$(DPP2)/9_final.def \
+  SIGNOFF_OUT_$(DPP2)=$(DPP2_TRIALS)/$(1)/build/signoff-trial DPP2_TREES_SESSIONS="$(DPP2)-func-slow $(DPP2)-func-fast" \
+  > $(DPP2_SPREAD_TRIALS)/$(1).log 2>&1 || { tail -n 5 $(DPP2_SPREAD_TRIALS)/$(1).log; exit 1; }; \
+  $(call clock_spread_run,$(DPP2_SPREAD_TRIALS)/$(1),$(DPP2_SPREAD_TRIALS)/$(1).rst) | sed 's/^tree-spread:/$(1):/' | grep -v wrote
+
+.PHONY: dpp2-tree-spread-trials
+dpp2-tree-spread-trials:
+	$(if $(RECORDS_BRANCHES_$(DPP2)),,@echo "$(DPP2_PREFIX)-tree-spread-trials: $(DPP2) has no bank branches"; exit 1)
+	@mkdir -p $(DPP2_SPREAD_TRIALS)
+	@$(foreach trial,$(DPP2_TREE_TRIALS),$(call dpp2_spread_trial,$(trial)) && ) true
