@@ -229,6 +229,14 @@ trigger on the odd sample of one frame are taken one after the other, the
 local one's acceptance decides. The interface document lists these
 outcomes under *Concurrent requests*.
 
+The speed grade at 133.3 MHz holds ``trig_out`` for 37 core cycles
+(277.5 ns) instead of 32, so that the board still gets the interface's
+272 ns. The chip's testbench takes the pulse length as a run argument,
+``+trig_pulse_cycles=N``, and uses 32 when it is absent. Its trigout run
+matches every pulse to the planned triggers with N cycles, and its check of
+single pulses expects N cycles as well. Every run of the speed grade passes
+``+trig_pulse_cycles=37``.
+
 For an accepted trigger at sample ``t``, channel ``c`` is hit when
 ``f[n] > HIT_THRESH`` for some ``n`` in ``[t-16, t+64)``. The core channel
 is always included. The coarse amplitude of a channel is the largest

@@ -419,24 +419,17 @@ reason given for the derivative above. No case was added for them.
 Figures
 ~~~~~~~
 
-``make dpp2_133-mutants`` and ``make dpp2_133-coverage`` do not yet give
-figures. With no mutant on, the trigout run fails, because the testbench
-compares every planned ``trig_out`` pulse with 32 core cycles, while the
-grade holds it for 37. The testbench's check of single pulses accepts 31.5
-to 40.5 cycles, but its comparison of the planned pulses does not. Both
-runs stop there (``build/dpp2_133/mutants``, ``build/dpp2_133/coverage``).
-
-The figures below come from the grade's configuration run against a copy
-of the testbench whose comparison takes 37 cycles, with the grade's cases
-and RTL of the work tree on top of ``067ca47``. Its design and bench run
-passes all five runs. The mutants run (``build/dpp2_133/probe/mutants``,
-496 s at 4 threads) gives:
+The testbench takes the ``trig_out`` pulse length as a run argument, and
+the grade's configuration passes ``+trig_pulse_cycles=37`` to every run.
+``make dpp2_133-mutants`` with the testbench and configuration of
+``a035b6d`` (338 s at 6 threads, ``build/dpp2_133/mutants``) gives:
 
 ::
 
     pass all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
     pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-Its coverage run (``build/dpp2_133/probe/coverage``) gives the
-derivative's figures, 99.526% of lines (1,470 of 1,477) and 97.553% of
-branches (598 of 613).
+The survivors are the six in the table above. ``make dpp2_133-coverage``
+(``build/dpp2_133/coverage``) gives 99.526% of lines (1,470 of 1,477) and
+97.553% of branches (598 of 613). These equal the figures that a copy of
+the testbench with 37 in place of 32 gave for release 2.1.

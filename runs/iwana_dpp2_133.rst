@@ -137,28 +137,61 @@ four the spread at the slow corner widened to 0.444 ns and setup fell to
 +0.103 ns. Feeding the bank branches from the memories' own leaves put
 their registers two buffers below the tree and widened the spread to
 0.529 ns; feeding them one level higher gave the narrowest spread,
-0.377 ns, and the best hold, and is the chosen tree. The spread stays
-above the tree builder's 0.15 ns bound and is listed in
-``signoff/pending``.
+0.377 ns, and the best hold, and is the chosen tree.
+
+The spread above counts each memory's designed lead over its read-data
+registers. ``make dpp2_133-tree-spread`` splits it, from the same
+sign-off parasitics, into the spread of the sinks that the tree balances,
+the lead of each bank branch, and the spread of all sinks:
+
+.. include:: clock_spread_133.rst
+
+The memories fall inside the tree's range and their registers above it,
+so the branches widen the spread only from above, by 0.123 ns at the slow
+corner. The tree's own sinks are still 0.254 ns apart at the slow corner,
+above the tree builder's 0.15 ns bound, and 0.138 ns at the fast one. The
+cause is 2.0's: behind the event entries' clock gates
+(``u_events.g_entry[*].u_gate``, fed by a 2x leaf buffer) three levels of
+8x and 4x buffers take 0.67 ns to the registers, where the lanes'
+shadow-word gates drive two levels and take 0.39 ns. The trials give the
+same ranking on the tree's own sinks (``make dpp2_133-tree-spread-trials``,
+on the trials' layouts and parasitics at ``40782fe``):
+
+==================================  ==================  ==================  =====================
+tree                                tree's sinks, slow  tree's sinks, fast  all sinks, slow / fast
+==================================  ==================  ==================  =====================
+banks one level up (chosen)         0.254 ns            0.138 ns            0.377 / 0.203 ns
+banks at their leaf                 0.282 ns            0.165 ns            0.529 / 0.253 ns
+frame and queue gates in 2          0.270 ns            0.205 ns            0.431 / 0.245 ns
+frame and queue gates in 4          0.326 ns            0.156 ns            0.444 / 0.198 ns
+==================================  ==================  ==================  =====================
+
+The slow figure stays open in ``signoff/pending``. The layout is the one
+released in 2.1, so the tree was not changed again.
 
 
 The testbench's trigout run
 ---------------------------
 
 The speed grade holds ``trig_out`` for 37 core cycles (277.5 ns), so that
-the board gets the 272 ns that the interface gives it. The locked
-testbench matches every pulse to its planned triggers as exactly 32
-cycles, and its trigout run fails on every pulse::
+the board gets the 272 ns that the interface gives it. Until release 2.1
+the testbench matched every pulse to its planned triggers as exactly 32
+cycles, and the grade's trigout run failed on every pulse::
 
     trig_out high from edge 5557 to 5594 (37 cycles) for the triggers at samples 2078 to 2078; expected from 5557..5557 to 5589..5589
 
-The other four runs pass. Coverage, mutants and the netlist simulations
-need every run to pass, so they stop on it. These four items stand in
-``signoff/pending``. ``make dpp2_133-trigout-pulse`` runs the same case
-on a copy of the testbench with 37 in place of 32 and passes, and
-``make dpp2_133-trigout-pulse-fails`` shows the locked testbench failing
-on the pulse length alone. On that copy the grade's coverage and mutant
-figures equal 2.0's (run record *Chip mutants*).
+The testbench now takes the length as a run argument,
+``+trig_pulse_cycles=N`` (32 when absent), in the matching, in the check of
+every pulse and in their messages. The file differs from release 2.0's in
+those 11 places alone, 12 lines in and 10 out (``make dpp2_133-sources``). Every bench run of the
+grade passes ``+trig_pulse_cycles=37``: the sign-off configuration, the
+netlist simulations, the make targets and CI. With it the grade's five
+runs pass, and so do coverage, mutants and the netlist simulations, which
+need every run to pass. 2.0's five runs give release 2.0's pass and
+figure lines without the argument (``make dpp2-bench-release``). Each
+grade's trigout run fails on the other's length alone (``make
+dpp2_133-trigout-length-fails``, 24 failures, all on the pulse length,
+and ``make dpp2-trigout-length-fails``).
 
 
 Sign-off
