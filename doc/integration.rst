@@ -533,6 +533,15 @@ time. The functional constraints are the grade's own, with the core clock
 at 7.5 ns and every crossing and asynchronous input bounded to 7.0 ns
 instead of 8.0 ns. The shift constraints are release 1.0's.
 
+Release 2.2 signs the speed grade off with no change to its RTL,
+constraints, layout or views. The chip's testbench now takes the
+``trig_out`` pulse length as a run argument, so that its trigout run
+accepts the grade's 37 cycles, and the bench, netlist simulation,
+coverage and mutant checks pass on it. The grade's layout keeps release
+2.1's DEF and GDS (run record *Release 2.2*), so the views and their
+read-back below, written from the sign-off run at commit ``40782fe``,
+serve 2.2 as they are.
+
 
 Differences from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

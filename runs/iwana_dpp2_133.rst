@@ -210,15 +210,18 @@ power on the workload, typical         none set               77.2 mW, 13.1 mW o
                                                               (2.0: 71.9 and 12.2 mW)
 shaper, own run                        slack >= 0             setup +0.053 ns (``rst_n`` recovery under its
                                                               5.0 ns port budget), hold +0.124 ns, 9.21 mW
-core clock spread, slow / fast         0.15 ns, tree bound    0.377 / 0.203 ns (open)
+core clock spread, slow / fast         0.15 ns, tree bound    tree's own sinks 0.254 / 0.138 ns (slow open);
+                                                              all sinks 0.377 / 0.203 ns
+coverage, lines and branches           90% each               99.526% and 97.553%
+mutants, all and control               85% and 70%            90% (27 of 30) and 85% (17 of 20)
 DRC, LVS                               no marker              none: 863 rules with density (the extra rules
                                                               included); LVS clean, 25 of 25 items
 =====================================  =====================  ==================================================
 
-The chip's run passed 24 checks and left bench, coverage, mutants and
-gatesim open on the trigout run, and DRC and LVS passed in their own run
-(4,521 s for DRC on a loaded machine). Both count 1,014 markers inside the
-kit's bond pad and I/O cells as not theirs, as for 2.0; the shaper's gave ``SIGNOFF PASS
+At ``40782fe`` the chip's run passed 24 checks and left bench, coverage,
+mutants and gatesim open on the trigout run, and DRC and LVS passed in
+their own run. Both count 1,014 markers inside the kit's bond pad and I/O
+cells as not theirs, as for 2.0; the shaper's gave ``SIGNOFF PASS
 dpp_shaper_133: 28 passed``. ``make dpp2_133-checks`` passed 9 of 9 on
 that run's output: scan shift through the four chains and the shapers',
 control outputs on the RTL, the synthesized and the final netlists, flat
@@ -226,6 +229,22 @@ timing across both levels in both modes at both corners, current density,
 clock-net current (worst 29.8% of its limit), bank latency (every bank of
 both lanes in 5 stages, worst setup slack 0.370 ns) and the shift-mode
 resets.
+
+Once the testbench took the pulse length, ``signoff run
+signoff/iwana_dpp2_133.toml --record`` ran every check on the same layout
+at ``a035b6d`` (8 threads, 2,559 s in DRC)::
+
+    PASS  bench        14 of 14 items passed, 27 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  gatesim      10 of 10 items passed, 314 s
+    PASS  lvs          25 of 25 items passed, 1262 s
+    PASS  mutants      2 of 2 items passed, 1336 s
+    PASS  drc          3 of 3 items passed, 2559 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS iwana_dpp2_133: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its 19 recorded figures equal the rows recorded at ``40782fe``, so
+``runs/signoff.csv`` did not change.
 
 
 What was not done
