@@ -23,7 +23,7 @@ EQUIV_NETLIST_iwana_dpp ?= $(SYNTH_DIR)/iwana_dpp.v
 # The two-lane derivative, whose files are under dpp2/
 -include dpp2/dpp2.mk
 
-.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci ci-grade signoff flow-missing versions clean FORCE \
+.PHONY: figures all synth synth-top synth-shaper lanes lint lock bench coverage mutants early equiv equiv-placed ci ci-main ci-dpp2 ci-grade signoff flow-missing versions clean FORCE \
   signoff-shaper signoff-shaper-133 signoff-chip signoff-eco1 signoff-dpp2 signoff-dpp2-133
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -161,7 +161,7 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 # Every step runs, and each one that fails or is missing counts as a failure. Revision 1.1's
 # steps apply its patch to a copy, run the patched testbench and compare its cones.
 CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing) \
-  eco-bench eco-cones eco-cones-fails $(DPP2_CI_STEPS)
+  eco-bench eco-cones eco-cones-fails
 
 # Run a list of steps, each even after a failure, and count them: steps, summary file
 define ci_steps
@@ -177,26 +177,47 @@ define ci_steps
 	echo "$$passed $$failed$$failures" > $(2)
 endef
 
-# The speed grade's steps run beside the others, on half the threads, once the inputs that both
-# share are built; its log is printed after them
+# Three lanes side by side: 1.0's and 1.1's steps, the derivative's and the speed grade's, each
+# on its share of the threads and with a log of its own that is printed after them. What the
+# levels have in common is built first, once: the lint models for all three, and then the
+# released shaper's layout and views and revision 1.1's sources, which 1.0 and the derivative
+# both read, while the speed grade's lane is already running.
+CI_DPP2_LOG := $(SYNTH_DIR)/ci-dpp2.log
 CI_GRADE_LOG := $(SYNTH_DIR)/ci-133.log
 CI_SHARED := $(SYNTH_DIR)/lint/cells.v
+CI_SHARED_LEVELS := $(if $(wildcard flow/flow.mk),flow-dpp_shaper-views) eco-src
 ci:
 	@mkdir -p $(SYNTH_DIR)
-	@rm -f $(SYNTH_DIR)/ci.summary $(SYNTH_DIR)/ci-main.counts $(SYNTH_DIR)/ci-133.counts
+	@rm -f $(SYNTH_DIR)/ci.summary $(SYNTH_DIR)/ci-main.counts $(SYNTH_DIR)/ci-dpp2.counts $(SYNTH_DIR)/ci-133.counts
 	@$(MAKE) --no-print-directory $(CI_SHARED) || true
-	@( $(MAKE) --no-print-directory ci-grade THREADS=$$(( ($(THREADS) + 1) / 2 )) > $(CI_GRADE_LOG) 2>&1 ) & grade=$$!; \
-	$(call ci_steps,$(CI_STEPS),$(SYNTH_DIR)/ci-main.counts); \
-	wait $$grade; \
+	@grade_threads=$$(( ($(THREADS) * 2 + 4) / 5 )); dpp2_threads=$$(( ($(THREADS) + 2) / 3 )); \
+	main_threads=$$(( $(THREADS) - grade_threads - dpp2_threads )); \
+	[ $$main_threads -ge 1 ] || main_threads=1; [ $$dpp2_threads -ge 1 ] || dpp2_threads=1; \
+	echo "ci: threads: $$main_threads for 1.0 and 1.1, $$dpp2_threads for the derivative, $$grade_threads for the speed grade"; \
+	( $(MAKE) --no-print-directory ci-grade THREADS=$$grade_threads > $(CI_GRADE_LOG) 2>&1 ) & grade=$$!; \
+	echo "ci: shared steps: $(CI_SHARED_LEVELS)"; \
+	$(MAKE) --no-print-directory $(CI_SHARED_LEVELS) THREADS=$$(( main_threads + dpp2_threads )) || true; \
+	( $(MAKE) --no-print-directory ci-dpp2 THREADS=$$dpp2_threads > $(CI_DPP2_LOG) 2>&1 ) & dpp2=$$!; \
+	$(MAKE) --no-print-directory ci-main THREADS=$$main_threads; \
+	wait $$dpp2; wait $$grade; \
+	echo "ci: the derivative's steps, from $(CI_DPP2_LOG)"; cat $(CI_DPP2_LOG); \
 	echo "ci: the speed grade's steps, from $(CI_GRADE_LOG)"; cat $(CI_GRADE_LOG); \
-	test -s $(SYNTH_DIR)/ci-133.counts || echo "0 1 ci-grade" > $(SYNTH_DIR)/ci-133.counts; \
-	read passed failed failures < $(SYNTH_DIR)/ci-main.counts; \
-	read grade_passed grade_failed grade_failures < $(SYNTH_DIR)/ci-133.counts; \
-	passed=$$((passed + grade_passed)); failed=$$((failed + grade_failed)); \
+	passed=0; failed=0; failures=""; \
+	for lane in main dpp2 133; do \
+	  test -s $(SYNTH_DIR)/ci-$$lane.counts || echo "0 1 ci-$$lane" > $(SYNTH_DIR)/ci-$$lane.counts; \
+	  read lane_passed lane_failed lane_failures < $(SYNTH_DIR)/ci-$$lane.counts; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); failures="$$failures $$lane_failures"; \
+	done; \
 	echo "$$passed passed, $$failed failed" > $(SYNTH_DIR)/ci.summary; \
-	if [ $$failed -gt 0 ]; then echo "ci: failed: $$failures $$grade_failures"; fi; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+ci-main:
+	@$(call ci_steps,$(CI_STEPS),$(SYNTH_DIR)/ci-main.counts)
+
+ci-dpp2:
+	@$(call ci_steps,$(DPP2_CI_STEPS),$(SYNTH_DIR)/ci-dpp2.counts)
 
 ci-grade:
 	@$(call ci_steps,$(DPP2_133_CI_STEPS),$(SYNTH_DIR)/ci-133.counts)
