@@ -12,8 +12,9 @@ Rows R1 to R15 came from the first read of the plan and rows S1 to S6 from
 a second read. Every failing case held against the plan as it then stood,
 and every fix in the first table below is now part of the specification.
 Row E1 reads the change of revision 1.1, ``TRIG_CTRL`` bit 2, against the
-same trigger rules. Rows D1 to D7, in a table of their own at the end, read
-the plan of the two-lane derivative Iwana-DPP2. A serious fault breaks the
+same trigger rules. Rows D1 to D7, in a table of their own near the end,
+read the plan of the two-lane derivative Iwana-DPP2, and rows G1 to G6 its
+speed grade at 133.3 MHz. A serious fault breaks the
 function or the chip, a minor one costs margin or area.
 
 The testbench has three runs. ``workload`` holds the sustained event rate
@@ -228,4 +229,38 @@ D7   minor     The farthest read-data registers (banks 0   The derivative's floo
                from it. The 1.0 transport stage had at
                least 5.2 ns of slack, so timing still
                holds.
+===  ========  ==========================================  ==========================================  ==============================
+
+
+Rows G1 to G6 read the plan of the speed grade ``iwana_dpp2_133``, the
+derivative with its core clock at 7.5 ns. G6 was not found by reading the
+plan but by the grade's first sign-off run.
+
+===  ========  ==========================================  ==========================================  ==============================
+id   severity  failing case                                fix                                         covered by
+===  ========  ==========================================  ==========================================  ==============================
+G1   serious   Back-to-back spacing. The model spaces the  The model takes the spacing, and the        Testbench run workload of the
+               back-to-back events 800 samples apart,      grade's cases use 700 samples (1,867        grade, its ``FIGURE`` lines.
+               2,133 cycles at 7.5 ns, so no pair is       cycles).
+               close enough for the event-period figure.
+G2   serious   ``ID`` in the cases. The model writes       The model also takes the revision, and      Every bench run of the grade,
+               0x1DA0_0200 into every ``ID`` read, and     2.0's cases come out unchanged at its       and the byte-for-byte check of
+               the grade reads 0x1DA0_0201.                defaults.                                   both case sets.
+G3   minor     ``trig_out`` length. 32 cycles are 240 ns   37 cycles (277.5 ns), set by a parameter    Testbench run trigout of the
+               at 7.5 ns, less than the interface's        of ``hit_detect``.                          grade, and the sources check.
+               272 ns.
+G4   minor     Crossing bounds. At 7.5 ns the readout      Every crossing and asynchronous input is    Sign-off timing of the grade's
+               FIFO's write pointer can step on two        bounded to 7.0 ns in the grade's SDC and    functional mode, and the
+               consecutive core edges, so an 8.0 ns bound  in the hand-off's board budgets.            read-back of its budgets.
+               lets ``ro_clk`` see a pointer two words
+               ahead.
+G5   minor     ``trig_out`` fallbacks. A later branch      The fallbacks are an earlier branch and     Sign-off port timing of
+               costs the output one for one, and the       the 30 mA pad, and the register's input     ``trig_out``.
+               30 mA pad gains little.                     path is timed with its clock lead.
+G6   serious   Pulse length in the testbench. Its trigout  The testbench takes the length as           ``make dpp2_133-sources``,
+               run matched each pulse to its planned       ``+trig_pulse_cycles`` (32 when absent),    ``make dpp2-bench-release``,
+               triggers as exactly 32 cycles, so the       and every run of the grade passes 37.       both ``trigout-length-fails``
+               grade's 37-cycle pulses failed it, and the                                              targets, and the grade's
+               netlist simulations, coverage and mutants                                               sign-off.
+               stopped on it.
 ===  ========  ==========================================  ==========================================  ==============================

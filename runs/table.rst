@@ -61,7 +61,7 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 `iwana_dpp2_133`_ (final)         sign-off       0.124    0.000     0.037     0         0    1,216,778
 `release_2_1`_ (blk 2.1)          sign-off       0.053    0.000     0.124     0         0    102,996
 `release_2_1`_ (2.1)              sign-off       0.124    0.000     0.037     0         0    1,216,778
-`iwana_dpp2_133`_ (signed off)   sign-off       0.124    0.000     0.037     0         0    1,216,778
+`iwana_dpp2_133`_ (signed off)    sign-off       0.124    0.000     0.037     0         0    1,216,778
 ================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
