@@ -62,6 +62,8 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 `release_2_1`_ (blk 2.1)          sign-off       0.053    0.000     0.124     0         0    102,996
 `release_2_1`_ (2.1)              sign-off       0.124    0.000     0.037     0         0    1,216,778
 `iwana_dpp2_133`_ (signed off)    sign-off       0.124    0.000     0.037     0         0    1,216,778
+`release_2_2`_ (blk 2.2)          sign-off       0.053    0.000     0.124     0         0    102,996
+`release_2_2`_ (2.2)              sign-off       0.124    0.000     0.037     0         0    1,216,778
 ================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -81,3 +83,4 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 .. _release_2_0: release_2_0.rst
 .. _iwana_dpp2_133: iwana_dpp2_133.rst
 .. _release_2_1: release_2_1.rst
+.. _release_2_2: release_2_2.rst
