@@ -345,17 +345,20 @@ capture ``k``   bus ``k`` is ignored and both sides of its      the first word i
                 marked invalid and local triggers stop          next ``ts_sync``; triggers count as busy until
                                                                 ``PRETRIG`` words have been written
 readout         ``ro_valid`` is low; the readout FIFO is        the first nibble sent is the first nibble of a
-                cleared; the rest of the event being sent is    header
-                dropped, and a trace being sent or waiting
-                ends and releases its window; whole events
-                wait in the event FIFO
-event           every window is released and no pass runs;      counters count again from 0; triggers count as
-pipeline        the event FIFO is emptied, a trace arm is       busy until ``PRETRIG`` words have been written
-                cleared and the counters are held at 0;
-                triggers are neither accepted nor counted;
-                capture, timestamp, registers and SPI run on;
-                the readout sends the entries already in its
-                FIFO (4 at most) and then idles
+                cleared; the rest of the event being sent is    header; a trace that starts after the reset is
+                dropped, and a trace that has started (its      sent
+                header waiting for the event FIFO to empty, or
+                being sent) ends at any time in the reset and
+                releases its window; whole events wait in the
+                event FIFO
+event           every window is released and no pass runs; the  counters count again from 0; the 512-sample
+pipeline        event FIFO is emptied, a trace arm is cleared   rule starts afresh; triggers count as busy
+                and the counters are held at 0; triggers are    until ``PRETRIG`` words have been written
+                neither accepted nor counted; capture,
+                timestamp, registers and SPI run on; the
+                readout finishes the entry it is sending,
+                sends the entries in its FIFO (4 at most) and
+                then idles
 ==============  ==============================================  ==============================================
 
 When a bus comes out of a capture reset, the step from zero samples to its
@@ -411,7 +414,11 @@ triggers                local trigger on the even sample  two triggers, taken on
                         and external trigger on the odd   consecutive core cycles, the local one first
                         sample of one frame
 ``trig_out`` (1.1)      ``TRIG_CTRL`` write and a local   the trigger is judged with the old value of bit 2;
-                        trigger in one core cycle         the new value applies from the next cycle
+                        trigger in one core cycle         the new value applies from the next cycle. Bit 0 acts
+                                                          one cycle earlier, where the sample is filtered, so a
+                                                          write that clears it in the cycle before the trigger
+                                                          is taken still lets the trigger through, judged with
+                                                          the new bit 2
 ``trig_out`` (1.1)      local and external trigger at     one trigger; at bit 2 = 1 it starts a pulse only
                         one sample                        if it is accepted
 ``trig_out`` (1.1)      local trigger on the even sample  the local one's acceptance alone decides, also when
@@ -501,7 +508,8 @@ address        name                access  reset        content
 0x0011         ``BUSY``            RC      0            triggers refused for want of a window
 0x0012         ``DROPPED_WORDS``   RC      0            frames dropped at the banks
 0x0013         ``DROPPED_EVENTS``  RC      0            events dropped whole for want of FIFO space
-0x0014         ``EVENTS``          RC      0            events written to the event FIFO
+0x0014         ``EVENTS``          RC      0            events for which space was reserved in the
+                                                        event FIFO, counted at the reservation
 0x0015         ``MISSING_WORDS``   RC      0            words missing from a bus at the frame aligner,
                                                         or dropped at a full crossing FIFO
 0x0016         ``LANE_CYCLES``     RC      0            the longest pass since the last clear, in core

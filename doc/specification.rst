@@ -121,9 +121,11 @@ hands the eight channels' two samples to the ring, the hit filter and the
 timestamp as one frame. A bus joins the frames with the first word it
 delivers after its reset, and the aligner pops when every joined bus has a
 word. If any FIFO holds 4 or more words while another joined bus has none,
-it pops anyway, writes zero samples for the empty bus and counts one
-missing word. A bus in reset, or not yet joined, contributes zero samples
-and no count. Frames are at least four core cycles apart.
+it pops anyway, writes zero samples for each empty bus and counts one
+missing word for each. A bus in reset, or not yet joined, contributes zero
+samples and no count. With no bus joined no frame is made, and a
+``trig_in`` edge in that time is ignored. Frames are at least four core
+cycles apart.
 
 Because every bank is written from the same frame in the same cycle with
 the same address, the banks can never drift apart by words. A bus that
@@ -161,9 +163,10 @@ A trigger is handled in this order:
    every held event whose window contains its sample.
 2. Otherwise, a trigger while a trace event is armed-and-held or in
    progress, while two windows are held, or while the free region holds
-   fewer than ``PRETRIG`` words written since the last release, since
-   ``rst_n`` or the event-pipeline reset ended, or since a bus last joined
-   the frames after its capture reset, is counted in ``BUSY``. It also sets the
+   fewer than ``PRETRIG`` words, before the trigger's own word, written since
+   the last release, since ``rst_n`` or the event-pipeline reset ended,
+   since a bus last joined the frames after its capture reset, or since the
+   newest held window was complete, is counted in ``BUSY``. It also sets the
    pile-up flag of every held event whose window contains its sample.
 3. Otherwise the trigger is accepted and holds a window. Its event gets the
    pile-up flag at once if any other trigger, of any kind, lies inside its
@@ -256,7 +259,8 @@ it to zero at the next frame and does nothing else. A trigger's timestamp
 is that of its sample.
 
 A reset of the adc3 capture stops the frames of the core channel, so the
-timestamp is marked invalid from that reset until the next ``ts_sync``.
+timestamp is marked invalid from that reset until the first ``ts_sync``
+after it ends.
 The mark is the timestamp-invalid bit of the header's type byte.
 
 
@@ -351,8 +355,9 @@ baseline gate of the same length ``2^G`` (``G`` from 0 to 7)::
     E = saturate24(S >>> G)
 
 Both gates must lie inside the window with ``BASE >= M``, and the flat-top
-gate must end within ``M`` samples after the pulse's rise. The hardware
-checks neither.
+gate must end within ``M`` samples after the pulse's rise. ``BASE`` must
+not exceed ``FLAT``, because the rise-time thresholds are formed at sample
+``FLAT + 2^G``. The hardware checks none of these.
 
 
 Rise time
@@ -434,7 +439,7 @@ flag            set when
 ==============  =====================================================
 out of band     the record's rise time is outside ``RT_MIN..RT_MAX``
 overflow        any sample of the channel in the window is 0 or 16383,
-                ``y`` saturated, or the energy saturated
+                ``y`` saturated, or ``E`` or ``Ecorr`` saturated
 pile-up         as the trigger rules above set it, on every record of
                 the event
 not calibrated  any bus was not calibrated at any time from the start of
@@ -468,9 +473,11 @@ Readout
 
 ``readout_tx`` receives 64-bit entries (a header, a record or two trace
 words) through a 4-entry crossing FIFO and sends each as 16 nibbles on
-``ro_data[3:0]``. A nibble is transferred on a rising edge of ``ro_clk``
-when ``ro_valid`` and ``ro_ready`` are both high. ``ro_data`` and
-``ro_valid`` come straight from flip-flops on ``ro_clk``.
+``ro_data[3:0]``. Besides the event FIFO, up to 6 entries wait in the
+readout path: 1 in the event builder's output register, 4 in the crossing
+FIFO and 1 in the transmitter. A nibble is transferred on a rising edge of
+``ro_clk`` when ``ro_valid`` and ``ro_ready`` are both high. ``ro_data``
+and ``ro_valid`` come straight from flip-flops on ``ro_clk``.
 
 
 SPI and registers
@@ -562,9 +569,11 @@ capture ``k``          the capture unit and both sides of its crossing FIFO; the
                        timestamp is marked invalid
 readout                ``readout_tx`` and both sides of its crossing FIFO; the
                        event builder drops the rest of the event being sent and
-                       restarts at the next header; a trace event that is
-                       being sent, or that waits to be sent, ends and its
-                       window is released
+                       restarts at the next header; a trace event that has
+                       started (its header waiting for the event FIFO to
+                       empty, or being sent) ends at any time in the reset
+                       and its window is released, and one that starts after
+                       the reset is sent
 event pipeline         ``ring_ctrl`` holds, ``pass_sched``, lanes, shapers and
                        the event builder with its FIFO; capture, timestamp and
                        registers keep running
