@@ -12,7 +12,6 @@
     "rtl/lane_front.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
-    "rtl/pass_sched.sv",
     "rtl/readout_tx.sv",
     "rtl/reset_sync.sv",
     "rtl/shaper_correct.sv",
@@ -27,6 +26,7 @@
     "rtl/window_bank.sv",
     "dpp2_133/rtl/hit_detect.sv",
     "dpp2/rtl/iwana_dpp2.sv",
+    "dpp2/rtl/pass_sched.sv",
     "dpp2_133/rtl/reg_file.sv",
     "dpp2/rtl/ring_ctrl.sv"
   ],

@@ -699,7 +699,8 @@ signal                 meaning
 
 The front end (``adc_capture``, ``cdc_fifo``, ``frame_align``, ``ring_ctrl``,
 ``window_bank``, ``hit_detect``, ``timestamp``) gives each ready window to
-the scheduler as a descriptor of the oldest held window:
+the scheduler as a descriptor of the oldest held window, and of the newer
+one while two are held:
 
 =======================  ====  ============================================================
 signal                   dir   meaning
@@ -715,6 +716,13 @@ signal                   dir   meaning
 ``win_trace``            out   the window is a trace event
 ``win_trace_chan[2:0]``  out   the trace channel
 ``win_release``          in    pulse: release the oldest window
+``next_ready``           out   two windows are held and the newer one is complete with its
+                               hits known
+``next_timestamp``       out   the newer window's timestamp, 48 bits
+``next_ts_invalid``      out   its timestamp-invalid flag
+``next_hits[7:0]``       out   its hit channels
+``next_trace``           out   the newer window is a trace event
+``next_release``         in    pulse: release the newer window, whose event was dropped
 ``lane_rd_valid``        in    lane read at edge 0 of the read path
 ``lane_rd_addr[8:0]``    in    its word address
 ``bank_rd_valid``        out   read data valid at edge 3
@@ -729,7 +737,10 @@ signal                   dir   meaning
 =======================  ====  ============================================================
 
 The scheduler (``pass_sched``) drives the lanes, the shapers and the event
-builder:
+builder. It reserves an event's space as soon as its window is ready, also
+while the lanes still run the event before it, and releases a dropped
+window at once. The older window's release waits until the newer one's
+reservation is answered.
 
 =======================  ============================================================
 signal                   meaning

@@ -44,6 +44,7 @@ TABLES = {
             ]),
             "hit_detect.sv": ("hit_detect.sv", []),
             "ring_ctrl.sv": ("ring_ctrl.sv", []),
+            "pass_sched.sv": ("pass_sched.sv", []),
         },
         "summary": "the derivative's RTL is revision 1.1's with LANES = 2 and ID 0x1DA0_0200",
     },

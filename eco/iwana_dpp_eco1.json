@@ -13,7 +13,7 @@
             "rtl/lane_front.sv",
             "rtl/pad_in.sv",
             "rtl/pad_out.sv",
-            "rtl/pass_sched.sv",
+            "build/eco1/src/rtl/pass_sched.sv",
             "rtl/readout_tx.sv",
             "build/eco1/src/rtl/reg_file.sv",
             "rtl/reset_sync.sv",

@@ -127,6 +127,12 @@ module iwana_dpp2 #(
   logic         win_trace;
   logic [2:0]   win_trace_chan;
   logic         win_release;
+  logic         next_ready;
+  logic [47:0]  next_timestamp;
+  logic         next_ts_invalid;
+  logic [7:0]   next_hits;
+  logic         next_trace;
+  logic         next_release;
   logic         lane_rd_valid;
   logic [8:0]   lane_rd_addr;
   logic         bank_rd_valid;
@@ -528,6 +534,12 @@ module iwana_dpp2 #(
     .win_trace         (win_trace),
     .win_trace_chan    (win_trace_chan),
     .win_release       (win_release),
+    .next_ready        (next_ready),
+    .next_timestamp    (next_timestamp),
+    .next_ts_invalid   (next_ts_invalid),
+    .next_hits         (next_hits),
+    .next_trace        (next_trace),
+    .next_release      (next_release),
     .lane_rd_valid     (lane_rd_valid),
     .lane_rd_addr      (lane_rd_addr),
     .bank_rd_valid     (bank_rd_valid),
@@ -674,6 +686,12 @@ module iwana_dpp2 #(
     .win_trace        (win_trace),
     .win_trace_chan   (win_trace_chan),
     .win_release      (win_release),
+    .next_ready       (next_ready),
+    .next_timestamp   (next_timestamp),
+    .next_ts_invalid  (next_ts_invalid),
+    .next_hits        (next_hits),
+    .next_trace       (next_trace),
+    .next_release     (next_release),
     .lane_rd_valid    (lane_rd_valid),
     .lane_rd_addr     (lane_rd_addr),
     .gate_base        (gate_base),

@@ -42,6 +42,14 @@ module ring_ctrl (
   output logic [2:0]        win_trace_chan,
   input  logic              win_release,
 
+  // Newer held window
+  output logic              next_ready,
+  output logic [47:0]       next_timestamp,
+  output logic              next_ts_invalid,
+  output logic [7:0]        next_hits,
+  output logic              next_trace,
+  input  logic              next_release,
+
   // Lane and trace reads
   input  logic              lane_rd_valid,
   input  logic [8:0]        lane_rd_addr,
@@ -289,7 +297,7 @@ module ring_ctrl (
   assign is_pileup = accepted_valid_q && since_accepted < 11'd512;
   assign is_busy   = !is_pileup &&
                      (trace_held || held_q == 2'd2 || !frame_written_q ||
-                      fresh_q <= {1'b0, pretrig_used});
+                      (pretrig_used != 8'd0 && fresh_q <= {1'b0, pretrig_used}));
   assign accept    = trig_now && !is_pileup && !is_busy;
 
   assign trig_accept = accept;
@@ -327,6 +335,9 @@ module ring_ctrl (
   logic release_pending_q;
   logic release_req;
   logic release_now;
+  logic drop_pending_q;
+  logic drop_req;
+  logic drop_now;
   logic busy_cycle;
   logic hit_store;
   logic hit_slot;
@@ -334,14 +345,19 @@ module ring_ctrl (
   assign hit_slot    = newest;
   assign hit_store   = hit_done && held_q != 2'd0 && !known_q[newest];
   assign busy_cycle  = frame_valid || trig_now || hit_done;
+  assign drop_req    = (next_release || drop_pending_q) && held_q == 2'd2;
+  assign drop_now    = drop_req && !busy_cycle;
   assign release_req = (win_release || release_pending_q) && held_q != 2'd0;
-  assign release_now = release_req && !busy_cycle;
+  assign release_now = release_req && !busy_cycle && !drop_req;
 
+  // A dropped newer window goes first, and the older one's release waits for it
   always_ff @(posedge core_clk or negedge rst_events_n) begin
     if (!rst_events_n) begin
       release_pending_q <= 1'b0;
+      drop_pending_q    <= 1'b0;
     end else begin
-      release_pending_q <= release_req && busy_cycle;
+      release_pending_q <= release_req && (busy_cycle || drop_req);
+      drop_pending_q    <= drop_req && busy_cycle;
     end
   end
 
@@ -478,6 +494,12 @@ module ring_ctrl (
         known_q[hit_slot] <= 1'b1;
       end
 
+      // Drop the newer window; the writer then stays in its arc, beside the older one
+      if (drop_now) begin
+        held_q  <= 2'd1;
+        fresh_q <= '0;
+      end
+
       // Release the oldest window; the writer moves beside the other one if it is complete
       if (release_now) begin
         head_q  <= !head_q;
@@ -548,6 +570,13 @@ module ring_ctrl (
   assign win_uncal      = uncal_q[head_q];
   assign win_trace      = trace_q[head_q];
   assign win_trace_chan = trace_chan_q[head_q];
+
+  assign next_ready      = held_q == 2'd2 && remaining_q[!head_q] == 8'd0 && known_q[!head_q] &&
+                           !drop_pending_q;
+  assign next_timestamp  = ts_q[!head_q];
+  assign next_ts_invalid = ts_invalid_q[!head_q];
+  assign next_hits       = hits_q[!head_q];
+  assign next_trace      = trace_q[!head_q];
 
   assign windows_held = held_q;
   assign trace_busy   = trace_armed_q || trace_held;
