@@ -4,7 +4,8 @@
 # Usage: tools/equiv.sh LEVEL NETLIST STAGES OUT [LANES]
 # EQUIV_SOURCES, if set, lists the RTL files in place of rtl/*.sv (the derivative's file list).
 # Proves NETLIST (synthesized, or the last netlist of the layout) equal to the RTL of LEVEL, with
-# the synthesis stages in STAGES as hints. Only a proof passes: any other end of the check fails.
+# the synthesis stages in STAGES as hints. A speed grade's level is checked against its base
+# design's module. Only a proof passes: any other end of the check fails.
 set -euo pipefail
 
 level=$1
@@ -24,13 +25,15 @@ libs=(
 pad_lib="$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 
 case $level in
-  iwana_dpp|iwana_dpp2)
+  iwana_dpp|iwana_dpp2|iwana_dpp2_133)
+    top=${level%_133}
     clocks="'core_clk', 'adc0_clk', 'adc1_clk', 'adc2_clk', 'adc3_clk', 'ro_clk', 'spi_sclk'"
     control="control_rule: off"
     ref_options=(-G "LANES=$lanes" --blackbox dpp_shaper)
     scan_outputs=()
     ;;
-  dpp_shaper)
+  dpp_shaper|dpp_shaper_133)
+    top=dpp_shaper
     clocks="'core_clk'"
     control=""
     ref_options=()
@@ -73,7 +76,7 @@ remove_options=()
 for port in "${scan_outputs[@]}"; do
   remove_options+=(--remove-port "$port")
 done
-gatesyn ref --top "$level" "${ref_options[@]}" "${lib_options[@]}" "${remove_options[@]}" \
+gatesyn ref --top "$top" "${ref_options[@]}" "${lib_options[@]}" "${remove_options[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 
 # Model the pads as logic, so that the held scan controls reach the core through them; the
@@ -92,7 +95,7 @@ PYTHON
 rm "$work/in/pad_models.v"
 
 # Copy the netlist, without the scan outputs and the pad ring's physical cells
-python3 - "$netlist" "$work/in/net.v" "$level" "${scan_outputs[@]}" <<'PYTHON'
+python3 - "$netlist" "$work/in/net.v" "$top" "${scan_outputs[@]}" <<'PYTHON'
 import re
 import sys
 
@@ -141,7 +144,7 @@ echo "equiv: holding $constants"
 
 # Fill in the job
 lib_list=$(printf "'%s', " "${libs[@]}")
-sed -e "s|@TOP@|$level|g" \
+sed -e "s|@TOP@|$top|g" \
     -e "s|@LIBS@|${lib_list%, }|" \
     -e "s|@CLOCKS@|$clocks|" \
     -e "s|@CONTROL@|$control|" \
