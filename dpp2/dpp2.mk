@@ -136,6 +136,46 @@ dpp2-early: $(DPP2_EARLY_DB)
 dpp2-equiv: $(DPP2_SYNTH)/$(DPP2).v
 	@$(call equiv_run,$(DPP2),$(DPP2_SYNTH)/$(DPP2).v,$(DPP2_SYNTH)/$(DPP2).stages,$(DPP2_BUILD)/equiv,$(DPP2_LANES),$(DPP2_RTL))
 
+# Equivalence of the placed chip and of the grade's placed shaper with the RTL. The placed
+# netlists are written by the same rule as 1.0's, into build/synth/placed/.
+DPP2_SHAPER_SYNTH := $(if $(filter 133,$(DPP2_GRADE)),$(DPP2_SYNTH),$(SYNTH_DIR))
+DPP2_PLACED_NETLIST ?= $(SYNTH_DIR)/placed/$(DPP2).v
+DPP2_SHAPER_PLACED_NETLIST ?= $(SYNTH_DIR)/placed/$(DPP2_SHAPER).v
+dpp2_equiv_placed = $(call equiv_run,$(DPP2),$(1),$(DPP2_SYNTH)/$(DPP2).stages,$(2),$(DPP2_LANES),$(DPP2_RTL))
+dpp2_shaper_equiv_placed = $(call equiv_run,$(DPP2_SHAPER),$(1),$(DPP2_SHAPER_SYNTH)/$(DPP2_SHAPER).stages,$(2))
+
+dpp2-equiv-placed: $(DPP2_PLACED_NETLIST) $(DPP2_SYNTH)/$(DPP2).v FORCE
+	@$(call dpp2_equiv_placed,$(DPP2_PLACED_NETLIST),$(DPP2_BUILD)/equiv-placed)
+
+dpp2-shaper-equiv-placed: $(DPP2_SHAPER_PLACED_NETLIST) $(DPP2_SHAPER_SYNTH)/$(DPP2_SHAPER).v FORCE
+	@$(call dpp2_shaper_equiv_placed,$(DPP2_SHAPER_PLACED_NETLIST),$(DPP2_BUILD)/shaper-equiv-placed)
+
+# Each proof must fail on its placed netlist with the clear of one output register tied off:
+# trig_out's in the chip and res_valid's in the shaper. The check must end with the netlists
+# found different. The fault keeps every register, since a register bypassed by a buffer leaves
+# the chip's proof without an answer.
+DPP2_EQUIV_BREAK ?= --tie 'u_hits.trig_out$$_DFF_PN0_' RESET_B 1
+DPP2_SHAPER_EQUIV_BREAK ?= --tie 'res_valid_q$$_DFF_PN0_' RESET_B 1
+
+# Target, level, placed netlist, fault, folder, and the proof on a netlist and a folder
+define dpp2_equiv_fails
+	@rm -rf $(5) && mkdir -p $(5)
+	@python3 scripts/break_netlist.py $(3) $(5)/broken.v $(4)
+	@if $(call $(6),$(5)/broken.v,$(5)/equiv) > $(5)/check.log 2>&1; then \
+	  cat $(5)/check.log; echo "$(1): the netlist with the fault was proved equal to the RTL"; exit 1; fi
+	@grep -F "equiv: $(2) FAILED (exit 1;" $(5)/check.log || \
+	  { tail -n 20 $(5)/check.log; echo "$(1): the check failed, but did not find the netlists different"; exit 1; }
+	@echo "$(1): the check failed on the netlist with the fault, as it must"
+endef
+
+dpp2-equiv-placed-fails: $(DPP2_PLACED_NETLIST) $(DPP2_SYNTH)/$(DPP2).v FORCE
+	$(call dpp2_equiv_fails,$@,$(DPP2),$(DPP2_PLACED_NETLIST),$(DPP2_EQUIV_BREAK),$(DPP2_BUILD)/equiv-placed-fails,dpp2_equiv_placed)
+
+dpp2-shaper-equiv-placed-fails: $(DPP2_SHAPER_PLACED_NETLIST) $(DPP2_SHAPER_SYNTH)/$(DPP2_SHAPER).v FORCE
+	$(call dpp2_equiv_fails,$@,$(DPP2_SHAPER),$(DPP2_SHAPER_PLACED_NETLIST),$(DPP2_SHAPER_EQUIV_BREAK),$(DPP2_BUILD)/shaper-equiv-placed-fails,dpp2_shaper_equiv_placed)
+
+.PHONY: dpp2-equiv-placed dpp2-shaper-equiv-placed dpp2-equiv-placed-fails dpp2-shaper-equiv-placed-fails
+
 -include dpp2/bench.mk
 
 # The derivative's floorplan check must fail once a transport register
@@ -193,20 +233,24 @@ dpp2-signoff: synth-shaper
 
 # Steps of the derivative that CI runs after 1.0's: its sources, lint,
 # synthesis, bench, coverage and mutants, and its layout through placement
-# with the floorplan check and the constraints on the placed layout
+# with the floorplan check, the constraints on the placed layout and the
+# placed netlist's equivalence with the RTL
 DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases-check dpp2-cases-check-fails \
   dpp2-bench dpp2-bench-release dpp2-bench-release-fails dpp2-bench-fails dpp2-trigout-length-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
-  flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early
+  flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early \
+  dpp2-equiv-placed dpp2-equiv-placed-fails
 
 # Steps of the speed grade, which CI runs beside the others: the lock of both its configurations,
 # its sources, lint and synthesis, its cases, the shaper's and the chip's bench with their
 # planted faults and the trigout run on 2.0's pulse length, coverage and mutants, and both levels
-# through placement with their checks and the constraints on the placed layout
+# through placement with their checks, the constraints on the placed layout and the placed
+# netlists' equivalence with the RTL
 DPP2_133_CI_STEPS := dpp2_133-lock dpp2_133-sources dpp2_133-sources-fails dpp2_133-lint dpp2_133-synth \
   dpp2_133-cases-check dpp2_133-cases-check-fails dpp2_133-shaper-bench dpp2_133-bench dpp2_133-bench-fails \
   dpp2_133-trigout-length-fails dpp2_133-lane1-fault dpp2_133-lane1-idle dpp2_133-lane1-idle-fails \
   dpp2_133-coverage dpp2_133-mutants flow-dpp_shaper_133-place flow-dpp_shaper_133-check flow-iwana_dpp2_133-place \
-  flow-iwana_dpp2_133-check flow-iwana_dpp2_133-check-fails dpp2_133-check-registers-fails dpp2_133-early
+  flow-iwana_dpp2_133-check flow-iwana_dpp2_133-check-fails dpp2_133-check-registers-fails dpp2_133-early \
+  dpp2_133-shaper-equiv-placed dpp2_133-equiv-placed
 
 # Each configuration of a grade includes its locked limits, and the shaper's bench of that grade
 .PHONY: dpp2-lock dpp2-shaper-bench
