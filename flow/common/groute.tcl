@@ -51,31 +51,33 @@ if {$diodes} {
 }
 
 # Route on the grid, with each layer's capacity cut as the settings say,
-# and count the places over capacity
+# and count the places over capacity. The first routes only give the
+# repairs their wires, so only the repaired round must be free of overflow.
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-proc route_globally {round} {
+proc route_globally {round fatal} {
   set report [stage_path 7_groute congestion_$round.rpt]
   file delete $report
   global_route -congestion_report_file $report -allow_congestion
   set overflow [expr {[file exists $report] ? [count_markers $report] : 0}]
   puts "global route, $round: $overflow places over capacity"
   if {$overflow} {
-    save_stage 7_groute_congested
-    error "global route overflows in $overflow places, see $report"
+    save_stage 7_groute_congested_$round
+    if {$fatal} { error "global route overflows in $overflow places, see $report" }
   }
   return $overflow
 }
-route_globally first
+route_globally first 0
 
 # Repair on the routes, then route again with the changes
 estimate_parasitics -global_routing
 repair_design -max_utilization $repair_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+if {[llength [info procs level_route_repair]]} { level_route_repair }
 detailed_placement
-set overflow [route_globally repaired]
+set overflow [route_globally repaired 1]
 
 # Diodes where a route still breaks the antenna rules
 repair_antennas $diode_cell -ratio_margin $antenna_margin

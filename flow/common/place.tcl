@@ -25,6 +25,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Buffer for slew, load and fanout, scan enable included, then legalize
 estimate_parasitics -placement
 repair_design -max_utilization $repair_utilization
+if {[llength [info procs level_place_repair]]} { level_place_repair }
 detailed_placement
 
 # Spare groups in the free sites nearest each grid point, then the whole

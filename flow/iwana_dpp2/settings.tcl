@@ -224,6 +224,28 @@ set clock_hold_uncertainty 0.05
 set memory_pattern RM_IHPSG13_*
 set memory_hold_margin 0.1
 
+# The test ports are held constant in both modes, so the repairs see no slew
+# on the nets behind them, while sign-off judges it. After the timing
+# repairs, repair those nets with the case analysis lifted. The routed wires
+# add about a fifth to the slew estimated here (2.11 against 2.52 ns at a
+# clock multiplexer's select), hence the margin.
+set test_ports {test_mode scan_en}
+set test_port_values {func 0 shift 1}
+set test_slew_margin 25
+proc level_route_repair {} {
+  dict for {mode value} $::test_port_values {
+    set_mode $mode
+    unset_case_analysis [get_ports $::test_ports]
+  }
+  set_mode func
+  repair_design -slew_margin $::test_slew_margin -max_utilization $::repair_utilization
+  dict for {mode value} $::test_port_values {
+    set_mode $mode
+    set_case_analysis $value [get_ports $::test_ports]
+  }
+  set_mode func
+}
+
 # Global routing: capacity cut on each layer, Metal2 most, where the pins
 # crowd
 set global_route_adjustments {Metal2 0.2 Metal3 0.45 Metal4 0.0 Metal5 0.15}
