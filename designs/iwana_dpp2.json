@@ -89,7 +89,9 @@
       "+test=align +verilator+error+limit+100000",
       "+test=resets +verilator+error+limit+100000",
       "+test=trigout +verilator+error+limit+100000",
-      "+test=lanes +verilator+error+limit+100000"
+      "+test=lanes +verilator+error+limit+100000",
+      "+test=reserve +verilator+error+limit+100000",
+      "+test=pretrig0 +verilator+error+limit+100000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,7 +89,9 @@
       "+test=align +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
       "+test=resets +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
       "+test=trigout +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
-      "+test=lanes +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000"
+      "+test=lanes +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
+      "+test=reserve +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000",
+      "+test=pretrig0 +period_ns=7.5 +trig_pulse_cycles=37 +cases=dpp2_133/tests/cases/ +verilator+error+limit+100000"
     ]
   },
   "spec": "doc/specification.rst",

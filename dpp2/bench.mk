@@ -122,6 +122,37 @@ dpp2-bench-fails:
 	  "no two events with different round counts" "longer than 1 rounds of 1.100" "back-to-back pairs .* fewer than 3")
 	@echo "$(DPP2_TARGET)-bench-fails: every planted fault failed the testbench, as it must"
 
+# The runs reserve and pretrig0 must fail on the scheduler and ring of release 2.2, which reserved
+# a newer window's space only after the older event's passes and refused a trigger at PRETRIG 0
+# between a release and the next written frame. The files come from the repository's history.
+DPP2_BEFORE_MEND := ff65c3a
+DPP2_MEND := $(DPP2_BUILD)/mend-fails
+DPP2_MEND_FILES := dpp2/rtl/pass_sched.sv dpp2/rtl/ring_ctrl.sv dpp2/rtl/iwana_dpp2.sv
+DPP2_MEND_RUN = timeout 120 $(DPP2_MEND)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=$(1) \
+  $(DPP2_PLUSARGS) > $(DPP2_MEND)/$(1).log 2>&1; \
+  if grep -q "BENCH PASS" $(DPP2_MEND)/$(1).log; then echo "$(DPP2_TARGET)-mend-fails: $(1) passed before the mend"; exit 1; fi; \
+  for text in $(2); do grep -q "$$text" $(DPP2_MEND)/$(1).log || { tail -n 5 $(DPP2_MEND)/$(1).log; \
+    echo "$(DPP2_TARGET)-mend-fails: $(1) failed without the message '$$text'"; exit 1; }; done; \
+  grep -m 2 "Assertion failed" $(DPP2_MEND)/$(1).log | sed 's/.*fail: /  /'
+
+.PHONY: dpp2-mend-fails
+dpp2-mend-fails:
+	@rm -rf $(DPP2_MEND) && mkdir -p $(DPP2_MEND)/rtl
+	@$(call DPP2_CELLS,$(DPP2_MEND)/cells.v)
+	@git show $(DPP2_BEFORE_MEND):rtl/pass_sched.sv > $(DPP2_MEND)/rtl/pass_sched.sv
+	@git show $(DPP2_BEFORE_MEND):dpp2/rtl/ring_ctrl.sv > $(DPP2_MEND)/rtl/ring_ctrl.sv
+	@git show $(DPP2_BEFORE_MEND):dpp2/rtl/iwana_dpp2.sv > $(DPP2_MEND)/rtl/iwana_dpp2.sv
+	@for file in $(DPP2_MEND_FILES); do ! cmp -s $$file $(DPP2_MEND)/rtl/$$(basename $$file) || \
+	  { echo "$(DPP2_TARGET)-mend-fails: $$file is release 2.2's"; exit 1; }; done
+	@echo "$(DPP2_TARGET)-mend-fails: build the testbench on release 2.2's scheduler and ring (log in $(DPP2_MEND)/build.log)"
+	@$(call DPP2_BENCH_BUILD,$(DPP2_MEND),$(DPP2_MEND)/cells.v $(filter-out $(DPP2_MEND_FILES),$(DPP2_RTL)) \
+	  $(addprefix $(DPP2_MEND)/rtl/,$(notdir $(DPP2_MEND_FILES))) dpp2/tb/iwana_dpp2_tb.sv)
+	@echo "$(DPP2_TARGET)-mend-fails: run reserve"
+	@$(call DPP2_MEND_RUN,reserve,"the planned triggers give" "gave no event" "register 0011 reads 00000001")
+	@echo "$(DPP2_TARGET)-mend-fails: run pretrig0"
+	@$(call DPP2_MEND_RUN,pretrig0,"the planned triggers give" "gave no event")
+	@echo "$(DPP2_TARGET)-mend-fails: both runs failed before the mend, as they must"
+
 # Lane 1's shaper starts a pass only in a round that deals it a channel. The pins do not show
 # this, so a probe bound into the chip follows the rounds of every event in the lanes and
 # workload runs. The same probe must fail on a copy of the chip whose lane 1 shaper takes lane

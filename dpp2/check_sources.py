@@ -103,7 +103,8 @@ TABLES = {
                 (f'      "+test={test} +verilator+error+limit+100000"{end}',
                  f'      "+test={test} +period_ns=7.5 +trig_pulse_cycles=37 {CASES} +verilator+error+limit+100000"{end}',
                  "bench clock, trig_out length and data of the grade")
-                for test, end in [("workload", ","), ("align", ","), ("resets", ","), ("trigout", ","), ("lanes", "")]
+                for test, end in [("workload", ","), ("align", ","), ("resets", ","), ("trigout", ","), ("lanes", ","),
+                                  ("reserve", ","), ("pretrig0", "")]
             ] + [
                 ('      "constraints/iwana_dpp_func.sdc"', '      "constraints/iwana_dpp2_133_func.sdc"',
                  "the grade's functional SDC for the layout"),

@@ -236,7 +236,7 @@ dpp2-signoff: synth-shaper
 # with the floorplan check, the constraints on the placed layout and the
 # placed netlist's equivalence with the RTL
 DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases-check dpp2-cases-check-fails \
-  dpp2-bench dpp2-bench-release dpp2-bench-release-fails dpp2-bench-fails dpp2-trigout-length-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
+  dpp2-bench dpp2-bench-release dpp2-bench-release-fails dpp2-bench-fails dpp2-mend-fails dpp2-trigout-length-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
   flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early \
   dpp2-equiv-placed dpp2-equiv-placed-fails
 
@@ -246,7 +246,7 @@ DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases
 # through placement with their checks, the constraints on the placed layout and the placed
 # netlists' equivalence with the RTL
 DPP2_133_CI_STEPS := dpp2_133-lock dpp2_133-sources dpp2_133-sources-fails dpp2_133-lint dpp2_133-synth \
-  dpp2_133-cases-check dpp2_133-cases-check-fails dpp2_133-shaper-bench dpp2_133-bench dpp2_133-bench-fails \
+  dpp2_133-cases-check dpp2_133-cases-check-fails dpp2_133-shaper-bench dpp2_133-bench dpp2_133-bench-fails dpp2_133-mend-fails \
   dpp2_133-trigout-length-fails dpp2_133-lane1-fault dpp2_133-lane1-idle dpp2_133-lane1-idle-fails \
   dpp2_133-coverage dpp2_133-mutants flow-dpp_shaper_133-place flow-dpp_shaper_133-check flow-iwana_dpp2_133-place \
   flow-iwana_dpp2_133-check flow-iwana_dpp2_133-check-fails dpp2_133-check-registers-fails dpp2_133-early \

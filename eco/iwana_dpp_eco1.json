@@ -49,7 +49,9 @@
     "plusargs": ["+test=workload +verilator+error+limit+100000",
                  "+test=align +verilator+error+limit+100000",
                  "+test=resets +verilator+error+limit+100000",
-                 "+test=trigout +verilator+error+limit+100000"]
+                 "+test=trigout +verilator+error+limit+100000",
+                 "+test=reserve +verilator+error+limit+100000",
+                 "+test=pretrig0 +verilator+error+limit+100000"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco1/src/model/",

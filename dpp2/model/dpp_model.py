@@ -12,6 +12,11 @@ ADC_MAX = 16383
 EVENT_FIFO_ENTRIES = 18
 PILEUP_SAMPLES = 512
 
+# Entries below the event FIFO (its output register, the 4-entry crossing FIFO and the serializer),
+# and the samples that one entry of 16 nibbles takes on ro_data with ro_ready high
+READOUT_PATH_ENTRIES = 6
+ENTRY_SAMPLES = 16
+
 FLAG_OUT_OF_BAND = 0x1
 FLAG_OVERFLOW = 0x2
 FLAG_PILEUP = 0x4
@@ -324,6 +329,72 @@ class TriggerOutcome:
     status: str                  # accepted, pileup, busy, held (event pipeline in reset)
     pileup_flag: bool = False
     release: float = 0.0
+    dropped: bool = False        # accepted, but no space in the event FIFO when its window was ready
+    dropped_behind: bool = False # dropped while the window before it was held, which costs a frame at most
+    dropped_frames: float = 0.0  # frames dropped at the banks while this window and the one before were held
+
+
+@dataclass
+class Readout:
+    """Pace of ro_data as (from sample, share of ro_clk cycles with ro_ready high), in order."""
+    pace: list = field(default_factory=lambda: [(0, 1.0)])
+
+    def rate(self, sample):
+        share = 1.0
+        for begin, value in self.pace:
+            if begin <= sample:
+                share = value
+        return share
+
+    def sent(self, begin):
+        """Sample at which an entry that starts at `begin` has its last nibble taken."""
+        left = float(ENTRY_SAMPLES)
+        at = float(begin)
+        changes = sorted(b for b, _ in self.pace if b > at)
+        while True:
+            share = self.rate(at)
+            end = changes.pop(0) if changes else None
+            if share > 0 and (end is None or at + left / share <= end):
+                return at + left / share
+            if end is None:
+                return float("inf")
+            left -= (end - at) * share
+            at = float(end)
+
+
+class EventFifo:
+    """Reservations of the event FIFO and the entries that leave it for the readout path.
+
+    Entries leave in order once their event is visible, after its last record, and while the
+    path below holds fewer than READOUT_PATH_ENTRIES.
+    """
+
+    def __init__(self, readout):
+        self.readout = readout
+        self.enter = []          # sample at which each reserved entry leaves the FIFO
+        self.done = []           # sample at which it has gone out on ro_data
+
+    def used(self, sample):
+        return sum(1 for t in self.enter if t > sample)
+
+    def reserve(self, sample, entries, visible):
+        """Reserve at `sample` for an event visible from `visible`; False when it does not fit."""
+        if self.used(sample) + entries > EVENT_FIFO_ENTRIES:
+            return False
+        for _ in range(entries):
+            enter = float(visible)
+            if len(self.done) >= READOUT_PATH_ENTRIES:
+                enter = max(enter, self.done[-READOUT_PATH_ENTRIES])
+            start = max(enter, self.done[-1]) if self.done else enter
+            self.enter.append(enter)
+            self.done.append(self.readout.sent(start))
+        return True
+
+    def clear(self, sample):
+        """Event-pipeline reset: entries still in the FIFO are lost."""
+        kept = [i for i, t in enumerate(self.enter) if t <= sample]
+        self.enter = [self.enter[i] for i in kept]
+        self.done = [self.done[i] for i in kept]
 
 
 @dataclass
@@ -336,11 +407,17 @@ class RuleModel:
     pretrig: int
     timing: RuleTiming = field(default_factory=RuleTiming)
 
-    def run(self, triggers, records_of, start=0.0, trace_triggers=(), restarts=(), holds=()):
+    def run(self, triggers, records_of, start=0.0, trace_triggers=(), restarts=(), holds=(), readout=None):
         """`restarts` are the samples at which the free region is counted again from zero:
         the end of rst_n or of the event-pipeline reset, and each join of a bus after its
         capture reset. `holds` are the (from, to) samples in which the event pipeline is held
-        in reset: every window is released, and a trigger is neither accepted nor counted."""
+        in reset: every window is released, and a trigger is neither accepted nor counted.
+        `readout` gives the pace of ro_data, by default with ro_ready high throughout.
+
+        An event reserves its header and records in the event FIFO when its window is ready,
+        also while the lanes run an earlier event. Without the space it is dropped, and its
+        window is released at once."""
+        fifo = EventFifo(readout or Readout())
         outcomes = []
         held = []                # accepted outcomes not yet released
         last_accepted = None
@@ -364,6 +441,7 @@ class RuleModel:
                     last_accepted = None
                     passes_free = float(begin)
                     cleared = begin
+                    fifo.clear(begin)
             if any(begin <= sample < end for begin, end in holds):
                 outcomes.append(TriggerOutcome(sample, "held"))
                 continue
@@ -382,12 +460,20 @@ class RuleModel:
                 first = window_start(sample, self.pretrig)
                 outcome.pileup_flag = any(first <= other < sample for other in triggers if other != sample)
                 ready = first + WINDOW_SAMPLES + self.timing.ready_delay
-                rounds = -(-records_of(index) // self.timing.lanes)
+                records = records_of(index)
+                rounds = -(-records // self.timing.lanes)
                 begin = max(ready, passes_free)
-                outcome.release = begin + rounds * self.timing.round_samples
-                passes_free = outcome.release
-                if held:
-                    dropped_words += max(0.0, held[0].release - ready) / 2
+                release = begin + rounds * self.timing.round_samples
+                if sample in trace_triggers or fifo.reserve(ready, records + 1, release):
+                    outcome.release = release
+                    passes_free = release
+                    if held:
+                        outcome.dropped_frames = max(0.0, held[0].release - ready) / 2
+                        dropped_words += outcome.dropped_frames
+                else:
+                    outcome.release = ready
+                    outcome.dropped = True
+                    outcome.dropped_behind = bool(held) and held[0].release > ready
                 held.append(outcome)
                 last_accepted = sample
             else:

@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import math
 import random
 import sys
 from dataclasses import dataclass, field
@@ -73,6 +74,23 @@ PLAN_PHASE_CYCLES = 0.1
 PLAN_PULSER_BASELINE = 2000
 SEARCH_TRIALS = 12
 
+# Reserve run: PRETRIG 16, 530 samples from one event of 8 records to the next, and 60 samples
+# of margin around the releases that the rule model places
+RESERVE_PRETRIG = 16
+RESERVE_SPACING = 530
+RESERVE_MARGIN = 60
+
+# PRETRIG 0 run: a chain of events of a core and a pulser record, one round on two lanes, each
+# placed so that its frame is written just before, in or just after the frame of the release of
+# the window before it. That window is released 1,077 core cycles after its last word is
+# written: 1,046 from the pass's first bank address to its records (LANE_CYCLES of the
+# workload), and 31 to reserve, load both lanes' coefficients, start, write two records and
+# release. The frame of the release comes three times in each pattern of five steps.
+SWEEP_ROUNDS = 25
+SWEEP_FRAMES = (-1, 0, 1, 0, 0)
+SWEEP_GAP = 0.2
+RELEASE_CYCLES = 1077
+
 
 # Speed grade
 
@@ -98,6 +116,49 @@ class Grade:
         while self.phase(spacing) < PLAN_PHASE_CYCLES:
             spacing += 2
         return spacing
+
+    def bench_period(self):
+        """Core period of the testbench, whose half periods are whole picoseconds."""
+        return 2 * round(self.period_ns / 2, 3)
+
+    def core_phase(self, sample):
+        """Phase of a sample's time against the bench's core clock, in cycles from 0 to 1."""
+        cycles = sample * dm.SAMPLE_NS / self.bench_period()
+        return cycles - math.floor(cycles)
+
+    def frame_phases(self):
+        """Number of phases that frames take against the bench's core clock, 0 when they take any."""
+        for frames in range(1, 13):
+            cycles = frames * 2 * dm.SAMPLE_NS / self.bench_period()
+            if abs(cycles - round(cycles)) < 1e-9:
+                return frames
+        return 0
+
+    def release_sweep(self, first, pretrig):
+        """Steps of a chain of triggers from `first` that puts each trigger's frame just before,
+        in or just after the frame of the release of the window before it."""
+        frames = dm.WINDOW_WORDS - 1 - pretrig + round(RELEASE_CYCLES * self.bench_period() / (2 * dm.SAMPLE_NS))
+        chain = [2 * (frames + offset) for offset in SWEEP_FRAMES] * (SWEEP_ROUNDS // len(SWEEP_FRAMES))
+
+        # The frame of the release must meet every phase that a frame can take against the core
+        # clock, or come within SWEEP_GAP of any phase
+        phases = []
+        sample = first
+        for step in chain:
+            if step == 2 * frames:
+                phases.append(self.core_phase(sample))
+            sample += step
+        count = self.frame_phases()
+        if count:
+            missing = set(range(count)) - {round(phase * count) % count for phase in phases}
+            if missing:
+                raise ValueError(f"sweep: the release's frame misses {len(missing)} of {count} frame phases")
+        else:
+            ordered = sorted(phases)
+            gap = max([b - a for a, b in zip(ordered, ordered[1:])] + [1 + ordered[0] - ordered[-1]])
+            if gap > SWEEP_GAP:
+                raise ValueError(f"sweep: the release's frame leaves {gap:.3f} cycles between phases")
+        return chain
 
     def plan_offsets(self):
         offsets = []
@@ -292,14 +353,16 @@ class TriggerPlan:
     """Triggers whose trig_out pulses, counters and events the bench checks, with their outcomes
     from the rule model."""
 
+    # A dropped event's trigger is accepted, and the bench requires no event of it
     STATUS_CODES = {"accepted": pg.PLAN_ACCEPTED, "pileup": pg.PLAN_PILEUP, "busy": pg.PLAN_BUSY,
-                    "held": pg.PLAN_HELD}
+                    "held": pg.PLAN_HELD, "dropped": pg.PLAN_ACCEPTED}
 
     def __init__(self, case):
         self.case = case
         self.items = []
         self.epoch_start = [0]
         self.holds = []
+        self.counter_reads = []
 
     def local(self, sample, intent, kind="local", search=False, optional=False, segments=()):
         # The core bus is not calibrated in this run, so its A/B order after a reset is unknown:
@@ -333,6 +396,18 @@ class TriggerPlan:
     def hold(self, begin, end):
         self.holds.append((begin, end))
 
+    def counters(self, since):
+        """Read PILEUP to EVENTS, which must be the rule model's counts of the triggers from `since` on.
+
+        A frame that comes while the reservation of an event is answered finds two windows held
+        if the window before it is still held, so each such drop may add one to DROPPED_WORDS.
+        The read of DROPPED_WORDS then leaves bit 0 out.
+        """
+        prog = self.case.program
+        slots = (prog.read_block(pg.REG_PILEUP, 0, 0), prog.read(pg.REG_DROPPED_WORDS, 0),
+                 prog.read_block(pg.REG_DROPPED_EVENTS, 0, 0))
+        self.counter_reads.append((slots, since, prog.cursor))
+
     def fill(self, streams):
         """Check the crossings, run the rule model and write every plan code into the program."""
         case = self.case
@@ -351,6 +426,7 @@ class TriggerPlan:
         # Outcomes, which must not depend on the pass time within a round's range
         bounds = self.epoch_start[1:] + [1 << 40]
         status = {}
+        runs = {1024: [], dm.ROUND_CYCLES: []}
         for epoch, begin in enumerate(self.epoch_start):
             items = sorted((i for i in self.items if i.epoch == epoch), key=lambda i: i.sample)
             restarts = [r for r in prog.restarts if begin <= r < bounds[epoch]]
@@ -359,8 +435,10 @@ class TriggerPlan:
             results = []
             for cycles in (1024, dm.ROUND_CYCLES):
                 outcomes, _ = dm.RuleModel(cfg.pretrig, GRADE.timing(cycles)).run(
-                    [i.sample for i in items], lambda k: records[k], start=begin, restarts=restarts, holds=holds)
-                results.append([o.status for o in outcomes])
+                    [i.sample for i in items], lambda k: records[k], start=begin, restarts=restarts, holds=holds,
+                    readout=dm.Readout(prog.pace))
+                results.append(["dropped" if o.dropped else o.status for o in outcomes])
+                runs[cycles] += outcomes
             if results[0] != results[1]:
                 raise ValueError(f"{case.name}: outcomes in epoch {epoch} depend on the pass time: {results}")
             for item, outcome in zip(items, results[0]):
@@ -390,9 +468,10 @@ class TriggerPlan:
             else:
                 if trig_ctrl & dm.TRIG_ACCEPTED_ONLY:
                     code |= pg.PLAN_ACCEPTED_ONLY
-                if item.kind != "external" and dm.starts_trig_out(outcome, trig_ctrl):
+                taken = "accepted" if outcome == "dropped" else outcome
+                if item.kind != "external" and dm.starts_trig_out(taken, trig_ctrl):
                     code |= pg.PLAN_STARTS
-            if item.optional:
+            if item.optional or outcome == "dropped":
                 code |= pg.PLAN_EVENT_OPTIONAL
             prog.words[item.slot] = code
             if item.search:
@@ -401,6 +480,26 @@ class TriggerPlan:
                 key = (outcome, item.kind, int(bool(code & pg.PLAN_ACCEPTED_ONLY)),
                        "starts trig_out" if code & pg.PLAN_STARTS else "no pulse")
             counts[key] = counts.get(key, 0) + 1
+
+        # Counters of each read, which must not depend on the pass time either
+        for (counts_slot, words_slot, events_slot), since, until in self.counter_reads:
+            values = []
+            for outcomes in runs.values():
+                inside = [o for o in outcomes if since <= o.sample < until]
+                accepted = [o for o in inside if o.status == "accepted"]
+                values.append([sum(o.status == "pileup" for o in inside), sum(o.status == "busy" for o in inside),
+                               int(sum(o.dropped_frames for o in accepted)), sum(o.dropped_behind for o in accepted),
+                               sum(o.dropped for o in accepted), sum(not o.dropped for o in accepted)])
+            if values[0] != values[1]:
+                raise ValueError(f"{case.name}: counters from sample {since} depend on the pass time: {values}")
+            pileup, busy, words, behind, dropped, events = values[0]
+            if behind > 1 or (behind and words % 2):
+                raise ValueError(f"{case.name}: {behind} drops behind a held window after {words} dropped frames")
+            prog.words[counts_slot:counts_slot + 2] = [pileup, busy]
+            prog.words[words_slot:words_slot + 2] = [words, 0xFFFFFFFE if behind else 0xFFFFFFFF]
+            prog.words[events_slot:events_slot + 2] = [dropped, events]
+            print(f"{'':10s} counters from sample {since}: PILEUP {pileup} BUSY {busy} DROPPED_WORDS {words}"
+                  f"{' or ' + str(words + 1) if behind else ''} DROPPED_EVENTS {dropped} EVENTS {events}")
         return counts
 
 
@@ -1128,7 +1227,97 @@ def test_lanes():
     return case
 
 
-TESTS = [test_workload, test_align, test_resets, test_trigout, test_lanes]
+def test_reserve():
+    config = dm.Config(chip_number=0x69, trig_thresh=400, hit_thresh=200, pretrig=RESERVE_PRETRIG)
+    case = Case("reserve", 606, config=config, chip_number=0x69,
+                description="an event dropped at its window ready while the lanes run the event before it")
+    case.trig_ctrl = dm.TRIG_LOCAL
+    case.plan = plan = TriggerPlan(case)
+    p = case.program
+    every = tuple(range(6))
+
+    def outcomes(starts, records, cycles):
+        rules = dm.RuleModel(config.pretrig, GRADE.timing(cycles))
+        return rules.run(starts, lambda k: records[k], readout=dm.Readout(p.pace))[0]
+
+    p.wait(15)
+    p.note("configure")
+    p.ready(2)
+    p.read(pg.REG_ID, GRADE.id_value())
+    p.write(pg.REG_CHIP_NUMBER, case.chip_number)
+    p.write(pg.REG_TRIG_CTRL, case.trig_ctrl, config.trig_thresh, config.hit_thresh, config.pretrig)
+    p.read(pg.REG_PRETRIG, config.pretrig)
+
+    # With ro_ready low, the first event of 8 records fills the readout path and leaves 3 entries
+    # in the event FIFO, and the second one reserves 9 more, 12 of 18. The third one's window is
+    # ready while the lanes run the second one, and its 9 entries do not fit.
+    p.note("reserve")
+    first = even(p.cursor + 200)
+    second = even(int(outcomes([first], [8], dm.ROUND_CYCLES)[0].release) + RESERVE_MARGIN)
+    third = second + RESERVE_SPACING
+    starts = [first, second, third]
+
+    # A trigger with a core and a pulser record follows the third one's release while the lanes
+    # still run the second event, which they finish before its window is complete
+    least = dm.window_start(third, config.pretrig) + dm.WINDOW_SAMPLES + RESERVE_MARGIN
+    last = outcomes(starts, [8] * 3, 1024)[1].release
+    fourth = None
+    for sample in range(least, int(last), 2):
+        tried = [outcomes(starts + [sample], [8] * 3 + [2], cycles) for cycles in (1024, dm.ROUND_CYCLES)]
+        if all(o[2].dropped and o[3].status == "accepted" and not o[3].dropped and o[3].dropped_frames == 0
+               for o in tried):
+            fourth = sample + RESERVE_MARGIN
+            break
+    if fourth is None or fourth + RESERVE_MARGIN > last:
+        raise ValueError(f"{case.name}: no trigger fits between the drop and the end of the second event at {last:.0f}")
+
+    for sample, intent in zip(starts, ("accepted", "accepted", "dropped")):
+        plan.local(sample, intent, segments=every)
+    plan.local(fourth, "accepted")
+
+    # Read the counters once every event is out
+    p.wait(int(outcomes(starts + [fourth], [8] * 3 + [2], dm.ROUND_CYCLES)[3].release) + 200)
+    p.ready(0)
+    p.wait(p.cursor + 600)
+    p.trig_check(2)
+    plan.counters(0)
+    p.read(pg.REG_MISSING_WORDS, 0)
+    return case
+
+
+def test_pretrig0():
+    config = dm.Config(chip_number=0xB4, trig_thresh=400, hit_thresh=200, pretrig=0)
+    case = Case("pretrig0", 707, config=config, chip_number=0xB4,
+                description="triggers at PRETRIG 0 just before and after a window's release")
+    case.trig_ctrl = dm.TRIG_LOCAL
+    case.plan = plan = TriggerPlan(case)
+    p = case.program
+
+    p.wait(15)
+    p.note("configure")
+    p.read(pg.REG_ID, GRADE.id_value())
+    p.write(pg.REG_CHIP_NUMBER, case.chip_number)
+    p.write(pg.REG_TRIG_CTRL, case.trig_ctrl, config.trig_thresh, config.hit_thresh, config.pretrig)
+    p.read(pg.REG_PRETRIG, 0)
+
+    p.note("sweep")
+    sample = even(p.cursor + 200)
+    steps = GRADE.release_sweep(sample, config.pretrig)
+    for step in steps:
+        plan.local(sample, "accepted")
+        sample += step
+    plan.local(sample, "accepted")
+
+    # Read the counters once the last event is out
+    chain = [item.sample for item in plan.items]
+    last = dm.RuleModel(config.pretrig, GRADE.timing()).run(chain, lambda k: 2)[0][-1].release
+    p.wait(int(last) + 200)
+    p.trig_check(2)
+    plan.counters(0)
+    return case
+
+
+TESTS = [test_workload, test_align, test_resets, test_trigout, test_lanes, test_reserve, test_pretrig0]
 
 
 def trigger_after(local, sample):
@@ -1192,7 +1381,7 @@ def nominal_outcomes(case, summary):
     rules = dm.RuleModel(case.config.pretrig, GRADE.timing())
     record_count = {t: len(records) for t, records, _ in summary}
     return rules.run([t for t, _, _ in summary], lambda i: record_count[summary[i][0]],
-                     restarts=case.program.restarts)
+                     restarts=case.program.restarts, readout=dm.Readout(case.program.pace))
 
 
 def pick_rise_band(case, local, summary):

@@ -65,9 +65,14 @@ REG_TRACE = 0x000B
 REG_STATUS = 0x000C
 REG_PILEUP = 0x0010
 REG_BUSY = 0x0011
+REG_DROPPED_WORDS = 0x0012
+REG_DROPPED_EVENTS = 0x0013
 REG_MISSING_WORDS = 0x0015
 REG_LANE_CYCLES = 0x0016
 REG_COEF_BASE = 0x0100
+
+# Share of ro_clk cycles with ro_ready high in each OP_READY mode
+READY_SHARE = {0: 1.0, 1: 0.5, 2: 0.0, 3: 1 / 16}
 
 # SPI timing in samples (100 ns bit, 20 ns sample), with framing gaps
 SPI_BIT_SAMPLES = 5
@@ -96,6 +101,7 @@ class Program:
     soft_reset_value: int = 0
     notes: list = field(default_factory=list)
     rise_band_slots: list = field(default_factory=list)  # word indices of RISE_BAND writes
+    pace: list = field(default_factory=lambda: [(0, 1.0)])  # (from, share of cycles with ro_ready high)
 
     def emit(self, op, *args):
         self.words.append((op << 24) | len(args))
@@ -128,12 +134,16 @@ class Program:
                 self.soft_reset_value = value
 
     def read(self, address, expected, mask=0xFFFFFFFF):
+        """SPI read and compare; returns the word of the expected value, the mask following it."""
         self.emit(OP_READ, address, expected, mask)
         self.cursor += spi_samples(64)
+        return len(self.words) - 2
 
     def read_block(self, address, *expected):
+        """SPI read of consecutive registers; returns the word of the first expected value."""
         self.emit(OP_READ_BLOCK, address, *expected)
         self.cursor += spi_samples(32 + 32 * len(expected))
+        return len(self.words) - len(expected)
 
     def coef(self, content, coef_set, first, count):
         self.emit(OP_COEF, content, coef_set, first, count)
@@ -159,6 +169,7 @@ class Program:
 
     def ready(self, mode):
         self.emit(OP_READY, mode)
+        self.pace.append((self.cursor, READY_SHARE[mode]))
 
     def drain(self, estimate):
         """Wait for 40 us without readout traffic; the last event may still be in its passes."""
