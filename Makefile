@@ -161,7 +161,7 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 # Every step runs, and each one that fails or is missing counts as a failure. Revision 1.1's
 # steps apply its patch to a copy, run the patched testbench and compare its cones.
 CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing) \
-  eco-bench eco-cones eco-cones-fails
+  eco-bench eco-mend-fails eco-cones eco-cones-fails
 
 # Run a list of steps, each even after a failure, and count them: steps, summary file
 define ci_steps

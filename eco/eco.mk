@@ -134,6 +134,38 @@ eco-masks-release: $(ECO_LAYOUT)/final.gds $(ECO_BASE)/final.gds
 eco-bench: $(ECO_SRC)/applied
 	$(SIGNOFF) run signoff/iwana_dpp_eco1.toml --only design,bench --out build/signoff/eco1-bench -j $(THREADS)
 
+# The runs reserve and pretrig0 must fail on revision 1.1 as release 2.2 built it, whose
+# patch (from the repository's history) reserved a newer window's space only after the older
+# event's passes and refused a trigger at PRETRIG 0 between a release and the next written frame
+ECO_BEFORE_MEND := ff65c3a
+ECO_MEND := $(ECO_BUILD)/mend-fails
+ECO_MEND_RUN = timeout 120 $(ECO_MEND)/obj/bench +verilator+seed+1 +verilator+error+limit+100000 +test=$(1) \
+  > $(ECO_MEND)/$(1).log 2>&1; \
+  if grep -q "BENCH PASS" $(ECO_MEND)/$(1).log; then echo "eco-mend-fails: $(1) passed before the mend"; exit 1; fi; \
+  for text in $(2); do grep -q "$$text" $(ECO_MEND)/$(1).log || { tail -n 5 $(ECO_MEND)/$(1).log; \
+    echo "eco-mend-fails: $(1) failed without the message '$$text'"; exit 1; }; done; \
+  grep -m 2 "Assertion failed" $(ECO_MEND)/$(1).log | sed 's/.*fail: /  /'
+
+.PHONY: eco-mend-fails
+eco-mend-fails: $(ECO_SRC)/applied
+	@rm -rf $(ECO_MEND) && mkdir -p $(ECO_MEND)/src
+	@cp -r rtl constraints tb model tests $(ECO_MEND)/src/
+	@git show $(ECO_BEFORE_MEND):eco/eco1.patch > $(ECO_MEND)/eco1.patch
+	@cd $(ECO_MEND)/src && patch -p1 --quiet --no-backup-if-mismatch < ../eco1.patch
+	@! cmp -s $(ECO_SRC)/rtl/pass_sched.sv $(ECO_MEND)/src/rtl/pass_sched.sv
+	@$(call DPP2_CELLS,$(ECO_MEND)/cells.v)
+	@echo "eco-mend-fails: build revision 1.1's testbench on release 2.2's patch (log in $(ECO_MEND)/build.log)"
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module iwana_dpp_tb \
+	  --Mdir $(ECO_MEND)/obj -o bench -j $(THREADS) $(ECO_MEND)/cells.v $(DPP2_SRAM_MODELS) \
+	  $(addprefix $(ECO_MEND)/src/rtl/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/iwana_dpp_eco1.json"))["files"]))'))) \
+	  $(ECO_SRC)/tb/iwana_dpp_tb.sv > $(ECO_MEND)/build.log 2>&1 || { tail -n 20 $(ECO_MEND)/build.log; exit 1; }
+	@echo "eco-mend-fails: run reserve"
+	@$(call ECO_MEND_RUN,reserve,"the planned triggers give" "gave no event")
+	@echo "eco-mend-fails: run pretrig0"
+	@$(call ECO_MEND_RUN,pretrig0,"the planned triggers give" "gave no event")
+	@echo "eco-mend-fails: both runs failed before the mend, as they must"
+
 # Hand-made mutants of the change, each of which the patched testbench's
 # trigout run must catch; a run that skips the cases with bit 2 set must
 # let some through
