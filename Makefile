@@ -159,9 +159,10 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 
 # Continuous integration
 # Every step runs, and each one that fails or is missing counts as a failure. Revision 1.1's
-# steps apply its patch to a copy, run the patched testbench and compare its cones.
+# steps run the patched testbench on a patched copy of the sources, and its new runs on
+# release 2.2's patch, where they must fail.
 CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing) \
-  eco-bench eco-mend-fails eco-cones eco-cones-fails
+  eco-bench eco-mend-fails
 
 # Run a list of steps, each even after a failure, and count them: steps, summary file
 define ci_steps
@@ -226,7 +227,7 @@ flow-missing:
 	@echo "flow: flow/flow.mk is missing, so the placement flow and its checks did not run"
 	@false
 
-# Full sign-off of every level, outside CI: the layouts to GDS and revision 1.1's change on 1.0's,
+# Full sign-off of every level, outside CI: the layouts to GDS, revision 1.1's among them,
 # the sign-off command on both shapers, then on the 1.0 chip, revision 1.1, the two-lane derivative
 # and its speed grade side by side, and then the project's own checks on each chip layout. RELEASE=1 holds every level
 # to the release bars, with nothing open; RECORD=1 writes the runs' figures into runs/signoff.csv.

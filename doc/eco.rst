@@ -1,17 +1,21 @@
 Iwana-DPP metal-only ECO
 ========================
 
-Revision 1.1 of Iwana-DPP is release 1.0 with one register bit added,
-``TRIG_CTRL`` bit 2, which limits ``trig_out`` to accepted triggers, and
-with the minor revision in ``ID`` raised to 1 (interface document, *Trigger
-output* and *Registers*). It is built on the routed 1.0 layout with metal
-and via changes alone. The base-layer masks of 1.0 are kept, and the new
-logic is wired on spare cells that 1.0 already carries. Follow the same
+Release 1.1 of Iwana-DPP added one register bit to 1.0, ``TRIG_CTRL`` bit
+2, which limits ``trig_out`` to accepted triggers, and raised the minor
+revision in ``ID`` to 1 (interface document, *Trigger output* and
+*Registers*). From release 1.1 to release 2.2 revision 1.1 was built on the
+routed 1.0 layout with metal and via changes alone. The base-layer masks
+of 1.0 were kept, and the new logic was wired on spare cells that 1.0
+carries. This guide describes that change, so that you can follow the same
 steps for the next metal-only change.
 
-``make signoff`` rebuilds 1.0, applies the ECO and runs sign-off on the
-shaper, the 1.0 chip and the 1.1 chip, then the project's own checks on
-both chip layouts.
+Revision 1.1 is laid out in full by the 1.0 flow (README), and the scripts
+of the metal-only change stay in the tree outside the build and CI. They
+run at commit ``ff65c3a``, and the files, make targets and build paths
+below are that commit's. There ``make signoff`` rebuilds 1.0, applies the
+ECO and runs sign-off on the shaper, the 1.0 chip and the 1.1 chip, then
+the project's own checks on both chip layouts.
 
 ==================================================  ========================================
 file                                                content
@@ -172,8 +176,10 @@ sign-off                             SIGNOFF PASS under the release bars, 32 che
 Next change
 -----------
 
-For the next metal-only change, write its patch and its edit script beside
-those of 1.1 and keep the 1.0 base check as it is. Derive the gate table
+For the next metal-only change, start from the targets of ``eco/eco.mk``
+and ``eco/masks.mk`` at ``ff65c3a``, write the change's patch and edit
+script beside those of 1.1, and point the base check at the SHA-256 of
+the released layout that the change starts from. Derive the gate table
 from the cones that the equivalence checker lists, and choose taps on
 Metal1 to Metal3. Give the new sign-off configuration the same ``[frozen]``
 table, with every layer that the change must leave alone under ``layers``,

@@ -13,13 +13,13 @@ power grid in the floorplan document.
 
 The chip exists in revisions 1.0 and 1.1. Revision 1.1 adds one register
 bit, ``TRIG_CTRL`` bit 2, which limits ``trig_out`` to accepted triggers,
-and is made from the 1.0 layout with metal and via changes alone (the
-metal-only ECO guide). Its outline, pads, pins and their order are those of
-1.0, so the pad and bonding table and the board budgets are the same for
-both. The views and figures below come from release 1.0. Revision 1.1
-has views of its own, which ``make eco-handoff`` writes from its layout and
-sign-off run into ``build/handoff-eco1`` and ``make eco-handoff-check``
-reads back in the same way into ``handoff_readback_1_1.rst``. ``ID`` tells
+and is laid out by the 1.0 flow with 1.0's die, pad ring and floorplan.
+Its outline, pads, pins and their order are those of 1.0, so the pad and
+bonding table and the board budgets are the same for both. The views and
+figures below come from release 1.0. Revision 1.1 has views of its own,
+which ``make eco-handoff`` writes from its layout and sign-off run into
+``build/handoff-eco1`` and ``make eco-handoff-check`` reads back in the
+same way into ``handoff_readback_1_1.rst``. ``ID`` tells
 you which revision you have, as described under `Power-up and
 calibration`_. The two-lane derivative Iwana-DPP2, release 2.0, is
 described under `Iwana-DPP2, release 2.0`_, and its speed grade at

@@ -18,9 +18,8 @@ document.
 
 The plan holds for revisions 1.0 and 1.1. Revision 1.1 adds ``TRIG_CTRL``
 bit 2, which limits ``trig_out`` to accepted triggers, and raises the
-minor revision in ``ID``. It is made on the released 1.0 layout with metal
-and via changes alone, on spare cells that 1.0 carries, as the metal-only
-ECO guide describes.
+minor revision in ``ID``. It is laid out by the 1.0 flow, in 1.0's die,
+pad ring and floorplan.
 
 
 Channels
@@ -600,12 +599,9 @@ and no chain ends on a synchronizer's first stage. Clock gates are
 layout signed off at commit ``b173ef7`` each chain holds 2,581 flops, and
 chain 1 takes in the shaper's 760.
 
-In revision 1.1 the register of ``TRIG_CTRL`` bit 2 is a spare scan
-flip-flop on the core clock tree, with the reset of bit 1. It is kept out of
-the chains by choice, so the chains, and the chain lengths of the test
-program, stay as released. Joining a chain by metal alone would need
-``scan_en`` and two more reroutes for one bit that a functional test
-reaches through the SPI read-back.
+In revision 1.1 the register of ``TRIG_CTRL`` bit 2, like every register
+that 1.1 adds, is stitched into the chains as in 1.0, so the chain lengths
+of the test program are those of 1.1's own layout.
 
 
 Levels

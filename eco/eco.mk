@@ -1,25 +1,21 @@
-# Revision 1.1: a metal-only change on the released 1.0 layout
-#
+# Revision 1.1
+
 # The 1.0 sources stay as they are. The change to the RTL, the model and the
-# testbench is eco/eco1.patch, applied to a copy in build/eco1/src; the
-# layout change is eco/eco1.tcl, run on the rebuilt 1.0 database once its
-# final DEF and GDS are shown to be the released ones.
-
-include eco/masks.mk
-
+# testbench is eco/eco1.patch, applied to a copy in build/eco1/src, and its
+# netlist is laid out by the 1.0 flow as a level of its own (flow/flow.mk).
 ECO_BUILD := build/eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH := $(ECO_BUILD)/synth
-ECO_LAYOUT := $(ECO_BUILD)/flow/iwana_dpp
-ECO_BASE := build/flow/iwana_dpp
+ECO_LEVEL := iwana_dpp_1_1
+ECO_LAYOUT := build/flow/$(ECO_LEVEL)
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv constraints/*.sdc tb/*.sv model/*.py) \
   $(shell find tests/cases -type f 2>/dev/null))
 ECO_SIGNOFF_OUT := build/signoff/iwana_dpp-eco1
 
-.PHONY: eco eco-src eco-synth eco-equiv-synth eco-cones eco-cones-fails eco-base signoff-chip signoff-eco1 eco-layout eco-gds \
-  eco-bench eco-signoff eco-checks eco-masks-release eco-mutants eco-mutants-fails
+.PHONY: eco eco-src eco-synth eco-equiv-synth eco-layout eco-gds eco-bench eco-signoff eco-checks eco-mutants \
+  eco-mutants-fails
 
-eco: eco-cones eco-gds eco-masks-release
+eco: flow-$(ECO_LEVEL)
 
 # Patched sources: a fresh copy whenever the patch or a 1.0 source changes
 $(ECO_BUILD)/src.inputs: eco/eco1.patch $(ECO_SOURCES) tools/synth.tcl tools/equiv.sh tools/equiv_job.yaml FORCE
@@ -35,7 +31,7 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.inputs
 
 eco-src: $(ECO_SRC)/applied
 
-# Synthesis of the patched RTL, as for 1.0
+# Synthesize the patched RTL as for 1.0
 $(ECO_SYNTH)/iwana_dpp.v: $(ECO_SRC)/applied
 	@mkdir -p $(ECO_SYNTH)
 	@echo "eco: synthesis of the patched RTL (log in $(ECO_SYNTH)/iwana_dpp.log)"
@@ -52,83 +48,10 @@ $(ECO_BUILD)/equiv-synth/report.json: $(ECO_SYNTH)/iwana_dpp.v $(EQUIV_INPUTS)
 
 eco-equiv-synth: $(ECO_BUILD)/equiv-synth/report.json
 
-# Cones of the change: the registers whose next state differs between the
-# 1.0 and the patched netlists, and the new ones, must be those that
-# eco/eco1.cones lists and eco/eco1.tcl patches
-ECO_BOXES := $(ECO_BUILD)/equiv-synth/in/ref.v.boxes $(ECO_BUILD)/equiv-synth/in/pads.v
-eco_cones_run = EQUIV_THREADS=$(THREADS) tools/eco_cones.sh $(1) $(2) $(ECO_BOXES) $(3)
-
-eco-cones: $(ECO_BUILD)/equiv-synth/report.json build/synth/iwana_dpp.v
-	@$(call eco_cones_run,build/synth/iwana_dpp.v,$(ECO_SYNTH)/iwana_dpp.v,$(ECO_BUILD)/cones)
-	@if diff -u eco/eco1.cones $(ECO_BUILD)/cones/cones.txt; then \
-	  echo "eco: the cones of the change are those of eco/eco1.cones"; \
-	else echo "eco: FAIL the cones of the change differ from eco/eco1.cones"; exit 1; fi
-
-# Two equal netlists have no cones, and the comparison must say so
-eco-cones-fails: $(ECO_BUILD)/equiv-synth/report.json
-	@if $(call eco_cones_run,$(ECO_SYNTH)/iwana_dpp.v,$(ECO_SYNTH)/iwana_dpp.v,$(ECO_BUILD)/cones-fails) \
-	  > $(ECO_BUILD)/cones-fails.log 2>&1; then \
-	  cat $(ECO_BUILD)/cones-fails.log; echo "eco-cones-fails: two equal netlists gave cones"; exit 1; fi
-	@grep "nothing changed" $(ECO_BUILD)/cones-fails.log
-	@echo "eco-cones-fails: the comparison of two equal netlists failed, as it must"
-
-# The base: the rebuilt 1.0 layout must be the released one, by the SHA-256
-# that the README records for the 1.0 final DEF and GDS
-eco_release_sha = $(shell sed -n 's/.*release 1\.0 $(1) SHA-256 ``\([0-9a-f]\{64\}\)``.*/\1/p' README.rst)
-
-$(ECO_BUILD)/base.ok: $(ECO_BASE)/9_final.def $(ECO_BASE)/final.gds README.rst
-	@mkdir -p $(ECO_BUILD)
-	@status=0; \
-	for file in def gds; do \
-	  case $$file in def) path=$(ECO_BASE)/9_final.def; want="$(call eco_release_sha,DEF)";; \
-	    gds) path=$(ECO_BASE)/final.gds; want="$(call eco_release_sha,GDS)";; esac; \
-	  have=$$(sha256sum $$path | cut -d' ' -f1); \
-	  if [ -z "$$want" ]; then echo "eco: FAIL the README records no SHA-256 for the 1.0 $$file"; status=1; \
-	  elif [ "$$have" != "$$want" ]; then echo "eco: FAIL $$path is not the released 1.0 $$file ($$have, released $$want)"; status=1; \
-	  else echo "eco: $$path is the released 1.0 $$file ($$have)"; fi; \
-	done; \
-	[ $$status -eq 0 ] || { echo "eco: a metal-only change is only valid on the released base, so it stops here"; exit 1; }
-	@touch $@
-
-eco-base: $(ECO_BUILD)/base.ok
-
-# The change on the routed 1.0 database, saved as a stage of its own
-$(ECO_LAYOUT)/10_eco.inputs: eco/eco1.tcl $(ECO_BASE)/9_final.odb $(ECO_BUILD)/base.ok $(FLOW_COMMON) $(FLOW_LATER) \
-    flow/iwana_dpp/settings.tcl flow/iwana_dpp/geometry.tcl FORCE
-	$(call flow_stamp,eco1 layout)
-
-$(ECO_LAYOUT)/10_eco.odb: $(ECO_LAYOUT)/10_eco.inputs
-	@echo "== iwana_dpp eco1"
-	cd $(FLOW_ROOT) && FLOW_LEVEL=iwana_dpp FLOW_HOOKS=$(FLOW_HOOKS) ECO_BASE=$(abspath $(ECO_BASE))/9_final.odb \
-	  ECO_BUILD=$(abspath $(ECO_LAYOUT)) $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) \
-	  -log $(ECO_LAYOUT)/10_eco.log eco/eco1.tcl > /dev/null || { tail -20 $(ECO_LAYOUT)/10_eco.log; exit 1; }
-	@grep -h "^cell \|^pin \|^eco1: \|^check \|^timing \|^figures " $(ECO_LAYOUT)/10_eco.log
-
-$(ECO_LAYOUT)/10_eco.def: $(ECO_LAYOUT)/10_eco.odb
-	@test -s $@
-
-eco-layout: $(ECO_LAYOUT)/10_eco.def
-
-# GDS with seal ring and fill, by the flow's own script
-$(ECO_LAYOUT)/final.gds.inputs: $(ECO_LAYOUT)/10_eco.def $(FLOW_DIR)/common/gds.py $(FLOW_DIR)/common/fill.py \
-    $(FLOW_DIR)/iwana_dpp/gds_settings.py build/flow/dpp_shaper/final.gds FORCE
-	$(call flow_stamp,eco1 gds)
-
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.gds.inputs
-	@echo "== iwana_dpp eco1 gds"
-	cd $(FLOW_ROOT) && FLOW_LEVEL=iwana_dpp FLOW_GDS_DIR=$(abspath $(ECO_LAYOUT)) FLOW_GDS_DEF=10_eco.def \
-	  $(KLAYOUT) -n sg13g2 -zz -r $(FLOW_DIR)/common/gds.py > $(ECO_LAYOUT)/gds.log 2>&1 || \
-	  { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
-	@grep "^gds\|^fill" $(ECO_LAYOUT)/gds.log || true
+# Layout to the final stage and GDS, with 1.0's scripts and settings
+eco-layout: flow-$(ECO_LEVEL)-final
 
 eco-gds: $(ECO_LAYOUT)/final.gds
-
-# Masks that changed from 1.0: the base layers, and the layers that the
-# sign-off configuration's [frozen] table keeps, must not
-ECO_KEEP := Activ,GatPoly,Cont,NWell,pSD,SalBlock,ThickGateOx,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
-eco-masks-release: $(ECO_LAYOUT)/final.gds $(ECO_BASE)/final.gds
-	@$(MAKE) --no-print-directory eco-masks MASKS_BEFORE=$(ECO_BASE)/final.gds MASKS_AFTER=$(ECO_LAYOUT)/final.gds \
-	  MASKS_KEEP=$(ECO_KEEP) MASKS_REPORT=$(ECO_BUILD)/masks/report.rst
 
 # The patched testbench's runs on the patched RTL, for CI
 eco-bench: $(ECO_SRC)/applied
@@ -184,14 +107,14 @@ eco-mutants-fails: $(ECO_SRC)/applied
 eco-signoff: eco
 	$(SIGNOFF) run signoff/iwana_dpp_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-ECO_CHECKS := SIGNOFF_OUT_iwana_dpp=$(ECO_SIGNOFF_OUT) CHECKS_BUILD=build/checks-eco1 \
+ECO_CHECKS := SIGNOFF_OUT_iwana_dpp=$(ECO_SIGNOFF_OUT) CHECKS_BUILD=build/checks-eco1 SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
   CONTROL_X_RTL='$(ECO_SRC)/rtl/*.sv' CONTROL_X_BENCH=$(ECO_SRC)/tests/control_x_tb.sv CONTROL_X_NETLISTS="$(ECO_SYNTH)/iwana_dpp.v build/synth/dpp_shaper.v"
 eco-checks:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
 # Revision 1.1's views for integration, from its layout and its sign-off
 # run, and their read-back
-ECO_HANDOFF := HANDOFF_DIR=build/handoff-eco1 HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_STAGE=10_eco \
+ECO_HANDOFF := HANDOFF_DIR=build/handoff-eco1 HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_STAGE=9_final \
   SIGNOFF_OUT_iwana_dpp=$(ECO_SIGNOFF_OUT) HANDOFF_CHECK_DIR=build/handoff_check-eco1 \
   HANDOFF_READBACK=doc/handoff_readback_1_1.rst
 
@@ -202,14 +125,6 @@ eco-handoff:
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
 
-# Picture of the change: its nets and spare cells, around the two groups
-ECO_PICTURE_AREA := 1000 780 1480 930
-doc/figures/iwana_dpp_eco1.png: $(ECO_LAYOUT)/10_eco.def eco/eco1_picture.tcl
-	@mkdir -p doc/figures
-	FLOW_LEVEL=iwana_dpp ECO_DEF=$(ECO_LAYOUT)/10_eco.def ECO_AREA="$(ECO_PICTURE_AREA)" ECO_IMAGE=$(abspath $@) \
-	  ECO_CELLS=$$(awk '$$1 == "cell" { print $$5 }' $(ECO_LAYOUT)/eco1.rpt | paste -sd, -) QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) -exit -no_init -no_splash -gui eco/eco1_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || \
-	  { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
-
-eco-picture: doc/figures/iwana_dpp_eco1.png
+# Picture of the routed layout
+eco-picture: doc/figures/$(ECO_LEVEL).png
 .PHONY: eco-picture

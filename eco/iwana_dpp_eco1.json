@@ -1,33 +1,33 @@
 {
   "top": "iwana_dpp",
-  "files": ["rtl/adc_capture.sv",
-            "rtl/cdc_fifo.sv",
+  "files": ["build/eco1/src/rtl/adc_capture.sv",
+            "build/eco1/src/rtl/cdc_fifo.sv",
             "rtl/clock_gate.sv",
-            "rtl/clock_mux.sv",
-            "rtl/coef_store.sv",
+            "build/eco1/src/rtl/clock_mux.sv",
+            "build/eco1/src/rtl/coef_store.sv",
             "rtl/dpp_shaper.sv",
-            "rtl/event_builder.sv",
-            "rtl/frame_align.sv",
+            "build/eco1/src/rtl/event_builder.sv",
+            "build/eco1/src/rtl/frame_align.sv",
             "build/eco1/src/rtl/hit_detect.sv",
             "build/eco1/src/rtl/iwana_dpp.sv",
-            "rtl/lane_front.sv",
-            "rtl/pad_in.sv",
-            "rtl/pad_out.sv",
+            "build/eco1/src/rtl/lane_front.sv",
+            "build/eco1/src/rtl/pad_in.sv",
+            "build/eco1/src/rtl/pad_out.sv",
             "build/eco1/src/rtl/pass_sched.sv",
-            "rtl/readout_tx.sv",
+            "build/eco1/src/rtl/readout_tx.sv",
             "build/eco1/src/rtl/reg_file.sv",
-            "rtl/reset_sync.sv",
+            "build/eco1/src/rtl/reset_sync.sv",
             "build/eco1/src/rtl/ring_ctrl.sv",
             "rtl/shaper_correct.sv",
             "rtl/shaper_deconv.sv",
             "rtl/shaper_energy.sv",
             "rtl/shaper_rise.sv",
-            "rtl/spi_target.sv",
-            "rtl/sram_256x32.sv",
+            "build/eco1/src/rtl/spi_target.sv",
+            "build/eco1/src/rtl/sram_256x32.sv",
             "rtl/sram_512x32.sv",
-            "rtl/sync_2ff.sv",
-            "rtl/timestamp.sv",
-            "rtl/window_bank.sv"],
+            "build/eco1/src/rtl/sync_2ff.sv",
+            "build/eco1/src/rtl/timestamp.sv",
+            "build/eco1/src/rtl/window_bank.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 8.5106, "target_ns": 8.5106},

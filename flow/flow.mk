@@ -11,13 +11,16 @@ VIEWER ?= openroad
 FLOW_THREADS ?= 4
 
 # A level's layout repeats exactly only at the thread count that made it:
-# the two-lane chip's are pinned at 8
+# the two-lane chip's are pinned at 8, and revision 1.1 at 1.0's 4
 FLOW_THREADS_iwana_dpp2 := 8
 FLOW_THREADS_iwana_dpp2_133 := 8
+FLOW_THREADS_iwana_dpp_1_1 := 4
 
-# A speed grade's level runs its base level's scripts with settings of its own
+# A speed grade's level, or a revision's, runs its base level's scripts with
+# settings of its own
 FLOW_BASE_dpp_shaper_133 := dpp_shaper
 FLOW_BASE_iwana_dpp2_133 := iwana_dpp2
+FLOW_BASE_iwana_dpp_1_1 := iwana_dpp
 flow_base = $(or $(FLOW_BASE_$(1)),$(1))
 flow_level_files = $(sort $(FLOW_DIR)/$(1)/$(2) $(FLOW_DIR)/$(call flow_base,$(1))/$(2))
 
@@ -30,8 +33,11 @@ FLOW_CHECK_SCRIPTS := $(wildcard $(FLOW_ROOT)/scripts/check_floorplan*.tcl)
 KLAYOUT ?= klayout
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-flow_sdc = $(shell sed -n 's/^set flow_sdc //p' $(FLOW_DIR)/$(1)/settings.tcl)
-flow_mode_sdcs = $(sort $(shell sed -n 's/^set flow_modes {\(.*\)}/\1/p' $(FLOW_DIR)/$(1)/settings.tcl | \
+# A level's constraints, from its own settings or else its base level's
+flow_settings_with = $(firstword $(shell grep -l '^set $(2) ' $(FLOW_DIR)/$(1)/settings.tcl) \
+  $(FLOW_DIR)/$(call flow_base,$(1))/settings.tcl)
+flow_sdc = $(shell sed -n 's/^set flow_sdc //p' $(call flow_settings_with,$(1),flow_sdc))
+flow_mode_sdcs = $(sort $(shell sed -n 's/^set flow_modes {\(.*\)}/\1/p' $(call flow_settings_with,$(1),flow_modes) | \
   tr ' ' '\n' | grep '\.sdc$$'))
 
 # Inputs of each level, which a scratch run may point elsewhere
@@ -45,6 +51,8 @@ FLOW_NETLIST_dpp_shaper_133 ?= build/dpp2_133/synth/dpp_shaper_133.v
 FLOW_SDC_dpp_shaper_133 ?= $(call flow_sdc,dpp_shaper_133)
 FLOW_NETLIST_iwana_dpp2_133 ?= build/dpp2_133/synth/iwana_dpp2_133.v
 FLOW_SDC_iwana_dpp2_133 ?= $(call flow_sdc,iwana_dpp2_133)
+FLOW_NETLIST_iwana_dpp_1_1 ?= build/eco1/synth/iwana_dpp.v
+FLOW_SDC_iwana_dpp_1_1 ?= $(call flow_sdc,iwana_dpp_1_1)
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
 # stage is redone after an edit or a changed result before it, and not
@@ -223,6 +231,13 @@ $(eval $(call flow_level,iwana_dpp))
 # shaper's chain
 $(FLOW_BUILD)/iwana_dpp/1_floorplan.inputs: $(SHAPER_VIEW_FILES)
 $(FLOW_BUILD)/iwana_dpp/5_stitch.inputs: $(SHAPER_VIEWS)/scan_chains.txt
+
+# Revision 1.1: the chip laid out again on the patched RTL's netlist, with
+# the released shaper
+FLOW_GDS_INPUTS_iwana_dpp_1_1 := $(SHAPER_VIEWS)/final.gds
+$(eval $(call flow_level,iwana_dpp_1_1))
+$(FLOW_BUILD)/iwana_dpp_1_1/1_floorplan.inputs: $(SHAPER_VIEW_FILES)
+$(FLOW_BUILD)/iwana_dpp_1_1/5_stitch.inputs: $(SHAPER_VIEWS)/scan_chains.txt
 
 # The two-lane derivative places the released shaper twice
 FLOW_GDS_INPUTS_iwana_dpp2 := $(SHAPER_VIEWS)/final.gds
