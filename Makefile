@@ -160,9 +160,10 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 # Continuous integration
 # Every step runs, and each one that fails or is missing counts as a failure. Revision 1.1's
 # steps run the patched testbench on a patched copy of the sources, and its new runs on
-# release 2.2's patch, where they must fail.
+# release 2.2's patch, where they must fail, and place its layout with the floorplan check and
+# the placed netlist's equivalence.
 CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing) \
-  eco-bench eco-mend-fails
+  eco-bench eco-mend-fails flow-iwana_dpp_1_1-place flow-iwana_dpp_1_1-check eco-equiv-placed
 
 # Run a list of steps, each even after a failure, and count them: steps, summary file
 define ci_steps

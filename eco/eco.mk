@@ -48,6 +48,11 @@ $(ECO_BUILD)/equiv-synth/report.json: $(ECO_SYNTH)/iwana_dpp.v $(EQUIV_INPUTS)
 
 eco-equiv-synth: $(ECO_BUILD)/equiv-synth/report.json
 
+# The placed netlist of the layout equals the patched RTL, as for 1.0's levels
+eco-equiv-placed: build/synth/placed/$(ECO_LEVEL).v $(ECO_SYNTH)/iwana_dpp.v FORCE
+	@cd $(ECO_SRC) && $(call equiv_run,iwana_dpp,$(abspath build/synth/placed/$(ECO_LEVEL).v),$(abspath $(ECO_SYNTH))/iwana_dpp.stages,$(abspath $(ECO_BUILD))/equiv-placed)
+.PHONY: eco-equiv-placed
+
 # Layout to the final stage and GDS, with 1.0's scripts and settings
 eco-layout: flow-$(ECO_LEVEL)-final
 
