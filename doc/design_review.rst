@@ -13,8 +13,10 @@ a second read. Every failing case held against the plan as it then stood,
 and every fix in the first table below is now part of the specification.
 Row E1 reads the change of revision 1.1, ``TRIG_CTRL`` bit 2, against the
 same trigger rules. Rows D1 to D7, in a table of their own near the end,
-read the plan of the two-lane derivative Iwana-DPP2, and rows G1 to G6 its
-speed grade at 133.3 MHz. A serious fault breaks the
+read the plan of the two-lane derivative Iwana-DPP2, rows G1 to G6 its
+speed grade at 133.3 MHz, and rows M1 to M4 the change that reserves each
+event's space when its window is ready, in revision 1.1, the derivative and
+the grade. A serious fault breaks the
 function or the chip, a minor one costs margin or area.
 
 The testbench has three runs. ``workload`` holds the sustained event rate
@@ -32,7 +34,10 @@ derivative's testbench has these four runs at two lanes and adds the run
 checked against the model in channel-list order, coefficient-set switches
 and writes during passes, a stalled readout, an event-pipeline reset in the
 second round of an event and a trace whose trigger comes during the rounds
-of the event before it. Each row names the runs that cover it.
+of the event before it. The runs ``reserve`` and ``pretrig0``, in all three
+chips, cover an event dropped while the lanes run the one before it and
+triggers at ``PRETRIG`` 0 around a window's release. Each row names the
+runs that cover it.
 
 ===  ========  ==========================================  ==========================================  ==============================
 id   severity  failing case                                fix                                         covered by
@@ -263,4 +268,30 @@ G6   serious   Pulse length in the testbench. Its trigout  The testbench takes t
                grade's 37-cycle pulses failed it, and the                                              targets, and the grade's
                netlist simulations, coverage and mutants                                               sign-off.
                stopped on it.
+===  ========  ==========================================  ==========================================  ==============================
+
+===  ========  ==========================================  ==========================================  ==============================
+id   severity  failing case                                fix                                         covered by
+===  ========  ==========================================  ==========================================  ==============================
+M1   serious   Reservation behind the passes. With the     The ring also describes the newer window,   Testbench run reserve, and
+               readout stalled, a second event whose       and the scheduler reserves its space when   ``make dpp2-mend-fails``,
+               window is ready while the lanes run the     it is ready, during the older event's       ``dpp2_133-mend-fails`` and
+               first is reserved only after the first's    passes, and releases a dropped window at    ``eco-mend-fails`` on release
+               passes. Two windows stay held for about     once.                                       2.2's RTL.
+               3,000 cycles, every trigger is busy and
+               every frame is dropped.
+M2   serious   ``PRETRIG`` 0 after a release. The fresh-   The term holds only for ``PRETRIG`` above   Testbench run pretrig0, and
+               word term holds while the count is at most  0, wherever the count is cleared.           the same three targets.
+               ``PRETRIG``, so a trigger between a
+               release and the next written frame is
+               busy.
+M3   serious   Drop after the release. If the newer        The older window's release waits for a      Testbench run reserve for the
+               window's reservation is answered after the  pending answer, and the ring takes a drop   drop during the passes. No run
+               older window is released, the drop finds    ahead of a release in the same cycle.       answers a reservation in the
+               the newer window as the oldest.                                                         cycles of the older event's
+                                                                                                       last record.
+M4   minor     Frames during the answer. The reservation   None: while two complete windows are held   Testbench run reserve, which
+               is answered about 6 core cycles after the   the ring rule drops the frame.              accepts ``DROPPED_WORDS`` 0
+               window is ready, and a frame in that time                                               or 1.
+               finds two windows held and is dropped.
 ===  ========  ==========================================  ==========================================  ==============================
