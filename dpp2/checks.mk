@@ -9,13 +9,13 @@ DPP2_CLOCK_PERIOD := $(shell sed -n 's/^create_clock .*-name core_clk .*-period 
 # Grade settings: the commit at which each grade's sign-off run started, which its latency table
 # and read-back name
 ifeq ($(DPP2_GRADE),133)
-DPP2_SIGNOFF_COMMIT ?= 40782fe
+DPP2_SIGNOFF_COMMIT ?= b28a00f
 DPP2_ID := 1DA0_0201
 DPP2_SHAPER_NETLIST := $(DPP2_SYNTH)/$(DPP2_SHAPER).v
 DPP2_SHAPER_SCAN := check-scan-shaper-133
 DPP2_PREFIX := dpp2_133
 else
-DPP2_SIGNOFF_COMMIT ?= 7b70503
+DPP2_SIGNOFF_COMMIT ?= b28a00f
 DPP2_ID := 1DA0_0200
 DPP2_SHAPER_NETLIST := $(SYNTH_DIR)/dpp_shaper.v
 DPP2_SHAPER_SCAN := check-scan-shaper

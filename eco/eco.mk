@@ -119,9 +119,10 @@ eco-checks:
 
 # Revision 1.1's views for integration, from its layout and its sign-off
 # run, and their read-back
+ECO_SIGNOFF_COMMIT ?= 18543dc
 ECO_HANDOFF := HANDOFF_DIR=build/handoff-eco1 HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_STAGE=9_final \
   SIGNOFF_OUT_iwana_dpp=$(ECO_SIGNOFF_OUT) HANDOFF_CHECK_DIR=build/handoff_check-eco1 \
-  HANDOFF_READBACK=doc/handoff_readback_1_1.rst
+  HANDOFF_READBACK=doc/handoff_readback_1_1.rst SIGNOFF_COMMIT=$(ECO_SIGNOFF_COMMIT)
 
 .PHONY: eco-handoff eco-handoff-check
 eco-handoff:

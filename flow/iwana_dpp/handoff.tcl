@@ -36,6 +36,15 @@ close $channel
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
+# In the shift mode every SPI reset is the rst_n pin (make check-shift-resets),
+# but gates that synthesis shares between the modes' reset terms can leave the
+# timer a path from spi_cs_n to those resets, and to nothing else. Cut it, so
+# that the model gives spi_cs_n no arc in this mode. The model keeps only
+# exceptions without -to.
+if {$mode eq "shift"} {
+  set_false_path -from [get_ports spi_cs_n]
+}
+
 # Time the routed wires with the parasitics of sign-off
 read_spef $spef
 
