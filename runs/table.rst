@@ -64,6 +64,12 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 `iwana_dpp2_133`_ (signed off)    sign-off       0.124    0.000     0.037     0         0    1,216,778
 `release_2_2`_ (blk 2.2)          sign-off       0.053    0.000     0.124     0         0    102,996
 `release_2_2`_ (2.2)              sign-off       0.124    0.000     0.037     0         0    1,216,778
+`reservation_mend`_ (2.0 first)   sign-off       0.896    0.000     0.022     0         n/a  1,221,051
+`reservation_mend`_ (2.0)         sign-off       0.907    0.000     0.010     0         0    1,221,637
+`reservation_mend`_ (133 groute)  7_groute       n/a      n/a       n/a       1         n/a  n/a
+`reservation_mend`_ (133, 20%)    sign-off       0.062    0.000     -0.003    0         n/a  1,222,916
+`reservation_mend`_ (133)         sign-off       0.143    0.000     0.021     0         0    1,219,420
+`reservation_mend`_ (1.1)         sign-off       0.263    0.000     0.051     0         0    993,805
 ================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -84,3 +90,4 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 .. _iwana_dpp2_133: iwana_dpp2_133.rst
 .. _release_2_1: release_2_1.rst
 .. _release_2_2: release_2_2.rst
+.. _reservation_mend: reservation_mend.rst
