@@ -21,7 +21,11 @@ which ``make eco-handoff`` writes from its layout and sign-off run into
 ``build/handoff-eco1`` and ``make eco-handoff-check`` reads back in the
 same way into ``handoff_readback_1_1.rst``. ``ID`` tells
 you which revision you have, as described under `Power-up and
-calibration`_. The two-lane derivative Iwana-DPP2, release 2.0, is
+calibration`_. From release 2.3 revision 1.1 reserves each event's space
+when its window is ready and accepts a trigger at ``PRETRIG`` 0 just after
+a window's release, as 2.0 does. That layout is new in every mask, and
+its scan chains hold 2,583 to 2,584 flops, so take the tester's chain
+lengths from its own chain list. ``ID`` still reads 0x1DA0_0101. The two-lane derivative Iwana-DPP2, release 2.0, is
 described under `Iwana-DPP2, release 2.0`_, and its speed grade at
 133.3 MHz under `Iwana-DPP2 at 133.3 MHz`_.
 
@@ -357,7 +361,10 @@ budgets are those of 1.0 and 1.1, and ``TRIG_CTRL`` bit 2 works as in 1.1.
 The core is larger, so the die is 3,058 um square and every bond pad
 stands further out along its edge. The floorplan guide of the derivative
 describes the inside, and the specification's section *Two-lane derivative*
-its rules.
+its rules. Release 2.3 lays the chip out again with the reservation and
+``PRETRIG`` 0 changes of revision 1.1, in the same die, ring and
+floorplan, and its views come from the sign-off run at commit
+``b28a00f``.
 
 
 Differences from revision 1.1
@@ -533,14 +540,14 @@ time. The functional constraints are the grade's own, with the core clock
 at 7.5 ns and every crossing and asynchronous input bounded to 7.0 ns
 instead of 8.0 ns. The shift constraints are release 1.0's.
 
-Release 2.2 signs the speed grade off with no change to its RTL,
-constraints, layout or views. The chip's testbench now takes the
-``trig_out`` pulse length as a run argument, so that its trigout run
-accepts the grade's 37 cycles, and the bench, netlist simulation,
-coverage and mutant checks pass on it. The grade's layout keeps release
-2.1's DEF and GDS (run record *Release 2.2*), so the views and their
-read-back below, written from the sign-off run at commit ``40782fe``,
-serve 2.2 as they are.
+From release 2.3 the grade, like 2.0 and revision 1.1, reserves each
+event's space in the event FIFO when its window is ready, also while the
+lanes run the event before it, and accepts a trigger at ``PRETRIG`` 0
+just after a window's release (specification, section *Window banks and
+the ring*). Its layout is new, in the same die, ring and floorplan, and
+the views and their read-back below are written from the sign-off run at
+commit ``b28a00f``. ``ID`` is unchanged, so it does not tell a 2.3 part
+from an earlier one.
 
 
 Differences from release 2.0
@@ -549,9 +556,8 @@ Differences from release 2.0
 A board built for release 2.0 changes one thing, the frequency of its
 ``core_clk`` source. The lead of every signal and supply and every board
 budget stay as they were. The table lists what differs inside the chip and
-how the board sees it. The speed grade's figures come from its sign-off run
-at commit ``40782fe``, and 2.0's from the release record
-*Release 2.0*.
+how the board sees it. The figures of both come from their sign-off runs
+at commit ``b28a00f``.
 
 =============================================  ========================  ==========================
 item                                           release 2.0               speed grade
@@ -566,7 +572,7 @@ asynchronous inputs, pin to first              8.0 ns                    7.0 ns
 synchronizer stage
 events of the core and three segments,         55,138 events/s           62,568 events/s
 back to back
-power on the workload, typical corner          71.87 mW                  77.23 mW
+power on the workload, typical corner          72.05 mW                  77.36 mW
 functional SDC                                 ``iwana_dpp_func.sdc``,   ``iwana_dpp2_133_func.sdc``
                                                release 1.0's
 shift SDC                                      ``iwana_dpp_shift.sdc``   the same file
@@ -599,9 +605,8 @@ local trigger during a pulse restarts the count. Release 2.0 gives 32
 cycles, 272.3 ns. Both give the board at least 272 ns, so a board that
 takes 2.0's pulse takes this one. ``TRIG_CTRL`` bit 2 works as in 2.0.
 
-The faster clock raises the power. The sign-off run gives 77.23 mW
-at the typical corner on the workload, 13.15 mW of it in the
-clock, where release 2.0 gives 71.87 mW, 12.19 mW of it in the clock.
+The faster clock raises the power. The sign-off run gives 77.36 mW
+at the typical corner on the workload, where 2.0 gives 72.05 mW.
 
 The lanes and the event builder are 2.0's, so a pass and an event take
 about as many core cycles as in 2.0, and the event rate grows with the clock
