@@ -718,7 +718,9 @@ signal                   dir   meaning
 ``next_ts_invalid``      out   its timestamp-invalid flag
 ``next_hits[7:0]``       out   its hit channels
 ``next_trace``           out   the newer window is a trace event
-``next_release``         in    pulse: release the newer window, whose event was dropped
+``next_release``         in    pulse: release the newer window, whose event was dropped;
+                               a release of the oldest that is requested or pending at
+                               the same time waits until this one is done
 ``lane_rd_valid``        in    lane read at edge 0 of the read path
 ``lane_rd_addr[8:0]``    in    its word address
 ``bank_rd_valid``        out   read data valid at edge 3

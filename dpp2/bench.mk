@@ -250,3 +250,45 @@ dpp2-bench-release-fails:
 	@sed -i 's/^FIGURE event_cycles \([0-9]*\)/FIGURE event_cycles 1\1/' \
 	  "$(DPP2_BUILD)/bench-release-bad/run.test=workload,verilator+error+limit+100000.log"
 	$(call must_fail,dpp2-bench-release-fails,$(MAKE) --no-print-directory dpp2-bench-release DPP2_BENCH_RUNS=$(DPP2_BUILD)/bench-release-bad,$(DPP2_BUILD)/bench-release-bad.check,differ from release 2.0's)
+
+# The ring's order of a drop and a release, on ring_ctrl alone: the chip's testbench cannot time a
+# release against a pending drop from the pins. The same testbench must fail on a copy of the ring
+# whose release does not wait for the drop.
+DPP2_RING_DROP := $(DPP2_BUILD)/ring-drop
+DPP2_RING_MUTANT := /^  assign release_now /s/ \&\& !drop_req;$$/;/
+DPP2_RING_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique --top-module ring_drop_tb --Mdir $(1)/obj \
+  -o bench -j $(THREADS) $(1)/cells.v rtl/clock_gate.sv $(2) tests/ring_drop_tb.sv \
+  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+DPP2_RING_RUN = status=0; timeout 60 $(1)/obj/bench +verilator+seed+1 > $(1)/run.log 2>&1 || status=$$?
+
+.PHONY: dpp2-ring-drop dpp2-ring-drop-fails
+dpp2-ring-drop:
+	@rm -rf $(DPP2_RING_DROP) && mkdir -p $(DPP2_RING_DROP)
+	@$(call DPP2_CELLS,$(DPP2_RING_DROP)/cells.v)
+	@echo "$(DPP2_TARGET)-ring-drop: build the ring's testbench (log in $(DPP2_RING_DROP)/build.log)"
+	@$(call DPP2_RING_BUILD,$(DPP2_RING_DROP),dpp2/rtl/ring_ctrl.sv)
+	@$(call DPP2_RING_RUN,$(DPP2_RING_DROP)); \
+	  grep -E "^(ring_drop|RING DROP)" $(DPP2_RING_DROP)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^RING DROP PASS" $(DPP2_RING_DROP)/run.log; then \
+	    tail -n 3 $(DPP2_RING_DROP)/run.log; echo "$(DPP2_TARGET)-ring-drop: FAIL, exit status $$status"; exit 1; fi
+	@echo "$(DPP2_TARGET)-ring-drop: the ring took every drop ahead of the release"
+
+dpp2-ring-drop-fails:
+	@rm -rf $(DPP2_RING_DROP)-fails && mkdir -p $(DPP2_RING_DROP)-fails
+	@$(call DPP2_CELLS,$(DPP2_RING_DROP)-fails/cells.v)
+	@sed '$(DPP2_RING_MUTANT)' dpp2/rtl/ring_ctrl.sv > $(DPP2_RING_DROP)-fails/ring_ctrl.sv
+	@changed=$$(diff dpp2/rtl/ring_ctrl.sv $(DPP2_RING_DROP)-fails/ring_ctrl.sv | sed -n 's/^> *//p'); \
+	  test "$$(echo "$$changed" | grep -c .)" -eq 1 || \
+	  { echo "$(DPP2_TARGET)-ring-drop-fails: the copy of the ring does not differ by exactly one line"; exit 1; }; \
+	  echo "$(DPP2_TARGET)-ring-drop-fails: build on a copy of the ring with '$$changed' (log in $(DPP2_RING_DROP)-fails/build.log)"
+	@$(call DPP2_RING_BUILD,$(DPP2_RING_DROP)-fails,$(DPP2_RING_DROP)-fails/ring_ctrl.sv)
+	@$(call DPP2_RING_RUN,$(DPP2_RING_DROP)-fails); \
+	  if [ $$status -eq 0 ] || grep -q "RING DROP PASS" $(DPP2_RING_DROP)-fails/run.log; then \
+	    echo "$(DPP2_TARGET)-ring-drop-fails: the testbench passed a release that does not wait for the drop"; exit 1; fi; \
+	  grep -q "^RING DROP FAIL: [0-9]* of" $(DPP2_RING_DROP)-fails/run.log && \
+	  grep -q "after the drop: the oldest window has timestamp" $(DPP2_RING_DROP)-fails/run.log || \
+	  { tail -n 5 $(DPP2_RING_DROP)-fails/run.log; \
+	    echo "$(DPP2_TARGET)-ring-drop-fails: the run failed without the testbench's own message"; exit 1; }
+	@grep -m 4 "FAIL" $(DPP2_RING_DROP)-fails/run.log
+	@echo "$(DPP2_TARGET)-ring-drop-fails: the testbench caught the release that does not wait for the drop, as it must"

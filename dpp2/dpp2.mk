@@ -232,11 +232,12 @@ dpp2-signoff: synth-shaper
 	exit $$status
 
 # Steps of the derivative that CI runs after 1.0's: its sources, lint,
-# synthesis, bench, coverage and mutants, and its layout through placement
-# with the floorplan check, the constraints on the placed layout and the
-# placed netlist's equivalence with the RTL
+# synthesis, bench, the ring's own testbench, coverage and mutants, and its
+# layout through placement with the floorplan check, the constraints on the
+# placed layout and the placed netlist's equivalence with the RTL
 DPP2_CI_STEPS := dpp2-sources dpp2-sources-fails dpp2-lint dpp2-synth dpp2-cases-check dpp2-cases-check-fails \
-  dpp2-bench dpp2-bench-release dpp2-bench-release-fails dpp2-bench-fails dpp2-mend-fails dpp2-trigout-length-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
+  dpp2-bench dpp2-bench-release dpp2-bench-release-fails dpp2-bench-fails dpp2-mend-fails dpp2-ring-drop dpp2-ring-drop-fails \
+  dpp2-trigout-length-fails dpp2-lane1-fault dpp2-lane1-idle dpp2-lane1-idle-fails dpp2-coverage dpp2-mutants \
   flow-$(DPP2)-place flow-$(DPP2)-check flow-$(DPP2)-check-fails dpp2-check-registers-fails dpp2-early \
   dpp2-equiv-placed dpp2-equiv-placed-fails
 

@@ -363,6 +363,104 @@ both. The coverage run of the same work tree gives the figures of before,
 with the same lines and branches left uncovered.
 
 
+Survivor 104 and the ring's own testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's sign-off run at commit ``b28a00f`` left a seventh
+survivor, number 104 of the control draw:
+
+::
+
+    104,control,survived,,"dpp2/rtl/ring_ctrl.sv:351: '!drop_req' stuck at 1 in 'release_req && !busy_cycle && !drop_req', in the logic of u_ring.release_now"
+    pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The ring takes a drop of the newer window ahead of a release of the
+oldest. A request that arrives in a busy cycle (a frame, a trigger or the
+end of a hit interval) waits as pending until a free cycle, and a release
+that is requested while a drop is requested or pending waits until the
+drop is done. The mutant removes that wait. When a release and a pending
+drop meet in a free cycle, both act at once: the head moves past the
+older window, so the dropped window becomes the oldest held window, and
+the writer moves beside it. The drop was still requested in that cycle,
+so the release stays pending and frees the dropped window in the next
+free cycle. The ring is empty afterwards in both designs, but in the
+cycle between, ``win_timestamp``, ``win_start`` and ``win_hits`` describe
+the dropped window, and the writer goes on from another word.
+
+The chip's testbench can hardly reach this timing from the pins, and it
+would not see it there. The scheduler sends ``win_release`` two cycles
+after ``next_release`` at the earliest, because ``release_hold`` in
+``pass_sched.sv`` holds the release while the drop is sent. The drop must
+therefore still be pending after two busy cycles, which needs the newer
+event's reservation refused in a frame cycle, a trigger in the next cycle
+and the older event's last record already done. Even then the scheduler
+would not act on the wrong window, because ``win_ready`` is low while the
+release is pending.
+
+``tests/ring_drop_tb.sv`` tests ``ring_ctrl`` alone. It sends a frame
+every 4 cycles with ``PRETRIG`` 16 and external triggers 300 frames apart,
+and models the hit detector, which ends each hit interval 31 frames after
+``hit_start``. In each case it first holds two complete windows with their
+hits known. After a drop it requires one window held, ``next_ready`` low
+and the oldest window's timestamp, hits and first word unchanged, and
+after the last release no window held. A monitor fails the run if
+``windows_held`` ever falls by two in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - case
+     - requests
+     - ring as committed
+     - with mutant 104
+   * - drop alone
+     - ``next_release`` in a free cycle, ``win_release`` three frames later
+     - 2, 1, 0 windows, the older one kept
+     - the same
+   * - release alone
+     - ``win_release`` in a free cycle, and again three frames later
+     - 2, 1, 0 windows, the newer one the oldest
+     - the same
+   * - release behind a pending drop
+     - ``next_release`` in a frame cycle, ``win_release`` in the next
+       cycle with a trigger, which is refused as busy
+     - 2, 1, 0 windows, the older one kept
+     - the dropped window shown as the oldest
+   * - both in a frame cycle
+     - both pulses in one frame cycle
+     - 2, 1, 0 windows, the older one kept
+     - the dropped window shown as the oldest
+   * - both in a free cycle
+     - both pulses in one free cycle
+     - 2, 1, 0 windows, the older one kept
+     - the dropped window shown as the oldest
+
+``make dpp2-ring-drop`` builds the testbench on ``dpp2/rtl/ring_ctrl.sv``
+and must pass. ``make dpp2-ring-drop-fails`` builds it on a copy of the
+ring in which ``sed`` has removed ``&& !drop_req`` from ``release_now``,
+checks that the copy differs by that one line, and must fail with the
+testbench's own message. Both are CI steps. Their last lines:
+
+::
+
+    RING DROP PASS: 89 checks, 11 windows
+    dpp2-ring-drop: the ring took every drop ahead of the release
+
+    ring_drop: FAIL release behind a pending drop, after the drop: the oldest window has timestamp 0x112dd, not window 5's 0x11083
+    dpp2-ring-drop-fails: the testbench caught the release that does not wait for the drop, as it must
+
+The sign-off mutants check still runs the chip's testbench alone, so it
+still counts mutant 104 as survived, and the control draw stays at 80 %.
+The unit testbench does not check where the writer goes on after the
+releases, and it does not show whether the mutant can change an output of
+the chip. The speed grade's run at ``b28a00f`` (number 104 of its control
+draw, 85 %) and revision 1.1's at ``18543dc`` (number 100, 80 %) left the
+same mutant, on the same file content (the sources checks hold revision
+1.1's patched ``ring_ctrl.sv`` and the grade's equal to
+``dpp2/rtl/ring_ctrl.sv``), so the same unit testbench stands for them.
+
+
 Iwana-DPP2 speed grade at 133.3 MHz
 -----------------------------------
 
