@@ -70,6 +70,9 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 `reservation_mend`_ (133, 20%)    sign-off       0.062    0.000     -0.003    0         n/a  1,222,916
 `reservation_mend`_ (133)         sign-off       0.143    0.000     0.021     0         0    1,219,420
 `reservation_mend`_ (1.1)         sign-off       0.263    0.000     0.051     0         0    993,805
+`release_2_3`_ (1.1)              sign-off       0.263    0.000     0.051     0         0    993,805
+`release_2_3`_ (2.0)              sign-off       0.907    0.000     0.010     0         0    1,221,637
+`release_2_3`_ (2.3 grade)        sign-off       0.143    0.000     0.021     0         0    1,219,420
 ================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -91,3 +94,4 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 .. _release_2_1: release_2_1.rst
 .. _release_2_2: release_2_2.rst
 .. _reservation_mend: reservation_mend.rst
+.. _release_2_3: release_2_3.rst
