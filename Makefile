@@ -163,7 +163,8 @@ equiv-placed-%: $(SYNTH_DIR)/placed/%.v $(SYNTH_DIR)/%.v FORCE
 # release 2.2's patch, where they must fail, and place its layout with the floorplan check and
 # the placed netlist's equivalence.
 CI_STEPS := lock lint synth early equiv bench coverage mutants $(if $(wildcard flow/flow.mk),$(FLOW_CI_STEPS) equiv-placed,flow-missing) \
-  eco-bench eco-mend-fails flow-iwana_dpp_1_1-place flow-iwana_dpp_1_1-check eco-equiv-placed
+  eco-bench eco-mend-fails flow-iwana_dpp_1_1-place flow-iwana_dpp_1_1-check eco-equiv-placed \
+  check-topmetal2-deck check-topmetal2-deck-fails
 
 # Run a list of steps, each even after a failure, and count them: steps, summary file
 define ci_steps

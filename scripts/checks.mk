@@ -362,3 +362,35 @@ latency-table-fails:
 	@grep -v "u_bank5" $(CHECKS_BUILD)/latency/latency.log > $(CHECKS_BUILD)/latency-table/no_bank5.log
 	$(call must_fail,latency-table-fails,$(call latency_table_run,$(CHECKS_BUILD)/latency-table/no_bank5.log,$(CHECKS_BUILD)/latency-table/table.rst),$(CHECKS_BUILD)/latency-table/check.log,bank 5 is missing)
 
+
+# TopMetal2 space beside wide lines (the kit's TM2.bR). The deck must match
+# its cases, and a copy of it measured with shielding, which misses two wide
+# lines side by side, must fail them. On a level's layout it allows no marker.
+TOPMETAL2_DECK := signoff/decks/topmetal2_wide_space.drc
+TOPMETAL2_BUILD := $(CHECKS_BUILD)/topmetal2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOPMETAL2_TOP_iwana_dpp_1_1 := iwana_dpp
+TOPMETAL2_TOP_iwana_dpp2_133 := iwana_dpp2
+topmetal2_cases = $(KLAYOUT_PYTHON) scripts/topmetal2_cases.py $(1) $(2)
+
+.PHONY: check-topmetal2-deck check-topmetal2-deck-fails
+check-topmetal2-deck:
+	@$(call topmetal2_cases,$(TOPMETAL2_DECK),$(TOPMETAL2_BUILD)/cases)
+
+check-topmetal2-deck-fails:
+	@mkdir -p $(TOPMETAL2_BUILD)
+	@sed 's/, transparent)/)/' $(TOPMETAL2_DECK) > $(TOPMETAL2_BUILD)/shielded.drc
+	$(call must_fail,check-topmetal2-deck-fails,$(call topmetal2_cases,$(TOPMETAL2_BUILD)/shielded.drc,$(TOPMETAL2_BUILD)/shielded),$(TOPMETAL2_BUILD)/shielded.log,wide_close: FAIL 0 markers)
+
+# TOPMETAL2_GDS names another layout of the level
+check-topmetal2-%: FORCE
+	@gds=$(or $(TOPMETAL2_GDS),build/flow/$*/final.gds); mkdir -p $(TOPMETAL2_BUILD); \
+	test -s $$gds || { echo "check-topmetal2-$*: FAIL $$gds is missing"; exit 1; }; \
+	echo "check-topmetal2-$*: $(TOPMETAL2_DECK) on $$gds"; \
+	$(KLAYOUT) -b -r $(TOPMETAL2_DECK) -rd input=$$(realpath $$gds) -rd top_cell=$(or $(TOPMETAL2_TOP_$*),$*) \
+	  -rd report=$(abspath $(TOPMETAL2_BUILD))/$*.lyrdb > $(TOPMETAL2_BUILD)/$*.log 2>&1 || { tail -n 20 $(TOPMETAL2_BUILD)/$*.log; exit 1; }; \
+	grep -q "TopMetal2 shapes: [1-9]" $(TOPMETAL2_BUILD)/$*.log || { echo "check-topmetal2-$*: FAIL no TopMetal2 read"; exit 1; }; \
+	grep -q "<name>TM2.bR</name>" $(TOPMETAL2_BUILD)/$*.lyrdb || { echo "check-topmetal2-$*: FAIL the report has no TM2.bR"; exit 1; }; \
+	markers=$$(grep -c "<item>" $(TOPMETAL2_BUILD)/$*.lyrdb); \
+	if [ "$$markers" -ne 0 ]; then echo "check-topmetal2-$*: FAIL $$markers markers of TM2.bR, in $(TOPMETAL2_BUILD)/$*.lyrdb"; exit 1; fi; \
+	echo "check-topmetal2-$*: no marker of TM2.bR"
