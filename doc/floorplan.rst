@@ -378,8 +378,10 @@ Power grid
 
 The core is fed from its five core supply pairs through a ring of
 TopMetal1 and TopMetal2 in the gap between the core and the pad ring. The
-ring is square, 10 um wide for each net with 4 um between them, from 12 um
+ring is square, 10 um wide for each net with 5 um between them, from 12 um
 outside the core, so on the north and east it passes outside the notch.
+The 5 um are the kit's recommended space beside a TopMetal2 line wider
+than 5 um over a run of more than 50 um (rule TM2.bR).
 The straps of both TopMetals run on across the notch, which its blockages
 allow.
 

@@ -106,7 +106,9 @@ set notch_clearance 1.0
 
 # Grid
 set rail_width 0.44
-set ring {widths 10.0 spacings 4.0 core_offsets 12.0}
+# Keep the ring's two 10 um lines 5 um apart: the kit's rule TM2.bR asks for
+# 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+set ring {widths 10.0 spacings 5.0 core_offsets 12.0}
 set strap_m5 {width 0.8 pitch 37.8 offset 10.0}
 set strap_top1 {width 4.0 pitch 37.8 offset 20.0}
 set rail_via_columns 2
