@@ -6,6 +6,7 @@ set stage 4_place
 load_stage $stage
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+flow_hook parasitics
 set_routing_layers -signal $signal_layers
 
 # Keep the OCV in, whether or not the SDC sets it
