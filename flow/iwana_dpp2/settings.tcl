@@ -99,9 +99,11 @@ set coef_corridor 0
 set macro_halo 8.0
 
 # Global routing overflowed where the bank channels open into the body: the
-# cells there are held to a lower density over this depth
+# cells there are held to a lower density over this depth. At 40% it still
+# overflowed by a few tracks at the mouth between banks 4 and 5, where their
+# read data and the hit filter's wires cross into the body.
 set mouth_depth 40.0
-set relief_density 40
+set relief_density 20
 
 # Both lanes' transport registers and their clock gates in one region at
 # the inner corner, where the near pairs' mouths open, so that each
@@ -127,7 +129,9 @@ set notch_clearance 1.0
 
 # Grid
 set rail_width 0.44
-set ring {widths 10.0 spacings 4.0 core_offsets 12.0}
+# Keep the ring's two 10 um lines 5 um apart: the kit's rule TM2.bR asks for
+# 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+set ring {widths 10.0 spacings 5.0 core_offsets 12.0}
 set strap_m5 {width 0.8 pitch 37.8 offset 10.0}
 set strap_top1 {width 4.0 pitch 37.8 offset 20.0}
 set rail_via_columns 2
@@ -246,9 +250,10 @@ proc level_route_repair {} {
   set_mode func
 }
 
-# Global routing: capacity cut on each layer, Metal2 most, where the pins
-# crowd
-set global_route_adjustments {Metal2 0.2 Metal3 0.45 Metal4 0.0 Metal5 0.15}
+# Global routing: capacity cut on each layer, where the pins crowd. Metal3
+# keeps more than 1.0's 0.45: at 0.45 and at 0.40 the route after the
+# repairs went one track over across, in one place each.
+set global_route_adjustments {Metal2 0.2 Metal3 0.35 Metal4 0.0 Metal5 0.15}
 
 # Antennas: diodes, with a margin below the ratios, and beside the pins of
 # the hardened blocks listed

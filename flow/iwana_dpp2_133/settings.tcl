@@ -12,17 +12,17 @@ foreach name {macro_lefs macro_lib_forms macro_libs} {
 }
 dict set scan_blocks $shaper_master chains $shaper_dir/scan_chains.txt
 
-# Global routing overflowed by one or two tracks at the mouth of the channel
-# between banks 4 and 5, where their read data and the hit filter's wires
-# cross into the body: the mouths hold their cells to 20% instead of 40%
-set relief_density 20
-
 # At 7.5 ns the placed estimate missed by up to 0.9 ns, on paths into the
 # frame aligner that weak gates drive over long wires, so the placement
 # gets a setup repair of its own ahead of the tree
 proc level_place_repair {} {
   repair_timing -setup -setup_margin $::setup_margin -max_utilization $::repair_utilization
 }
+
+# Metal2 keeps 0.1 more of its capacity than in 2.0: the route after the
+# repairs went one upright track over at the north edge of bank 5, where
+# a data pin and two mask pins with their tie cells stand side by side
+set global_route_adjustments {Metal2 0.1 Metal3 0.35 Metal4 0.0 Metal5 0.15}
 
 # Trial against the chosen tree: FLOW_GATE_PARTS splits the registers of the
 # frame and queue gates, which cover most of the core, among that many
