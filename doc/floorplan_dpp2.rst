@@ -125,9 +125,11 @@ with the registers moved.
 Routing, clock and grid
 -----------------------
 
-Cells are held to 40% density 40 um deep at the four channel mouths, as
-in 1.0. The corridor east of 1.0's coefficient memory has no counterpart.
-Global routing reports no overflow, and detailed routing no violation.
+Cells are held to 20% density 40 um deep at the four channel mouths,
+against 40% in 1.0. The corridor east of 1.0's coefficient memory has no
+counterpart. Global routing cuts the capacity of Metal3 by 0.35 against
+1.0's 0.45, and the speed grade that of Metal2 by 0.1 against 0.2. It
+reports no overflow, and detailed routing no violation.
 
 The clock trees are built from every buffer size, balanced on skew without
 the data paths, and the clock nets that drive a buffer, an inverter or a
