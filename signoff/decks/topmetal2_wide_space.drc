@@ -4,8 +4,7 @@ source($input, $top_cell)
 report("TopMetal2 space beside wide lines", $report)
 deep
 
-# Rule TM2.bR, a recommended rule of the kit that the sign-off's run of its
-# deck leaves out
+# Rule TM2.bR, one of the kit's recommended rules
 space_um = 5.0
 wide_um = 5.0
 run_um = 50.0
