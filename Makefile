@@ -271,7 +271,7 @@ signoff-dpp2-133:
 	$(SIGNOFF) run signoff/iwana_dpp2_133.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Pictures of the routed levels for the documents, drawn from the final DEF
-figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png doc/figures/iwana_dpp_floorplan.png
+figures: doc/figures/iwana_dpp.png doc/figures/dpp_shaper.png doc/figures/iwana_dpp_floorplan.png doc/figures/iwana_dpp_ring.png
 
 doc/figures/%.png: build/flow/%/9_final.def flow/common/picture.tcl
 	@mkdir -p doc/figures
@@ -295,6 +295,13 @@ doc/figures/iwana_dpp_floorplan.png: build/flow/iwana_dpp/9_final.def build/flow
 	PICTURE_IMAGE=$(abspath $@) $(KLAYOUT) -zz -r flow/common/unit_picture.py > $(FIGURE_LOGS)/floorplan.log 2>&1 || \
 	  { tail -20 $(FIGURE_LOGS)/floorplan.log; exit 1; }
 	@grep "^picture: wrote" $(FIGURE_LOGS)/floorplan.log
+
+# The supply ring's south side beside the die's middle, from the GDS: its
+# two TopMetal2 lines and the TopMetal1 straps across them
+doc/figures/iwana_dpp_ring.png: build/flow/iwana_dpp/final.gds flow/common/ring_picture.py
+	@mkdir -p doc/figures
+	PICTURE_GDS=$< PICTURE_TOP=iwana_dpp PICTURE_BOX="1380 395 1440 435" PICTURE_IMAGE=$@ \
+	  $(or $(PYTHON_EXE),python3) flow/common/ring_picture.py
 
 versions:
 	@$(tool_versions)
