@@ -255,6 +255,12 @@ proc level_route_repair {} {
 # repairs went one track over across, in one place each.
 set global_route_adjustments {Metal2 0.2 Metal3 0.35 Metal4 0.0 Metal5 0.15}
 
+# Hold ECO at detailed routing: sign-off found 0.018 ns of hold missing at
+# this scan input at the fast corner, where the router's extraction gave
+# +0.102 ns, so its capture pin asks for 0.15 ns more
+set routed_hold_pins {u_ring.g_queue[0].data_q[87]$_DFF_PN0_/CLK}
+set routed_hold_margin 0.15
+
 # Antennas: diodes, with a margin below the ratios, and beside the pins of
 # the hardened blocks listed
 set diode_cell sg13g2_antennanp
