@@ -16,7 +16,7 @@ bit, ``TRIG_CTRL`` bit 2, which limits ``trig_out`` to accepted triggers,
 and is laid out by the 1.0 flow with 1.0's die, pad ring and floorplan.
 Its outline, pads, pins and their order are those of 1.0, so the pad and
 bonding table and the board budgets are the same for both. The views and
-figures below come from release 1.0. Revision 1.1 has views of its own,
+figures below come from the 1.0 layout of release 2.4. Revision 1.1 has views of its own,
 which ``make eco-handoff`` writes from its layout and sign-off run into
 ``build/handoff-eco1`` and ``make eco-handoff-check`` reads back in the
 same way into ``handoff_readback_1_1.rst``. ``ID`` tells
@@ -25,13 +25,19 @@ calibration`_. From release 2.3 revision 1.1 reserves each event's space
 when its window is ready and accepts a trigger at ``PRETRIG`` 0 just after
 a window's release, as 2.0 does. That layout is new in every mask, and
 its scan chains hold 2,583 to 2,584 flops, so take the tester's chain
-lengths from its own chain list. ``ID`` still reads 0x1DA0_0101. The two-lane derivative Iwana-DPP2, release 2.0, is
+lengths from its own chain list. ``ID`` still reads 0x1DA0_0101. From
+release 2.4 the supply ring of every chip level has its two TopMetal2
+lines 5 um apart instead of 4 um, for the kit's recommended space beside
+a wide TopMetal2 line (rule TM2.bR), so 1.0 and 1.1 are laid out again.
+Outline, pads, pins and floorplan are unchanged, and so are the pad and
+bonding table and the board budgets. The two-lane derivative Iwana-DPP2, release 2.0, is
 described under `Iwana-DPP2, release 2.0`_, and its speed grade at
 133.3 MHz under `Iwana-DPP2 at 133.3 MHz`_.
 
 Every figure below names the run that made it. The figures of the
 read-back, the board timing and the pad table come from the views of the
-release run at commit ``1acadbd`` and stand in ``handoff_readback.rst``,
+sign-off run at commit ``c7d1a4e``, whose layout is release 2.4's, and
+stand in ``handoff_readback.rst``,
 which ``make handoff-check`` writes. After another sign-off run, run
 ``make handoff`` and ``make handoff-check`` again to bring them up to date.
 
@@ -361,10 +367,11 @@ budgets are those of 1.0 and 1.1, and ``TRIG_CTRL`` bit 2 works as in 1.1.
 The core is larger, so the die is 3,058 um square and every bond pad
 stands further out along its edge. The floorplan guide of the derivative
 describes the inside, and the specification's section *Two-lane derivative*
-its rules. Release 2.3 lays the chip out again with the reservation and
-``PRETRIG`` 0 changes of revision 1.1, in the same die, ring and
-floorplan, and its views come from the sign-off run at commit
-``b28a00f``.
+its rules. Release 2.3 laid the chip out again with the reservation and
+``PRETRIG`` 0 changes of revision 1.1, and release 2.4 lays it out again
+with the ring's TopMetal2 lines 5 um apart, in the same die, pads and
+floorplan. Its views come from a sign-off run at commit ``a780a6b`` of the
+timing, power and routing checks, whose layout is release 2.4's.
 
 
 Differences from revision 1.1
@@ -544,9 +551,11 @@ From release 2.3 the grade, like 2.0 and revision 1.1, reserves each
 event's space in the event FIFO when its window is ready, also while the
 lanes run the event before it, and accepts a trigger at ``PRETRIG`` 0
 just after a window's release (specification, section *Window banks and
-the ring*). Its layout is new, in the same die, ring and floorplan, and
-the views and their read-back below are written from the sign-off run at
-commit ``b28a00f``. ``ID`` is unchanged, so it does not tell a 2.3 part
+the ring*). Release 2.4 lays it out again with the supply ring's TopMetal2
+lines 5 um apart, in the same die, pads and floorplan, and the views and
+their read-back below are written from a sign-off run at commit
+``a780a6b`` of the timing, power and routing checks, whose layout is
+release 2.4's. ``ID`` is unchanged, so it does not tell a 2.3 or 2.4 part
 from an earlier one.
 
 
@@ -557,7 +566,7 @@ A board built for release 2.0 changes one thing, the frequency of its
 ``core_clk`` source. The lead of every signal and supply and every board
 budget stay as they were. The table lists what differs inside the chip and
 how the board sees it. The figures of both come from their sign-off runs
-at commit ``b28a00f``.
+at commit ``a780a6b``.
 
 =============================================  ========================  ==========================
 item                                           release 2.0               speed grade
@@ -572,7 +581,7 @@ asynchronous inputs, pin to first              8.0 ns                    7.0 ns
 synchronizer stage
 events of the core and three segments,         55,138 events/s           62,568 events/s
 back to back
-power on the workload, typical corner          72.05 mW                  77.36 mW
+power on the workload, typical corner          71.40 mW                  77.07 mW
 functional SDC                                 ``iwana_dpp_func.sdc``,   ``iwana_dpp2_133_func.sdc``
                                                release 1.0's
 shift SDC                                      ``iwana_dpp_shift.sdc``   the same file
