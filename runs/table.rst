@@ -73,6 +73,19 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 `release_2_3`_ (1.1)              sign-off       0.263    0.000     0.051     0         0    993,805
 `release_2_3`_ (2.0)              sign-off       0.907    0.000     0.010     0         0    1,221,637
 `release_2_3`_ (2.3 grade)        sign-off       0.143    0.000     0.021     0         0    1,219,420
+`topmetal2_ring`_ (1.0)           8_droute       -1.855   -1.855    0.062     0         0    993,471
+`topmetal2_ring`_ (1.1)           8_droute       -1.720   -1.720    0.068     0         0    992,301
+`topmetal2_ring`_ (2.0 40%)       7_groute       n/a      n/a       n/a       1         n/a  n/a
+`topmetal2_ring`_ (2.0 M3 0.40)   7_groute       n/a      n/a       n/a       1         n/a  n/a
+`topmetal2_ring`_ (2.0)           8_droute       -1.045   -1.045    0.058     0         0    1,223,925
+`topmetal2_ring`_ (133 groute)    7_groute       n/a      n/a       n/a       1         n/a  n/a
+`topmetal2_ring`_ (133)           8_droute       -1.937   -1.937    0.069     0         0    1,224,061
+`topmetal2_ring`_ (2.0 record)    sign-off       0.734    0.000     -0.018    0         0    1,223,925
+`topmetal2_ring`_ (2.0 ECO)       sign-off       0.734    0.000     0.017     0         n/a  1,223,940
+`release_2_4`_ (1.0)              sign-off       0.212    0.000     0.061     0         0    993,471
+`release_2_4`_ (1.1)              sign-off       0.332    0.000     0.063     0         0    992,301
+`release_2_4`_ (2.0)              sign-off       0.734    0.000     0.017     0         0    1,223,940
+`release_2_4`_ (2.4 grade)        sign-off       0.134    0.000     0.059     0         0    1,224,061
 ================================  =============  =======  ========  ========  ========  ===  ============
 
 .. _synth_lanes: synth_lanes.rst
@@ -95,3 +108,5 @@ run                               stage reached  WNS, ns  TNS, ns   hold, ns  ov
 .. _release_2_2: release_2_2.rst
 .. _reservation_mend: reservation_mend.rst
 .. _release_2_3: release_2_3.rst
+.. _topmetal2_ring: topmetal2_ring.rst
+.. _release_2_4: release_2_4.rst
